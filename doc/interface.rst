@@ -412,24 +412,29 @@ Despreader
 ~~~~~~~~~~
 
 The despreader reads the 385 ring words that hold samples y[D0] to y[D0 + 6143], where D0 = 8k + l is the detected
-integer delay, in cycles that the matched filter leaves free. It derotates sample y[D0 + c] (c = 0 to 6,143) by the
-phase
+integer delay, in cycles that the matched filter leaves free. It works on groups of 16 chips, g = 0 to 383, and
+first correlates each group with both codes:
 
-    psi = (16 F c + ((Rs c^2) mod 2^32) >> 16) mod 2^16, in units of 2^-16 turn,
+    GP[g] = sum over i = 0..15 of y[D0 + 16g + i] x p[16g + i]
+    GQ[g] = sum over i = 0..15 of y[D0 + 16g + i] x q[16g + i]
 
-where F is the detected bin as a signed value (-8 to 7) and Rs is R[r] read as a signed 16-bit value, with the same
-table as the dechirp (e = ((psi + 128) >> 8) mod 256) and without a shift:
+It then derotates both group sums by the phase at the group's centre c = 16g + 8
 
-    z_I = y_I C[e] + y_Q S[e]
-    z_Q = y_Q C[e] - y_I S[e]
+    psi = (16 F c + (((Rs c^2) mod 2^32) >> 16)) mod 2^16, in units of 2^-16 turn,
 
-Bit i of the ID word (i = 0 to 47) spans chips c = 128i to 128i + 127. For each bit the despreader forms
+where F is the detected bin as a signed value (-8 to 7) and Rs is R[r] read as a signed 16-bit value. It uses the
+table of the dechirp, e = ((psi + 128) >> 8) mod 256, without a shift:
 
-    Pl = sum of z x p[c]        Id = sum of z x q[c]
+    zP_I = GP_I C[e] + GP_Q S[e]        zP_Q = GP_Q C[e] - GP_I S[e]
 
-and decides the bit on Re(Id conj(Pl)) = Id_I Pl_I + Id_Q Pl_Q, because detection keeps only power and the carrier
-phase is unknown. The bit is 1 when this is negative and 0 otherwise. Bit i = 0 is the first transmitted and is ID
-word bit 47.
+and alike for zQ from GQ. Holding the phase over a group costs at most 6 degrees at the largest Doppler and lets one
+table lookup serve 16 chips. Bit i of the ID word (i = 0 to 47) spans groups 8i to 8i + 7:
+
+    Pl = sum of zP over the bit's groups        Id = sum of zQ over the bit's groups
+
+The bit is decided on Re(Id conj(Pl)) = Id_I Pl_I + Id_Q Pl_Q, because detection keeps only power and the carrier
+phase is unknown: it is 1 when this is negative and 0 otherwise. Bit i = 0 is the first transmitted and is ID word
+bit 47. A transmitter sends ID bit value v on the ID code with the sign (-1)^v, added to the pilot code.
 
 Reports
 -------
