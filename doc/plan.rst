@@ -1,0 +1,172 @@
+Epsomite-ACQ implementation plan
+================================
+
+Epsomite-ACQ is the burst acquisition engine of a LEO positioning receiver. It is built on IHP SG13G2 for 120 MHz
+over a 15-year, 125 C automotive mission profile, as one top level, ``acq_top``, with four instances of one hardened
+partition, ``acq_part``. The behaviour at the ports and the arithmetic are specified in ``doc/interface.rst``. This
+page gives the structure, the clocking, the floorplan and the budgets that the layout scripts follow, with the
+derivation of each number.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Units
+     - Memories
+   * - ``acq_top`` (15,000 cells planned)
+     - stream receiver and FIFO, packet parser, configuration, halfband decimator, requantizer and ring writer,
+       matched filter, pass sequencer and broadcast, merge, interpolator, despreader, report sender, pass-through
+     - three RM_IHPSG13_1P_512x64_c2_bm_bist (snapshot ring, 8,192 samples each)
+   * - ``acq_part`` (13,000 cells planned, four instances ``u_part_nw``, ``u_part_ne``, ``u_part_sw``,
+       ``u_part_se``)
+     - segment buffer, rotator, FFT, power, accumulator, screen, pass control
+     - three RM_IHPSG13_2P_512x32_c2_bm_bist (segment buffer and two grids)
+
+Each memory stands behind a wrapper (``acq_sp_mem``, ``acq_tp_mem``) that ties the delay pins to 1, holds the BIST
+inputs inactive and registers the read data at the macro's pins.
+
+The sizing parameter ``FFT_POINTS`` is 16. At 8 points a pass would still take 1,024 cycles, because the matched
+filter's 513 reads and the despreader's 385 reads do not shrink; at 32 points the grid and segment memories would
+need 1,024 words and a new partition outline. Pass time is therefore the larger of 64 x ``FFT_POINTS`` and 1,024
+cycles.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.333 ns
+     - everything but the stream receiver and the FIFO's write side
+   * - ``clk_fe``
+     - 32.552 ns, asynchronous
+     - stream receiver, FIFO write side
+
+The modes are ``func`` and ``shift`` (scan shift, both clocks at 40 ns, ``scan_en`` = 1, ``test_mode`` = 1). The only
+crossing is the stream FIFO (Gray pointers through two-flop synchronizers) and the reset state of each domain, which
+reaches the other through a synchronizer. Each reset asserts asynchronously and releases through
+``acq_reset_sync``, which passes the raw reset through in test mode.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``acq_clock_gate``, with the test enable on ``scan_en``. The pass-through
+data bits are gated by their stage's valid input, the rotator and FFT between passes, and the configuration
+registers by their write enable.
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) setup sees a late derate of 1.09 on cells (5% OCV and 4% aging) and 1.05 on
+nets, and 0.25 ns of uncertainty on ``clk_core``. Of the 8.333 ns period, 8.08 ns remain after uncertainty, or
+7.42 ns of undelayed cell delay. A flip-flop's clock-to-output and setup take about 0.9 ns of that, so one stage
+holds about 6.5 ns of logic and wire. A 16 x 16 multiply takes about 6.8 ns, so every multiply is split over two
+stages, and no stage holds more than a 12 x 11 partial product array or a 32-bit adder.
+
+The SRAMs give read data 6.4 to 6.9 ns after the clock at the slow corner, 7.5 ns with the derate. With the macro
+clock balanced against the capturing register, and that register placed at the macro's pins, about 0.5 ns of setup
+slack remains, so no early clock is planned. Their hold times on address and data reach 1.4 ns at the slow corner and
+0.64 ns at the fast one, so hold delay cells are budgeted on every SRAM input (about 170 nets a partition and 150 at
+the top). Those paths have more than 5 ns of setup slack.
+
+Every partition input and output is registered at the boundary. The partition's port budgets are in
+``doc/constraints.rst``.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Split
+   * - Insertion delay
+     - 3.0 ns in a partition, 5.1 ns through the hierarchy
+     - at most 2.1 ns from the ``clk_core`` port to each partition's clock pin
+   * - Skew
+     - 0.6 ns over every ``clk_core`` register and SRAM clock pin of the hierarchy
+     - 0.3 ns inside each level, 0.3 ns between the levels' mean arrivals
+   * - Slew
+     - 0.35 ns on clocks, 0.9 ns on data
+     -
+
+From the root down to the last level above the leaf buffers, the trunks run on Metal4 and Metal5 at double width
+and double spacing. SRAM clock pins are balanced with their registers, not advanced.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: pt_in (middle third)
+    +------------------+---------------+------------------+
+    | u_part_nw  (MX)  |    spine      | u_part_ne (R180) |
+    |             pins>| snapshot SRAMs|<pins             |
+    |==== channel =====|  MF, hub      |==== channel =====|
+    | u_part_sw  (R0)  |  despreader   | u_part_se  (MY)  |
+    |             pins>|  pass-through |<pins             |
+    +------------------+---------------+------------------+
+    south: pt_out (middle third)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Die
+     - 3,560 x 2,230 um (1.60:1)
+     - 20 + 1,300 + 920 + 1,300 + 20 wide, 20 + 1,080 + 30 + 1,080 + 20 high
+   * - Partition
+     - 1,300 x 1,080 um
+     - three 685.5 x 219.8 um SRAMs (452,000 um2) and about 250,000 um2 of cells at 52% of the core
+   * - Spine
+     - 920 um wide
+     - a 784.5 um snapshot SRAM plus a 75 um pass-through corridor and pin access
+   * - Channels
+     - 30 um, at mid-height of each partition column
+     - repeater rows and clock-trunk buffers only
+
+The partition master has its pins on the east edge near its north end, so with the orientations shown every
+partition's pins sit at the corner nearest the centre of the die. Its SRAMs stand in a column along the west edge
+with 40 um pin channels, the segment buffer nearest the pins, and the logic in the east strip and above the column.
+
+Stream, clocks and resets (22 pins) enter at the mouth of the west channel on Metal3 and Metal5, and the report port
+(34 pins) leaves through the east channel. The pass-through pins sit in the middle third of the north and south
+edges, bit 0 westmost, at equal x. Scan ports sit on the spine's south edge beside ``pt_out``.
+
+The segment-sum broadcast passes through one register at the spine's centre and one repeater register for each pair
+of partitions. The pass-through's first stage sits about a third of the height from the north edge and its second a
+third from the south edge, so each of its three spans is about 730 um.
+
+Power grid
+----------
+
+Every SRAM brings its supplies out as vertical Metal4 stripes, and only Metal5 crosses them, so each SRAM gets
+horizontal Metal5 straps at both levels. The partition has Metal1 rails, Metal5 straps across its SRAM column and
+TopMetal1 straps as its supply pins. The top has Metal5 straps across the snapshot SRAMs, TopMetal1 straps over the
+spine, and TopMetal2 straps over the whole die as the block's supply pins, joined to the partitions' TopMetal1; a
+VDD and VSS pair of TopMetal2 runs over each channel so that its rails are fed from above.
+
+The static drop limit of 2% per rail is shared, 1.0% to the top and 1.0% to the partition, because the drops of the
+two levels add.
+
+Scan
+----
+
+Four chains a partition and four at the top, each of at most 1,200 flip-flops, stitched by location after the first
+global placement. The ``clk_fe`` flip-flops head chain 0 of the top, with a lockup latch before the first
+``clk_core`` flip-flop. No chain ends on a synchronizer's first stage.
+
+Pass and search time
+--------------------
+
+Each partition retires one point a cycle: 8 lanes x 2 blocks x 4 rates x 16 bins = 1,024 points, so a pass takes
+1,024 cycles. A search of D delays runs D/8 passes. A 16,384-delay search takes 2,048 passes, or about 2.1 million
+cycles. A 128-delay search takes 16 passes, 16,384 cycles, plus about 300 cycles of fill, about 1,100 for the last
+pass's second block, screen and merge, and about 450 for the last detection's despread.
