@@ -18,6 +18,9 @@ foreach lef $::env(SYNTH_LEFS) {
 foreach folder $::env(SYNTH_INCLUDE_DIRS) {
   read_rtl -include $folder
 }
+foreach box $::env(SYNTH_BLACKBOXES) {
+  read_rtl -blackbox $box
+}
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 
 # Keep registers by name
