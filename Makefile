@@ -28,7 +28,7 @@ constraint_files = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/
 # Each entry is step:after:group:own variables:extra files, lists joined by commas and - for none.
 floorplan_steps = \
 	2_1_floorplan:1_synth:floorplan:MAKE_TRACKS,FASTROUTE_TCL,POST_FLOORPLAN_TCL:flow/scan_swap.tcl \
-	2_2_floorplan_macro:2_1_floorplan:floorplan:MACRO_PLACEMENT_TCL,SEGMENT_BUFFER_PATTERN,CORRIDOR_WIDTH,STAGE_BAND_HEIGHT:flow/floorplan.py,flow/tracks.tcl \
+	2_2_floorplan_macro:2_1_floorplan:floorplan:MACRO_PLACEMENT_TCL,SEGMENT_BUFFER_PATTERN,CORRIDOR_WIDTH,STAGE_BAND_HEIGHT,CHANNEL_HEIGHT:flow/floorplan.py,flow/tracks.tcl \
 	2_3_floorplan_tapcell:2_2_floorplan_macro:floorplan:TAPCELL_TCL:- \
 	2_4_floorplan_pdn:2_3_floorplan_tapcell:floorplan:PDN_TCL:-
 place_steps = \
@@ -56,6 +56,9 @@ $(1)-$(call field,$(2),1): $(1)-$(call field,$(2),2)
 endef
 comma := ,
 
+# Views of the partition that the top's synthesis reads
+synth_views_acq_top = $(BUILD)/acq_part/abstract/acq_part_slow.lib $(BUILD)/acq_part/abstract/acq_part.lef
+
 # Synthesis of one level
 # $(1) level; the netlist and the flow's constraints go where the stock flow takes them.
 define level_rules
@@ -63,10 +66,10 @@ $(1)-vars:
 	@mkdir -p $(call results,$(1))
 	@$(call orfs,$(1)) vars >/dev/null
 
-$(1)-synth: $(1)-vars
+$(1)-synth: $(1)-vars $(if $(synth_views_$(1)),acq_part-abstract)
 	@mkdir -p $(BUILD)/$(1)/synth
 	$(call stage,$(1)) --step synth --files $$(addprefix $(PROJECT_ROOT)/,$$(shell $(PYTHON) flow/sources.py $(1))) \
-		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(constraint_files) \
+		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(constraint_files) $(synth_views_$(1)) \
 		--outputs $(BUILD)/$(1)/synth/$(1).v \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/synthesize.py $(1) $(BUILD)/$(1)/synth
 	$(call stage,$(1)) --step 1_synth --after synth --vars $(call vars_file,$(1)) --group synth \
@@ -81,6 +84,12 @@ $(1)-place: $(1)-3_5_place_dp
 		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(constraint_files) \
 		--outputs $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.png \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/views.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)
+
+$(1)-abstract: $(1)-place
+	$(call stage,$(1)) --step abstract --after 3_5_place_dp \
+		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(constraint_files) \
+		--outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib \
+		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)/abstract
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)/orfs $(BUILD)/$(1)/stamps $(BUILD)/$(1)/synth

@@ -16,7 +16,10 @@ if {![info exists ::flow_scan_free]} {
 }
 
 # Neighbouring logic
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A view of the block for the level above leaves the driver out, since that level drives the pins itself.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Port budgets

@@ -204,15 +204,24 @@ def plan_top(plan):
     part_height = parts[0]["height"]
     if parts[0]["pin_side"] != "east":
         sys.exit(f"floorplan: acq_part has its pins on the {parts[0]['pin_side']} edge, not the east")
+    # Columns stand flush with the core's sides; rows are centred on the die with the channel between them, all
+    # on the routing grid so that the partitions' pins stay on the top's tracks.
+    x_offset, x_pitch = plan.tracks["Metal2"][0:2]
+    y_offset, y_pitch = plan.tracks["Metal3"][2:4]
+    channel_height = facts["channel_um"]
+    south = snap((die[1] + die[3]) / 2 - channel_height / 2 - part_height, y_offset, y_pitch)
+    north = snap(south + part_height + channel_height, y_offset, y_pitch)
+    west = snap(core[0], x_offset, x_pitch)
+    east = snap(core[2] - part_width, x_offset, x_pitch)
+    if south < core[1] or north + part_height > core[3] or west < core[0] or east + part_width > core[2]:
+        sys.exit("floorplan: the partitions do not fit in the core")
     boxes = {}
     for macro in parts:
         corner = macro["name"].rsplit("_", 1)[-1]
         if corner not in orientations:
             sys.exit(f"floorplan: partition {macro['name']} names no corner")
-        x = core[0] if corner in ("nw", "sw") else core[2] - part_width
-        y = core[1] if corner in ("sw", "se") else core[3] - part_height
-        x = plan.snap_x(x) if corner in ("nw", "sw") else plan.snap_x(x + 1e-6)
-        y = plan.snap_y(y) if corner in ("sw", "se") else plan.snap_y(y + 1e-6)
+        x = west if corner in ("nw", "sw") else east
+        y = south if corner in ("sw", "se") else north
         plan.macro(macro["name"], x, y, orientations[corner])
         boxes[corner] = (x, y, x + part_width, y + part_height)
     spine = (boxes["sw"][2], core[1], boxes["se"][0], core[3])

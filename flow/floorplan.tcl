@@ -68,7 +68,7 @@ proc loads_of_net {net} {
     return $found
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}} {
       lappend found [$iterm getInst]
     }
   }
@@ -123,6 +123,7 @@ puts $channel "  \"row_height\": [expr {[$site getHeight] / double($dbu)}],"
 puts $channel "  \"site_width\": [expr {[$site getWidth] / double($dbu)}],"
 puts $channel "  \"segment_pattern\": [json_string [expr {[info exists ::env(SEGMENT_BUFFER_PATTERN)] ? $::env(SEGMENT_BUFFER_PATTERN) : {}}]],"
 puts $channel "  \"corridor_um\": [expr {[info exists ::env(CORRIDOR_WIDTH)] ? $::env(CORRIDOR_WIDTH) : 0}],"
+puts $channel "  \"channel_um\": [expr {[info exists ::env(CHANNEL_HEIGHT)] ? $::env(CHANNEL_HEIGHT) : 0}],"
 puts $channel "  \"stage_band_um\": [expr {[info exists ::env(STAGE_BAND_HEIGHT)] ? $::env(STAGE_BAND_HEIGHT) : 0}],"
 puts $channel "  \"pass_through\": {[join $stage_items {, }]},"
 puts $channel "  \"macros\": \[\n    [join $macro_items ",\n    "]\n  \],"

@@ -7,8 +7,8 @@ from pathlib import Path
 
 STUB_FILES = {
     "acq_part": ["build/flow/stub/acq_part.sv", "rtl/acq_tp_mem.sv", "rtl/acq_clock_gate.sv", "rtl/acq_reset_sync.sv"],
-    "acq_top": ["build/flow/stub/acq_top.sv", "rtl/acq_sp_mem.sv", "rtl/acq_clock_gate.sv", "rtl/acq_reset_sync.sv",
-                "rtl/acq_sync2.sv"],
+    "acq_top": ["build/flow/stub/acq_top_stubs.sv", "rtl/acq_top.sv", "rtl/top_*.sv", "rtl/fe_*.sv",
+                "rtl/acq_sp_mem.sv", "rtl/acq_clock_gate.sv", "rtl/acq_reset_sync.sv", "rtl/acq_sync2.sv"],
 }
 
 
@@ -19,7 +19,7 @@ def main():
         files = json.loads(description.read_text())["files"]
         print(f"sources: {level} from {description}", file=sys.stderr)
     else:
-        files = STUB_FILES[level]
+        files = [str(path) for pattern in STUB_FILES[level] for path in sorted(Path().glob(pattern))]
         print(f"sources: {level} from the flow stub, since {description} is missing", file=sys.stderr)
     missing = [path for path in files if not Path(path).exists()]
     if missing:

@@ -54,9 +54,10 @@ def read_stage_table(path):
 
 
 def digest_file(hasher, path, root):
+    """Hash a file of the project or its build by content, and a kit file by its path."""
     hasher.update(f"file {path}\n".encode())
     file = Path(path)
-    if file.is_file() and (root in file.resolve().parents):
+    if file.is_file() and str(file.absolute()).startswith(str(root) + "/"):
         hasher.update(file.read_bytes())
 
 
@@ -73,7 +74,7 @@ def main():
     parser.add_argument("command", nargs=argparse.REMAINDER)
     options = parser.parse_args()
     command = options.command[1:] if options.command[:1] == ["--"] else options.command
-    root = Path(os.environ["PROJECT_ROOT"]).resolve()
+    root = Path(os.environ["PROJECT_ROOT"]).absolute()
     stamps = Path(options.stamps)
     stamps.mkdir(parents=True, exist_ok=True)
 

@@ -14,6 +14,7 @@ MACROS = {
     "acq_part": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
     "acq_top": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
 }
+PARTITIONS = {"acq_top": ["acq_part"]}
 DONT_USE = "sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1"
 
 
@@ -35,8 +36,11 @@ def main():
     for macro in MACROS[level]:
         liberty.append(sram / "lib" / f"{macro}_slow_1p08V_125C.lib")
         lefs.append(sram / "lef" / f"{macro}.lef")
-    extra_liberty = os.environ.get("SYNTH_EXTRA_LIBERTY", "").split()
-    extra_lefs = os.environ.get("SYNTH_EXTRA_LEFS", "").split()
+    # Take each hardened partition as a black box, from the views of its placed database
+    for block in PARTITIONS.get(level, []):
+        views = ROOT / "build" / "flow" / block / "abstract"
+        liberty.append(views / f"{block}_slow.lib")
+        lefs.append(views / f"{block}.lef")
     sdc = ROOT / "constraints" / f"{level}_func.sdc"
     netlist = out_dir / f"{level}.v"
     environment = dict(os.environ)
@@ -44,10 +48,11 @@ def main():
         "SYNTH_TOP": level,
         "SYNTH_FILES": " ".join(str(ROOT / path) for path in files),
         "SYNTH_INCLUDE_DIRS": str(ROOT / "rtl"),
-        "SYNTH_LIBERTY": " ".join(str(path) for path in liberty + extra_liberty),
+        "SYNTH_LIBERTY": " ".join(str(path) for path in liberty),
         "SYNTH_TECH_LEF": str(PLATFORM / "lef" / "sg13g2_tech.lef"),
-        "SYNTH_LEFS": " ".join(str(path) for path in lefs + extra_lefs),
+        "SYNTH_LEFS": " ".join(str(path) for path in lefs),
         "SYNTH_DONT_USE": DONT_USE,
+        "SYNTH_BLACKBOXES": " ".join(PARTITIONS.get(level, [])),
         "SYNTH_SDC": str(sdc),
         "SYNTH_SDC_DIRS": " ".join([str(ROOT / "constraints"), "/opt/signoff", str(PLATFORM / "lib"),
                                     str(KIT / "sg13g2_stdcell" / "lib")]),

@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+"""Partition LEF and Liberty views from a saved step."""
+
+import os
+import sys
+from pathlib import Path
+
+from views import read_vars, run
+
+ROOT = Path(os.environ["PROJECT_ROOT"])
+
+
+def main():
+    level, step, results, out_dir = sys.argv[1], sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
+    out_dir.mkdir(parents=True, exist_ok=True)
+    values = read_vars(results.parents[3] / "objects" / "ihp-sg13g2" / level / "base" / "vars.sh")
+    for corner in ("slow", "fast"):
+        environment = dict(os.environ)
+        environment.update({
+            "DESIGN_NAME": level,
+            "PLATFORM_DIR": values["PLATFORM_DIR"],
+            "ABSTRACT_CORNER": corner,
+            "ABSTRACT_LIBS": values[f"{corner.upper()}_LIB_FILES"],
+            "ABSTRACT_ODB": str(results / f"{step}.odb"),
+            "ABSTRACT_SDC": str(ROOT / "constraints" / f"{level}_func.sdc"),
+            "ABSTRACT_LIB": str(out_dir / f"{level}_{corner}.lib"),
+        })
+        if corner == "slow":
+            environment["ABSTRACT_LEF"] = str(out_dir / f"{level}.lef")
+        print(f"abstract: {level} {step}, {corner} corner", flush=True)
+        run([os.environ["OPENROAD_EXE"], "-exit", "-no_init", str(ROOT / "flow" / "abstract.tcl")], environment,
+            out_dir / f"abstract_{corner}.log")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,35 @@
+# acq_top layout settings
+
+export DESIGN_NAME = acq_top
+export DESIGN_NICKNAME = acq_top
+include $(PROJECT_ROOT)/flow/common.mk
+
+# Memories and partitions
+# The partition stands as a macro, from the LEF and Liberty views of its placed database.
+export SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
+export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/acq_part/abstract
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION_VIEWS)/acq_part.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export MACRO_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/acq_part_slow.lib
+export MACRO_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/acq_part_fast.lib
+
+# Outline
+# 3,560 x 2,230 um (1.6:1) with about 20 um all round; the core's rows start on the 3.78 um row grid.
+export DIE_AREA = 0 0 3560.16 2230.2
+export CORE_AREA = 20.16 18.9 3540.0 2211.3
+export CHANNEL_HEIGHT = 29.4
+export CORRIDOR_WIDTH = 75
+export STAGE_BAND_HEIGHT = 150
+
+# Layers
+# Signals may use TopMetal2, the only layer free over the partitions; TopMetal1 and TopMetal2 carry power.
+export MAX_ROUTING_LAYER = TopMetal2
+export PDN_TCL = $(PROJECT_FLOW_DIR)/acq_top/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Scan
+# The top's own chains are 0 to 3; clk_fe flip-flops head chain 0.
+export SCAN_CHAIN_PORTS = 0 1 2 3
+export SCAN_HEAD_CLOCK = clk_fe
