@@ -1,0 +1,1 @@
+# Epsomite-ACQ reference model
