@@ -68,10 +68,13 @@ class Plan:
     def snap_y(self, y):
         return snap_down(y, self.core[1], self.row)
 
+    def snap_y_up(self, y):
+        return -snap_down(-y, -self.core[1], self.row)
+
     def macro(self, name, x, y, orientation):
         self.emit(f"place_fixed_macro {{{name}}} {x:.3f} {y:.3f} {orientation}")
 
-    def blockage(self, box, density=None, note=""):
+    def blockage(self, box, density=None, soft=False, note=""):
         x0, y0, x1, y1 = box
         x0 = max(x0, self.core[0])
         y0 = max(y0, self.core[1])
@@ -79,10 +82,26 @@ class Plan:
         y1 = min(y1, self.core[3])
         if x1 - x0 < 0.5 or y1 - y0 < 0.5:
             return
-        option = f" -max_density {density}" if density is not None else ""
+        option = f" -max_density {density}" if density is not None else " -soft" if soft else ""
         if note:
             self.emit(f"# {note}")
         self.emit(f"create_blockage -region {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}{option}")
+
+    def fence(self, name, box, members):
+        x0, y0, x1, y1 = box
+        self.emit(f"fence_group {name} {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}} "
+                  f"{{{' '.join('{' + member + '}' for member in members)}}}")
+
+    def pin_fence(self, macro, box):
+        members = self.facts["pin_cells"].get(macro, [])
+        if not members:
+            sys.exit(f"floorplan: no register takes the read data of {macro}")
+        x0, y0, x1, y1 = box
+        box = (self.snap_x(x0), self.snap_y_up(max(y0, self.core[1])), self.snap_x(x1), self.snap_y(min(y1, self.core[3])))
+        name = "pins_" + re.sub(r"\W+", "_", macro).strip("_")
+        self.emit(f"# pin channel of {macro}")
+        self.fence(name, box, members)
+        log(f"{len(members)} cells fenced at the pins of {macro}")
 
     def pin(self, name, layer, x, y):
         self.emit(f"place_edge_pin {{{name}}} {layer} {x:.3f} {y:.3f}")
@@ -138,7 +157,7 @@ def plan_partition(plan):
     y = core[1] + SRAM_CHANNEL_UM
     column = []
     for macro in reversed(grids):
-        y = plan.snap_y(y)
+        y = plan.snap_y_up(y)
         plan.macro(macro["name"], x, y, "R0")
         column.append((macro, (x, y, x + macro["width"], y + macro["height"]), "south"))
         y += macro["height"] + SRAM_CHANNEL_UM
@@ -152,8 +171,8 @@ def plan_partition(plan):
     log(f"SRAM column {column_right - core[0]:.1f} x {column_top - core[1]:.1f} um")
 
     # Keep cells off the SRAM edges
-    # A thin hard halo all round, and the pin channels at 40% density so that the read registers and the hold
-    # delay cells can sit at the pins without the placer packing the channel's mouth.
+    # A thin hard halo all round, and each pin channel fenced for the registers that take the read data and the
+    # tie cells of the unused inputs, so that these sit at the pins and other logic stays out of the channel.
     for macro, box, pin_side in column:
         x0, y0, x1, y1 = box
         plan.blockage((x0 - SRAM_HALO_UM, y0 - SRAM_HALO_UM, x1 + SRAM_HALO_UM, y1 + SRAM_HALO_UM),
@@ -162,7 +181,7 @@ def plan_partition(plan):
             channel = (x0, y0 - SRAM_CHANNEL_UM, x1, y0 - SRAM_HALO_UM)
         else:
             channel = (x0, y1 + SRAM_HALO_UM, x1, y1 + SRAM_CHANNEL_UM)
-        plan.blockage(channel, density=40, note=f"pin channel of {macro['name']}")
+        plan.pin_fence(macro["name"], channel)
 
     # Place the ports on the east edge near its north end
     # Clock and reset come first, then the inputs in the order of the data flow, the records and the scan ports.
@@ -229,10 +248,11 @@ def plan_top(plan):
     log(f"spine {spine[2] - spine[0]:.1f} um wide, channels {channel[1] - channel[0]:.1f} um tall")
 
     # Keep the channels for repeaters and clock buffers
-    # Cells there only buffer; a density limit keeps general logic from crowding them.
+    # Cells there only buffer. A soft blockage keeps global placement out of them and leaves them to the
+    # repeaters and clock buffers that later steps put in.
     for side in ("west", "east"):
         x0, x1 = (core[0], boxes["sw"][2]) if side == "west" else (boxes["se"][0], core[2])
-        plan.blockage((x0, channel[0], x1, channel[1]), density=30, note=f"{side} channel")
+        plan.blockage((x0, channel[0], x1, channel[1]), soft=True, note=f"{side} channel")
     for corner, box in boxes.items():
         x0, y0, x1, y1 = box
         plan.blockage((x0 - SRAM_HALO_UM, y0 - SRAM_HALO_UM, x1 + SRAM_HALO_UM, y1 + SRAM_HALO_UM),
@@ -255,8 +275,7 @@ def plan_top(plan):
         plan.macro(macro["name"], x, y, "R0")
         plan.blockage((x - SRAM_HALO_UM, y - SRAM_HALO_UM, x + sram_width + SRAM_HALO_UM, y + macro["height"] + SRAM_HALO_UM),
                       note=f"halo of {macro['name']}")
-        plan.blockage((x, y - SRAM_CHANNEL_UM, x + sram_width, y - SRAM_HALO_UM), density=40,
-                      note=f"pin channel of {macro['name']}")
+        plan.pin_fence(macro["name"], (x, y - SRAM_CHANNEL_UM, x + sram_width, y - SRAM_HALO_UM))
         y_top = y - SRAM_CHANNEL_UM
     corridor_box = (spine[2] - corridor, core[1], spine[2], core[3])
     log(f"snapshot SRAMs from y = {y_top + SRAM_CHANNEL_UM:.1f} um up; corridor x {corridor_box[0]:.1f} to {corridor_box[2]:.1f}")
@@ -271,8 +290,7 @@ def plan_top(plan):
         if not members:
             sys.exit(f"floorplan: no pass-through register of {stage} found")
         box = (corridor_box[0], plan.snap_y(centre - band / 2), corridor_box[2], plan.snap_y(centre + band / 2))
-        plan.emit(f"fence_group pass_{stage} {{{box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f}}} "
-                  f"{{{' '.join('{' + name + '}' for name in members)}}}")
+        plan.fence(f"pass_{stage}", box, members)
         log(f"{stage}: {len(members)} cells fenced at y = {box[1]:.1f} to {box[3]:.1f} um")
 
     # Place the ports

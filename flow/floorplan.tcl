@@ -111,6 +111,36 @@ if {[$block findBTerm pt_in_valid] ne "NULL"} {
   }
 }
 
+# Find the cells that belong at each SRAM's pins
+# The registers that take its read data, and the tie cells that hold its unused inputs.
+set pin_cell_items {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set members {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [loads_of_net $net] {
+        if {[[$load getMaster] isSequential]} {
+          lappend members [json_string [$load getName]]
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match *tie* [[[$other getInst] getMaster] getName]]} {
+          lappend members [json_string [[$other getInst] getName]]
+        }
+      }
+    }
+  }
+  lappend pin_cell_items "[json_string [$inst getName]]: \[[join [lsort -unique $members] {, }]\]"
+}
+
 # Write the facts
 set row [lindex [$block getRows] 0]
 set site [$row getSite]
@@ -126,6 +156,7 @@ puts $channel "  \"corridor_um\": [expr {[info exists ::env(CORRIDOR_WIDTH)] ? $
 puts $channel "  \"channel_um\": [expr {[info exists ::env(CHANNEL_HEIGHT)] ? $::env(CHANNEL_HEIGHT) : 0}],"
 puts $channel "  \"stage_band_um\": [expr {[info exists ::env(STAGE_BAND_HEIGHT)] ? $::env(STAGE_BAND_HEIGHT) : 0}],"
 puts $channel "  \"pass_through\": {[join $stage_items {, }]},"
+puts $channel "  \"pin_cells\": {[join $pin_cell_items {, }]},"
 puts $channel "  \"macros\": \[\n    [join $macro_items ",\n    "]\n  \],"
 puts $channel "  \"ports\": \[\n    [join $port_items ",\n    "]\n  \]"
 puts $channel "}"

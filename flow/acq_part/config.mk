@@ -12,9 +12,10 @@ export MACRO_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export MACRO_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
 # Outline
-# 1,300 x 1,080 um on the 0.48 um site and 0.42 um track grid; 279 rows of 3.78 um in the core.
-export DIE_AREA = 0 0 1300.32 1080.66
-export CORE_AREA = 10.08 11.34 1290.24 1065.96
+# Sized from the first synthesis for 52% of the core at the start (634,000 um2 of cells and SRAMs), with the
+# planned 1.2:1 shape: 1,235 x 1,026 um on the 0.48 um site and 0.42 um track grid, 265 rows of 3.78 um.
+export DIE_AREA = 0 0 1235.04 1026.06
+export CORE_AREA = 10.08 11.34 1224.96 1013.04
 export SEGMENT_BUFFER_PATTERN = seg
 
 # Layers

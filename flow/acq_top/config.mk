@@ -14,9 +14,10 @@ export MACRO_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(PART
 export MACRO_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/acq_part_fast.lib
 
 # Outline
-# 3,560 x 2,230 um (1.6:1) with about 20 um all round; the core's rows start on the 3.78 um row grid.
-export DIE_AREA = 0 0 3560.16 2230.2
-export CORE_AREA = 20.16 18.9 3540.0 2211.3
+# Two partitions of 1,235 x 1,026 um a side of a 919 um spine, a 29.4 um channel and about 20 um all round:
+# 3,430 x 2,121 um (1.62:1). The core's rows start on the 3.78 um row grid.
+export DIE_AREA = 0 0 3429.6 2121.0
+export CORE_AREA = 20.16 18.9 3409.44 2101.68
 export CHANNEL_HEIGHT = 29.4
 export CORRIDOR_WIDTH = 75
 export STAGE_BAND_HEIGHT = 150
