@@ -88,7 +88,8 @@ $(1)-place: $(1)-3_5_place_dp
 $(1)-abstract: $(1)-place
 	$(call stage,$(1)) --step abstract --after 3_5_place_dp \
 		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(constraint_files) \
-		--outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_fast.lib \
+		--outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typ.lib \
+		$(BUILD)/$(1)/abstract/$(1)_fast.lib \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)/abstract
 
 clean-$(1):

@@ -1,0 +1,58 @@
+# acq_top sign-off
+
+include = "signoff/acq_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/acq_top/synth/acq_top.v"
+def = "build/flow/acq_top/3_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top_shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Partition, from the views of its placed database
+[[macro]]
+name = "acq_part"
+lef = "build/flow/acq_part/abstract/acq_part.lef"
+lib = { slow = "build/flow/acq_part/abstract/acq_part_slow.lib", typical = "build/flow/acq_part/abstract/acq_part_typ.lib", fast = "build/flow/acq_part/abstract/acq_part_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, chains and the lockup latch are put in by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch of chain 0, where the chain passes from clk_fe to clk_core"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers pass the resets straight through, and the tester drives them in step with the scan clocks"
