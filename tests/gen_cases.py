@@ -563,6 +563,9 @@ def case_reset_core():
     for burst in bursts:
         case.notes.append(f"Burst at delay {burst.delay}, {doppler_bins(burst.doppler_hz):+.1f} bins, ID "
                           f"{burst.id_word:012X}, found with the reset THRESHOLD 0x100 and the reset seeds.")
+    case.notes.append("Both bursts sit on whole delays, because the reset seeds make the ID code the pilot code one "
+                      "chip later, so a burst between two lanes leaks its pilot into the ID correlation and loses "
+                      "most of its ID bits.")
     case.expect([Wanted(delay_range(burst.delay), bin_range(burst.doppler_hz), id_word=burst.id_word)
                  for burst in bursts])
     case.settings_note = "reset values for the last search (16 passes, THRESHOLD 0x100), noise sigma 24"
