@@ -159,12 +159,12 @@ Configuration registers
    * - 0x03
      - ``PILOT_SEED``
      - 15
-     - 0x0001
+     - 0x33DB
      - Start state of the pilot code generator. 0 is taken as 1.
    * - 0x04
      - ``ID_SEED``
      - 15
-     - 0x4000
+     - 0x02DE
      - Start state of the ID code generator. 0 is taken as 1.
    * - 0x05
      - ``RATE_BASE``
@@ -188,7 +188,8 @@ Configuration registers
      - Writing a value with bit 0 set requests a search. Nothing is stored.
 
 Bits of a written value above a register's width are ignored. A write takes effect in the cycle after word 3 is
-parsed. ``REQUANT_LEVEL`` acts on capture at once. The other settings are copied when a search request is accepted,
+parsed. A new ``REQUANT_LEVEL`` applies to every decimator output whose last sample word leaves the parser after
+word 3 of its packet. The other settings are copied when a search request is accepted,
 and a running or waiting search uses only its copies, so writes during a search take effect at the next one. A search
 request is accepted only when no search is running or waiting; otherwise it is ignored.
 
@@ -211,7 +212,8 @@ with the coefficients h = (2, 0, -8, 0, 38, 64, 38, 0, -8, 0, 2) in units of 1/1
 unity DC gain; its polyphase form applies taps 2, -8, 38, 38, -8, 2 to the odd-numbered samples and the centre tap 64
 to x[2m-4]. Each nonzero coefficient has a canonic signed-digit form of at most three digits (38 = 32 + 8 - 2), so the
 filter needs only shifts and adds, as in "A 100 uW Decimator for a 16 bit 24 kHz bandwidth Audio Delta-Sigma
-Modulator", Section IV.A. v[m] is kept at full precision (16 bits signed, |v| at most 20,320).
+Modulator", Section IV.A. v[m] is kept at full precision (16 bits signed, |v| at most 20,464, reached with a Q of
+-128).
 
 Requantizer
 ~~~~~~~~~~~
@@ -223,7 +225,23 @@ Snapshot ring
 ~~~~~~~~~~~~~
 
 Sixteen consecutive decimated samples form one 64-bit ring word. Sample i of the word (i = 0 first) sits in bits
-4i+3 to 4i: I sign, I magnitude, Q sign, Q magnitude. Counting from each capture restart, samples 16w to 16w+15 form
+4i+3 to 4i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - 4i+3
+     - 4i+2
+     - 4i+1
+     - 4i
+   * - Content
+     - I sign
+     - I magnitude
+     - Q sign
+     - Q magnitude
+
+Counting from each capture restart, samples 16w to 16w+15 form
 word w. Words are written to ring addresses 0 to 1,535 in turn and the address wraps; the write address is not reset
 by a capture restart. Ring address a is row a mod 512 of snapshot memory a / 512 (three memories of 512 words).
 
@@ -248,7 +266,8 @@ the search has been written to the report FIFO.
 The freeze is ordered with the stream. When enough words are already held, it applies to every sample word that
 leaves the parser after the word that completes the search request. Otherwise it applies to every sample word after
 the one that completes word W. No sample word before that point is lost, so the window depends only on the order of
-the stream words, not on their timing.
+the stream words, not on their timing. Capture freezes at that point even when the report FIFO has no free entry or
+the 8 cycles after reset have not passed; the first pass then waits for them.
 
 Let y[n] be the n-th sample of the window (n = 0 at delay 0), as a complex value with I and Q from {-3, -1, 1, 3}.
 
@@ -393,7 +412,11 @@ power, then the higher lane, then the lower r, then the lower bin. The pass hold
 - the peak power is at least ``THRESHOLD`` x 2048;
 - the peak is at least its lower delay neighbour and greater than its upper delay neighbour;
 - it is not on lane 0 while pass k-1 declared a detection on lane 7 (one burst between two passes is reported once,
-  even when its strongest bin or rate differs between them).
+  even when its strongest bin or rate differs between them). A declared detection counts here even when the report
+  FIFO then drops it.
+
+When the strongest record fails these rules, the pass holds no detection: the other partitions' records are not
+considered.
 
 Interpolator
 ~~~~~~~~~~~~
