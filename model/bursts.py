@@ -79,7 +79,7 @@ def saturate(values):
 
 
 # Stream words of count input samples: bursts plus Gaussian noise
-def sample_words(bursts, count, noise_sigma, rng, pilot_seed=1, id_seed=0x4000, window_start=0):
+def sample_words(bursts, count, noise_sigma, rng, pilot_seed=0x33DB, id_seed=0x02DE, window_start=0):
     signal = np.zeros(count, dtype=np.complex128)
     for burst in bursts:
         signal += burst_samples(burst, count, pilot_seed, id_seed, window_start)

@@ -164,7 +164,7 @@ def check_expectations(case, engine):
             raise AssertionError(f"{label}: done word {done:08X} gives {fields}, expected {wanted_fields}")
 
 
-def capture_words(bursts, passes, rng, pilot_seed=1, id_seed=0x4000, sigma=NOISE_SIGMA, extra_words=0):
+def capture_words(bursts, passes, rng, pilot_seed=0x33DB, id_seed=0x02DE, sigma=NOISE_SIGMA, extra_words=0):
     count = 32 * (words_needed(passes) + extra_words)
     return sample_words(bursts, count, sigma, rng, pilot_seed=pilot_seed, id_seed=id_seed,
                         window_start=16 * extra_words)
@@ -512,7 +512,7 @@ def case_reset_fe():
 
     # Search, with a mid-packet reset while it runs
     burst = Burst(delay=12.4, doppler_hz=-0.5 * bin_hz(), phase_deg=300, amplitude=14, id_word=random_id(rng))
-    case.send(capture_words([burst], 2, rng))
+    case.send(capture_words([burst], 2, rng, id_seed=0x4000))
     case.request()
     case.send(cut[:2])
     case.reset_front_end()
