@@ -81,7 +81,7 @@ $(1)-1_synth: $(1)-synth
 $(1)-floorplan: $(1)-2_4_floorplan_pdn
 $(1)-place: $(1)-3_5_place_dp
 	$(call stage,$(1)) --step place_views --after 3_5_place_dp \
-		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(constraint_files) \
+		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/views.py $(PROJECT_ROOT)/flow/place_checks.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(constraint_files) \
 		--outputs $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.png \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/views.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)
 

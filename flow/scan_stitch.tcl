@@ -270,4 +270,7 @@ foreach port_index $chain_ports cells $chains {
   puts "scan stitch: chain $port_index, $length flip-flops"
 }
 close $report
+
+# Join the new cells to the supplies
+global_connect
 puts "scan stitch: $total flip-flops in [llength $chains] chains, $head_length on the head clock, $lockups lockup latches"

@@ -67,6 +67,18 @@ def main():
         if line.startswith("FIGURE"):
             log(line)
 
+    # Check constraints, legality and supplies in each mode
+    for mode in ("func", "shift"):
+        log(f"{level} {step}: checks in {mode}")
+        checks = dict(environment)
+        checks["VIEW_MODE"] = mode
+        checks["VIEW_SDC"] = str(ROOT / "constraints" / f"{level}_{mode}.sdc")
+        run([place_and_route, "-exit", "-no_init", str(ROOT / "flow" / "place_checks.tcl")], checks,
+            out_dir / f"{step}_checks_{mode}.log")
+        for line in (out_dir / f"{step}_checks_{mode}.log").read_text().splitlines():
+            if line.startswith("place check:"):
+                log(line)
+
     # Draw the picture
     log(f"{level} {step}: picture")
     run([viewer, "-exit", "-no_init", str(ROOT / "flow" / "image.tcl")], environment, out_dir / f"{step}_image.log")

@@ -14,3 +14,16 @@ edge. It failed on both, and passed on the unchanged DEF.
 
 On the unchanged DEF the same command printed ``21 passed, 0 failed``. The chain checks were not given a bad
 input in this run.
+
+The placement step's own checks (``flow/place_checks.tcl``) were run once on the placed partition with a copy of the
+functional SDC that adds a delay on a port that does not exist. They failed as intended:
+
+.. code-block:: text
+
+    [WARNING STA-0366] port 'no_such_port' not found.
+    place check: FAIL constraint matches nothing: [WARNING STA-0366] port 'no_such_port' not found.
+    place check: bad: 1 faults
+
+Their first run on part-04 also failed on a real fault: the scan-out buffers and the lockup latch that the stitch
+script adds had no supply connections. The stitch script now runs ``global_connect`` at its end, and both modes
+then showed 0 faults.
