@@ -17,12 +17,13 @@
     "rtl/acq_part.sv",
     "rtl/search_control.sv",
     "rtl/search_bit_decision.sv",
-    "rtl/search_chip_sum.sv",
     "rtl/search_code_generator.sv",
     "rtl/search_phase_table.sv",
+    "rtl/search_word_sum.sv",
     "rtl/search_despreader.sv",
     "rtl/search_detection_format.sv",
     "rtl/search_interpolator.sv",
+    "rtl/search_chip_sum.sv",
     "rtl/search_matched_filter.sv",
     "rtl/search_merge.sv",
     "rtl/search_pass_sequencer.sv",
