@@ -3,7 +3,7 @@
 # Usage: tb/unit/search_run.sh [bench ...]   (from the repository root; default: every bench)
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/search/unit
+out=${SEARCH_OUT:-$root/build/search/unit}
 mkdir -p "$out/model"
 
 # Model the kit's clock gate behaviourally for simulation only
@@ -17,8 +17,19 @@ module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
 endmodule
 MODEL
 
-benches=${*:-"search_phase_table_tb search_code_generator_tb search_bit_decision_tb search_interpolator_tb search_matched_filter_tb search_merge_tb search_despreader_tb search_top_tb"}
-rtl="$root/rtl/acq_search.sv $(ls $root/rtl/search_*.sv | tr '\n' ' ') $root/rtl/acq_clock_gate.sv $root/rtl/acq_broadcast.sv"
+benches=${*:-"search_phase_table_tb search_code_generator_tb search_bit_decision_tb search_interpolator_tb search_matched_filter_tb search_merge_tb search_despreader_tb search_top_tb search_model_tb"}
+
+# Write the reference model's vectors for search_model_tb
+cd "$root"
+case " $benches " in
+  *" search_model_tb "*)
+    echo "== search_model_tb: writing the model's vectors"
+    python3 "$root/tb/unit/search_model_vectors.py" "$out/vectors" || exit 1
+    ;;
+esac
+# SEARCH_RTL points at another copy of the search RTL, such as one with a fault put in
+rtl_dir=${SEARCH_RTL:-$root/rtl}
+rtl="$rtl_dir/acq_search.sv $(ls $rtl_dir/search_*.sv | tr '\n' ' ') $root/rtl/acq_clock_gate.sv $rtl_dir/acq_broadcast.sv"
 failed=0
 for bench in $benches; do
   echo "== $bench: building"
