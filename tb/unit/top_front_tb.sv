@@ -1,0 +1,678 @@
+// Front end integration test, the bench in place of acq_search
+`timescale 1ns/1ps
+
+module top_front_tb;
+
+  logic         clk_core = 1'b0;
+  logic         clk_fe = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_fe_n = 1'b1;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         core_rst_n;
+  logic         stream_core_rst_n;
+  logic         stream_fe_rst_n;
+  logic         stream_live;
+  logic         core_live_fe;
+  logic [15:0]  fe_data = '0;
+  logic         fe_valid = 1'b0;
+  logic         fe_ready;
+  logic [31:0]  rpt_data;
+  logic         rpt_valid;
+  logic         rpt_ready = 1'b1;
+  logic         search_request;
+  logic [11:0]  cfg_passes;
+  logic [20:0]  cfg_threshold;
+  logic [14:0]  cfg_pilot_seed;
+  logic [14:0]  cfg_id_seed;
+  logic [15:0]  cfg_rate_base;
+  logic [15:0]  cfg_rate_step;
+  logic         search_waiting = 1'b0;
+  logic [10:0]  words_needed = '0;
+  logic         ring_frozen;
+  logic [10:0]  ring_write_addr;
+  logic         ring_read_enable = 1'b0;
+  logic [10:0]  ring_read_addr = '0;
+  logic [63:0]  ring_read_data;
+  logic         detection_valid = 1'b0;
+  logic [159:0] detection_words = '0;
+  logic         search_done = 1'b0;
+  logic [2:0]   snap_enable;
+  logic         snap_write;
+  logic [8:0]   snap_row;
+  logic [63:0]  snap_write_data;
+  logic [63:0]  snap0_read_data;
+  logic [63:0]  snap1_read_data;
+  logic [63:0]  snap2_read_data;
+
+  top_resets u_resets (
+    .clk_core          (clk_core),
+    .clk_fe            (clk_fe),
+    .rst_core_n        (rst_core_n),
+    .rst_fe_n          (rst_fe_n),
+    .test_mode         (test_mode),
+    .core_rst_n        (core_rst_n),
+    .stream_core_rst_n (stream_core_rst_n),
+    .stream_fe_rst_n   (stream_fe_rst_n),
+    .stream_live       (stream_live),
+    .core_live_fe      (core_live_fe)
+  );
+
+  top_front dut (
+    .clk_core          (clk_core),
+    .clk_fe            (clk_fe),
+    .core_rst_n        (core_rst_n),
+    .stream_core_rst_n (stream_core_rst_n),
+    .stream_fe_rst_n   (stream_fe_rst_n),
+    .stream_live       (stream_live),
+    .core_live_fe      (core_live_fe),
+    .scan_en           (scan_en),
+    .fe_data           (fe_data),
+    .fe_valid          (fe_valid),
+    .fe_ready          (fe_ready),
+    .rpt_data          (rpt_data),
+    .rpt_valid         (rpt_valid),
+    .rpt_ready         (rpt_ready),
+    .search_request    (search_request),
+    .cfg_passes        (cfg_passes),
+    .cfg_threshold     (cfg_threshold),
+    .cfg_pilot_seed    (cfg_pilot_seed),
+    .cfg_id_seed       (cfg_id_seed),
+    .cfg_rate_base     (cfg_rate_base),
+    .cfg_rate_step     (cfg_rate_step),
+    .search_waiting    (search_waiting),
+    .words_needed      (words_needed),
+    .ring_frozen       (ring_frozen),
+    .ring_write_addr   (ring_write_addr),
+    .ring_read_enable  (ring_read_enable),
+    .ring_read_addr    (ring_read_addr),
+    .ring_read_data    (ring_read_data),
+    .detection_valid   (detection_valid),
+    .detection_words   (detection_words),
+    .search_done       (search_done),
+    .snap_enable       (snap_enable),
+    .snap_write        (snap_write),
+    .snap_row          (snap_row),
+    .snap_write_data   (snap_write_data),
+    .snap0_read_data   (snap0_read_data),
+    .snap1_read_data   (snap1_read_data),
+    .snap2_read_data   (snap2_read_data)
+  );
+
+  acq_sp_mem u_snap0 (
+    .clk          (clk_core),
+    .enable       (snap_enable[0]),
+    .write_enable (snap_write),
+    .addr         (snap_row),
+    .write_data   (snap_write_data),
+    .read_data    (snap0_read_data)
+  );
+
+  acq_sp_mem u_snap1 (
+    .clk          (clk_core),
+    .enable       (snap_enable[1]),
+    .write_enable (snap_write),
+    .addr         (snap_row),
+    .write_data   (snap_write_data),
+    .read_data    (snap1_read_data)
+  );
+
+  acq_sp_mem u_snap2 (
+    .clk          (clk_core),
+    .enable       (snap_enable[2]),
+    .write_enable (snap_write),
+    .addr         (snap_row),
+    .write_data   (snap_write_data),
+    .read_data    (snap2_read_data)
+  );
+
+  always #4.1665 clk_core = ~clk_core;
+  always #16.276 clk_fe = ~clk_fe;
+
+  int errors = 0;
+  int searches_checked = 0;
+  int window_words_checked = 0;
+  int report_words_checked = 0;
+
+  // ---------------------------------------------------------------- reference model, in stream order
+
+  int          model_passes;
+  int          model_level;
+  bit          model_waiting;
+  bit          model_closed;
+  bit          model_report_full;
+  int          model_needed;
+  int          model_held;
+  int          model_dropped;
+  int          model_cuts;
+  int          model_state;
+  logic [6:0]  model_addr;
+  logic [20:0] model_value;
+  int          model_write_addr;
+  logic [63:0] model_ring [1536];
+  int          history_i [$];
+  int          history_q [$];
+  logic [63:0] assembling;
+  int          assembled;
+
+  function automatic int tap(input int k);
+    case (k)
+      0, 10:   return 2;
+      2, 8:    return -8;
+      4, 6:    return 38;
+      5:       return 64;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic int filter(input bit in_phase);
+    int total;
+    int newest;
+    total = 0;
+    newest = history_i.size() - 1;
+    for (int k = 0; k < 11; k++) begin
+      if (newest - k >= 0) begin
+        total += tap(k) * (in_phase ? history_i[newest - k] : history_q[newest - k]);
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic logic [1:0] requantize(input int value);
+    int magnitude;
+    magnitude = (value < 0) ? -value : value;
+    return {value < 0, magnitude >= model_level};
+  endfunction
+
+  function automatic int words_for(input int passes);
+    int clamped;
+    clamped = (passes == 0) ? 1 : (passes > 2048) ? 2048 : passes;
+    return (clamped + 1) / 2 + 512;
+  endfunction
+
+  task automatic model_restart();
+    history_i.delete();
+    history_q.delete();
+    assembled = 0;
+    model_held = 0;
+  endtask
+
+  task automatic model_reset();
+    model_restart();
+    model_passes = 16;
+    model_level = 2048;
+    model_waiting = 1'b0;
+    model_closed = 1'b0;
+    model_report_full = 1'b0;
+    model_dropped = 0;
+    model_cuts = 0;
+    model_state = 0;
+    model_write_addr = 0;
+  endtask
+
+  task automatic model_sample(input logic [15:0] word);
+    int value_i;
+    int value_q;
+    if (model_closed) begin
+      if (model_dropped < 4095) begin
+        model_dropped++;
+      end
+      return;
+    end
+    history_i.push_back($signed(word[15:8]));
+    history_q.push_back($signed(word[7:0]));
+    if (history_i.size() % 2 == 0) begin
+      value_i = filter(1'b1);
+      value_q = filter(1'b0);
+      assembling[4 * assembled +: 4] = {requantize(value_i), requantize(value_q)};
+      assembled++;
+      if (assembled == 16) begin
+        model_ring[model_write_addr] = assembling;
+        model_write_addr = (model_write_addr + 1) % 1536;
+        assembled = 0;
+        if (model_held < 1536) begin
+          model_held++;
+        end
+        if (model_waiting && !model_report_full && model_held >= model_needed) begin
+          model_closed = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic model_packet_word(input logic [15:0] word);
+    if (word[7]) begin
+      if (model_state != 0 && model_cuts < 255) begin
+        model_cuts++;
+      end
+      model_state = 1;
+      model_addr = word[6:0];
+    end else if (model_state != 0) begin
+      model_value = {model_value[13:0], word[6:0]};
+      if (model_state == 3) begin
+        model_state = 0;
+        case (model_addr)
+          7'h01: model_passes = model_value[11:0];
+          7'h07: model_level = model_value[15:0];
+          7'h08: begin
+            if (model_value[0] && !model_waiting && !model_closed) begin
+              model_waiting = 1'b1;
+              model_needed = words_for(model_passes);
+              model_dropped = 0;
+              if (!model_report_full && model_held >= model_needed) begin
+                model_closed = 1'b1;
+              end
+            end
+          end
+          default: ;
+        endcase
+      end else begin
+        model_state++;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- stream driver
+
+  logic [15:0] stream_queue [$];
+  int          valid_percent = 100;
+  int          sent_words = 0;
+
+  task automatic send(input logic [15:0] word);
+    stream_queue.push_back(word);
+    if (word[15:8] == 8'h80) begin
+      model_packet_word(word);
+    end else begin
+      model_sample(word);
+    end
+  endtask
+
+  task automatic send_samples(input int count);
+    logic [7:0] sample_i;
+    repeat (count) begin
+      do begin
+        sample_i = 8'($urandom);
+      end while (sample_i == 8'h80);
+      send({sample_i, 8'($urandom)});
+    end
+  endtask
+
+  task automatic send_packet(input logic [6:0] addr, input logic [20:0] value, input int samples_between);
+    send({8'h80, 1'b1, addr});
+    for (int word = 0; word < 3; word++) begin
+      send_samples(samples_between);
+      send({8'h80, 1'b0, value[20 - 7 * word -: 7]});
+    end
+  endtask
+
+  always @(negedge clk_fe) begin
+    if (stream_queue.size() != 0 && $urandom_range(99) < valid_percent) begin
+      fe_valid = 1'b1;
+      fe_data = stream_queue[0];
+    end else begin
+      fe_valid = 1'b0;
+    end
+  end
+
+  always @(posedge clk_fe) begin
+    if (fe_valid && fe_ready) begin
+      void'(stream_queue.pop_front());
+      sent_words++;
+    end
+  end
+
+  // Wait until every word has left the parser
+  task automatic wait_stream_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 20) begin
+      @(posedge clk_core);
+      if (stream_queue.size() == 0 && !fe_valid && !dut.word_valid && !dut.received_valid
+          && dut.fifo_fill == 4'd0) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------- acq_search stand-in
+
+  int          answer_latency = 1;
+  int          request_countdown = 0;
+  bit          bench_running = 1'b0;
+  int          accepted_requests = 0;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      search_waiting <= 1'b0;
+      bench_running <= 1'b0;
+      request_countdown = 0;
+    end else begin
+      if (search_request && !search_waiting && !bench_running && request_countdown == 0) begin
+        request_countdown = answer_latency;
+        words_needed <= 11'(words_for(cfg_passes));
+        accepted_requests++;
+      end
+      if (request_countdown > 0) begin
+        request_countdown--;
+        if (request_countdown == 0) begin
+          search_waiting <= 1'b1;
+        end
+      end
+      if (ring_frozen && search_waiting) begin
+        search_waiting <= 1'b0;
+        bench_running <= 1'b1;
+      end
+      if (search_done) begin
+        bench_running <= 1'b0;
+      end
+    end
+  end
+
+  // Reads with their data two cycles later
+  logic [63:0] read_expected [$];
+  int          read_pipe [$];
+
+  task automatic read_window(input int words);
+    int start;
+    int addr;
+    start = (int'(ring_write_addr) + 1536 - words) % 1536;
+    if (int'(ring_write_addr) != model_write_addr) begin
+      $display("FAIL ring_write_addr %0d, model %0d", ring_write_addr, model_write_addr);
+      errors++;
+    end
+    for (int index = 0; index < words + 2; index++) begin
+      @(posedge clk_core);
+      #0.1;
+      if (read_pipe.size() == 2) begin
+        if (read_pipe[0] >= 0) begin
+          if (ring_read_data !== model_ring[read_pipe[0]]) begin
+            if (errors < 20) begin
+              $display("FAIL window word %0d at ring address %0d: %h, model %h", index - 2, read_pipe[0],
+                       ring_read_data, model_ring[read_pipe[0]]);
+            end
+            errors++;
+          end
+          window_words_checked++;
+        end
+        void'(read_pipe.pop_front());
+      end
+      if (index < words) begin
+        addr = (start + index) % 1536;
+        ring_read_enable = 1'b1;
+        ring_read_addr = 11'(addr);
+        read_pipe.push_back(addr);
+      end else begin
+        ring_read_enable = 1'b0;
+        read_pipe.push_back(-1);
+      end
+    end
+    read_pipe.delete();
+    ring_read_enable = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------- reports
+
+  logic [31:0] report_expected [$];
+
+  always @(posedge clk_core) begin
+    if (rpt_valid && rpt_ready) begin
+      if (report_expected.size() == 0) begin
+        $display("FAIL report word %h with none expected at %0t", rpt_data, $time);
+        errors++;
+      end else begin
+        if (rpt_data !== report_expected[0]) begin
+          $display("FAIL report word %h, expected %h at %0t", rpt_data, report_expected[0], $time);
+          errors++;
+        end
+        void'(report_expected.pop_front());
+        report_words_checked++;
+      end
+    end
+  end
+
+  task automatic pulse_detection();
+    @(negedge clk_core);
+    detection_words = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    detection_valid = 1'b1;
+    for (int word = 0; word < 5; word++) begin
+      report_expected.push_back(detection_words[32 * word +: 32]);
+    end
+    @(negedge clk_core);
+    detection_valid = 1'b0;
+    repeat (10) @(negedge clk_core);
+  endtask
+
+  // Run a frozen search: check the window, send detections, end it and check the done word
+  task automatic run_search(input int detections);
+    int cycles;
+    cycles = 0;
+    while (!(ring_frozen && bench_running) && cycles < 400000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!ring_frozen) begin
+      $display("FAIL the ring never froze");
+      errors++;
+      return;
+    end
+    if (!model_closed) begin
+      $display("FAIL the ring froze where the model did not");
+      errors++;
+    end
+    wait_stream_idle();
+    read_window(model_needed);
+    repeat (detections) begin
+      pulse_detection();
+    end
+    @(negedge clk_core);
+    search_done = 1'b1;
+    report_expected.push_back({4'hF, 8'd0, 12'(model_dropped), 8'(model_cuts)});
+    @(negedge clk_core);
+    search_done = 1'b0;
+    model_closed = 1'b0;
+    model_waiting = 1'b0;
+    model_restart();
+    repeat (3) @(posedge clk_core);
+    #0.1;
+    if (ring_frozen) begin
+      $display("FAIL the ring is still frozen after the done word");
+      errors++;
+    end
+    searches_checked++;
+  endtask
+
+  task automatic expect_open(input string where);
+    if (ring_frozen || dut.u_capture.capture_closed) begin
+      $display("FAIL capture closed %s", where);
+      errors++;
+    end
+  endtask
+
+  // Four-state check of every control output
+  task automatic check_known(input string when);
+    $display("top_front: control outputs known %s", when);
+    if ($isunknown({fe_ready, rpt_valid, rpt_data, search_request, cfg_passes, cfg_threshold, cfg_pilot_seed,
+                    cfg_id_seed, cfg_rate_base, cfg_rate_step, ring_frozen, ring_write_addr, snap_enable,
+                    snap_write, snap_row})) begin
+      $display("FAIL a control output is unknown %s", when);
+      errors++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- cases
+
+  initial begin
+    model_reset();
+    #1;
+    rst_core_n = 1'b0;
+    rst_fe_n = 1'b0;
+    #100;
+    check_known("in reset");
+    rst_core_n = 1'b1;
+    rst_fe_n = 1'b1;
+    repeat (10) @(posedge clk_core);
+    check_known("after reset");
+
+    $display("top_front: a search with enough words held freezes after its request word");
+    send_packet(7'h01, 21'd1, 0);
+    send_samples(530 * 32 + 11);
+    send_packet(7'h07, 21'd700, 3);
+    send_samples(60 * 32 + 7);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(150);
+    run_search(2);
+
+    $display("top_front: a search that waits freezes after the sample that completes word W");
+    answer_latency = 5;
+    send_packet(7'h01, 21'd16, 0);
+    send_packet(7'h08, 21'd3, 2);
+    send({8'h80, 1'b1, 7'h02});
+    send_samples(5);
+    send_packet(7'h02, 21'h1234, 4);
+    send_samples(520 * 32 + 333);
+    run_search(1);
+
+    // The sample after the request completes a word if it is let in, and it waits at the FIFO head
+    // until search_waiting rises, so it meets the freeze in the same cycle.
+    $display("top_front: request answered late, the sample after it meets the freeze, drops saturate");
+    answer_latency = 7;
+    valid_percent = 100;
+    send_packet(7'h01, 21'd0, 0);
+    send_samples(600 * 32 + 31);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(4200);
+    run_search(0);
+
+    $display("top_front: a request during a search is ignored");
+    answer_latency = 1;
+    send_packet(7'h01, 21'd4095, 0);
+    send_samples(1536 * 32 + 40);
+    wait_stream_idle();
+    if (dut.u_capture.held_words != 11'd1536) begin
+      $display("FAIL held words %0d, expected 1536", dut.u_capture.held_words);
+      errors++;
+    end
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(50);
+    wait_stream_idle();
+    send_packet(7'h01, 21'd1, 0);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(20);
+    wait_stream_idle();
+    if (accepted_requests != 4) begin
+      $display("FAIL %0d requests accepted, expected 4", accepted_requests);
+      errors++;
+    end
+    run_search(3);
+
+    $display("top_front: a clk_fe reset while a search waits restarts capture");
+    valid_percent = 70;
+    send_packet(7'h01, 21'd16, 0);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(300 * 32 + 17);
+    send({8'h80, 1'b1, 7'h07});
+    send({8'h80, 1'b0, 7'h00});
+    wait_stream_idle();
+    #13;
+    rst_fe_n = 1'b0;
+    if (model_state != 0 && model_cuts < 255) begin
+      model_cuts++;
+    end
+    model_state = 0;
+    model_restart();
+    #200;
+    rst_fe_n = 1'b1;
+    repeat (50) @(posedge clk_core);
+    if (dut.u_capture.held_words != 11'd0 || !search_waiting) begin
+      $display("FAIL capture did not restart, or the search stopped waiting");
+      errors++;
+    end
+    send({8'h80, 1'b0, 7'h01});
+    send({8'h80, 1'b0, 7'h02});
+    send_samples(520 * 32 + 90);
+    run_search(1);
+
+    $display("top_front: a full report FIFO holds the freeze back");
+    rpt_ready = 1'b0;
+    valid_percent = 100;
+    send_packet(7'h01, 21'd1, 0);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(513 * 32 + 3);
+    run_search(3);
+    if (dut.report_has_free) begin
+      $display("FAIL report FIFO not full");
+      errors++;
+    end
+    // The freeze then waits for a free entry, which comes here with the stream idle
+    model_report_full = 1'b1;
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(514 * 32);
+    wait_stream_idle();
+    repeat (100) @(posedge clk_core);
+    expect_open("with the report FIFO full");
+    rpt_ready = 1'b1;
+    model_report_full = 1'b0;
+    model_closed = 1'b1;
+    run_search(0);
+    send_samples(40);
+
+    $display("top_front: a clk_core reset in a running search");
+    send_packet(7'h01, 21'd2, 0);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(514 * 32);
+    while (!(ring_frozen && bench_running)) begin
+      @(posedge clk_core);
+    end
+    rpt_ready = 1'b0;
+    pulse_detection();
+    #7;
+    rst_core_n = 1'b0;
+    #0.5;
+    if (rpt_valid !== 1'b0 || fe_ready !== 1'b0 || ring_frozen !== 1'b0) begin
+      $display("FAIL rpt_valid, fe_ready or ring_frozen high in reset");
+      errors++;
+    end
+    report_expected.delete();
+    stream_queue.delete();
+    model_reset();
+    #300;
+    rst_core_n = 1'b1;
+    rpt_ready = 1'b1;
+    repeat (30) @(posedge clk_core);
+    if (cfg_passes !== 12'd16 || cfg_threshold !== 21'h100 || cfg_pilot_seed !== 15'h1 || cfg_id_seed !== 15'h4000
+        || cfg_rate_base !== 16'd0 || cfg_rate_step !== 16'd0 || dut.requant_level !== 16'd2048) begin
+      $display("FAIL configuration not at its reset values");
+      errors++;
+    end
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(520 * 32 + 64);
+    run_search(1);
+
+    wait_stream_idle();
+    repeat (50) @(posedge clk_core);
+    if (report_expected.size() != 0) begin
+      $display("FAIL %0d report words missing", report_expected.size());
+      errors++;
+    end
+    $finish;
+  end
+
+  initial begin
+    #300ms;
+    $display("FAIL watchdog");
+    $finish;
+  end
+
+  final begin
+    $display("top_front: %0d searches, %0d window words and %0d report words checked, %0d stream words sent",
+             searches_checked, window_words_checked, report_words_checked, sent_words);
+    if (errors == 0 && searches_checked == 8) begin
+      $display("TEST PASS top_front");
+    end else begin
+      $display("TEST FAIL top_front (%0d errors)", errors);
+    end
+  end
+
+endmodule

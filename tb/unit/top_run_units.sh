@@ -1,0 +1,53 @@
+#!/bin/bash
+# Unit tests of the top's front end, report sender and pass-through
+
+set -u
+cd "$(dirname "$0")/../.."
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+memory="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+work=build/front/unit
+mkdir -p "$work"
+
+# Test name and its design files
+tests=(
+  "top_passthrough_tb|top_passthrough acq_clock_gate"
+  "top_report_tb|top_report acq_clock_gate"
+  "fe_parser_tb|fe_parser top_config acq_clock_gate"
+  "fe_halfband_tb|fe_halfband fe_ring_writer acq_clock_gate"
+  "fe_stream_tb|top_resets fe_receiver fe_fifo acq_reset_sync acq_sync2 acq_clock_gate"
+  "top_front_tb|top_front top_resets fe_receiver fe_fifo fe_parser top_config fe_capture fe_halfband fe_ring_writer
+                top_snapshot top_report acq_reset_sync acq_sync2 acq_clock_gate acq_sp_mem"
+)
+
+passed=0
+failed=0
+for entry in "${tests[@]}"; do
+  name=${entry%%|*}
+  files=""
+  for module in ${entry#*|}; do
+    files="$files rtl/$module.sv"
+  done
+
+  # Compile with the kit's cell and memory models, then run
+  echo "running $name"
+  if ! iverilog -g2012 -DFUNCTIONAL -o "$work/$name" "tb/unit/$name.sv" $files $cells $memory -s "$name" \
+       > "$work/$name.compile.log" 2>&1; then
+    echo "FAIL $name: compile error, see $work/$name.compile.log"
+    failed=$((failed + 1))
+    continue
+  fi
+  timeout 600 vvp -n "$work/$name" > "$work/$name.log" 2>&1
+  grep -E "^(FAIL|TEST)" "$work/$name.log" | head -20
+  if tail -n 5 "$work/$name.log" | grep -q "^TEST PASS ${name%_tb}\$"; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: no TEST PASS line, see $work/$name.log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
