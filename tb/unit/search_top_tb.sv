@@ -186,6 +186,7 @@ module search_top_tb;
   int           done_cycle;
   int           frozen_cycle;
   int           detections_seen;
+  int           next_record;
   bit           searching;
 
   // Check every sum at the partitions against the specification's segment sum
@@ -253,7 +254,7 @@ module search_top_tb;
           errors++;
         end
       end
-    end else if (rst_n && (part_first || part_last)) begin
+    end else if (rst_n && !part_start && (part_first || part_last)) begin
       $display("cycle %0d: pass flag without pass_start", cycle);
       errors++;
     end
@@ -294,7 +295,6 @@ module search_top_tb;
     end
   end
 
-  int next_record;
 
   // Check each detection against the expected words and the spacing of the pulses
   always @(posedge clk) begin
@@ -550,6 +550,97 @@ module search_top_tb;
     #1;
   endtask
 
+  // Reset in the middle of a search: everything returns idle and no pulse follows
+  task automatic reset_in_search();
+    int quiet;
+    passes = 8;
+    cfg_passes = 12'd8;
+    search_request = 1'b1;
+    @(posedge clk);
+    #1;
+    search_request = 1'b0;
+    repeat (5) @(posedge clk);
+    #1;
+    ring_write_addr = 11'd700;
+    ring_frozen = 1'b1;
+    repeat (2500) @(posedge clk);
+    #1;
+    rst_n = 1'b0;
+    ring_frozen = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    if (search_waiting || ss_valid || pass_start || ring_read_enable || detection_valid || search_done) begin
+      $display("reset: outputs not idle");
+      errors++;
+    end
+    rst_n = 1'b1;
+
+    // The first pass waits 8 cycles after the release, even when the ring is frozen at once
+    search_request = 1'b1;
+    @(posedge clk);
+    #1;
+    search_request = 1'b0;
+    ring_frozen = 1'b1;
+    quiet = 0;
+    while (!ring_read_enable && quiet < 40) begin
+      @(posedge clk);
+      #1;
+      quiet++;
+    end
+    if (quiet < 8 || quiet >= 40) begin
+      $display("reset: first read %0d cycles after the release", quiet + 1);
+      errors++;
+    end
+    rst_n = 1'b0;
+    ring_frozen = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+
+    // Nothing moves while idle
+    quiet = 0;
+    repeat (3000) begin
+      @(posedge clk);
+      #1;
+      if (search_waiting || ss_valid || pass_start || ring_read_enable || detection_valid || search_done) begin
+        quiet++;
+      end
+    end
+    if (quiet != 0) begin
+      $display("reset: %0d busy cycles while idle", quiet);
+      errors++;
+    end
+    $display("search_top_tb: reset in mid-search, then a request with the ring frozen at once, %0d errors", errors);
+  endtask
+
+  // SEARCH_PASSES of 0 is taken as 1, above 2048 as 2048
+  logic [11:0] cfg_passes_probe [6] = '{12'd0, 12'd1, 12'd2, 12'd2048, 12'd2049, 12'd4095};
+  logic [10:0] words_probe [6] = '{11'd513, 11'd513, 11'd513, 11'd1536, 11'd1536, 11'd1536};
+
+  task automatic check_clamps();
+    foreach (cfg_passes_probe[i]) begin
+      cfg_passes = cfg_passes_probe[i];
+      search_request = 1'b1;
+      @(posedge clk);
+      #1;
+      search_request = 1'b0;
+      repeat (2) @(posedge clk);
+      #1;
+      if (!search_waiting || words_needed !== words_probe[i]) begin
+        $display("passes %0d: waiting %b, words_needed %0d, expected %0d", cfg_passes_probe[i], search_waiting,
+                 words_needed, words_probe[i]);
+        errors++;
+      end
+      rst_n = 1'b0;
+      @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      @(posedge clk);
+      #1;
+    end
+    $display("search_top_tb: SEARCH_PASSES 0, 1, 2, 2048, 2049 and 4095, %0d errors", errors);
+  endtask
+
   //--------------------------------------------------------------------------------------------
 
   initial begin
@@ -578,6 +669,10 @@ module search_top_tb;
     run_search(6, 2, "lane 7 then lane 0");
     run_search(5, 0, "random records");
     run_search(3, 1, "three passes");
+    reset_in_search();
+    run_search(2, 1, "after a reset in mid-search");
+    check_clamps();
+    run_search(4, 1, "after the clamped settings");
 
     $display("search_top_tb: %0d errors", errors);
     if (errors == 0) begin
