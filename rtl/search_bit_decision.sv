@@ -13,30 +13,37 @@ module search_bit_decision (
   output logic        bit_value
 );
 
-  logic        operand_clk;
   logic        run_clk;
+  logic        sum_clk;
   logic        active;
   logic [2:0]  step;
-  logic [18:0] multiplicand_i;
-  logic [18:0] multiplicand_q;
+  logic        summing;
+  logic [2:0]  sum_step;
+  logic [24:0] held_product;
+  logic [18:0] multiplicand;
+  logic [18:0] next_multiplicand;
+  logic        signed_digit;
   logic [39:0] digits;
   logic [38:0] accumulator;
-  logic [18:0] multiplicand;
   logic [5:0]  digit;
   logic [24:0] product;
   logic [38:0] scaled;
   logic [38:0] next_accumulator;
 
-  // Sequence eight steps after each load
+  // Sequence eight multiply steps after each load, each summed a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       step <= '0;
+      summing <= 1'b0;
+      sum_step <= '0;
       bit_valid <= 1'b0;
       bit_value <= 1'b0;
     end else begin
-      bit_valid <= active & (step == 3'd7);
-      if (active && step == 3'd7) begin
+      summing <= active;
+      sum_step <= step;
+      bit_valid <= summing & (sum_step == 3'd7);
+      if (summing && sum_step == 3'd7) begin
         bit_value <= next_accumulator[38];
       end
       if (load) begin
@@ -49,19 +56,8 @@ module search_bit_decision (
     end
   end
 
-  // Hold Id and interleave the five-bit digits of Pl, most significant first
-  acq_clock_gate u_operand_gate (
-    .clk       (clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    multiplicand_i <= id_i;
-    multiplicand_q <= id_q;
-  end
-
+  // Hold Id, swapping I and Q every step, and interleave the five-bit digits of Pl, most significant first
+  // The swap keeps a mux off the multiplier's inputs.
   acq_clock_gate u_run_gate (
     .clk       (clk),
     .enable    (load | active),
@@ -71,31 +67,47 @@ module search_bit_decision (
 
   always_ff @(posedge run_clk) begin
     if (load) begin
+      multiplicand <= id_i;
+      next_multiplicand <= id_q;
+      signed_digit <= 1'b1;
       digits <= {pilot_i[18], pilot_i[18:15], pilot_q[18], pilot_q[18:15], pilot_i[14:10], pilot_q[14:10],
                  pilot_i[9:5], pilot_q[9:5], pilot_i[4:0], pilot_q[4:0]};
     end else begin
+      multiplicand <= next_multiplicand;
+      next_multiplicand <= multiplicand;
+      signed_digit <= (step == 3'd0);
       digits <= {digits[34:0], 5'b00000};
-      accumulator <= next_accumulator;
     end
+    held_product <= product;
+  end
+
+  acq_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (summing),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    accumulator <= next_accumulator;
   end
 
   // Form Id_I Pl_I + Id_Q Pl_Q in Horner's order with one 19 x 6 multiplier
   // Even steps take the I digit and scale the sum by 32, odd steps add the Q digit.
   // Only the first two digits are signed.
-  assign multiplicand = step[0] ? multiplicand_q : multiplicand_i;
-  assign digit = {(step[2:1] == 2'd0) & digits[39], digits[39:35]};
+  assign digit = {signed_digit & digits[39], digits[39:35]};
   assign product = $signed(multiplicand) * $signed(digit);
 
   always_comb begin
-    if (step == 3'd0) begin
+    if (sum_step == 3'd0) begin
       scaled = '0;
-    end else if (!step[0]) begin
+    end else if (!sum_step[0]) begin
       scaled = {accumulator[33:0], 5'b00000};
     end else begin
       scaled = accumulator;
     end
   end
 
-  assign next_accumulator = scaled + {{14{product[24]}}, product};
+  assign next_accumulator = scaled + {{14{held_product[24]}}, held_product};
 
 endmodule

@@ -40,7 +40,10 @@ module search_interpolator (
   logic        flat;
   logic        finish;
   logic [7:0]  magnitude;
-  logic [8:0]  offset;
+  logic        delay_negative;
+  logic [7:0]  delay_magnitude;
+  logic        doppler_negative;
+  logic [7:0]  doppler_magnitude;
 
   // Delay first, then Doppler
   assign lower = doppler_pass ? doppler_lower : delay_lower;
@@ -94,7 +97,8 @@ module search_interpolator (
     end
   end
 
-  assign offset = negative ? -{1'b0, magnitude} : {1'b0, magnitude};
+  assign delay_offset = delay_negative ? -{1'b0, delay_magnitude} : {1'b0, delay_magnitude};
+  assign doppler_offset = doppler_negative ? -{1'b0, doppler_magnitude} : {1'b0, doppler_magnitude};
 
   // Step through both offsets
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,10 +152,12 @@ module search_interpolator (
 
     // Hold each offset until the next detection
     if (step >= CLAMP && finish && !doppler_pass) begin
-      delay_offset <= offset;
+      delay_negative <= negative;
+      delay_magnitude <= magnitude;
     end
     if (step >= CLAMP && finish && doppler_pass) begin
-      doppler_offset <= offset;
+      doppler_negative <= negative;
+      doppler_magnitude <= magnitude;
     end
   end
 

@@ -55,11 +55,15 @@ module search_matched_filter (
   logic        active;
   logic        emit;
   logic [2:0]  step;
+  logic        summing;
+  logic [2:0]  sum_step;
   logic [4:0]  segment;
   logic [3:0]  split;
   logic [15:0] before_split;
   logic [6:0]  part_i;
   logic [6:0]  part_q;
+  logic [6:0]  held_part_i;
+  logic [6:0]  held_part_q;
   logic [10:0] segment_sum_i;
   logic [10:0] segment_sum_q;
 
@@ -89,14 +93,14 @@ module search_matched_filter (
 
   acq_clock_gate u_run_gate (
     .clk       (clk),
-    .enable    (active),
+    .enable    (summing),
     .scan_en   (scan_en),
     .gated_clk (run_clk)
   );
 
   acq_clock_gate u_emit_gate (
     .clk       (clk),
-    .enable    (active & emit),
+    .enable    (summing & emit),
     .scan_en   (scan_en),
     .gated_clk (emit_clk)
   );
@@ -166,7 +170,17 @@ module search_matched_filter (
     end
   end
 
-  // Track the boundary runs
+  // Track the boundary runs, each lane summed a cycle after its part
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summing <= 1'b0;
+      sum_step <= '0;
+    end else begin
+      summing <= active;
+      sum_step <= step;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -196,12 +210,14 @@ module search_matched_filter (
     held_magnitude_q <= magnitude_q[14:0];
   end
 
-  // Shift the chips one lane a cycle
+  // Shift the chips one lane a cycle and hold each lane's part
   always_ff @(posedge shift_clk) begin
     if (boundary_load) begin
       held_chips <= window;
     end else begin
       held_chips <= {held_chips[21:0], 1'b0};
+      held_part_i <= part_i;
+      held_part_q <= part_q;
     end
   end
 
@@ -234,10 +250,10 @@ module search_matched_filter (
     .sum            (part_q)
   );
 
-  assign segment_sum_i = {queue_i[step], 1'b0} - {{4{previous_part_i[0][6]}}, previous_part_i[0]}
-                       + {{4{part_i[6]}}, part_i};
-  assign segment_sum_q = {queue_q[step], 1'b0} - {{4{previous_part_q[0][6]}}, previous_part_q[0]}
-                       + {{4{part_q[6]}}, part_q};
+  assign segment_sum_i = {queue_i[sum_step], 1'b0} - {{4{previous_part_i[0][6]}}, previous_part_i[0]}
+                       + {{4{held_part_i[6]}}, held_part_i};
+  assign segment_sum_q = {queue_q[sum_step], 1'b0} - {{4{previous_part_q[0][6]}}, previous_part_q[0]}
+                       + {{4{held_part_q[6]}}, held_part_q};
 
   // Rotate this run's parts in for the next run
   always_ff @(posedge run_clk) begin
@@ -245,8 +261,8 @@ module search_matched_filter (
       previous_part_i[lane] <= previous_part_i[lane + 1];
       previous_part_q[lane] <= previous_part_q[lane + 1];
     end
-    previous_part_i[LANES - 1] <= part_i;
-    previous_part_q[LANES - 1] <= part_q;
+    previous_part_i[LANES - 1] <= held_part_i;
+    previous_part_q[LANES - 1] <= held_part_q;
   end
 
   // Register the outgoing sum
@@ -255,7 +271,7 @@ module search_matched_filter (
       sum_addr <= '0;
       sum_data <= '0;
     end else begin
-      sum_addr <= {pass_parity, segment, step};
+      sum_addr <= {pass_parity, segment, sum_step};
       sum_data <= {{5{segment_sum_i[10]}}, segment_sum_i, {5{segment_sum_q[10]}}, segment_sum_q};
     end
   end
@@ -264,7 +280,7 @@ module search_matched_filter (
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= active & emit;
+      sum_valid <= summing & emit;
     end
   end
 

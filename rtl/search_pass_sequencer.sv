@@ -25,8 +25,8 @@ module search_pass_sequencer (
 
   // The partitions take pass_start in the second cycle after the last block-0 sum
   // Block-0 segment 15 closes with word 256, which is read in pass cycle 256 and
-  // leaves on ss_* in cycles 262 to 269.
-  localparam logic [9:0] START_CYCLE = 10'd270;
+  // leaves on ss_* in cycles 263 to 270.
+  localparam logic [9:0] START_CYCLE = 10'd271;
   localparam logic [9:0] LAST_READ_CYCLE = 10'd512;
   localparam logic [9:0] LOAD_CYCLE = 10'd1022;
 

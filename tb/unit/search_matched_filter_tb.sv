@@ -64,7 +64,7 @@ module search_matched_filter_tb;
         errors++;
       end
       // Segment 15 closes with word 256 and its eight sums follow it at once
-      if (segment == 15 && lane == 7 && cycle != boundary_cycle + 9) begin
+      if (segment == 15 && lane == 7 && cycle != boundary_cycle + 10) begin
         $display("pass %0d: last block-0 sum in cycle %0d, word 256 in cycle %0d", pass, cycle, boundary_cycle);
         errors++;
       end
