@@ -22,7 +22,7 @@ results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 stamps = $(BUILD)/$(1)/stamps
 vars_file = $(BUILD)/$(1)/orfs/objects/ihp-sg13g2/$(1)/base/vars.sh
 stage = $(PYTHON) $(PROJECT_ROOT)/flow/stage.py --stamps $(call stamps,$(1))
-constraint_files = $(wildcard $(PROJECT_ROOT)/constraints/*.sdc $(PROJECT_ROOT)/constraints/*.tcl)
+constraint_files = $(wildcard $(PROJECT_ROOT)/constraints/$(1)_*.sdc $(PROJECT_ROOT)/constraints/*.tcl)
 
 # Step lists
 # Each entry is step:after:group:own variables:extra files, lists joined by commas and - for none.
@@ -69,7 +69,7 @@ $(1)-vars:
 $(1)-synth: $(1)-vars $(if $(synth_views_$(1)),acq_part-abstract)
 	@mkdir -p $(BUILD)/$(1)/synth
 	$(call stage,$(1)) --step synth --files $$(addprefix $(PROJECT_ROOT)/,$$(shell $(PYTHON) flow/sources.py $(1))) \
-		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(constraint_files) $(synth_views_$(1)) \
+		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(call constraint_files,$(1)) $(synth_views_$(1)) \
 		--outputs $(BUILD)/$(1)/synth/$(1).v \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/synthesize.py $(1) $(BUILD)/$(1)/synth
 	$(call stage,$(1)) --step 1_synth --after synth --vars $(call vars_file,$(1)) --group synth \
@@ -81,13 +81,13 @@ $(1)-1_synth: $(1)-synth
 $(1)-floorplan: $(1)-2_4_floorplan_pdn
 $(1)-place: $(1)-3_5_place_dp
 	$(call stage,$(1)) --step place_views --after 3_5_place_dp \
-		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/views.py $(PROJECT_ROOT)/flow/place_checks.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(constraint_files) \
+		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/views.py $(PROJECT_ROOT)/flow/place_checks.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(call constraint_files,$(1)) \
 		--outputs $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.png \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/views.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)
 
 $(1)-abstract: $(1)-place
 	$(call stage,$(1)) --step abstract --after 3_5_place_dp \
-		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(constraint_files) \
+		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(call constraint_files,$(1)) \
 		--outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typ.lib \
 		$(BUILD)/$(1)/abstract/$(1)_fast.lib \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)/abstract

@@ -77,6 +77,10 @@ if {[info exists ::flow_scan_free]} {
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_core_n rst_fe_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}]
 
+# Bound rst_core_n to the partitions' pins too, which their views leave without a check: each partition
+# synchronizes the reset itself and bounds it inside by the same 4.0 ns.
+set_max_delay -ignore_clock_latency 4.0 -from [get_ports rst_core_n] -to [get_pins u_part_*/rst_core_n]
+
 # Derates and limits
 source [file join $constraints_dir derate.tcl]
 source [file join $constraints_dir limits.tcl]

@@ -48,6 +48,10 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
 set_input_delay {*}$fe_outside -max 10.0 [get_ports rst_fe_n]
 set_input_delay {*}$fe_outside -min 0.0 [get_ports rst_fe_n]
 
+# Bound rst_core_n to the partitions' pins, which their views leave without a check; each partition times the
+# reset against its own registers in its shift-mode sign-off.
+set_max_delay 20.0 -from [get_ports rst_core_n] -to [get_pins u_part_*/rst_core_n]
+
 # Derates and limits
 source [file join $constraints_dir derate.tcl]
 source [file join $constraints_dir limits.tcl]

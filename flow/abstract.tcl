@@ -16,6 +16,11 @@ read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# Leave the asynchronous reset out of the view
+# The partition bounds rst_core_n inside by its own constraints, and the top bounds it up to the partition's pin.
+# A check on the pin in the view would stand unclocked at the top, where the reset has no input delay.
+set_false_path -from [get_ports rst_core_n]
+
 # Write the timing view
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER) $::env(ABSTRACT_LIB)
 puts "abstract: wrote $::env(ABSTRACT_LIB)"

@@ -6,5 +6,14 @@ foreach lef $::env(VIEW_LEFS) {
   read_lef $lef
 }
 read_def $::env(VIEW_DEF)
-save_image -resolution $::env(VIEW_RESOLUTION) $::env(VIEW_PNG)
+
+# Draw with the supply straps hidden, which would cover the cells
+# Display controls work only inside the viewer, so the drawing runs there without a window.
+proc draw_layout {} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution $::env(VIEW_RESOLUTION) $::env(VIEW_PNG)
+}
+gui::show draw_layout false
 puts "views: wrote $::env(VIEW_PNG)"

@@ -101,7 +101,8 @@ def read_def(path):
         for block in section("GROUPS").split(";"):
             words = block.split()
             if len(words) > 2 and words[0] == "-":
-                design["groups"][words[1]] = [word.replace("\\", "") for word in words[2:] if not word.startswith("+")]
+                members = words[2:words.index("+")] if "+" in words else words[2:]
+                design["groups"][words[1]] = [word.replace("\\", "") for word in members]
     for net, body in re.findall(r"^\s+- (VDD|VSS) (.*?);\n", section("SPECIALNETS"), re.M | re.S):
         for layer, width, x0, y0, x1, y1 in re.findall(
                 r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)", body):
@@ -212,6 +213,7 @@ def check_utilization(level, settings, design, sizes, macros, cells, build):
     macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in macros.values())
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in cells.values())
     placed = 100 * (cell_area + macro_area) / core_area
+    density = 100 * cell_area / (core_area - macro_area)
     netlist = build / "synth" / f"{level}.v"
     start_area = macro_area
     for master in re.findall(r"^\s+(sg13g2_\w+) ", netlist.read_text(), re.M):
@@ -221,7 +223,8 @@ def check_utilization(level, settings, design, sizes, macros, cells, build):
         check("starting utilization", 50.0 <= start <= 54.0, f"{start:.1f}% of the core after synthesis, target 52%")
     else:
         check("starting utilization", start <= 85.0, f"{start:.1f}% of the core after synthesis, macros included")
-    check("placed utilization", placed <= 75.0, f"{placed:.1f}% of the core after placement, at most 75% before the tree")
+    check("placed density", density <= 70.0,
+          f"cells fill {density:.1f}% of the core beside the macros ({placed:.1f}% of the core with them), at most 70%")
 
 
 def check_partition(settings, design, sizes, pins, macros):
