@@ -19,6 +19,15 @@ sdc = ["constraints/acq_top_shift.sdc"]
 [timing]
 max_fanout = 8
 
+# Scan ports in the functional mode
+# The chains are live there too; a partition's chain end leaves it 3.83 ns after the clock and crosses the
+# spine, so the tester's side gets 3.0 ns.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
