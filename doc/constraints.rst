@@ -159,6 +159,14 @@ Each exception stands in the SDC with its reason beside it.
    * - ``set_max_delay -ignore_clock_latency 4.0`` and ``set_false_path -hold`` from the resets
      - ``func`` of both levels
      - the resets are asynchronous and reach only their two-flop synchronizers in this mode
+   * - ``set_max_delay -ignore_clock_latency 4.0`` from ``rst_core_n`` to ``u_part_*/rst_core_n`` (20 ns in
+       ``shift``)
+     - both top SDCs
+     - each partition synchronizes the reset itself and bounds it inside; this bounds the top's part up to the
+       partition's pin, which carries no check in the partition's view
+   * - ``set_false_path -from [get_ports rst_core_n]``
+     - ``flow/abstract.tcl``, only while the partition's views are written
+     - keeps the reset's bound out of the timing view, where it would stand as an unclocked check at the top
    * - ``set_max_delay -ignore_clock_latency 8.0`` and ``set_false_path -hold`` between ``clk_fe`` and ``clk_core``
      - ``acq_top_func.sdc``
      - every path between the clocks ends in a two-flop synchronizer (the FIFO's Gray pointers, the resets'

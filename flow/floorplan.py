@@ -306,10 +306,12 @@ def plan_top(plan):
         if not die[0] + third <= x <= die[2] - third:
             sys.exit(f"floorplan: {name} at x = {x:.2f} um is outside the middle third")
 
-    # Scan ports on the spine's south edge, west of the pass-through
+    # Scan ports on the spine's south edge, right beside the pass-through outputs to their west
     scan = plan.ports(r"scan_en") + plan.ports(r"test_mode") + plan.ports(r"scan_in") + plan.ports(r"scan_out")
-    start = spine[0] + 60.0
-    plan.pins_along(scan, "south", ["Metal2", "Metal4"], start, 4 * plan.tracks["Metal4"][1], 1)
+    scan_pitch = 4 * plan.tracks["Metal4"][1]
+    start = min(x for name, layer, x, y in south) - 10.0 - math.ceil(len(scan) / 2) * scan_pitch
+    placed = plan.pins_along(scan, "south", ["Metal2", "Metal4"], start, scan_pitch, 1)
+    log(f"{len(scan)} scan pins on the south edge, x {placed[0][2]:.1f} to {placed[-1][2]:.1f} um")
 
     # Stream, clocks and resets at the mouth of the west channel; reports at the east one
     west = (plan.ports(r"clk_fe") + plan.ports(r"rst_fe_n") + plan.ports(r"fe_valid") + plan.ports(r"fe_ready")
