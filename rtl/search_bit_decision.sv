@@ -56,8 +56,8 @@ module search_bit_decision (
     end
   end
 
-  // Hold Id, swapping I and Q every step, and interleave the five-bit digits of Pl, most significant first
-  // The swap keeps a mux off the multiplier's inputs.
+  // Hold Id and the five-bit digits of Pl, most significant first
+  // Id_I and Id_Q swap places every step, which keeps a mux off the multiplier's input.
   acq_clock_gate u_run_gate (
     .clk       (clk),
     .enable    (load | active),

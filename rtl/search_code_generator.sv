@@ -41,7 +41,8 @@ module search_code_generator (
     end
   end
 
-  // Load or advance the state; the clock runs only for one or the other
+  // Load or advance the state
+  // The clock is gated to the cycles that load or advance, so the state needs no hold.
   always_ff @(posedge clk) begin
     if (load) begin
       state <= start_state;

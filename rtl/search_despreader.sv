@@ -249,9 +249,9 @@ module search_despreader (
   );
 
   // Step the phase at each group centre c = 16g + 8
-  // chirp_phase holds Rs c^2 mod 2^32 from bit 6 up; chirp_step holds Rs (g + 1), which is
-  // (Rs (32c + 256) mod 2^32) from bit 9 up; doppler_phase holds 16 F c + 128 from bit 7 up,
-  // its lower bits being zero. The table index is bits 15:8 of their sum.
+  // The phase is built from sums alone. chirp_phase holds Rs c^2 mod 2^32 from bit 6 up, and it grows
+  // by Rs (32c + 256), which chirp_step holds from bit 9 up as Rs (g + 1). doppler_phase holds
+  // 16 F c + 128 from bit 7 up, since its lower bits are zero. The table index is bits 15:8 of the sum.
   assign phase_index = doppler_phase[8:1] + chirp_phase[25:18] + {7'd0, doppler_phase[0] & chirp_phase[17]};
 
   acq_clock_gate u_phase_gate (

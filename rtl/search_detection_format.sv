@@ -96,7 +96,7 @@ module search_detection_format (
     end
   end
 
-  // Lay out the words with their type codes; the bin and offsets are sign-extended
+  // Lay out the words with their type codes
   assign detection_words[31:0] = {4'h1, out_delay, out_rate, out_bin[3], out_bin,
                                   out_lower_missing, out_upper_missing, 3'b000};
   assign detection_words[63:32] = {4'h2, out_delay_offset[8], out_delay_offset,

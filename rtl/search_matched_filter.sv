@@ -105,7 +105,7 @@ module search_matched_filter (
     .gated_clk (emit_clk)
   );
 
-  // Pilot chips 16j - o .. 16j - o + 15 for word j; the lanes reach back 7 chips
+  // Generate pilot chips 16j - o to 16j - o + 15 for word j
   search_code_generator u_pilot (
     .clk        (lane_clk),
     .load       (code_load),
@@ -114,7 +114,7 @@ module search_matched_filter (
     .chips      (chips)
   );
 
-  // Keep the end of the previous block for the later lanes
+  // Keep the last 7 chips of the previous block, which the later lanes reach back to
   always_ff @(posedge lane_clk) begin
     if (code_load) begin
       previous_chips <= '0;

@@ -23,9 +23,10 @@ module search_pass_sequencer (
   output logic        pass_last
 );
 
-  // The partitions take pass_start in the second cycle after the last block-0 sum
-  // Block-0 segment 15 closes with word 256, which is read in pass cycle 256 and
-  // leaves on ss_* in cycles 263 to 270.
+  // Send pass_start two cycles after the last block-0 sum
+  // Block-0 segment 15 closes with word 256, which is read in pass cycle 256, and its sums
+  // leave on ss_* in cycles 263 to 270. pass_start takes the same register stages, so each
+  // partition finds every block-0 sum written when the pulse reaches it.
   localparam logic [9:0] START_CYCLE = 10'd271;
   localparam logic [9:0] LAST_READ_CYCLE = 10'd512;
   localparam logic [9:0] LOAD_CYCLE = 10'd1022;
@@ -39,7 +40,7 @@ module search_pass_sequencer (
   logic [10:0] filter_addr;
   logic        filter_read;
   logic [2:0]  filter_tag;
-  logic        first_tag [3];
+  logic [2:0]  first_tag;
   logic [2:0]  despread_tag;
 
   assign last_pass = (pass_index == 11'(passes - 12'd1));
@@ -130,18 +131,14 @@ module search_pass_sequencer (
     if (!rst_n) begin
       filter_tag <= '0;
       despread_tag <= '0;
-      first_tag[0] <= 1'b0;
-      first_tag[1] <= 1'b0;
-      first_tag[2] <= 1'b0;
+      first_tag <= '0;
       filter_word_valid <= 1'b0;
       filter_word_first <= 1'b0;
       despread_word_valid <= 1'b0;
     end else begin
       filter_tag <= {filter_tag[1:0], filter_read};
       despread_tag <= {despread_tag[1:0], despread_grant};
-      first_tag[0] <= filter_read & (pass_cycle == 10'd0);
-      first_tag[1] <= first_tag[0];
-      first_tag[2] <= first_tag[1];
+      first_tag <= {first_tag[1:0], filter_read & (pass_cycle == 10'd0)};
       filter_word_valid <= filter_tag[2];
       filter_word_first <= first_tag[2];
       despread_word_valid <= despread_tag[2];
