@@ -40,7 +40,7 @@ module search_code_generator_tb;
         state = code_step(state);
       end
       if (state != start_seed) begin
-        $display("seed %h: first state %h does not lead to the seed", start_seed, chips[14:0]);
+        $display("seed %h: first state %h does not step to the seed", start_seed, chips[14:0]);
         errors++;
       end
     end

@@ -339,7 +339,7 @@ module search_top_tb;
   end
 
   //--------------------------------------------------------------------------------------------
-  // Scenario helpers
+  // Scenario tasks
 
   function automatic logic [31:0] random_power(input int style);
     case (style % 4)
