@@ -28,7 +28,7 @@ constraint_files = $(wildcard $(PROJECT_ROOT)/constraints/$(1)_*.sdc $(PROJECT_R
 # Each entry is step:after:group:own variables:extra files, lists joined by commas and - for none.
 floorplan_steps = \
 	2_1_floorplan:1_synth:floorplan:MAKE_TRACKS,FASTROUTE_TCL,POST_FLOORPLAN_TCL:flow/scan_swap.tcl \
-	2_2_floorplan_macro:2_1_floorplan:floorplan:MACRO_PLACEMENT_TCL,SEGMENT_BUFFER_PATTERN,CORRIDOR_WIDTH,STAGE_BAND_HEIGHT,CHANNEL_HEIGHT:flow/floorplan.py,flow/tracks.tcl \
+	2_2_floorplan_macro:2_1_floorplan:floorplan:MACRO_PLACEMENT_TCL,SEGMENT_BUFFER_PORTS,CORRIDOR_WIDTH,STAGE_BAND_HEIGHT,CHANNEL_HEIGHT:flow/floorplan.py,flow/tracks.tcl \
 	2_3_floorplan_tapcell:2_2_floorplan_macro:floorplan:TAPCELL_TCL:- \
 	2_4_floorplan_pdn:2_3_floorplan_tapcell:floorplan:PDN_TCL:-
 place_steps = \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan plan for acq_part and acq_top."""
+"""Floorplan of acq_part and acq_top."""
 
 import json
 import math
@@ -141,9 +141,10 @@ def plan_partition(plan):
     srams = [macro for macro in facts["macros"] if macro["master"].startswith("RM_IHPSG13_2P")]
     if len(srams) != 3:
         sys.exit(f"floorplan: expected three two-port SRAMs, found {len(srams)}")
-    segment = [macro for macro in srams if re.search(facts["segment_pattern"], macro["name"])]
+    # Find the segment buffer by the ports that write it
+    segment = [macro for macro in srams if facts["segment_ports"] in facts["macro_inputs"].get(macro["name"], [])]
     if len(segment) != 1:
-        sys.exit(f"floorplan: {len(segment)} SRAMs match the segment buffer pattern {facts['segment_pattern']}")
+        sys.exit(f"floorplan: {len(segment)} SRAMs are written from the ports {facts['segment_ports']}")
     grids = sorted((macro for macro in srams if macro is not segment[0]), key=lambda macro: macro["name"])
     for macro in srams:
         if macro["pin_side"] != "south":

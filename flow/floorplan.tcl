@@ -111,9 +111,45 @@ if {[$block findBTerm pt_in_valid] ne "NULL"} {
   }
 }
 
+# Find the ports behind each SRAM's inputs
+# Up to two registers or buffers back, so that the segment buffer is known by the ports that write it.
+proc ports_behind {inst} {
+  set found {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net [lsort -unique $frontier] {
+      foreach bterm [$net getBTerms] {
+        lappend found [regsub {\[\d+\]$} [$bterm getName] {}]
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set input [$cell findITerm D]
+        if {$input eq "NULL" && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+          set input [$cell findITerm A]
+        }
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $found]
+}
+
 # Find the cells that belong at each SRAM's pins
 # The registers that take its read data, and the tie cells that hold its unused inputs.
 set pin_cell_items {}
+set feed_items {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     continue
@@ -139,6 +175,8 @@ foreach inst [$block getInsts] {
     }
   }
   lappend pin_cell_items "[json_string [$inst getName]]: \[[join [lsort -unique $members] {, }]\]"
+  set ports [lmap port [ports_behind $inst] {json_string $port}]
+  lappend feed_items "[json_string [$inst getName]]: \[[join $ports {, }]\]"
 }
 
 # Write the facts
@@ -151,7 +189,8 @@ puts $channel "  \"die\": [json_box [$block getDieArea] $dbu],"
 puts $channel "  \"core\": [json_box [$block getCoreArea] $dbu],"
 puts $channel "  \"row_height\": [expr {[$site getHeight] / double($dbu)}],"
 puts $channel "  \"site_width\": [expr {[$site getWidth] / double($dbu)}],"
-puts $channel "  \"segment_pattern\": [json_string [expr {[info exists ::env(SEGMENT_BUFFER_PATTERN)] ? $::env(SEGMENT_BUFFER_PATTERN) : {}}]],"
+puts $channel "  \"segment_ports\": [json_string [expr {[info exists ::env(SEGMENT_BUFFER_PORTS)] ? $::env(SEGMENT_BUFFER_PORTS) : {}}]],"
+puts $channel "  \"macro_inputs\": {[join $feed_items {, }]},"
 puts $channel "  \"corridor_um\": [expr {[info exists ::env(CORRIDOR_WIDTH)] ? $::env(CORRIDOR_WIDTH) : 0}],"
 puts $channel "  \"channel_um\": [expr {[info exists ::env(CHANNEL_HEIGHT)] ? $::env(CHANNEL_HEIGHT) : 0}],"
 puts $channel "  \"stage_band_um\": [expr {[info exists ::env(STAGE_BAND_HEIGHT)] ? $::env(STAGE_BAND_HEIGHT) : 0}],"

@@ -12,8 +12,18 @@ edge. It failed on both, and passed on the unchanged DEF.
     FAIL segment buffer pins face the logic: its pins face south
     18 passed, 3 failed
 
-On the unchanged DEF the same command printed ``21 passed, 0 failed``. The chain checks were not given a bad
-input in this run.
+On the unchanged DEF the same command printed ``21 passed, 0 failed``.
+
+The chain checks trace each chain through the placed netlist, from ``scan_in`` through the SCD pins, lockup
+latches and repair buffers to ``scan_out``. In a second copy of the DEF, the buffer that drives ``scan_out[3]`` was
+moved onto the output of the reset synchronizer's first stage, which lies near the end of chain 3:
+
+.. code-block:: text
+
+    FAIL chains reach scan_out: 4 chains traced from scan_in, broken: ['3']
+    FAIL every scan flip-flop chained: 1707 scan flip-flops, 1700 in chains, 1700 distinct
+    FAIL chain ends: 1 chains end on a first stage ['u_reset_sync.stage1$_DFF_PN0_']
+    18 passed, 3 failed
 
 The placement step's own checks (``flow/place_checks.tcl``) were run once on the placed partition with a copy of the
 functional SDC that adds a delay on a port that does not exist. They failed as intended:

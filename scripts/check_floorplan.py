@@ -85,7 +85,9 @@ def read_def(path):
         layers = re.findall(r"\+ LAYER (\S+)", block)
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", block)
         use = re.search(r"\+ USE (\S+)", block)
+        direction = re.search(r"\+ DIRECTION (\S+)", block)
         design["pins"][name.group(1)] = {
+            "direction": direction.group(1) if direction else "INPUT",
             "layers": layers, "use": use.group(1) if use else "SIGNAL",
             "x": float(placed.group(1)) / units if placed else None, "y": float(placed.group(2)) / units if placed else None}
     if re.search(r"^BLOCKAGES", text, re.M):
@@ -227,6 +229,32 @@ def check_utilization(level, settings, design, sizes, macros, cells, build):
           f"cells fill {density:.1f}% of the core beside the macros ({placed:.1f}% of the core with them), at most 70%")
 
 
+def ports_behind(design, macro):
+    """Ports that reach a macro's inputs through at most three registers or buffers."""
+    outputs = ("X", "Y", "Q", "Q_N")
+    driver_of, net_of = {}, {}
+    for net, connections in design["nets"].items():
+        for cell, pin in connections:
+            net_of[(cell, pin)] = net
+            if cell == "PIN" or pin in outputs:
+                driver_of[net] = (cell, pin)
+    frontier = {net for (cell, pin), net in net_of.items() if cell == macro and "DOUT" not in pin}
+    found = set()
+    for depth in range(4):
+        following = set()
+        for net in frontier:
+            cell, pin = driver_of.get(net, (None, None))
+            if cell == "PIN":
+                found.add(re.sub(r"\[\d+\]$", "", pin))
+            elif cell in design["components"]:
+                master = design["components"][cell][0]
+                source = "D" if master.startswith("sg13g2_sdf") else "A" if master.startswith("sg13g2_buf") else None
+                if source and (cell, source) in net_of:
+                    following.add(net_of[(cell, source)])
+        frontier = following
+    return found
+
+
 def check_partition(settings, design, sizes, pins, macros):
     die, core = design["die"], design["core"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -244,9 +272,10 @@ def check_partition(settings, design, sizes, pins, macros):
     distance = {name: min(abs(mean[1] - placed_box(c, sizes)[1]), abs(mean[1] - placed_box(c, sizes)[3]))
                 for name, c in srams.items()}
     nearest = min(distance, key=distance.get)
-    pattern = settings.get("SEGMENT_BUFFER_PATTERN", "seg")
-    check("segment buffer nearest the pins", re.search(pattern, nearest) is not None,
-          f"nearest SRAM is {nearest}")
+    ports = settings.get("SEGMENT_BUFFER_PORTS", "ss_data")
+    written = [name for name in srams if ports in ports_behind(design, name)]
+    check("segment buffer nearest the pins", written == [nearest],
+          f"nearest SRAM is {nearest}, written from {ports}: {written}")
     facing = {name: pin_side(c, sizes, pins) for name, c in srams.items()}
     check("segment buffer pins face the logic", facing[nearest] == "north", f"its pins face {facing[nearest]}")
 
@@ -323,21 +352,68 @@ def check_top(settings, design, sizes, pins, macros):
     check("scan pins", ok and scan, f"{len(scan)} pins on the spine's south edge")
 
 
-def check_chains(level, settings, design, results_dir):
-    path = results_dir / "scan_chains.txt"
+def trace_chains(design, ports):
+    """Follow each chain in the placed netlist, from scan_in through SCD pins and buffers to scan_out."""
+    net_of, loads, driver_of = {}, {}, {}
+    for net, connections in design["nets"].items():
+        for cell, pin in connections:
+            net_of[(cell, pin)] = net
+            inward = cell == "PIN" and design["pins"].get(pin, {}).get("direction") == "INPUT"
+            if inward or (cell != "PIN" and pin in ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")):
+                driver_of[net] = (cell, pin)
+            else:
+                loads.setdefault(net, []).append((cell, pin))
+    master = lambda cell: design["components"][cell][0] if cell in design["components"] else ""
+
+    def clock_of(cell, pin):
+        net = net_of.get((cell, pin))
+        for depth in range(32):
+            source, source_pin = driver_of.get(net, (None, None))
+            if source is None:
+                return "none"
+            if source == "PIN":
+                return source_pin
+            follow = "CLK" if (source, "CLK") in net_of else "A"
+            net = net_of.get((source, follow))
+        return "none"
+
+    def next_stop(net, port):
+        """The next scan cell or the scan_out port behind a net, through buffers."""
+        found = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for cell, pin in loads.get(current, []):
+                if cell == "PIN" and pin == f"scan_out[{port}]":
+                    found.append(("out", cell))
+                elif pin == "SCD" or (pin == "D" and master(cell).startswith("sg13g2_dllr")):
+                    found.append(("cell", cell))
+                elif master(cell).startswith("sg13g2_buf") and pin == "A":
+                    pending.append(net_of.get((cell, "X")))
+        return found
+
     chains = {}
-    current = None
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if words[0] == "chain":
-            current = words[1]
-            chains[current] = []
-        elif line.startswith("  ") and current is not None:
-            chains[current].append((words[0].replace("\\", ""), words[1]))
+    for port in ports:
+        cells = []
+        net = net_of.get(("PIN", f"scan_in[{port}]"))
+        stops = next_stop(net, port) if net else []
+        while len(stops) == 1 and stops[0][0] == "cell" and len(cells) < 100000:
+            cell = stops[0][1]
+            latch = master(cell).startswith("sg13g2_dllr")
+            cells.append((cell, "lockup" if latch else clock_of(cell, "CLK")))
+            stops = next_stop(net_of.get((cell, "Q")), port)
+        chains[port] = (cells, stops)
+    return chains
+
+
+def check_chains(level, settings, design):
     limit = int(settings["SCAN_MAX_FLOPS"])
     ports = settings["SCAN_CHAIN_PORTS"].split()
+    traced = trace_chains(design, ports)
+    broken = [port for port, (cells, stops) in traced.items() if not cells or stops != [("out", "PIN")]]
+    check("chains reach scan_out", not broken, f"{len(ports)} chains traced from scan_in, broken: {broken}")
+    chains = {port: cells for port, (cells, stops) in traced.items()}
     lengths = {name: sum(1 for cell, kind in cells if kind != "lockup") for name, cells in chains.items()}
-    check("chain count", sorted(chains) == sorted(ports), f"chains {sorted(chains)}, expected {ports}")
     check("chain length", all(0 < n <= limit for n in lengths.values()), f"lengths {lengths}, at most {limit}")
     scan_flops = {name for name, c in design["components"].items() if re.match(r"sg13g2_sdf", c[0])}
     chained = [cell for cells in chains.values() for cell, kind in cells if kind != "lockup"]
@@ -353,8 +429,11 @@ def check_chains(level, settings, design, results_dir):
             loads.setdefault(driver, []).extend((cell, pin) for cell, pin in connections if pin not in ("Q", "Q_N"))
     ends = []
     for name, cells in chains.items():
+        if not cells:
+            continue
         last = cells[-1][0]
-        functional = [(cell, pin) for cell, pin in loads.get(last, []) if pin != "SCD"]
+        functional = [(cell, pin) for cell, pin in loads.get(last, [])
+                      if pin != "SCD" and not design["components"].get(cell, ("",))[0].startswith("sg13g2_buf")]
         if len(functional) == 1 and functional[0][1] == "D" and functional[0][0] in scan_flops:
             ends.append(last)
     check("chain ends", not ends, f"{len(ends)} chains end on a first stage {ends}")
@@ -377,7 +456,8 @@ def check_chains(level, settings, design, results_dir):
         leading = all(kind == head for cell, kind in first[:head_count])
         if not (leading and head_count == all_head and head_count > 0):
             faults.append(f"chain {ports[0]} does not start with all {all_head} {head} flip-flops")
-    check("chain clocks", not faults, f"{faults[:3] if faults else 'one clock a stretch, lockup latch at each change'}")
+    clocks = sorted({kind for cells in chains.values() for cell, kind in cells if kind != "lockup"})
+    check("chain clocks", not faults, f"{faults[:3] if faults else 'clocks ' + ', '.join(clocks) + ', a lockup latch at each change'}")
 
 
 def main():
@@ -387,7 +467,6 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path)
     options = parser.parse_args()
     settings = read_settings(options.level)
-    results_dir = options.build / "orfs" / "results" / "ihp-sg13g2" / options.level / "base"
     def_path = options.def_path or options.build / "3_place.def"
     print(f"check_floorplan: {options.level} from {def_path}", flush=True)
 
@@ -409,7 +488,7 @@ def main():
         check_partition(settings, design, sizes, pins, macros)
     else:
         check_top(settings, design, sizes, pins, macros)
-    check_chains(options.level, settings, design, results_dir)
+    check_chains(options.level, settings, design)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -16,7 +16,7 @@ export MACRO_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 # planned 1.2:1 shape: 1,235 x 1,026 um on the 0.48 um site and 0.42 um track grid, 265 rows of 3.78 um.
 export DIE_AREA = 0 0 1235.04 1026.06
 export CORE_AREA = 10.08 11.34 1224.96 1013.04
-export SEGMENT_BUFFER_PATTERN = seg
+export SEGMENT_BUFFER_PORTS = ss_data
 
 # Layers
 # Signals may use Metal2 to TopMetal1; TopMetal1 also carries the supply straps that are the partition's pins.
