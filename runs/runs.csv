@@ -6,3 +6,4 @@ part-03,acq_part,RTL,detailed placement,-0.305,-0.761,-0.456,not routed,not rout
 part-04,acq_part,RTL,detailed placement,0.489,0.000,-0.397,not routed,not routed,222395,pin channels fenced for the read registers and tie cells
 top-02,acq_top,RTL,detailed placement,-0.696,-1.392,-0.631,not routed,not routed,434313,partition view with a setup check on rst_core_n; 4 unconstrained endpoints at the partitions' reset pins
 top-03,acq_top,RTL,detailed placement,0.079,0.000,-0.598,not routed,not routed,439970,partition view without the reset check; both modes clean; newer search RTL than top-02
+top-04,acq_top,RTL,detailed placement,0.065,0.000,-0.621,not routed,not routed,441008,scan pins moved beside pt_out; search RTL of the day; floorplan check 37 of 37
