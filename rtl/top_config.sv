@@ -26,6 +26,7 @@ module top_config (
   localparam logic [6:0] ADDR_REQUANT_LEVEL = 7'h07;
   localparam logic [6:0] ADDR_COMMAND = 7'h08;
 
+  logic in_reset;
   logic passes_clk;
   logic threshold_clk;
   logic pilot_seed_clk;
@@ -34,13 +35,18 @@ module top_config (
   logic rate_step_clk;
   logic requant_level_clk;
 
+  // Open every gate in reset
+  // The registers then also take their reset values on clock edges, which a simulation needs when the reset is low
+  // from its first instant and so has no falling edge.
+  assign in_reset = ~rst_n;
+
   // Request a search on COMMAND bit 0
   assign search_request = write_valid & (write_addr == ADDR_COMMAND) & write_value[0];
 
   // SEARCH_PASSES
   acq_clock_gate u_passes_gate (
     .clk       (clk),
-    .enable    (write_valid & (write_addr == ADDR_SEARCH_PASSES)),
+    .enable    (in_reset | (write_valid & (write_addr == ADDR_SEARCH_PASSES))),
     .scan_en   (scan_en),
     .gated_clk (passes_clk)
   );
@@ -56,7 +62,7 @@ module top_config (
   // THRESHOLD
   acq_clock_gate u_threshold_gate (
     .clk       (clk),
-    .enable    (write_valid & (write_addr == ADDR_THRESHOLD)),
+    .enable    (in_reset | (write_valid & (write_addr == ADDR_THRESHOLD))),
     .scan_en   (scan_en),
     .gated_clk (threshold_clk)
   );
@@ -72,7 +78,7 @@ module top_config (
   // PILOT_SEED
   acq_clock_gate u_pilot_seed_gate (
     .clk       (clk),
-    .enable    (write_valid & (write_addr == ADDR_PILOT_SEED)),
+    .enable    (in_reset | (write_valid & (write_addr == ADDR_PILOT_SEED))),
     .scan_en   (scan_en),
     .gated_clk (pilot_seed_clk)
   );
@@ -88,7 +94,7 @@ module top_config (
   // ID_SEED
   acq_clock_gate u_id_seed_gate (
     .clk       (clk),
-    .enable    (write_valid & (write_addr == ADDR_ID_SEED)),
+    .enable    (in_reset | (write_valid & (write_addr == ADDR_ID_SEED))),
     .scan_en   (scan_en),
     .gated_clk (id_seed_clk)
   );
@@ -104,7 +110,7 @@ module top_config (
   // RATE_BASE
   acq_clock_gate u_rate_base_gate (
     .clk       (clk),
-    .enable    (write_valid & (write_addr == ADDR_RATE_BASE)),
+    .enable    (in_reset | (write_valid & (write_addr == ADDR_RATE_BASE))),
     .scan_en   (scan_en),
     .gated_clk (rate_base_clk)
   );
@@ -120,7 +126,7 @@ module top_config (
   // RATE_STEP
   acq_clock_gate u_rate_step_gate (
     .clk       (clk),
-    .enable    (write_valid & (write_addr == ADDR_RATE_STEP)),
+    .enable    (in_reset | (write_valid & (write_addr == ADDR_RATE_STEP))),
     .scan_en   (scan_en),
     .gated_clk (rate_step_clk)
   );
@@ -136,7 +142,7 @@ module top_config (
   // REQUANT_LEVEL
   acq_clock_gate u_requant_level_gate (
     .clk       (clk),
-    .enable    (write_valid & (write_addr == ADDR_REQUANT_LEVEL)),
+    .enable    (in_reset | (write_valid & (write_addr == ADDR_REQUANT_LEVEL))),
     .scan_en   (scan_en),
     .gated_clk (requant_level_clk)
   );

@@ -14,6 +14,7 @@ module top_passthrough (
   logic        stage1_valid;
   logic        stage1_clk;
   logic        stage2_clk;
+  logic        in_reset;
 
   // Valid bits, never gated
   always_ff @(posedge clk or negedge rst_n) begin
@@ -26,10 +27,13 @@ module top_passthrough (
     end
   end
 
+  // Open both data gates in reset, so the reset also acts on clock edges in a simulation without a reset edge
+  assign in_reset = ~rst_n;
+
   // Stage 1 data, clocked by its valid input
   acq_clock_gate u_stage1_gate (
     .clk       (clk),
-    .enable    (in_valid),
+    .enable    (in_valid | in_reset),
     .scan_en   (scan_en),
     .gated_clk (stage1_clk)
   );
@@ -45,7 +49,7 @@ module top_passthrough (
   // Stage 2 data
   acq_clock_gate u_stage2_gate (
     .clk       (clk),
-    .enable    (stage1_valid),
+    .enable    (stage1_valid | in_reset),
     .scan_en   (scan_en),
     .gated_clk (stage2_clk)
   );

@@ -501,6 +501,14 @@ module top_front_tb;
     end
   endtask
 
+  task automatic check_reset_values();
+    if (cfg_passes !== 12'd16 || cfg_threshold !== 21'h100 || cfg_pilot_seed !== 15'h1 || cfg_id_seed !== 15'h4000
+        || cfg_rate_base !== 16'd0 || cfg_rate_step !== 16'd0 || dut.requant_level !== 16'd2048) begin
+      $display("FAIL configuration not at its reset values");
+      errors++;
+    end
+  endtask
+
   // ---------------------------------------------------------------- cases
 
   initial begin
@@ -514,6 +522,7 @@ module top_front_tb;
     rst_fe_n = 1'b1;
     repeat (10) @(posedge clk_core);
     check_known("after reset");
+    check_reset_values();
 
     $display("top_front: a search with enough words held freezes after its request word");
     send_packet(7'h01, 21'd1, 0);
@@ -641,11 +650,7 @@ module top_front_tb;
     rst_core_n = 1'b1;
     rpt_ready = 1'b1;
     repeat (30) @(posedge clk_core);
-    if (cfg_passes !== 12'd16 || cfg_threshold !== 21'h100 || cfg_pilot_seed !== 15'h1 || cfg_id_seed !== 15'h4000
-        || cfg_rate_base !== 16'd0 || cfg_rate_step !== 16'd0 || dut.requant_level !== 16'd2048) begin
-      $display("FAIL configuration not at its reset values");
-      errors++;
-    end
+    check_reset_values();
     send_packet(7'h08, 21'd1, 0);
     send_samples(520 * 32 + 64);
     run_search(1);

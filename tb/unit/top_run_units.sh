@@ -22,6 +22,19 @@ tests=(
                 top_snapshot top_report acq_reset_sync acq_sync2 acq_clock_gate acq_sp_mem"
 )
 
+# Run one test binary and judge its closing lines
+judge() {
+  local name=$1
+  local log=$2
+  grep -E "^(FAIL|TEST)" "$log" | head -20
+  if tail -n 8 "$log" | grep -q "^TEST PASS ${name%_tb}\$"; then
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: no TEST PASS line, see $log"
+    failed=$((failed + 1))
+  fi
+}
+
 passed=0
 failed=0
 for entry in "${tests[@]}"; do
@@ -31,20 +44,27 @@ for entry in "${tests[@]}"; do
     files="$files rtl/$module.sv"
   done
 
-  # Compile with the kit's cell and memory models, then run
-  echo "running $name"
-  if ! iverilog -g2012 -DFUNCTIONAL -o "$work/$name" "tb/unit/$name.sv" $files $cells $memory -s "$name" \
+  # Four-state run with the kit's cell and memory models
+  echo "running $name, four-state"
+  if iverilog -g2012 -DFUNCTIONAL -o "$work/$name" "tb/unit/$name.sv" $files $cells $memory -s "$name" \
        > "$work/$name.compile.log" 2>&1; then
+    timeout 600 vvp -n "$work/$name" > "$work/$name.log" 2>&1
+    judge "$name" "$work/$name.log"
+  else
     echo "FAIL $name: compile error, see $work/$name.compile.log"
     failed=$((failed + 1))
-    continue
   fi
-  timeout 600 vvp -n "$work/$name" > "$work/$name.log" 2>&1
-  grep -E "^(FAIL|TEST)" "$work/$name.log" | head -20
-  if tail -n 5 "$work/$name.log" | grep -q "^TEST PASS ${name%_tb}\$"; then
-    passed=$((passed + 1))
+
+  # Two-state run from zeros, as the top-level bench runs
+  # A register whose reset has no falling edge in this run keeps its start value, which the four-state run hides.
+  echo "running $name, two-state"
+  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "$name" \
+       -Mdir "$work/$name.two_state" "tb/unit/$name.sv" $files $cells $memory \
+       > "$work/$name.two_state.compile.log" 2>&1; then
+    timeout 600 "$work/$name.two_state/V$name" > "$work/$name.two_state.log" 2>&1
+    judge "$name" "$work/$name.two_state.log"
   else
-    echo "FAIL $name: no TEST PASS line, see $work/$name.log"
+    echo "FAIL $name: two-state compile error, see $work/$name.two_state.compile.log"
     failed=$((failed + 1))
   fi
 done
