@@ -120,17 +120,21 @@ Floorplan
      - Size
      - Derivation
    * - Die
-     - 3,560 x 2,230 um (1.60:1)
-     - 20 + 1,300 + 920 + 1,300 + 20 wide, 20 + 1,080 + 30 + 1,080 + 20 high
+     - 3,429.6 x 2,121.0 um (1.62:1)
+     - 20 + 1,235 + 919 + 1,235 + 20 wide, 20 + 1,026 + 29.4 + 1,026 + 20 high
    * - Partition
-     - 1,300 x 1,080 um
-     - three 685.5 x 219.8 um SRAMs (452,000 um2) and about 250,000 um2 of cells at 52% of the core
+     - 1,235.04 x 1,026.06 um
+     - three 685.5 x 219.8 um SRAMs (451,950 um2) and 182,400 um2 of synthesized cells at 52% of a
+       1,214.88 x 1,001.70 um core
    * - Spine
-     - 920 um wide
+     - 919 um wide
      - a 784.5 um snapshot SRAM plus a 75 um pass-through corridor and pin access
    * - Channels
-     - 30 um, at mid-height of each partition column
+     - 29.4 um, at mid-height of each partition column
      - repeater rows and clock-trunk buffers only
+
+The first estimate of 1,300 x 1,080 um for the partition gave only 47% utilization at the start, so the outline was
+derived again from the first synthesis (run record ``runs/part-02-outline.rst``), and the top followed.
 
 The partition master has its pins on the east edge near its north end, so with the orientations shown every
 partition's pins sit at the corner nearest the centre of the die. Its SRAMs stand in a column along the west edge
