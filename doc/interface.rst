@@ -429,12 +429,14 @@ Pm and Pp, once in delay and once in Doppler:
     offset = 0                                          if d <= 0
     offset = sign(n) x min(128, floor(256 |n| / d))     otherwise
 
-The offset is in units of 1/256 cell, from -128 to 128 (half a cell). The sequential divider takes about 40 cycles.
+The offset is in units of 1/256 cell, from -128 to 128 (half a cell). A sequential divider serves both offsets in
+about 20 cycles.
 
 Despreader
 ~~~~~~~~~~
 
-The despreader reads the 385 ring words that hold samples y[D0] to y[D0 + 6143], where D0 = 8k + l is the detected
+The despreader reads the ring words that hold samples y[D0] to y[D0 + 6143] (385 words, of which the last is
+unused when D0 is a multiple of 16), where D0 = 8k + l is the detected
 integer delay, in cycles that the matched filter leaves free. It works on groups of 16 chips, g = 0 to 383, and
 first correlates each group with both codes:
 
@@ -494,7 +496,7 @@ Search time
 
 A pass takes 1,024 cycles. The search time is measured at the ports, from the ``clk_fe`` edge that transfers the last
 word of the search request, with enough words already held, to the first ``clk_core`` edge at which the done word is
-on ``rpt_data`` with ``rpt_valid`` high, in ``clk_core`` cycles. For P = 16 (128 delays) it is 16 x 1,024 cycles
+on ``rpt_data`` with ``rpt_valid`` high, in ``clk_core`` cycles. For P = 16 (128 delays) it is 15 x 1,024 cycles
 plus about 300 of fill (stream FIFO, start, block 0 of pass 0), about 1,100 for the last pass's block 1, screen and
 merge, and about 450 for the last pass's despread when it holds a detection: about 16,700 to 17,200 cycles. The
 bench's workload run prints it as ``FIGURE search_cycles N``, and the goal ``bench_search_cycles`` is at most
@@ -540,8 +542,9 @@ Every partition input and output is registered at the partition boundary.
      - in, out
      - Scan.
 
-The top pulses ``pass_start`` for pass k once every block-0 sum of pass k has been written to the segment buffer,
-and every block-1 sum of pass k arrives less than 512 cycles after that pulse. Pulses come exactly 1,024 cycles apart
+The top pulses ``pass_start`` for pass k at least two cycles after the last block-0 ``ss_valid`` of pass k at the
+partition's ports, and every block-1 sum of pass k arrives less than 512 cycles after that pulse. ``pass_first`` and
+``pass_last`` are read only in the cycle of the pulse. Pulses come exactly 1,024 cycles apart
 within a search. ``pass_first`` marks pass 0, which uses half 0 of the segment buffer and has no lower delay
 neighbour for lane 0; ``pass_last`` marks pass P-1, whose lane 7 has no upper delay neighbour. Both are 1 on a
 search of one pass. The partition reads block 0 from the pulse on and block 1 from 512 cycles after it. The segment
