@@ -46,7 +46,7 @@ module fe_capture (
 
   // Freeze between two sample words
   // Words are counted as their last sample enters, so the decision follows the stream order, not the pipeline.
-  assign freeze = ~capture_closed & stream_live & search_waiting & report_has_free & (held_words >= words_needed);
+  assign freeze = ~capture_closed & stream_live & search_waiting & (held_words >= words_needed);
 
   // Route each sample word to capture or to the drop count
   assign accepted = sample_valid & sample_ready;
@@ -72,7 +72,9 @@ module fe_capture (
     end
   end
 
-  // Close capture, then freeze the ring once the last word is written
+  // Close capture, then hand the ring over once the last word is written and a report entry is free
+  // acq_search starts its first pass on ring_frozen, so a full report FIFO holds the search back without moving
+  // the freeze point in the stream.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_closed <= 1'b0;
@@ -82,7 +84,7 @@ module fe_capture (
       ring_frozen <= 1'b0;
     end else begin
       capture_closed <= capture_closed | freeze;
-      ring_frozen <= ring_frozen | (capture_closed & ~pipeline_busy);
+      ring_frozen <= ring_frozen | (capture_closed & ~pipeline_busy & report_has_free);
     end
   end
 

@@ -85,7 +85,7 @@ module top_config (
 
   always_ff @(posedge pilot_seed_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pilot_seed <= 15'h0001;
+      pilot_seed <= 15'h33DB;
     end else begin
       pilot_seed <= write_value[14:0];
     end
@@ -101,7 +101,7 @@ module top_config (
 
   always_ff @(posedge id_seed_clk or negedge rst_n) begin
     if (!rst_n) begin
-      id_seed <= 15'h4000;
+      id_seed <= 15'h02DE;
     end else begin
       id_seed <= write_value[14:0];
     end

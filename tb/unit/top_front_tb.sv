@@ -140,7 +140,6 @@ module top_front_tb;
   int          model_level;
   bit          model_waiting;
   bit          model_closed;
-  bit          model_report_full;
   int          model_needed;
   int          model_held;
   int          model_dropped;
@@ -203,7 +202,6 @@ module top_front_tb;
     model_level = 2048;
     model_waiting = 1'b0;
     model_closed = 1'b0;
-    model_report_full = 1'b0;
     model_dropped = 0;
     model_cuts = 0;
     model_state = 0;
@@ -233,7 +231,7 @@ module top_front_tb;
         if (model_held < 1536) begin
           model_held++;
         end
-        if (model_waiting && !model_report_full && model_held >= model_needed) begin
+        if (model_waiting && model_held >= model_needed) begin
           model_closed = 1'b1;
         end
       end
@@ -259,7 +257,7 @@ module top_front_tb;
               model_waiting = 1'b1;
               model_needed = words_for(model_passes);
               model_dropped = 0;
-              if (!model_report_full && model_held >= model_needed) begin
+              if (model_held >= model_needed) begin
                 model_closed = 1'b1;
               end
             end
@@ -483,13 +481,6 @@ module top_front_tb;
     searches_checked++;
   endtask
 
-  task automatic expect_open(input string where);
-    if (ring_frozen || dut.u_capture.capture_closed) begin
-      $display("FAIL capture closed %s", where);
-      errors++;
-    end
-  endtask
-
   // Four-state check of every control output
   task automatic check_known(input string when);
     $display("top_front: control outputs known %s", when);
@@ -502,7 +493,7 @@ module top_front_tb;
   endtask
 
   task automatic check_reset_values();
-    if (cfg_passes !== 12'd16 || cfg_threshold !== 21'h100 || cfg_pilot_seed !== 15'h1 || cfg_id_seed !== 15'h4000
+    if (cfg_passes !== 12'd16 || cfg_threshold !== 21'h100 || cfg_pilot_seed !== 15'h33DB || cfg_id_seed !== 15'h02DE
         || cfg_rate_base !== 16'd0 || cfg_rate_step !== 16'd0 || dut.requant_level !== 16'd2048) begin
       $display("FAIL configuration not at its reset values");
       errors++;
@@ -603,7 +594,7 @@ module top_front_tb;
     send_samples(520 * 32 + 90);
     run_search(1);
 
-    $display("top_front: a full report FIFO holds the freeze back");
+    $display("top_front: a full report FIFO holds the search back, not the freeze");
     rpt_ready = 1'b0;
     valid_percent = 100;
     send_packet(7'h01, 21'd1, 0);
@@ -614,16 +605,15 @@ module top_front_tb;
       $display("FAIL report FIFO not full");
       errors++;
     end
-    // The freeze then waits for a free entry, which comes here with the stream idle
-    model_report_full = 1'b1;
     send_packet(7'h08, 21'd1, 0);
-    send_samples(514 * 32);
+    send_samples(514 * 32 + 9);
     wait_stream_idle();
     repeat (100) @(posedge clk_core);
-    expect_open("with the report FIFO full");
+    if (!dut.u_capture.capture_closed || ring_frozen) begin
+      $display("FAIL capture should be closed and the ring not yet handed over");
+      errors++;
+    end
     rpt_ready = 1'b1;
-    model_report_full = 1'b0;
-    model_closed = 1'b1;
     run_search(0);
     send_samples(40);
 
