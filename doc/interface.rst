@@ -187,7 +187,8 @@ Configuration registers
      - 0
      - Writing a value with bit 0 set requests a search. Nothing is stored.
 
-Bits of a written value above a register's width are ignored. A write takes effect in the cycle after word 3 is
+Bits of a written value above a register's width are ignored. A register holds the bits as written; the clamps of
+``SEARCH_PASSES`` and the seeds apply to the search's copy. A write takes effect in the cycle after word 3 is
 parsed. A new ``REQUANT_LEVEL`` applies to every decimator output whose last sample word leaves the parser after
 word 3 of its packet. The other settings are copied when a search request is accepted,
 and a running or waiting search uses only its copies, so writes during a search take effect at the next one. A search
@@ -265,8 +266,9 @@ the search has been written to the report FIFO.
 
 The freeze is ordered with the stream. When enough words are already held, it applies to every sample word that
 leaves the parser after the word that completes the search request. Otherwise it applies to every sample word after
-the one that completes word W. No sample word before that point is lost, so the window depends only on the order of
-the stream words, not on their timing. Capture freezes at that point even when the report FIFO has no free entry or
+the one that completes word W. Every ring word completed before that point is written, so the window depends only on
+the order of the stream words, not on their timing. Sample words before that point that do not complete a ring word
+are discarded with the partly assembled word at the next capture restart and are not counted as dropped. Capture freezes at that point even when the report FIFO has no free entry or
 the 8 cycles after reset have not passed; the first pass then waits for them.
 
 Let y[n] be the n-th sample of the window (n = 0 at delay 0), as a complex value with I and Q from {-3, -1, 1, 3}.
@@ -507,7 +509,8 @@ Pass-through
 
 ``pt_out_data`` and ``pt_out_valid`` equal ``pt_in_data`` and ``pt_in_valid`` of two cycles earlier. Data registers of
 each stage load only when that stage's valid input is 1 (they are clock-gated by it), so ``pt_out_data`` holds the
-last valid data while ``pt_out_valid`` is 0. The valid registers are never gated and are reset to 0.
+last valid data while ``pt_out_valid`` is 0. The valid registers are never gated. A reset of ``rst_core_n`` clears
+both stages, valid and data, to 0.
 
 Partition ports
 ---------------
