@@ -58,8 +58,8 @@ def need(path, what):
     return path
 
 
-def run(command, log_path, environment=None, timeout=3600):
-    """Run a tool with its output in a log; a non-zero exit or a time-out is Missing."""
+def run_status(command, log_path, environment=None, timeout=3600):
+    """Run a tool with its output in a log, and return its exit code and output; a time-out is Missing."""
     log_path = Path(log_path)
     log_path.parent.mkdir(parents=True, exist_ok=True)
     merged = dict(os.environ)
@@ -72,11 +72,16 @@ def run(command, log_path, environment=None, timeout=3600):
             raise Missing(f"{Path(str(command[0])).name} ran past {timeout} s, see {log_path}")
         except FileNotFoundError:
             raise Missing(f"tool not found: {command[0]}")
-    if result.returncode != 0:
-        tail = log_path.read_text(errors="replace").splitlines()[-15:]
-        print("\n".join(tail), flush=True)
-        raise Missing(f"{Path(str(command[0])).name} exited {result.returncode}, see {log_path}")
-    return log_path.read_text(errors="replace")
+    return result.returncode, log_path.read_text(errors="replace")
+
+
+def run(command, log_path, environment=None, timeout=3600):
+    """Run a tool with its output in a log; a non-zero exit or a time-out is Missing."""
+    code, output = run_status(command, log_path, environment, timeout)
+    if code != 0:
+        print("\n".join(output.splitlines()[-15:]), flush=True)
+        raise Missing(f"{Path(str(command[0])).name} exited {code}, see {log_path}")
+    return output
 
 
 def signoff_config(level):
