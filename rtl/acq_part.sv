@@ -33,12 +33,12 @@ module acq_part (
   logic [1:0]       part_id;
   logic             busy;
   logic             block;
-  logic [3:0]       segment;
+  logic             group_start;
   logic [15:0]      rate;
   logic             sum_read_enable;
   logic [8:0]       sum_read_addr;
   logic [31:0]      sum_read_data;
-  logic [3:0]       fft_position;
+  logic [3:0]       fft_next_position;
   logic             label_valid;
   logic             label_half;
   logic [9:0]       label_index;
@@ -130,11 +130,11 @@ module acq_part (
     .part_id         (part_id),
     .busy            (busy),
     .block           (block),
-    .segment         (segment),
+    .group_start     (group_start),
     .rate            (rate),
     .sum_read_enable (sum_read_enable),
     .sum_read_addr   (sum_read_addr),
-    .fft_position    (fft_position),
+    .fft_next_position (fft_next_position),
     .label_valid     (label_valid),
     .label_half      (label_half),
     .label_index     (label_index),
@@ -168,7 +168,7 @@ module acq_part (
   part_rotator u_rotator (
     .clk         (rotator_clk),
     .block       (block),
-    .segment     (segment),
+    .group_start (group_start),
     .rate        (rate),
     .sum_i       (sum_read_data[21:11]),
     .sum_q       (sum_read_data[10:0]),
@@ -179,7 +179,7 @@ module acq_part (
   // Doppler bins
   part_fft u_fft (
     .clk      (fft_clk),
-    .position (fft_position),
+    .next_position (fft_next_position),
     .in_i     (dechirped_i),
     .in_q     (dechirped_q),
     .bin_i    (bin_i),

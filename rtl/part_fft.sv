@@ -2,7 +2,7 @@
 
 module part_fft (
   input  logic               clk,
-  input  logic [3:0]         position,
+  input  logic [3:0]         next_position,
   input  logic signed [11:0] in_i,
   input  logic signed [11:0] in_q,
   output logic signed [15:0] bin_i,
@@ -12,6 +12,12 @@ module part_fft (
   logic [3:0]         second_position;
   logic [3:0]         twiddle_position;
   logic [3:0]         fourth_position;
+  logic               first_half;
+  logic               second_half;
+  logic               second_rotate;
+  logic               third_half;
+  logic               fourth_half;
+  logic               fourth_rotate;
   logic [1:0]         twiddle_segment;
   logic [1:0]         twiddle_bin;
   logic signed [12:0] first_i;
@@ -28,9 +34,19 @@ module part_fft (
   // Frame positions seen by each stage
   // Every stage delays its output by its span plus one register, and the twiddle multiply by two registers,
   // so the third stage sees the input position again and the bins leave in bit-reversed order.
-  assign second_position = position - 4'd9;
-  assign twiddle_position = position - 4'd13;
-  assign fourth_position = position - 4'd3;
+  assign second_position = next_position - 4'd9;
+  assign twiddle_position = next_position - 4'd14;
+  assign fourth_position = next_position - 4'd3;
+
+  // Register the stage controls for the next cycle
+  always_ff @(posedge clk) begin
+    first_half <= next_position[3];
+    second_half <= second_position[2];
+    second_rotate <= second_position[3] & second_position[2];
+    third_half <= next_position[1];
+    fourth_half <= fourth_position[0];
+    fourth_rotate <= fourth_position[1] & fourth_position[0];
+  end
 
   // First radix-4 stage
   part_fft_butterfly #(
@@ -38,7 +54,7 @@ module part_fft (
     .SPAN     (8)
   ) u_first (
     .clk         (clk),
-    .second_half (position[3]),
+    .second_half (first_half),
     .rotate      (1'b0),
     .in_i        (in_i),
     .in_q        (in_q),
@@ -51,16 +67,16 @@ module part_fft (
     .SPAN     (4)
   ) u_second (
     .clk         (clk),
-    .second_half (second_position[2]),
-    .rotate      (second_position[3] & second_position[2]),
+    .second_half (second_half),
+    .rotate      (second_rotate),
     .in_i        (first_i),
     .in_q        (first_q),
     .out_i       (second_i),
     .out_q       (second_q)
   );
 
-  // Twiddle index of the next output
-  // The second stage's output position holds the segment s2 in bits 1:0 and the bin f1, bit-reversed, in bits 3:2.
+  // Twiddle index of the second stage's next output
+  // The output position holds the segment s2 in bits 1:0 and the bin f1, bit-reversed, in bits 3:2.
   assign twiddle_segment = twiddle_position[1:0];
   assign twiddle_bin = {twiddle_position[2], twiddle_position[3]};
 
@@ -126,7 +142,7 @@ module part_fft (
     .SPAN     (2)
   ) u_third (
     .clk         (clk),
-    .second_half (position[1]),
+    .second_half (third_half),
     .rotate      (1'b0),
     .in_i        (twiddled_i),
     .in_q        (twiddled_q),
@@ -139,8 +155,8 @@ module part_fft (
     .SPAN     (1)
   ) u_fourth (
     .clk         (clk),
-    .second_half (fourth_position[0]),
-    .rotate      (fourth_position[1] & fourth_position[0]),
+    .second_half (fourth_half),
+    .rotate      (fourth_rotate),
     .in_i        (third_i),
     .in_q        (third_q),
     .out_i       (bin_i),

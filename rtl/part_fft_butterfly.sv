@@ -24,16 +24,10 @@ module part_fft_butterfly #(
   logic signed [IN_WIDTH:0]    feedback_i;
   logic signed [IN_WIDTH:0]    feedback_q;
 
-  // Multiply the input by -j where the stage asks
-  always_comb begin
-    if (rotate) begin
-      operand_i = {in_q[IN_WIDTH-1], in_q};
-      operand_q = -{in_i[IN_WIDTH-1], in_i};
-    end else begin
-      operand_i = {in_i[IN_WIDTH-1], in_i};
-      operand_q = {in_q[IN_WIDTH-1], in_q};
-    end
-  end
+  // Swap the input components where the stage multiplies by -j
+  // The sign of -j goes into the adders below, so no negation sits in series with them.
+  assign operand_i = rotate ? {in_q[IN_WIDTH-1], in_q} : {in_i[IN_WIDTH-1], in_i};
+  assign operand_q = rotate ? {in_i[IN_WIDTH-1], in_i} : {in_q[IN_WIDTH-1], in_q};
 
   // Store the first half, then add and subtract against it
   // The first half sends out the differences that the previous frame left in the delay line.
@@ -41,16 +35,21 @@ module part_fft_butterfly #(
   assign stored_q = delay_q[SPAN-1];
 
   always_comb begin
-    if (second_half) begin
-      result_i = stored_i + operand_i;
-      result_q = stored_q + operand_q;
-      feedback_i = stored_i - operand_i;
-      feedback_q = stored_q - operand_q;
-    end else begin
+    if (!second_half) begin
       result_i = stored_i;
       result_q = stored_q;
       feedback_i = operand_i;
       feedback_q = operand_q;
+    end else if (rotate) begin
+      result_i = stored_i + operand_i;
+      result_q = stored_q - operand_q;
+      feedback_i = stored_i - operand_i;
+      feedback_q = stored_q + operand_q;
+    end else begin
+      result_i = stored_i + operand_i;
+      result_q = stored_q + operand_q;
+      feedback_i = stored_i - operand_i;
+      feedback_q = stored_q - operand_q;
     end
   end
 

@@ -12,11 +12,11 @@ module part_pass_control (
   input  logic [1:0]  part_id,
   output logic        busy,
   output logic        block,
-  output logic [3:0]  segment,
+  output logic        group_start,
   output logic [15:0] rate,
   output logic        sum_read_enable,
   output logic [8:0]  sum_read_addr,
-  output logic [3:0]  fft_position,
+  output logic [3:0]  fft_next_position,
   output logic        label_valid,
   output logic        label_half,
   output logic [9:0]  label_index,
@@ -25,9 +25,9 @@ module part_pass_control (
 );
 
   // Label and drain delays
-  // A point's label is due at the grid read 25 cycles after its issue, and its power is registered 27 cycles after.
-  localparam int LABEL_DELAY = 25;
-  localparam int DATAPATH_DEPTH = 27;
+  // A point's label is due at the grid read 26 cycles after its issue, and its power is registered 28 cycles after.
+  localparam int LABEL_DELAY = 26;
+  localparam int DATAPATH_DEPTH = 28;
 
   logic                   reading;
   logic [9:0]             point;
@@ -99,7 +99,17 @@ module part_pass_control (
   end
 
   assign block = point[9];
-  assign segment = point[3:0];
+
+  // Flag segment 0, where the rotator restarts its phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_start <= 1'b1;
+    end else if (pass_start) begin
+      group_start <= 1'b1;
+    end else if (reading || drain != 5'd0) begin
+      group_start <= point[3:0] == 4'd15;
+    end
+  end
 
   // Read the segment sums
   // Each read follows its phase step by one cycle, so the sum meets its cosine and sine.
@@ -115,9 +125,9 @@ module part_pass_control (
     sum_read_addr <= {half, point[9], point[3:0], point[8:6]};
   end
 
-  // Frame position at the FFT input, five cycles after issue
+  // Frame position at the FFT input in the next cycle; a point reaches it five cycles after issue
   always_ff @(posedge clk) begin
-    fft_position <= point[3:0] - 4'd4;
+    fft_next_position <= point[3:0] - 4'd3;
   end
 
   // Label each point at the grid read

@@ -17,6 +17,8 @@ module part_power (
   logic signed [16:0] cross_q;
   logic        [15:0] low_square_i;
   logic        [15:0] low_square_q;
+  logic        [30:0] square_i;
+  logic        [30:0] square_q;
 
   // Split each component
   // The high byte is signed and the low byte unsigned.
@@ -35,12 +37,17 @@ module part_power (
     low_square_q <= low_q * low_q;
   end
 
-  // Stage 2: sum the parts
-  // Each square is 2^16 h^2 + 2^9 h l + l^2. The sum wraps at 31 bits, which is exact because the power is below 2^31.
+  // Stage 2: square each component
+  // Each square is 2^16 h^2 + 2^9 h l + l^2. The sums wrap at 31 bits, which is exact because the power is
+  // below 2^31.
   always_ff @(posedge clk) begin
-    power <= (31'(high_square_i) << 16) + (31'(high_square_q) << 16)
-             + (31'(cross_i) << 9) + (31'(cross_q) << 9)
-             + 31'(low_square_i) + 31'(low_square_q);
+    square_i <= (31'(high_square_i) << 16) + (31'(cross_i) << 9) + 31'(low_square_i);
+    square_q <= (31'(high_square_q) << 16) + (31'(cross_q) << 9) + 31'(low_square_q);
+  end
+
+  // Stage 3: add the squares
+  always_ff @(posedge clk) begin
+    power <= square_i + square_q;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 module part_rotator (
   input  logic               clk,
   input  logic               block,
-  input  logic [3:0]         segment,
+  input  logic               group_start,
   input  logic [15:0]        rate,
   input  logic signed [10:0] sum_i,
   input  logic signed [10:0] sum_q,
@@ -23,7 +23,7 @@ module part_rotator (
   // A group restarts at t = 16 block with the phase 256 R block and the step R (32 block + 1);
   // later points add the step, which grows by 2R. Everything wraps at 2^16, as the phase does.
   always_ff @(posedge clk) begin
-    if (segment == 4'd0) begin
+    if (group_start) begin
       phase <= block ? {rate[7:0], 8'd0} : 16'd0;
       phase_step <= block ? (rate << 5) + rate : rate;
     end else begin
