@@ -47,6 +47,10 @@ module part_accumulator (
     always_ff @(posedge clk) begin
       read_addr[g] <= rmw_read[g] ? label_addr : neighbour_addr;
     end
+
+    // Check that block 1 and the screen never meet on one port
+    // The schedule keeps them apart: the screen reads in the first cycles of a pass, block 1 after cycle 537.
+    assert property (@(posedge clk) disable iff (!rst_n) !(rmw_read[g] && neighbour_read && neighbour_grid == 1'(g)));
   end
 
   // Carry the label to the write stage

@@ -17,3 +17,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/part_complex_multiply.sv" -match "*'sum_
 
 // The memory wrapper leaves the write port's read data open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/acq_tp_mem.sv"
+
+// The port assertion of the accumulator is disabled by the synchronized reset, which also resets registers
+lint_off -rule SYNCASYNCNET -file "*rtl/acq_part.sv" -match "*'acq_part.rst_n'*"
