@@ -58,6 +58,9 @@ module part_partition_tb;
   int          records_seen = 0;
   longint      cycle = 0;
   longint      pulse_cycle [MAX_PASSES];
+  longint      pulse_edge [MAX_PASSES];
+  longint      edges = 0;
+  int          pulses_seen = 0;
   int          search_passes = 0;
   int          record_pass = 0;
   int          inner_offset = -1;
@@ -69,6 +72,15 @@ module part_partition_tb;
   int          seed = 1;
 
   always @(posedge clk_core) cycle <= cycle + 1;
+
+  // Number the clock edges and note the edge that samples each pulse
+  always @(posedge clk_core) begin
+    if (pass_start && pulses_seen < MAX_PASSES) begin
+      pulse_edge[pulses_seen] = edges;
+      pulses_seen++;
+    end
+    edges <= edges + 1;
+  end
 
   // Round half away from zero
   function automatic int round_away(real value);
@@ -345,8 +357,10 @@ module part_partition_tb;
     base = cycle + 600;
     search_passes = p;
     record_pass = 0;
+    pulses_seen = 0;
     for (int k = 0; k < MAX_PASSES; k++) begin
       pulse_cycle[k] = base + 1024 * k;
+      pulse_edge[k] = base + 1024 * k;
     end
     fork
       begin
@@ -388,7 +402,7 @@ module part_partition_tb;
           errors++;
         end
         if (record_pass < search_passes - 1) begin
-          offset = cycle - pulse_cycle[record_pass + 1];
+          offset = edges - 1 - pulse_edge[record_pass + 1];
           if (inner_offset < 0) begin
             inner_offset = int'(offset);
           end
@@ -397,12 +411,12 @@ module part_partition_tb;
             errors++;
           end
         end else begin
-          offset = cycle - pulse_cycle[record_pass] - 1024;
+          offset = edges - 1 - pulse_edge[record_pass];
           if (last_offset < 0) begin
             last_offset = int'(offset);
           end
           if (offset != last_offset) begin
-            $display("BENCH FAIL last record at offset %0d, records_before at %0d", offset, last_offset);
+            $display("BENCH FAIL last record at offset %0d, earlier ones at %0d", offset, last_offset);
             errors++;
           end
         end
@@ -555,7 +569,8 @@ module part_partition_tb;
     run_search(passes);
     check_search(passes, records_before);
 
-    $display("record offsets: %0d cycles after the next pulse, %0d after the last pass", inner_offset, last_offset);
+    $display("first record word loaded %0d edges after the edge that samples the next pulse, %0d after the last pass's own",
+             inner_offset, last_offset);
     if (dump_file != 0) begin
       $fclose(dump_file);
     end
