@@ -68,6 +68,7 @@ module part_partition_tb;
   int          dump_file = 0;
   logic        abort = 1'b0;
   string       test_name = "random";
+  int          passes = 4;
   int          test_code = 0;
   int          seed = 1;
 
@@ -281,7 +282,7 @@ module part_partition_tb;
               sum_i[k][l][b][s] = ($urandom_range(0, 1) == 1) ? 768 : -768;
               sum_q[k][l][b][s] = ($urandom_range(0, 1) == 1) ? 768 : -768;
             end
-            4: begin
+            4, 5: begin
               // A chirped tone in the peak lane, half as strong in its neighbours, over noise
               amplitude = l == peak_lane ? 700.0 : ((l == peak_lane - 1 || l == peak_lane + 1) ? 350.0 : 0.0);
               angle = 2.0 * pi * (real'((rate * (16 * b + s) * (16 * b + s)) % 65536) / 65536.0 + real'(peak_bin * s) / 16.0);
@@ -298,7 +299,7 @@ module part_partition_tb;
     end
   endtask
 
-  // Write one block of sums of pass k into its half, the first-read sum last
+  // Write one block of sums of pass k into its half, lane 1 segment 15 first and the first-read sum last
   // Writes come every other cycle up to the window's end. Block 0 ends one cycle before the pulse, one cycle
   // closer than the specification allows, and block 1 ends 511 cycles after it, at the limit.
   task automatic write_block(input int k, input int b, input longint window_start, input longint window_end);
@@ -308,6 +309,8 @@ module part_partition_tb;
     for (int n = 0; n < 128; n++) begin
       order[n] = n;
     end
+    order[127] = 15 * 8 + 1;
+    order[15 * 8 + 1] = 127;
     for (int n = 126; n > 0; n--) begin
       slot = $urandom_range(1, n);
       spare = order[n];
@@ -352,9 +355,10 @@ module part_partition_tb;
   endtask
 
   // Run a search of p passes, the sums already made, the reference already expected
-  task automatic run_search(input int p);
+  // The first pulse comes lead cycles from now, and the first block-0 write 256 cycles before it.
+  task automatic run_search(input int p, input int lead);
     longint base;
-    base = cycle + 600;
+    base = cycle + lead;
     search_passes = p;
     record_pass = 0;
     pulses_seen = 0;
@@ -487,53 +491,35 @@ module part_partition_tb;
     $display("search of %0d passes checked, %0d records so far, %0d errors", p, records_seen, errors);
   endtask
 
-  // Main sequence
-  string dump_name;
-  int passes = 4;
-  int records_before;
-  longint reset_cycle;
-
-  initial begin
-    if ($value$plusargs("test=%s", test_name)) begin
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
-    if ($value$plusargs("passes=%d", passes)) begin
-    end
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-    end
-    if ($value$plusargs("dump=%s", dump_name)) begin
-      dump_file = $fopen(dump_name, "w");
-    end
-    void'($urandom(seed));
+  // One test: a search, a search of one pass, for the reset test a search cut by a reset, and a last search
+  task automatic run_test();
+    int     records_before;
+    longint reset_cycle;
+    $display("test %s, seed %0d, %0d passes", test_name, seed, passes);
     test_code = test_name == "zeros" ? 1 : test_name == "ties" ? 2 : test_name == "extremes" ? 3
                 : test_name == "tones" ? 4 : test_name == "reset" ? 5 : 0;
-    build_tables();
-    $display("test %s, seed %0d, %0d passes", test_name, seed, passes);
-    fork
-      watch_records();
-    join_none
-
     apply_reset(5);
 
     // First search
     records_before = records_seen;
     prepare_search(passes);
-    run_search(passes);
+    run_search(passes, 600);
     check_search(passes, records_before);
 
     // One-pass search
     records_before = records_seen;
     prepare_search(1);
-    run_search(1);
+    run_search(1, 600);
     check_search(1, records_before);
 
-    // Reset in the middle of a pass, then a search from the third cycle after release
+    // Reset in the middle of a pass
+    // The next search writes its first sum in the cycle that the third edge after the release samples, the first
+    // that the partition's reset synchronizer lets through.
     if (test_code == 5) begin
       prepare_search(3);
       reset_cycle = cycle + 600 + 1024 + 300;
       fork
-        run_search(3);
+        run_search(3, 600);
         begin
           wait (cycle >= reset_cycle);
           abort = 1'b1;
@@ -555,20 +541,44 @@ module part_partition_tb;
           errors++;
         end
       end
-      rst_core_n = 1'b1;
-      repeat (2) @(negedge clk_core);
       records_before = records_seen;
       prepare_search(passes);
-      run_search(passes);
+      rst_core_n = 1'b1;
+      run_search(passes, 257);
       check_search(passes, records_before);
     end
 
     // Another search after the others
     records_before = records_seen;
     prepare_search(passes);
-    run_search(passes);
+    run_search(passes, 600);
     check_search(passes, records_before);
+  endtask
 
+  // Main sequence: the test that +test names, or every test in turn
+  string dump_name;
+  string tests [6] = '{"random", "tones", "zeros", "ties", "extremes", "reset"};
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("passes=%d", passes));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("dump=%s", dump_name)) begin
+      dump_file = $fopen(dump_name, "w");
+    end
+    void'($urandom(seed));
+    build_tables();
+    fork
+      watch_records();
+    join_none
+    if ($value$plusargs("test=%s", test_name)) begin
+      run_test();
+    end else begin
+      foreach (tests[n]) begin
+        test_name = tests[n];
+        run_test();
+      end
+    end
     $display("first record word loaded %0d edges after the edge that samples the next pulse, %0d after the last pass's own",
              inner_offset, last_offset);
     if (dump_file != 0) begin
@@ -584,7 +594,7 @@ module part_partition_tb;
 
   // Watchdog
   initial begin
-    #(period_ns * 400000);
+    #(period_ns * 1000000);
     $display("BENCH FAIL watchdog");
     $finish;
   end
