@@ -551,8 +551,15 @@ partition's ports, and every block-1 sum of pass k arrives less than 512 cycles 
 within a search. ``pass_first`` marks pass 0, which uses half 0 of the segment buffer and has no lower delay
 neighbour for lane 0; ``pass_last`` marks pass P-1, whose lane 7 has no upper delay neighbour. Both are 1 on a
 search of one pass. The partition reads block 0 from the pulse on and block 1 from 512 cycles after it. The segment
-buffer half k mod 2 is written by pass k and read until the partition has finished pass k, while pass k+1 writes the
-other half.
+buffer half k mod 2 is written by pass k and read until the partition has finished pass k (block 0 on edges 3 to 514
+after pulse k, block 1 on edges 515 to 1,026), while pass k+1 writes the other half.
+
+The partition uses bits 26:16 and 10:0 of ``ss_data``, which carry the whole range of a segment sum. ``cfg_*`` must be
+stable from 3 cycles before a search's first ``pass_start`` to the end of the search. ``cand_data`` is 0 while
+``cand_valid`` is 0. ``cand_valid`` of the record of pass k rises 608 cycles after pass k+1's ``pass_start`` reaches the
+partition's port, and that of the last pass 1,064 cycles after its own. A search's first pulse comes at least 1,100
+cycles after the previous search's last, which the capture of a new window always guarantees. After the release of
+``rst_core_n`` a partition accepts ``ss_*`` and ``pass_start`` from the third rising edge on.
 
 Requests that meet on one resource
 ----------------------------------
