@@ -76,7 +76,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tb/cases"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -90,7 +91,8 @@
       "+test=reset_fe +seed=7",
       "+test=reset_core +seed=8",
       "+test=fe_reset_capture +seed=9",
-      "+test=passthrough +seed=10"
+      "+test=passthrough +seed=10",
+      "+test=partitions +cases=tb/cases +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
