@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export THREADS="${THREADS:-8}"
+export TMPDIR="${TMPDIR:-/tmp}"
+OUT=build/ci
+PYTHON="${PYTHON:-python3}"
+passed=0
+started=$(date +%s)
+
+# Report and stop at the first failure
+finish() {
+    local failed=$1
+    echo "ci: total $(( $(date +%s) - started )) s"
+    echo "ci: ${passed} passed, ${failed} failed"
+    exit "$failed"
+}
+
+# Run one step and time it
+step() {
+    local name=$1
+    shift
+    local begin=$(date +%s)
+    echo "ci: ${name}: start"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: ${name}: PASS in $(( $(date +%s) - begin )) s"
+    else
+        echo "ci: ${name}: FAIL in $(( $(date +%s) - begin )) s"
+        finish 1
+    fi
+}
+
+# Judge a sign-off run
+# An item that did not pass is allowed only under a row of signoff/pending; an early run must end PARTIAL.
+verdict() {
+    local kind=$1 config=$2 out=$3
+    "$PYTHON" - "$kind" "$config" "$out" <<'EOF'
+import fnmatch
+import json
+import sys
+from pathlib import Path
+
+kind, config, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+report_path = out / "report.json"
+if not report_path.exists():
+    sys.exit(f"ci: {config.stem}: no {report_path}")
+report = json.loads(report_path.read_text())
+verdict = report["verdict"]
+pending_path = Path("signoff/pending")
+rows = []
+if pending_path.exists():
+    rows = [line.split()[0] for line in pending_path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+faults = []
+for check, result in report["checks"].items():
+    for item in result["items"] or [{"name": "*", "status": result["status"]}]:
+        if item["status"].lower() in ("pass", "na", "n/a"):
+            continue
+        key = f"{report['name']}:{check}:{item['name']}"
+        covered = [row for row in rows if fnmatch.fnmatchcase(key, row) or fnmatch.fnmatchcase(f"{report['name']}:{check}", row)]
+        print(f"ci: {config.stem}: {item['status']} {key}{' (pending: ' + covered[0] + ')' if covered else ''}")
+        if not covered:
+            faults.append(key)
+print(f"ci: {config.stem}: verdict {verdict}, {len(faults)} items failed outside signoff/pending")
+if verdict == "ERROR" or faults:
+    sys.exit(1)
+if kind == "early" and verdict != "PARTIAL":
+    sys.exit(1)
+EOF
+}
+
+# Run the sign-off command and judge it
+signoff_run() {
+    local kind=$1 config=$2 out=$3
+    shift 3
+    signoff run "$config" -j "$THREADS" --out "$out" "$@" 2>&1 | tee "${out}.log"
+    local code=${PIPESTATUS[0]}
+    verdict "$kind" "$config" "$out" || return 1
+    if [ "$code" -ne 0 ] && [ "$kind" = "early" ]; then
+        return 1
+    fi
+    return 0
+}
+
+rm -rf "$OUT"
+mkdir -p "$OUT"
+
+# Check the reference model
+step "model tests" "$PYTHON" -m pytest -q tests/test_model.py
+step "model cases" "$PYTHON" -m model tests/cases/*/
+
+# Check the benches and mutants of both levels
+step "sign-off function of acq_part" signoff_run function signoff/acq_part.toml "$OUT/function_part" \
+    --only lock,design,bench,mutants
+step "sign-off function of acq_top" signoff_run function signoff/acq_top.toml "$OUT/function_top" \
+    --only lock,design,bench,mutants
+
+# Place both levels
+# The top reads the views of the placed partition. The place target runs the placement checks of each mode.
+step "layout of acq_part through placement" make --no-print-directory THREADS="$THREADS" acq_part-place
+step "layout of acq_top through placement" make --no-print-directory THREADS="$THREADS" ABSTRACT_STEP=3_place \
+    acq_top-place
+
+# Prove the placed partition equal to its RTL
+step "equivalence of the placed acq_part" "$PYTHON" tools/equivalence.py acq_part \
+    build/flow/acq_part/orfs/results/ihp-sg13g2/acq_part/base/3_place.odb "$OUT/equivalence_part" \
+    --threads "$THREADS" --budget 1200
+
+# Check the constraints and taps of the placed levels
+step "early sign-off of acq_part" signoff_run early signoff/acq_part.toml "$OUT/early_part" \
+    --early build/flow/acq_part/3_place.def
+step "early sign-off of acq_top" signoff_run early signoff/acq_top.toml "$OUT/early_top" \
+    --early build/flow/acq_top/3_place.def
+
+# Hold the placed levels to the floorplan and scan targets
+step "floorplan of acq_part" "$PYTHON" scripts/check_floorplan.py acq_part build/flow/acq_part
+step "floorplan of acq_top" "$PYTHON" scripts/check_floorplan.py acq_top build/flow/acq_top
+
+finish 0
