@@ -81,7 +81,7 @@
       "+test=reset_core +seed=8",
       "+test=fe_reset_capture +seed=9",
       "+test=passthrough +seed=10",
-      "+test=partitions +cases=tb/cases +seed=11"
+      "+test=partitions +cases=tb/cases +seed=11 +ready_percent=30"
     ]
   },
   "spec": "doc/interface.rst",

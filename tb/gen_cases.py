@@ -36,9 +36,12 @@ def write_case(case):
 def case_partitions():
     case = CaseBuilder("partitions", "Each partition wins at least one pass, with lane-7 and lane-0 peaks outside "
                        "partition 0, under rate settings and seeds with many low bits set. Two bursts carry the ID "
-                       "code at a tenth of the pilot, so that many ID bits are decided close to zero.")
+                       "code at a tenth of the pilot, so that many ID bits are decided close to zero. Enough sample "
+                       "words arrive during the search to saturate the dropped count. A second search takes "
+                       "SEARCH_PASSES, PILOT_SEED and ID_SEED written as 0.")
     rng = np.random.default_rng(4242)
     case.partitions = []
+    passes = 20
     rate_base = -405
     rate_step = 53
     pilot_seed = 0x0400
@@ -49,6 +52,7 @@ def case_partitions():
         return rate_hz_per_s(rate_base + index * rate_step)
 
     strong = [
+        (Burst(delay=0.3, doppler_hz=-1.0 * bin_hz(), rate_hz_per_s=rate_of(10), phase_deg=110, amplitude=20), 10),
         (Burst(delay=15.0, doppler_hz=3.0 * bin_hz(), rate_hz_per_s=rate_of(5), phase_deg=40, amplitude=20), 5),
         (Burst(delay=40.0, doppler_hz=-4.0 * bin_hz(), rate_hz_per_s=rate_of(9), phase_deg=160, amplitude=20), 9),
         (Burst(delay=63.0, doppler_hz=6.5 * bin_hz(), rate_hz_per_s=rate_of(14), phase_deg=250, amplitude=21), 14),
@@ -56,7 +60,7 @@ def case_partitions():
     ]
     weak = [
         (101.3, 1.2 * bin_hz(), 7, 70, 11.0, 9.0),
-        (121.6, -6.7 * bin_hz(), 12, 200, 10.5, 9.5),
+        (121.6, -6.0 * bin_hz(), 13, 200, 10.5, 9.5),
     ]
     bursts = []
     wanted = []
@@ -76,24 +80,39 @@ def case_partitions():
         wanted.append((delay, Wanted(delay_range(delay), bin_range(doppler_hz))))
         case.partitions.append((delay, rate_index // 4))
 
-    case.write("SEARCH_PASSES", 16)
+    # Search 0, with 4,100 sample words dropped while it runs
+    case.write("SEARCH_PASSES", passes)
     case.write("THRESHOLD", 0x200)
     case.write("RATE_BASE", rate_register(rate_base))
     case.write("RATE_STEP", rate_step)
     case.write("PILOT_SEED", pilot_seed)
     case.write("ID_SEED", id_seed)
     case.write("REQUANT_LEVEL", 1843)
-    case.send(capture_words(bursts, 16, rng, pilot_seed, id_seed))
+    case.send(capture_words(bursts, passes, rng, pilot_seed, id_seed))
+    case.request()
+    case.send(capture_words([], 0, rng)[:4100])
+    case.wait_done()
+    case.expect([target for _, target in sorted(wanted, key=lambda item: item[0])], samples_dropped=4095)
+
+    # Search 1: zero is taken as one for the pass count and both seeds
+    single = Burst(delay=5.0, doppler_hz=2.0 * bin_hz(), rate_hz_per_s=rate_of(0), phase_deg=20, amplitude=20,
+                   id_word=random_id(rng))
+    case.write("SEARCH_PASSES", 0)
+    case.write("PILOT_SEED", 0)
+    case.write("ID_SEED", 0)
+    case.send(capture_words([single], 1, rng, 1, 1))
     case.request()
     case.wait_done()
     case.end()
-    case.expect([target for _, target in sorted(wanted, key=lambda item: item[0])])
+    case.expect([Wanted(delay_range(single.delay), bin_range(single.doppler_hz))])
     return case
 
 
 # Check that each burst was found by the partition that owns its rate
 def check_partitions(case):
     detections = sorted(case.engine.searches[0].result.detections, key=lambda detection: detection.delay)
+    if len(detections) != len(case.partitions):
+        raise AssertionError(f"{case.name}: {len(detections)} detections, {len(case.partitions)} bursts")
     for detection, (delay, partition) in zip(detections, sorted(case.partitions)):
         if detection.rate // 4 != partition:
             raise AssertionError(f"{case.name}: burst at delay {delay} found by partition {detection.rate // 4}, "
