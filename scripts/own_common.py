@@ -1,5 +1,7 @@
 """Shared parts of the project's own checks."""
 
+import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -90,6 +92,27 @@ def signoff_config(level):
         return tomllib.load(handle)
 
 
+def digest(path):
+    """SHA-256 of a file."""
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for chunk in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(chunk)
+    return hasher.hexdigest()
+
+
+def signoff_report(level, def_path, path=None):
+    """The sign-off command's finished report on this very layout, with its path; None and a reason otherwise."""
+    path = Path(path) if path else ROOT / "build" / "signoff" / level / "report.json"
+    if not path.exists():
+        return None, f"no sign-off report at {path}"
+    report = json.loads(path.read_text())
+    judged = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".def")}
+    if digest(def_path) not in judged.values():
+        return None, f"{path} judged {sorted(judged) or 'no DEF'}, not {def_path}"
+    return report, path
+
+
 def is_routed(def_path):
     """True when the DEF holds routed signal wires."""
     with open(def_path, errors="replace") as handle:
@@ -137,8 +160,8 @@ def layout_of(level, stage, def_override=None):
     return {"level": level, "stage": stage, "def": def_path, "lefs": lefs, "libs": libs, "blocks": blocks}
 
 
-def export(layout, out_dir, netlist=False, spef=False, chains=False):
-    """Write the netlist, estimated parasitics or chain trace of a layout with OpenROAD."""
+def export(layout, out_dir, netlist=False, spef=False, extract=False, chains=False, geometry=False):
+    """Write the netlist, estimated or extracted parasitics or chain trace of a layout with OpenROAD."""
     out_dir = Path(out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
     level = layout["level"]
@@ -154,6 +177,11 @@ def export(layout, out_dir, netlist=False, spef=False, chains=False):
         outputs["spef"] = environment["OWN_SPEF"] = str(out_dir / f"{level}.spef")
         environment["OWN_LIBS"] = " ".join(str(path) for path in layout["libs"]["slow"]
                                            + [layout["blocks"][name]["slow"] for name in layout["blocks"]])
+    if extract:
+        outputs["spef"] = environment["OWN_EXTRACTED_SPEF"] = str(out_dir / f"{level}_extracted.spef")
+        environment["OWN_RCX_RULES"] = str(need(PLATFORM_DIR / "rcx_patterns.rules", "extraction rules"))
+    if geometry:
+        outputs["geometry"] = environment["OWN_GEOMETRY"] = str(out_dir / f"{level}_geometry.tsv")
     if chains:
         outputs["chains"] = environment["OWN_CHAINS"] = str(out_dir / f"{level}_chains.tsv")
     run(["openroad", "-exit", "-no_init", "-threads", "4", ROOT / "scripts" / "own_export.tcl"],

@@ -1,22 +1,29 @@
 # Netlist, parasitics and chains of a layout
 
 # Read the layout
+# Timing views come first when parasitics are to be estimated.
 foreach lef $::env(OWN_LEFS) {
   read_lef $lef
+}
+if {[info exists ::env(OWN_LIBS)]} {
+  foreach library $::env(OWN_LIBS) {
+    read_liberty $library
+  }
 }
 read_def $::env(OWN_DEF)
 set block [ord::get_db_block]
 puts "export: [llength [$block getInsts]] instances in $::env(OWN_DEF)"
 
 # Write the netlist without physical-only cells
-# Fill, decap, tap and antenna cells carry no logic, and a simulator would need a model of each.
+# Fill, decap and tap cells carry no pins that timing or simulation could use. Antenna diodes stay, since their
+# input capacitance loads the nets.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     set type [$master getType]
     if {[$master isFiller] || [string match CORE_SPACER* $type] || [string match CORE_WELLTAP* $type]
-        || [string match CORE_ANTENNACELL* $type] || [string match ENDCAP* $type]
-        || [string match sg13g2_decap* [$master getName]] || [string match sg13g2_antennanp* [$master getName]]} {
+        || [string match ENDCAP* $type] || [string match sg13g2_decap* [$master getName]]
+        || [string match sg13g2_fill* [$master getName]]} {
       lappend physical [$master getName]
     }
   }
@@ -26,16 +33,54 @@ if {[info exists ::env(OWN_NETLIST)]} {
   puts "export: wrote $::env(OWN_NETLIST)"
 }
 
+# Record the outline, the macros and the cell area
+# Utilization counts cells, taps and macros over the core, and leaves out fill and decap cells.
+if {[info exists ::env(OWN_GEOMETRY)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $::env(OWN_GEOMETRY) w]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  puts $report "die\t[expr {[$die xMin] / double($dbu)}]\t[expr {[$die yMin] / double($dbu)}]\t[expr {[$die xMax] / double($dbu)}]\t[expr {[$die yMax] / double($dbu)}]"
+  puts $report "core\t[expr {[$core xMin] / double($dbu)}]\t[expr {[$core yMin] / double($dbu)}]\t[expr {[$core xMax] / double($dbu)}]\t[expr {[$core yMax] / double($dbu)}]"
+  set cell_area 0.0
+  set cells 0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    if {[$master isBlock]} {
+      set box [$inst getBBox]
+      puts $report "macro\t[$inst getName]\t[$master getName]\t[expr {[$box xMin] / double($dbu)}]\t[expr {[$box yMin] / double($dbu)}]\t[expr {[$box xMax] / double($dbu)}]\t[expr {[$box yMax] / double($dbu)}]"
+      continue
+    }
+    if {[$master isFiller] || [string match sg13g2_decap* [$master getName]] || [string match sg13g2_fill* [$master getName]]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  puts $report "cells\t$cells\t$cell_area"
+  puts $report "unplaced\t$unplaced"
+  close $report
+  puts "export: wrote $::env(OWN_GEOMETRY)"
+}
+
 # Estimate parasitics from the placement
 # Placed layouts have no wires; the estimate takes the platform's layer resistance and capacitance.
 if {[info exists ::env(OWN_SPEF)]} {
   source $::env(OWN_PLATFORM_DIR)/setRC.tcl
-  foreach library $::env(OWN_LIBS) {
-    read_liberty $library
-  }
-  link_design [$block getName]
   estimate_parasitics -placement -spef_file $::env(OWN_SPEF)
   puts "export: wrote $::env(OWN_SPEF)"
+}
+
+# Extract parasitics from the routed wires
+if {[info exists ::env(OWN_EXTRACTED_SPEF)]} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(OWN_RCX_RULES)
+  write_spef $::env(OWN_EXTRACTED_SPEF)
+  puts "export: wrote $::env(OWN_EXTRACTED_SPEF)"
 }
 
 # Driver of a net as {kind object}
