@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+"""Clock wire length by layer and width, and the trunk rule, for both levels."""
+
+import argparse
+import json
+from collections import defaultdict
+from pathlib import Path
+
+from own_common import BUILD, ROOT, Checks, Missing, layout_of, main_guard, need, run
+
+TRUNK_LAYERS = ("Metal4", "Metal5")
+PIN_ACCESS_UM = 1.0
+DESCRIPTIONS = {"acq_part": "designs/acq_part.json", "acq_top": "design.json"}
+
+
+def clock_ports(level):
+    """Clock ports that the level's design description lists."""
+    description = json.loads(need(ROOT / DESCRIPTIONS[level], "design description").read_text())
+    ports = [clock["port"] for clock in description.get("clocks", [])]
+    if not ports:
+        raise Missing(f"{DESCRIPTIONS[level]} lists no clock")
+    return ports
+
+
+def read_rules(path):
+    """Default width and spacing of each layer, the non-default rules, and each clock net's rule."""
+    layers = {}
+    rules = defaultdict(dict)
+    net_rules = {}
+    for line in need(path, "clock rules").read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "layer":
+            layers[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[0] == "rule":
+            rules[fields[1]][fields[2]] = (float(fields[3]), float(fields[4]))
+        elif fields[0] == "net":
+            net_rules[fields[1]] = fields[2]
+    return layers, rules, net_rules
+
+
+def read_wires(path):
+    """Wire segments of every clock net."""
+    lines = need(path, "clock wires").read_text().splitlines()
+    header = lines[0].split("\t")
+    segments = []
+    for line in lines[1:]:
+        row = dict(zip(header, line.split("\t")))
+        row["depth"] = int(row["depth"])
+        row["width_um"] = float(row["width_um"])
+        row["length_um"] = float(row["length_um"])
+        row["near_pin"] = row["near_pin"] == "1"
+        segments.append(row)
+    return segments
+
+
+def write_tables(level, segments, out_dir):
+    """Length by net, layer and width, and the level's summary by role, layer and width."""
+    by_net = defaultdict(float)
+    summary = defaultdict(lambda: [0.0, set()])
+    for row in segments:
+        key = (row["net"], row["clock"], row["depth"], row["role"], row["layer"], row["width_um"])
+        by_net[key] += row["length_um"]
+        entry = summary[(row["role"], row["layer"], row["width_um"])]
+        entry[0] += row["length_um"]
+        entry[1].add(row["net"])
+    with open(out_dir / f"{level}_clock_wires.tsv", "w") as table:
+        table.write("net\tclock\tdepth\trole\tlayer\twidth_um\tlength_um\n")
+        for (net, clock, depth, role, layer, width), length in sorted(by_net.items()):
+            table.write(f"{net}\t{clock}\t{depth}\t{role}\t{layer}\t{width:.3f}\t{length:.2f}\n")
+    lines = [f"{level}: clock wire length by role, layer and width",
+             f"  {'role':6} {'layer':10} {'width um':>9} {'length um':>11} {'nets':>6}"]
+    for (role, layer, width), (length, nets) in sorted(summary.items(), key=lambda item: (item[0][0] != "trunk",
+                                                                                          item[0][1], item[0][2])):
+        lines.append(f"  {role:6} {layer:10} {width:9.3f} {length:11.1f} {len(nets):6d}")
+    (out_dir / f"{level}_summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines), flush=True)
+
+
+def judge(checks, level, segments, layers, rules, net_rules):
+    """The trunk rule: Metal4 and Metal5 only, at double width, under a rule of double width and spacing."""
+    nets = {row["net"]: row for row in segments}
+    trunks = sorted(name for name, row in nets.items() if row["role"] == "trunk")
+    leaves = len(nets) - len(trunks)
+    checks.check(f"{level} clock nets", trunks and leaves,
+                 f"{len(nets)} clock nets, {len(trunks)} trunk and {leaves} leaf nets")
+    trunk_rows = [row for row in segments if row["role"] == "trunk"]
+
+    # Every trunk net is routed
+    unrouted = sorted({row["net"] for row in trunk_rows if row["layer"] == "unrouted"})
+    checks.check(f"{level} trunks routed", not unrouted,
+                 f"{len(unrouted)} of {len(trunks)} trunk nets have no wires {unrouted[:5]}")
+
+    # No trunk segment off Metal4 and Metal5, beyond the short stubs at the cells' pins
+    astray = [row for row in trunk_rows if row["layer"] not in TRUNK_LAYERS + ("unrouted",)
+              and not row["near_pin"] and row["length_um"] > 0]
+    stubs = sum(row["length_um"] for row in trunk_rows if row["layer"] not in TRUNK_LAYERS and row["near_pin"])
+    by_layer = defaultdict(float)
+    for row in astray:
+        by_layer[row["layer"]] += row["length_um"]
+    worst = sorted({row["net"] for row in astray})
+    checks.check(f"{level} trunk layers", not astray,
+                 f"{len(astray)} trunk segments off {'/'.join(TRUNK_LAYERS)}, "
+                 f"{ {layer: round(length, 1) for layer, length in sorted(by_layer.items())} } um, on "
+                 f"{len(worst)} nets {worst[:4]}; {stubs:.1f} um of pin access stubs within {PIN_ACCESS_UM} um of "
+                 "their cells allowed")
+
+    # Trunk segments on Metal4 and Metal5 at double width
+    # A segment at a cell's pin that the router tapered to the default rule counts as a stub.
+    narrow = [row for row in trunk_rows if row["layer"] in TRUNK_LAYERS
+              and row["width_um"] < 2 * layers[row["layer"]][0] - 1e-6]
+    tapered = [row for row in narrow if row["near_pin"] and row["rule"] == "-"]
+    narrow = [row for row in narrow if row not in tapered]
+    on_trunk_layers = sum(row["length_um"] for row in trunk_rows if row["layer"] in TRUNK_LAYERS)
+    checks.check(f"{level} trunk width", not narrow,
+                 f"{len(narrow)} segments on {'/'.join(TRUNK_LAYERS)} narrower than twice the layer's width, "
+                 f"{sum(row['length_um'] for row in narrow):.1f} of {on_trunk_layers:.1f} um; "
+                 f"{sum(row['length_um'] for row in tapered):.1f} um tapered at pins allowed")
+
+    # Each trunk net carries a rule of double width and spacing on Metal4 and Metal5
+    unruled = []
+    for name in trunks:
+        rule = rules.get(net_rules.get(name, "-"), {})
+        if not all(layer in rule and rule[layer][0] >= 2 * layers[layer][0] - 1e-6
+                   and rule[layer][1] >= 2 * layers[layer][1] - 1e-6 for layer in TRUNK_LAYERS):
+            unruled.append(name)
+    checks.check(f"{level} trunk rule", not unruled,
+                 f"{len(unruled)} of {len(trunks)} trunk nets lack a rule of double width and spacing on "
+                 f"{'/'.join(TRUNK_LAYERS)} {unruled[:4]}; rules: { {name: rule for name, rule in rules.items()} }")
+
+    # Note loads that are neither tree cells nor sinks
+    others = sorted({row["net"] for row in segments if "other=" in row["loads"]})
+    if others:
+        checks.log(f"{level}: clock nets that also reach logic other than clock pins: {others[:5]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--stage", choices=("place", "final"), default="final",
+                        help="placed layouts (build/flow/LEVEL/3_place.def) or the final ones that signoff/ names")
+    parser.add_argument("--part-def", help="partition DEF in place of the stage's")
+    parser.add_argument("--top-def", help="top DEF in place of the stage's")
+    parser.add_argument("--out", default=str(BUILD / "trunks"), help="output folder")
+    arguments = parser.parse_args()
+    out_dir = Path(arguments.out)
+    out_dir.mkdir(parents=True, exist_ok=True)
+    checks = Checks("trunks")
+
+    def body():
+        overrides = {"acq_part": arguments.part_def, "acq_top": arguments.top_def}
+        for level in ("acq_part", "acq_top"):
+            layout = layout_of(level, arguments.stage, overrides[level])
+            checks.log(f"{level}: reading the clock wires of {layout['def']}")
+            environment = {
+                "OWN_LEFS": " ".join(str(path) for path in layout["lefs"]), "OWN_DEF": str(layout["def"]),
+                "OWN_CLOCK_PORTS": " ".join(clock_ports(level)), "OWN_PIN_ACCESS_UM": str(PIN_ACCESS_UM),
+                "OWN_WIRES": str(out_dir / f"{level}_segments.tsv"), "OWN_RULES": str(out_dir / f"{level}_rules.tsv"),
+            }
+            run(["openroad", "-python", "-exit", ROOT / "scripts" / "own_clock_wires.py"],
+                out_dir / f"{level}_wires.log", environment)
+            segments = read_wires(out_dir / f"{level}_segments.tsv")
+            layers, rules, net_rules = read_rules(out_dir / f"{level}_rules.tsv")
+            write_tables(level, segments, out_dir)
+            judge(checks, level, segments, layers, rules, net_rules)
+
+    main_guard(checks, body)
+
+
+if __name__ == "__main__":
+    main()
