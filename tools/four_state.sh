@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state simulation
-# Usage: tools/four_state.sh TOP SEED FILE_LIST
-# Runs a bench from a file list in poppy, in four states, with the kit's cell models' timing switched off.
+
+# Run a bench from a file list with the cell models' timing off
+# The arguments are the bench's top module, the seed and the file list.
 set -eu
 exec poppy sim -nospecify +define+FUNCTIONAL -f "$3" --top "$1" --seed "$2"
