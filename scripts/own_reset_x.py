@@ -41,7 +41,7 @@ def judge(checks, level, code, output):
     """Closing lines of one bench run."""
     before = re.search(r"before any reset (\d+) of (\d+) output bits are unknown", output)
     counts = re.search(r"reset: (\d+) samples, (\d+) violations", output)
-    errors = [line.split("reset: ", 1)[1] for line in output.splitlines() if line.startswith("ERROR") and "reset: " in line]
+    errors = [line[len("reset: violation: "):] for line in output.splitlines() if line.startswith("reset: violation: ")]
     checks.check(f"{level} simulation", code == 0 and counts is not None,
                  f"the simulator exited {code}" + ("" if counts else ", no closing count"))
     if before:
@@ -73,7 +73,7 @@ def main():
             code, output = run_status([ROOT / "tools" / "four_state.sh", BENCHES[level], arguments.seed, listing],
                                       out_dir / f"{level}.log", timeout=1800)
             for line in output.splitlines():
-                if line.startswith("reset:"):
+                if line.startswith("reset:") and not line.startswith("reset: violation"):
                     checks.log(f"{level}: {line[len('reset: '):]}")
             judge(checks, level, code, output)
 

@@ -78,6 +78,7 @@ module top_reset_tb;
   task automatic violation(string what);
     violations++;
     if (violations <= SHOWN) begin
+      $display("reset: violation: %s at %0.3f ns", what, $realtime);
       $error("reset: %s at %0.3f ns", what, $realtime);
     end
   endtask
