@@ -81,14 +81,17 @@ def judge(checks, level, segments, layers, rules, net_rules):
     nets = {row["net"]: row for row in segments}
     trunks = sorted(name for name, row in nets.items() if row["role"] == "trunk")
     leaves = len(nets) - len(trunks)
-    checks.check(f"{level} clock nets", trunks and leaves,
-                 f"{len(nets)} clock nets, {len(trunks)} trunk and {leaves} leaf nets")
+    # A layout without a built tree has no trunk to judge
+    if not checks.check(f"{level} clock nets", trunks and leaves,
+                        f"{len(nets)} clock nets, {len(trunks)} trunk and {leaves} leaf nets"):
+        return
     trunk_rows = [row for row in segments if row["role"] == "trunk"]
 
     # Every trunk net is routed
     unrouted = sorted({row["net"] for row in trunk_rows if row["layer"] == "unrouted"})
-    checks.check(f"{level} trunks routed", not unrouted,
-                 f"{len(unrouted)} of {len(trunks)} trunk nets have no wires {unrouted[:5]}")
+    if not checks.check(f"{level} trunks routed", not unrouted,
+                        f"{len(unrouted)} of {len(trunks)} trunk nets have no wires {unrouted[:5]}"):
+        return
 
     # No trunk segment off Metal4 and Metal5, beyond the short stubs at the cells' pins
     astray = [row for row in trunk_rows if row["layer"] not in TRUNK_LAYERS + ("unrouted",)
