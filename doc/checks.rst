@@ -1,0 +1,292 @@
+Own checks
+==========
+
+The sign-off command judges most of the requirements, but not scan shift, the state of the outputs after reset,
+timing across the hierarchy, the clock trunks or the floorplan figures. Five short scripts in ``scripts/`` cover
+them. Each prints its progress, one ``PASS`` or ``FAIL`` line for every item and a closing line
+``N passed, M failed``, and exits with 1 when an item fails or when an input, a tool or a report section is
+missing. Their output goes to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Command
+   * - ``own_scan_shift.py``
+     - every scan chain of both levels shifts a pattern intact, at its traced length
+     - ``python3 scripts/own_scan_shift.py``
+   * - ``own_reset_x.py``
+     - no control output of the top or the partition is unknown after reset, and no output once reset has acted
+     - ``python3 scripts/own_reset_x.py``
+   * - ``own_flat_timing.py``
+     - setup and hold across the hierarchy in both modes at the slow and fast corners, insertion delay and skew
+     - ``python3 scripts/own_flat_timing.py``
+   * - ``own_clock_trunks.py``
+     - clock wire length by layer and width, trunks on Metal4 and Metal5 at double width and spacing
+     - ``python3 scripts/own_clock_trunks.py``
+   * - ``own_floorplan_figures.py``
+     - utilization, channels between partitions, static drop per level and of both levels
+     - ``python3 scripts/own_floorplan_figures.py``
+
+The layout checks read the final layout that ``signoff/acq_part.toml`` and ``signoff/acq_top.toml`` name under
+``[files]``, and they fail if it holds no routed wires. With ``--stage place`` they read the placed DEFs in
+``build/flow/LEVEL/3_place.def`` instead. ``--part-def`` and ``--top-def`` take another DEF of either level.
+Every script needs ``openroad``, ``sta``, ``yosys`` or ``verilator`` on the path, as the machine provides them.
+
+Scan shift
+----------
+
+The script writes each level's netlist from its DEF with OpenROAD and traces every chain back from ``scan_out``
+through buffers, inverters, the lockup latch and, at the top, the partitions' chains to ``scan_in``. It then
+builds a bench in Verilator on the netlists, with cell models that Yosys writes from the kit's typical Liberty,
+empty memory models and a clock gate model of its own (``tb/scan/sg13g2_slgcp_1.v``), since Liberty gives none
+for that cell. The partition runs alone with its four chains. The top runs with the partitions' netlist, so all
+twenty chains are shifted, sixteen of them through the partitions. Both clocks come from one 25 MHz source,
+``scan_en`` and ``test_mode`` are 1 and the resets are released.
+
+From a random start state, the bench flushes zeros, sends a single 1 and counts the cycles until it leaves each
+chain, and then shifts 4,800 random bits and compares every output bit with the input one chain length earlier.
+The script requires that every chain is traced from its own ``scan_in``, holds at most 1,200 flip-flops and an even
+number of inverters, that every scan flip-flop lies on exactly one chain, that the top's chain 0 holds the only
+lockup latch and every partition chain is used once, and that the measured length equals the traced one with
+every pattern bit intact.
+
+Reset
+-----
+
+``tb/reset/top_reset_tb.sv`` and ``tb/reset/part_reset_tb.sv`` run on the RTL that the design descriptions list,
+with the kit's cell and memory models, in four states in the simulator (``tools/four_state.sh``). Registers start
+unknown. Data inputs stay unknown while their valid is low, as do the rate settings of the partition, the scan
+inputs and ``rpt_ready`` while no report is offered; clocks, resets, valids, ``scan_en``, ``test_mode`` and
+``cfg_part_id`` are driven.
+
+The top bench asserts both resets between clock edges, releases ``rst_fe_n`` and then ``rst_core_n``, and later
+pulses each reset alone. From 1 ns after the first assertion, ``fe_ready``, ``rpt_valid``, ``pt_out_valid`` and the
+four partitions' ``cand_valid`` must be known, and low while the reset behind them is asserted. From eight
+``clk_fe`` cycles into that reset, every output of the top and every partition output must be known. Outputs are
+sampled in the middle of every cycle of both clocks. The partition bench does the same with ``cand_valid`` and
+its own outputs, and a second reset while running. Each bench also counts the output bits that are unknown before
+the first reset, and fails if there are none, because the run would then prove nothing. ``--source DIR`` takes the
+RTL from another copy of the project.
+
+Flat timing
+-----------
+
+The script times both levels in one OpenSTA session for each mode (``func``, ``shift``) and corner (slow, fast):
+the partition's netlist and the top's are linked, the top's parasitics are read, and the partition's under each of
+``u_part_nw``, ``u_part_ne``, ``u_part_sw`` and ``u_part_se`` with ``read_spef -path``. The constraints are the
+top's SDC of each mode, with its derates and limits, and the memories are timed by the kit's Liberty. It takes the
+sign-off command's netlist and parasitics of both corners when that command's finished report judged the same
+DEF, and otherwise extracts the routed layout with OpenROAD and the platform's rules, which give one corner for
+both. Placed layouts get parasitics estimated from the placement and ideal clocks for slack.
+
+Slack is judged at zero for setup and hold in every mode and corner, and every loaded driver must carry
+parasitics. Insertion and skew come from the late arrival of the clock at every ``clk_core`` register and memory
+clock pin, with the clock propagated through the tree as built. Insertion from the ``clk_core`` port must be at
+most 5.1 ns. Inside a partition it is counted from the output of the top's cell that drives the partition's clock
+pin, so the wire across the boundary counts as the partition's own, and must be at most 3.0 ns. Skew over all
+those pins of the whole hierarchy must be at most 0.6 ns.
+
+Clock trunks
+------------
+
+The script reads each level's routed DEF in OpenROAD's Python (``scripts/own_clock_wires.py``) and walks every
+clock tree from its port. A net that reaches a register or memory clock pin is a leaf net. A net that reaches only
+buffers, inverters, clock gates or a partition's clock pin lies above the leaf buffers and is a trunk net. Antenna
+diodes count as neither. The report ``build/checks/trunks/LEVEL_clock_wires.tsv`` gives the wire length of every
+clock net by layer and width, and ``LEVEL_summary.txt`` sums it by role, layer and width.
+
+Every trunk net must be routed. A trunk segment may lie on another layer than Metal4 and Metal5 only as a stub
+within 1 um of a cell that has a pin on the net. Trunk segments on Metal4 and Metal5 must be 0.4 um wide, twice the
+layers' width, except where the router tapered them at a pin. Every trunk net must carry a rule of twice the
+width and twice the spacing on both layers.
+
+Floorplan figures
+-----------------
+
+Utilization is the sign-off report's ``utilisation_pct`` when that report judged the same DEF, and otherwise
+cells, taps and macros over the core, without fill or decap cells. It is reported with its source and judged only
+for being placed and under 100%, because the starting utilization is judged by ``scripts/check_floorplan.py``.
+Channels are the gaps between the two partitions of each column and must be at most 30 um; the gaps across the
+spine are printed. The static drop of each rail (``VDD``, ``VSS``) comes from the sign-off report's ``ir`` check
+when that report judged the same DEF and the check ran, and otherwise from the flow's own drop analysis in its
+final report, when that analysed the same DEF. Each level must stay within 1.0% of the supply and the sum of both
+levels within 2% on each rail. The script names the source of every figure.
+
+Results
+-------
+
+The scripts were run at commit ``562fa26`` on the placed layouts of runs part-05 (``build/flow/acq_part/3_place.def``)
+and top-04 (``build/flow/acq_top/3_place.def``), and on the first routed layouts of both levels, which are not yet in
+``runs/runs.csv``: the partition's ``6_final.def`` of 17:39 and the top's of 17:20, in the flow's results folders.
+The reset check ran on the RTL of that commit. The top's sign-off configuration still named its placed DEF, so
+the routed top was given with ``--top-def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Placed layouts
+     - Routed layouts
+   * - Scan shift
+     - pass, 126 items: partition chains of 427, 427, 427 and 426 flip-flops; top chains 0 to 3 of 981 each, with
+       the lockup latch in chain 0; every chain shifted 4,800 bits intact
+     - pass, 126 items, same lengths
+   * - Reset
+     - pass: partition 740 samples, top 1,108 samples, no violation; 33 of 37 and 262 of 283 output bits unknown
+       before reset
+     - (RTL)
+   * - Flat timing
+     - fail: hold and the clock items, since no tree is built
+     - fail: hold, see below
+   * - Clock trunks
+     - fail: no trunk net, since no tree is built
+     - fail: trunk wires off Metal4 and Metal5 at both levels, see below
+   * - Floorplan figures
+     - fail: no drop analysis of a placed layout; utilization 55.4% and 84.4%, channels 29.4 um
+     - pass, 11 items
+
+Flat timing on the routed layouts, with parasitics extracted by OpenROAD at one corner (the sign-off report of
+neither level was available for these DEFs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+     - Insertion
+     - Skew
+   * - func, slow
+     - 0.121 ns
+     - 0
+     - -0.440 ns
+     - -11.128 ns
+     - 2.447 ns
+     - 0.582 ns
+   * - func, fast
+     - 2.603 ns
+     - 0
+     - -0.209 ns
+     - -5.986 ns
+     - 1.133 ns
+     - 0.287 ns
+   * - shift, slow
+     - 18.622 ns
+     - 0
+     - -0.722 ns
+     - -19.796 ns
+     - 2.447 ns
+     - 0.582 ns
+   * - shift, fast
+     - 18.831 ns
+     - 0
+     - -0.345 ns
+     - -10.398 ns
+     - 1.133 ns
+     - 0.287 ns
+
+The functional hold misses lie on the grid memories' ``B_ADDR`` inside every partition, against the memory's
+1.35 ns hold time at the slow corner. The shift misses lie on the clk_fe to clk_core paths into the FIFO's pointer
+synchronizers, which the shift mode times because both clocks come from one source there. Insertion inside each
+partition was at most 1.40 ns. An earlier routed partition (17:01), timed with the sign-off command's parasitics,
+met functional hold (+0.079 ns) but had 0.780 ns of skew at the slow corner.
+
+Clock trunks on the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Trunk nets
+     - Off Metal4 and Metal5
+     - Single width on Metal4 and Metal5
+     - Without the trunk rule
+   * - acq_part
+     - 70
+     - 192.7 um on Metal2 and Metal3 and 433.0 um on TopMetal1, on 30 nets
+     - 407.8 um, the ``clk_core`` port net
+     - none
+   * - acq_top
+     - 316
+     - 1,801.9 um on Metal2 and Metal3, on 126 nets
+     - 131.3 um
+     - the two nets into the partitions' clock pins
+
+Floorplan figures on the routed layouts, with the drop from the flow's own analysis (the partition's sign-off
+report had no ``ir`` figure, and the top had none):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - acq_part
+     - acq_top
+     - Both
+   * - Utilization
+     - 56.5%
+     - 84.8% (partitions counted as macros)
+     -
+   * - Channels
+     -
+     - 29.4 um and 29.4 um
+     -
+   * - VDD drop
+     - 0.19%
+     - 0.43%
+     - 0.62%
+   * - VSS drop
+     - 0.24%
+     - 0.45%
+     - 0.69%
+
+Failures on bad inputs
+----------------------
+
+Each script was run once on an input with a fault put in by hand, and failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Fault
+     - Result
+   * - Scan shift
+     - the partition's power clock gate has its ``SCE`` on a tie-low cell instead of ``scan_en``
+     - the trace passes; the simulation fails partition chains 0 and 3 and eight top chains (stuck outputs, no
+       single 1 seen)
+   * - Reset
+     - the partition's ``cand_valid`` register loses its reset
+     - fail at both levels: ``cand_valid`` unknown from 1 ns after the assertion (64 and 163 violations)
+   * - Flat timing
+     - the top's ``u_part_ne`` clock pin moved onto the leaf net of a late top register
+     - fail: skew 1.920 ns at the slow corner, hold -0.072 ns, one loaded driver without parasitics
+   * - Clock trunks
+     - the trunk rule taken off the partition's net ``_00194_``
+     - fail: 1 of 73 trunk nets without the rule
+   * - Floorplan figures
+     - ``u_part_sw`` moved 10.08 um down in the top
+     - fail: channel 39.48 um; the drop is refused, since the flow analysed another DEF
+
+Limits of these checks
+----------------------
+
+- The scan bench runs without delays, so it proves connectivity and order, not shift timing, which the sign-off
+  command's shift mode covers. Memories are empty models, so the bench cannot see a chain that passes through one.
+- The reset benches run the RTL, not a netlist, and leave the listed inputs unknown only while their protocol
+  allows it.
+- Extracted parasitics from OpenROAD have one corner, so the fast corner then uses the slow wires. Estimated
+  parasitics of a placed layout hold no wires, and its clocks are unbuffered, so its insertion and skew figures
+  only show that no tree is built.
+- In the flat session, the top SDC's bound on ``u_part_*/rst_core_n`` names hierarchical pins, which are no
+  endpoints there; the bound from the ``rst_core_n`` port still covers those paths.
+- Skew is judged on late arrivals; the spread of early arrivals is printed beside it.
+- The trunk check finds trees by cell names (buffers, inverters, clock gates) and registers by their clock pin
+  names, since the layout holds no timing views. The 1 um stub allowance is the script's own reading of the rule.
+- The flow's drop analysis counts the top's own cells only, not the partitions' current, with the flow's default
+  activity, so its figures are estimates. The sign-off report's ``ir`` items have not yet been seen in a finished
+  run, so their parsing is untested.
+- The channel check assumes the planned arrangement of two partitions in each column.
