@@ -99,7 +99,9 @@ step "sign-off function of acq_top" signoff_run function signoff/acq_top.toml "$
 
 # Place both levels
 # The top reads the views of the placed partition. The place target runs the placement checks of each mode.
-step "layout of acq_part through placement" make --no-print-directory THREADS="$THREADS" acq_part-place
+# Both calls get ABSTRACT_STEP, since the flow's stamps count it and the partition would be placed again.
+step "layout of acq_part through placement" make --no-print-directory THREADS="$THREADS" ABSTRACT_STEP=3_place \
+    acq_part-place
 step "layout of acq_top through placement" make --no-print-directory THREADS="$THREADS" ABSTRACT_STEP=3_place \
     acq_top-place
 
