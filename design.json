@@ -76,8 +76,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "tb/cases"
+      "tests/cases"
     ],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -92,7 +91,7 @@
       "+test=reset_core +seed=8",
       "+test=fe_reset_capture +seed=9",
       "+test=passthrough +seed=10",
-      "+test=partitions +cases=tb/cases +seed=11 +ready_percent=30"
+      "+test=partitions +seed=11 +ready_percent=30"
     ]
   },
   "spec": "doc/interface.rst",
