@@ -22,7 +22,8 @@ from model.engine import END, RESET_CORE, RESET_FRONT_END, SEND, WAIT_DONE, Engi
 from model.fft16 import fft16  # noqa: E402
 from model.matched_filter import segment_sums  # noqa: E402
 from model.merge import interpolate, merge  # noqa: E402
-from model.registers import ADDRESS_OF, PacketParser, Registers, packet_words  # noqa: E402
+from model.dechirp import dechirp_phase  # noqa: E402
+from model.registers import ADDRESS_OF, PacketParser, Registers, SearchSettings, packet_words  # noqa: E402
 from model.reports import ReportFifo, detection_words, done_word  # noqa: E402
 from model.screen import Record, screen, strongest_cell  # noqa: E402
 from model.search import screen_and_merge  # noqa: E402
@@ -109,6 +110,29 @@ def test_code_chip_convention():
 def test_reset_seeds_are_one_chip_apart():
     assert state_after(1, 1) == 0x4000
     assert np.array_equal(pilot_code(1)[1:6145], code_chips(0x4000, 6144))
+
+
+def test_reset_seeds_lie_far_apart():
+    registers = Registers()
+    assert registers["PILOT_SEED"] == state_after(1, 5000)
+    assert registers["ID_SEED"] == state_after(1, 5000 + 16384)
+
+
+# Start rule at the pass limits
+@pytest.mark.parametrize("passes, words", [(1, 513), (16, 520), (2047, 1536), (2048, 1536)])
+def test_words_needed(passes, words):
+    settings = SearchSettings(passes=passes, threshold=0, pilot_seed=1, id_seed=1, rate_base=0, rate_step=0)
+    assert settings.words_needed == words
+    last_sample = 8 * (passes - 1) + 7 + 8191
+    assert last_sample // 16 < words <= RING_WORDS
+
+
+# Dechirp continues into block 1
+def test_dechirp_phase_runs_over_both_blocks():
+    rate = 0x0123
+    assert dechirp_phase(rate, 1, 0) == (rate * 16 * 16) & 0xFFFF
+    assert dechirp_phase(rate, 1, 15) == (rate * 31 * 31) & 0xFFFF
+    assert dechirp_phase(rate, 1, 0) != dechirp_phase(rate, 0, 0)
 
 
 # Decimator
