@@ -20,52 +20,55 @@ row, and says so where that test or run does not exist yet.
        stays mid-packet and takes the next sample words as settings.
      - high
      - A reset of either domain, as seen in ``clk_core``, returns the parser to idle and counts the cut packet.
-     - bench runs ``reset_fe`` and ``reset_core``
+     - bench runs ``reset_fe`` and ``reset_core`` (pass)
    * - 2
      - A 128-delay search starts with 8,325 samples captured: delay 0 falls at word offset 5 and the last pass reads
        a word that was never written.
      - high
      - The ring counts words written since the last capture restart; a search waits for enough words and freezes at a
        word boundary, so every pass reads 513 written words.
-     - bench run ``early_start``; four-state reset simulation
+     - bench run ``early_start`` (pass); ``scripts/own_reset_x.py`` (pass on the RTL)
    * - 3
      - A strong burst at delay 8k + 7.3 is reported by pass k and again by pass k + 1 with an upward parabola.
      - high
      - The merge declares only a local maximum in delay; the interpolator clamps to half a cell and gives zero where
        the curvature is not negative.
-     - bench run ``boundary``; model tests
+     - bench run ``boundary`` (pass); ``test_merge_order_and_rules`` and ``test_interpolator`` in
+       ``tests/test_model.py``
    * - 4
      - The despreader ignores the unknown carrier phase: at 180 degrees every ID bit is inverted.
      - high
      - Each bit is decided on Re(ID x conj(pilot)) over the same samples.
-     - bench run ``phases``
+     - bench run ``phases`` (pass); ``test_despreader_phase_reference``
    * - 5
      - Records held for a whole pass make two despreads drain after the search, about 17,600 cycles for 128 delays.
      - medium
      - The lane-0 cell of the next pass is latched from its write-back, so only the last pass's despread drains.
-     - bench run ``workload`` (``FIGURE search_cycles``), goal ``bench_search_cycles``
+     - bench run ``workload``: ``FIGURE search_cycles 17133`` against the goal of 17,400
    * - 6
      - SRAM clocks advanced by 0.5 ns leave 0.1 ns of skew for five trees, and SRAM inputs need up to 1.4 ns of hold.
      - high
      - SRAM clocks are balanced with their registers; hold delay cells on every SRAM input.
-     - own skew script on flat timing; sign-off hold at both corners (not run yet)
+     - ``scripts/own_flat_timing.py`` (skew over all ``clk_core`` registers and SRAM clock pins); sign-off
+       hold at both corners
    * - 7
      - Only TopMetal1 and TopMetal2 cross the snapshot SRAMs, whose supply pins are vertical Metal4: the macros are
        unconnected.
      - medium
      - Metal5 straps across every SRAM at both levels; a TopMetal2 pair over each channel.
-     - CI's check for unconnected supplies after placement; sign-off grid, ir and lvs (not run yet)
+     - the flow's supply check after placement, in CI; sign-off grid, ir and lvs
    * - 8
      - Partitions fill the die to its edges, so the west and east edges have only the channel mouths for 44 and 54
        pins and no room for the ring.
      - medium
      - A 20 um margin all round; scan ports on the spine's south edge; 22 west and 34 east pins.
-     - CI's floorplan check on the placed top
+     - ``scripts/check_floorplan.py`` on the placed top (37 of 37 items pass)
    * - 9
      - ``FFT_POINTS`` = 8 gives 512-cycle passes while the matched filter still needs 513 reads; 32 does not fit.
      - medium
      - Pass length is the larger of 64 x N and 1,024; the floorplan holds N = 8 and 16.
-     - synthesis and lint at N = 8 and 16 (not run yet)
+     - open: the RTL implements N = 16 only, which is nearest the planned sizes; N = 8 is neither built nor
+       synthesized
    * - 10
      - With the report FIFO nearly full, a three-word detection writes one word and drops two, and the done word is
        lost.
@@ -76,44 +79,45 @@ row, and says so where that test or run does not exist yet.
      - Separate aging and OCV derate commands replace each other, so one of them drops out.
      - low
      - One derate script sets the combined factors.
-     - sign-off's sdc check; derates read back from the timer (not run yet)
+     - sign-off's sdc check (``constraints/derate.tcl`` sets the combined factors once)
    * - 12
      - Gating the pass-through valid flip-flops with the data would hold ``pt_out_valid`` at 1.
      - low
      - Only the 96 data bits of each stage are gated.
-     - bench run ``passthrough``
+     - bench run ``passthrough`` (pass)
    * - 13
      - A 16,384-delay search waits for 1,537 words in a 1,536-word ring and never starts.
      - high
      - A search of P passes waits for ceil(P/2) + 512 words: 1,536 for P = 2,048, and every read is still of a
        written word.
-     - model test of the start rule at P = 2,048; bench run ``early_start`` at P = 16
+     - ``test_words_needed`` at P = 1, 16, 2,047 and 2,048; bench run ``early_start`` at P = 16 (pass)
    * - 14
      - Dechirping each block from segment 0 puts the power of a burst with a Doppler rate into different bins in the
        two blocks.
      - high
      - The segment index of the dechirp runs from 0 to 31 across both blocks.
-     - model test of a chirped burst; bench run ``workload`` (bursts with a rate)
+     - ``test_dechirp_phase_runs_over_both_blocks`` and ``test_doppler_and_rate_found_with_the_id``; bench run
+       ``workload`` (bursts with a rate, pass)
    * - 15
      - After a reset in mid-packet, the rest of the packet is parsed as a new packet.
      - high
      - Bit 7 of the Q byte is a start flag set only in the header; an idle parser discards words without it.
-     - bench run ``reset_fe`` (tail sent in the first cycle after release)
+     - bench run ``reset_fe``, with the tail sent in the first cycle after release (pass)
    * - 16
      - A noisy burst between lane 7 of pass k and lane 0 of pass k + 1 peaks in different bins in the two passes
        and is reported twice.
      - medium
      - A lane-0 detection is suppressed when the previous pass declared one on lane 7.
-     - model test; bench run ``boundary``
+     - ``test_suppression_after_lane7_on_a_grid``; bench run ``boundary`` (pass)
    * - 17
      - A burst with equal power on two adjacent lanes is lost: the screen keeps the lower lane, which is not greater
        than its upper neighbour.
      - medium
      - On equal power the screen and the merge keep the higher lane.
-     - model test; bench run ``boundary``
+     - ``test_screen_tie_rule``; bench run ``boundary`` (pass)
    * - 18
      - A ``rst_fe_n`` reset during capture leaves an unmarked gap inside the search window.
      - medium
      - A ``clk_fe`` reset seen in ``clk_core`` while the ring is not frozen restarts capture, so a waiting search
        keeps waiting.
-     - bench run ``fe_reset_capture``
+     - bench run ``fe_reset_capture`` (pass)
