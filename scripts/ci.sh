@@ -98,12 +98,11 @@ step "sign-off function of acq_top" signoff_run function signoff/acq_top.toml "$
     --only lock,design,bench,mutants
 
 # Place both levels
-# The top reads the views of the placed partition. The place target runs the placement checks of each mode.
-# Both calls get ABSTRACT_STEP, since the flow's stamps count it and the partition would be placed again.
-step "layout of acq_part through placement" make --no-print-directory THREADS="$THREADS" ABSTRACT_STEP=3_place \
-    acq_part-place
-step "layout of acq_top through placement" make --no-print-directory THREADS="$THREADS" ABSTRACT_STEP=3_place \
-    acq_top-place
+# The top reads the views of the placed partition, and each place target runs the placement checks of each mode.
+# One make call places both, because a second call would place the partition again: the flow's variables
+# change once its first synthesis step has written its results.
+step "layout of acq_part and acq_top through placement" make --no-print-directory THREADS="$THREADS" \
+    ABSTRACT_STEP=3_place acq_part-place acq_top-place
 
 # Prove the placed partition equal to its RTL
 step "equivalence of the placed acq_part" "$PYTHON" tools/equivalence.py acq_part \
