@@ -3,7 +3,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(PROJECT_ROOT)/build/flow
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export PROJECT_ROOT FLOW_HOME
 
@@ -11,7 +11,8 @@ include $(PROJECT_ROOT)/tools/tools.mk
 export SYNTH_COMMAND := $(synth_command)
 export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 
-.PHONY: all part top part-synth part-floorplan part-place top-synth top-floorplan top-place check-floorplan clean-part clean-top
+.PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
+	top-cts top-grt top-route check-floorplan signoff doc-images clean-part clean-top
 all: part top
 
 # Stock flow of one level
@@ -37,8 +38,22 @@ place_steps = \
 	3_3_place_gp:3_2_place_iop:place:POST_GLOBAL_PLACE_TCL,SCAN_CHAIN_PORTS,SCAN_MAX_FLOPS,SCAN_HEAD_CLOCK,SCAN_STRIP_HEIGHT,SCAN_LOCKUP_CELL:- \
 	3_4_place_resized:3_3_place_gp:place:-:- \
 	3_5_place_dp:3_4_place_resized:place:-:-
+cts_steps = \
+	4_1_cts:3_5_place_dp:cts:POST_CTS_TCL,LEVEL_SDC,FENCE_CLOCK_DRIVER:flow/post_cts.tcl,flow/clock_trunks.tcl,flow/fence_buffers.tcl,flow/port_buffers.tcl
+route_steps = \
+	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl \
+	5_2_route:5_1_grt:route:-:- \
+	5_3_fillcell:5_2_route:route:-:- \
+	6_1_fill:5_3_fillcell:final:-:- \
+	6_report:6_1_fill:final:-:- \
+	gds:6_report:final:-:-
 copies_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
 copies_3_5_place_dp = do-3_place do-3_place.sdc
+copies_4_1_cts = do-4_cts
+copies_5_3_fillcell = do-5_route do-5_route.sdc
+copies_6_1_fill = do-6_1_fill.sdc do-6_final.sdc
+outputs_6_report = 6_final.odb 6_final.def 6_final.v
+outputs_gds = 6_final.gds
 
 field = $(word $(2),$(subst :, ,$(1)))
 
@@ -49,14 +64,16 @@ define step_rule
 $(1)-$(call field,$(2),1): $(1)-$(call field,$(2),2)
 	$(call stage,$(1)) --step $(call field,$(2),1) --after $(call field,$(2),2) --vars $(call vars_file,$(1)) \
 		--group $(call field,$(2),3) --own $(subst $(comma), ,$(filter-out -,$(call field,$(2),4))) \
-		--files $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/common.mk \
-		$(addprefix $(PROJECT_ROOT)/,$(subst $(comma), ,$(filter-out -,$(call field,$(2),5)))) \
-		--outputs $(call results,$(1))/$(call field,$(2),1).odb \
+		--files $(addprefix $(PROJECT_ROOT)/,$(subst $(comma), ,$(filter-out -,$(call field,$(2),5)))) \
+		--outputs $(addprefix $(call results,$(1))/,$(or $(outputs_$(call field,$(2),1)),$(call field,$(2),1).odb)) \
 		-- $(call orfs,$(1)) do-$(call field,$(2),1) $(copies_$(call field,$(2),1))
 endef
 comma := ,
 
 # Views of the partition that the top's synthesis reads
+# They come from the routed partition; ABSTRACT_STEP=3_place gives views of the placed one, as far as CI goes.
+ABSTRACT_STEP ?= 6_final
+abstract_after = $(if $(filter 3_place,$(ABSTRACT_STEP)),3_5_place_dp,gds)
 synth_views_acq_top = $(BUILD)/acq_part/abstract/acq_part_slow.lib $(BUILD)/acq_part/abstract/acq_part.lef
 
 # Synthesis of one level
@@ -73,7 +90,6 @@ $(1)-synth: $(1)-vars $(if $(synth_views_$(1)),acq_part-abstract)
 		--outputs $(BUILD)/$(1)/synth/$(1).v \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/synthesize.py $(1) $(BUILD)/$(1)/synth
 	$(call stage,$(1)) --step 1_synth --after synth --vars $(call vars_file,$(1)) --group synth \
-		--files $(PROJECT_ROOT)/flow/$(1)/config.mk $(PROJECT_ROOT)/flow/common.mk \
 		--outputs $(call results,$(1))/1_synth.odb \
 		-- sh -c 'cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v && cp $(BUILD)/$(1)/synth/$(1).sdc $(call results,$(1))/1_2_yosys.sdc && $(call orfs,$(1)) do-1_synth'
 
@@ -85,28 +101,68 @@ $(1)-place: $(1)-3_5_place_dp
 		--outputs $(BUILD)/$(1)/3_place.def $(BUILD)/$(1)/3_place.png \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/views.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)
 
-$(1)-abstract: $(1)-place
-	$(call stage,$(1)) --step abstract --after 3_5_place_dp \
+$(1)-cts: $(1)-4_1_cts
+$(1)-grt: $(1)-5_1_grt
+$(1)-route: $(1)-gds
+	$(call stage,$(1)) --step final_views --after gds \
+		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/views.py $(PROJECT_ROOT)/flow/place_checks.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(call constraint_files,$(1)) \
+		--outputs $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.png \
+		-- $(PYTHON) $(PROJECT_ROOT)/flow/views.py $(1) 6_final $(call results,$(1)) $(BUILD)/$(1)
+
+$(1)-abstract: $(1)-$(if $(filter 3_place,$(ABSTRACT_STEP)),place,route)
+	$(call stage,$(1)) --step abstract --after $(abstract_after) \
 		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(call constraint_files,$(1)) \
 		--outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typ.lib \
 		$(BUILD)/$(1)/abstract/$(1)_fast.lib \
-		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py $(1) 3_place $(call results,$(1)) $(BUILD)/$(1)/abstract
+		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py $(1) $(ABSTRACT_STEP) $(call results,$(1)) $(BUILD)/$(1)/abstract
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1)/orfs $(BUILD)/$(1)/stamps $(BUILD)/$(1)/synth
 endef
 
 $(foreach level,acq_part acq_top,$(eval $(call level_rules,$(level))))
-$(foreach level,acq_part acq_top,$(foreach entry,$(floorplan_steps) $(place_steps),$(eval $(call step_rule,$(level),$(entry)))))
+$(foreach level,acq_part acq_top,$(foreach entry,$(floorplan_steps) $(place_steps) $(cts_steps) $(route_steps),$(eval $(call step_rule,$(level),$(entry)))))
 
 part-synth: acq_part-synth
 part-floorplan: acq_part-floorplan
 part-place: acq_part-place
-part: part-place
+part-cts: acq_part-cts
+part-grt: acq_part-grt
+part-route: acq_part-route
+part: part-route acq_part-abstract
 top-synth: acq_top-synth
 top-floorplan: acq_top-floorplan
 top-place: acq_top-place
-top: top-place
+top-cts: acq_top-cts
+top-grt: acq_top-grt
+top-route: acq_top-route
+top: top-route
+
+# Sign-off of both levels
+# Build both levels to GDS, run the sign-off command on the partition and then on the top, one whole run at a
+# time, and then every scripts/own_*.py that runs as a program (the others are shared parts). Each runs even when
+# an earlier one fails, and the target fails at the end if any did. A clean build folder gives a clean rebuild.
+SIGNOFF_CORES ?= 8
+signoff:
+	$(MAKE) part
+	$(MAKE) top
+	@status=0; \
+	for level in acq_part acq_top; do \
+		echo "signoff: $$level"; \
+		signoff run -j $(SIGNOFF_CORES) signoff/$$level.toml || status=1; \
+	done; \
+	for script in $$(grep -l '__name__ == "__main__"' $(PROJECT_ROOT)/scripts/own_*.py); do \
+		echo "signoff: $$script"; \
+		$(PYTHON) $$script || status=1; \
+	done; \
+	exit $$status
+
+# Layout pictures of the documents
+# Copies of the small pictures that the final views draw; doc/images holds them as committed files.
+doc-images: part top
+	mkdir -p $(PROJECT_ROOT)/doc/images
+	cp $(BUILD)/acq_part/6_final_small.png $(PROJECT_ROOT)/doc/images/acq_part_layout.png
+	cp $(BUILD)/acq_top/6_final_small.png $(PROJECT_ROOT)/doc/images/acq_top_layout.png
 
 # Floorplan and scan check
 check-floorplan:

@@ -23,6 +23,7 @@ def main():
             "DESIGN_NAME": level,
             "PLATFORM_DIR": values["PLATFORM_DIR"],
             "ABSTRACT_CORNER": corner,
+            "ABSTRACT_STAGE": "routed" if step.startswith("6") else "placed",
             "ABSTRACT_LIBS": libraries[corner],
             "ABSTRACT_ODB": str(results / f"{step}.odb"),
             "ABSTRACT_SDC": str(ROOT / "constraints" / f"{level}_func.sdc"),

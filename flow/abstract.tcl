@@ -12,9 +12,23 @@ read_db $::env(ABSTRACT_ODB)
 # The top drives the pins itself; a driver in the view would be counted twice.
 set ::abstract_view 1
 set ::flow_scan_free 1
+if {$::env(ABSTRACT_STAGE) eq "routed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Time the routed partition on extracted wires with its built tree
+# A placed one has ideal clocks and estimated wires, enough for the top's first floorplans.
+if {$::env(ABSTRACT_STAGE) eq "routed"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef_path [file rootname $::env(ABSTRACT_LIB)].spef
+  write_spef $spef_path
+  read_spef $spef_path
+} else {
+  estimate_parasitics -placement
+}
 
 # Leave the asynchronous reset out of the view
 # The partition bounds rst_core_n inside by its own constraints, and the top bounds it up to the partition's pin.

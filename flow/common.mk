@@ -37,10 +37,32 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Repair
-# Hold into the SRAMs needs a margin; the IHP SRAMs ask up to 1.4 ns of hold at the slow corner.
+# Hold into the SRAMs needs a margin; the IHP SRAMs ask up to 1.4 ns of hold at the slow corner. Routed wires
+# read slower than global routes, so slew is repaired 35% and capacitance 20% under its limit.
 export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 35
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Macro keep-outs
 # The floorplan script places every macro and draws its own halos and pin channels, so the macro placer adds none.
 export MACRO_PLACE_HALO = 0 0
+
+# Clock tree
+# IHP's fanout limit of 8 binds the tree too, so leaf clusters hold at most 8 sinks. The tree builder spends
+# skew on timing unless it is bounded: 0.25 ns leaves 0.05 ns of the level's 0.3 ns for routing. A slew aim of
+# 0.20 ns at the slow corner keeps clock pins near 130 ps at the typical one, under sign-off's 150 ps. Its own
+# non-default rules stay off, since the trunk rule is given after repair.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -max_slew 0.20 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Fill
+# Fill cells alone: the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

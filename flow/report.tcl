@@ -13,15 +13,32 @@ read_db $::env(VIEW_ODB)
 # Time it as sign-off's functional mode does
 # The functional SDC holds scan off and sources the derates and limits, so the figures carry OCV, aging and
 # uncertainty.
+# A step behind the clock tree is timed with propagated clocks, and a routed one on extracted wires.
+if {$::env(VIEW_STAGE) ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) eq "routed"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef_path [file rootname $::env(VIEW_DEF)].spef
+  write_spef $spef_path
+  read_spef $spef_path
+} else {
+  estimate_parasitics -placement
+}
 
 puts "report: setup"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 puts "report: hold"
 report_checks -path_delay min -group_path_count 3
 report_check_types -max_slew -max_fanout -max_capacitance -violators
+if {$::env(VIEW_STAGE) ne "placed"} {
+  puts "report: clock"
+  report_clock_latency
+  report_clock_skew -setup
+}
 
 # Figures
 set block [ord::get_db_block]

@@ -48,6 +48,7 @@ def main():
         "VIEW_PNG": str(out_dir / f"{step}.png"),
         "VIEW_SDC": str(ROOT / "constraints" / f"{level}_func.sdc"),
         "VIEW_RESOLUTION": "1.0" if level == "acq_part" else "2.5",
+        "VIEW_STAGE": "routed" if step[0] in "56" else "clocked" if step[0] == "4" else "placed",
         "QT_QPA_PLATFORM": "offscreen",
     })
     place_and_route = os.environ["OPENROAD_EXE"]
@@ -82,6 +83,13 @@ def main():
     # Draw the picture
     log(f"{level} {step}: picture")
     run([viewer, "-exit", "-no_init", str(ROOT / "flow" / "image.tcl")], environment, out_dir / f"{step}_image.log")
+
+    # Draw a small picture of a routed step for the documents
+    if environment["VIEW_STAGE"] == "routed":
+        small = dict(environment)
+        small["VIEW_PNG"] = str(out_dir / f"{step}_small.png")
+        small["VIEW_RESOLUTION"] = "2.0" if level == "acq_part" else "5.0"
+        run([viewer, "-exit", "-no_init", str(ROOT / "flow" / "image.tcl")], small, out_dir / f"{step}_small.log")
 
 
 if __name__ == "__main__":

@@ -9,7 +9,8 @@ include $(PROJECT_ROOT)/flow/common.mk
 export SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/acq_part/abstract
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION_VIEWS)/acq_part.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export PARTITION_LAYOUT = $(PROJECT_ROOT)/build/flow/acq_part/orfs/results/ihp-sg13g2/acq_part/base
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds $(PARTITION_LAYOUT)/6_final.gds
 export MACRO_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/acq_part_slow.lib
 export MACRO_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/acq_part_fast.lib
 
@@ -28,9 +29,20 @@ export MAX_ROUTING_LAYER = TopMetal2
 export PDN_TCL = $(PROJECT_FLOW_DIR)/acq_top/pdn.tcl
 
 # Placement
+# Spreading the logic further (0.45) put more of it south of the snapshot SRAMs, and more nets than the columns
+# beside them can carry then had to cross their row, so global routing failed. 0.60 keeps it near the SRAMs.
 export PLACE_DENSITY = 0.60
 
 # Scan
 # The top's own chains are 0 to 3; clk_fe flip-flops head chain 0.
 export SCAN_CHAIN_PORTS = 0 1 2 3
 export SCAN_HEAD_CLOCK = clk_fe
+
+# Global route
+# Diodes go to the partitions' pins first, since their abstract does not describe them.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/acq_top/global_route.tcl
+
+# Clock buffers at the snapshot SRAMs
+# Their pin channels lie between the SRAMs, so the wire to a leaf buffer moved into a channel runs round the
+# stack; the tree's driver of that wire becomes a strength-8 cell.
+export FENCE_CLOCK_DRIVER = 8

@@ -43,7 +43,9 @@ set pair_bottom [expr {$channel_middle - $pair_spacing / 2 - $strap_width - $cor
 set strap_offset [expr {fmod($pair_bottom, $strap_pitch)}]
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 10.0
+# The TopMetal1 offset keeps every strap clear of the snapshot SRAMs' east edge: a strap that straddles the edge
+# gets both a rail via stack and an SRAM strap via, whose cuts break the spacing and minimum-cut rules.
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 8.0
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
   -offset $strap_offset
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
