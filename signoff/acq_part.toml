@@ -5,7 +5,8 @@ design = "designs/acq_part.json"
 
 [files]
 synth = "build/flow/acq_part/synth/acq_part.v"
-def = "build/flow/acq_part/3_place.def"
+def = "build/flow/acq_part/orfs/results/ihp-sg13g2/acq_part/base/6_final.def"
+gds = "build/flow/acq_part/orfs/results/ihp-sg13g2/acq_part/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -39,8 +40,21 @@ driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 # Memories
+# The snapshot SRAM is the top's, named here because the partition is tested inside the top's bench.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Segment sums
+# Each 16-bit half of ss_data is sign-extended from 11 bits, since a segment sum lies within -768 to 768, so the
+# partition reads bits 10:0 of each half and leaves the copies of the sign unread.
+[[allow]]
+what = "unread_input"
+names = ["ss_data[11]", "ss_data[12]", "ss_data[13]", "ss_data[14]", "ss_data[15]",
+         "ss_data[27]", "ss_data[28]", "ss_data[29]", "ss_data[30]", "ss_data[31]"]
+reason = "sign copies: each half of a segment sum is sign-extended from 11 bits and read as bits 10:0"
 
 # Scan
 [[inserted]]

@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/acq_top/synth/acq_top.v"
-def = "build/flow/acq_top/3_place.def"
+def = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.def"
+gds = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -35,10 +36,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Partition, from the views of its placed database
+# Partition, from the views of its routed database
 [[macro]]
 name = "acq_part"
 lef = "build/flow/acq_part/abstract/acq_part.lef"
+gds = "build/flow/acq_part/orfs/results/ihp-sg13g2/acq_part/base/6_final.gds"
 lib = { slow = "build/flow/acq_part/abstract/acq_part_slow.lib", typical = "build/flow/acq_part/abstract/acq_part_typ.lib", fast = "build/flow/acq_part/abstract/acq_part_fast.lib" }
 
 # Scan

@@ -1,0 +1,15 @@
+name,figure,value
+acq_part,bench_search_cycles,17133
+acq_part,cell_area_um2,237683
+acq_part,core_area_um2,1.21695e+06
+acq_part,die_area_um2,1.26723e+06
+acq_part,excepted_endpoints,6
+acq_part,exceptions,4
+acq_part,hold_slack_ns,0.022246
+acq_part,max_delays_ns,4
+acq_part,period_ns,8.333
+acq_part,power_mw,6.98443
+acq_part,setup_slack_ns,0.644464
+acq_part,synth_cells,12121
+acq_part,timed_endpoints,7695
+acq_part,wire_length_um,953801
