@@ -72,8 +72,9 @@ def main():
     # Write the flow's constraints
     # The flow reads the functional SDC with scan_en and test_mode free, so that repair sees the shift paths.
     (out_dir / f"{level}.sdc").write_text(f"set ::flow_scan_free 1\nsource {sdc}\n")
+    # Echo the cell count and the warnings
     for line in log_path.read_text().splitlines():
-        if "FLOW-040" in line or line.startswith("Warning") or "cells" in line and "ports" not in line and "FLOW" in line:
+        if line.startswith("Warning") or " cells, " in line and "registers" in line:
             log(line.strip())
     log(f"wrote {netlist}")
 
