@@ -39,11 +39,11 @@ place_steps = \
 	3_4_place_resized:3_3_place_gp:place:-:- \
 	3_5_place_dp:3_4_place_resized:place:-:-
 cts_steps = \
-	4_1_cts:3_5_place_dp:cts:POST_CTS_TCL,LEVEL_SDC,FENCE_CLOCK_DRIVER:flow/post_cts.tcl,flow/clock_trunks.tcl,flow/fence_buffers.tcl,flow/port_buffers.tcl
+	4_1_cts:3_5_place_dp:cts:POST_CTS_TCL,LEVEL_SDC,FENCE_CLOCK_DRIVER,BALANCE_CLOCKS:flow/post_cts.tcl,flow/clock_trunks.tcl,flow/fence_buffers.tcl,flow/port_buffers.tcl,flow/balance_clocks.tcl
 route_steps = \
-	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl \
+	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	5_2_route:5_1_grt:route:-:- \
-	5_3_fillcell:5_2_route:route:-:- \
+	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_DELAY_PORTS:flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	6_1_fill:5_3_fillcell:final:-:- \
 	6_report:6_1_fill:final:-:- \
 	gds:6_report:final:-:-
@@ -158,11 +158,15 @@ signoff:
 	exit $$status
 
 # Layout pictures of the documents
-# Copies of the small pictures that the final views draw; doc/images holds them as committed files.
+# Small pictures of the final layouts with cells and macros alone, which doc/images holds as committed files.
+doc_image = mkdir -p $(PROJECT_ROOT)/doc/images && VIEW_CELLS_ONLY=1 QT_QPA_PLATFORM=offscreen \
+	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	VIEW_LEFS="$(3)" VIEW_DEF=$(call results,$(1))/6_final.def VIEW_RESOLUTION=$(2) \
+	VIEW_PNG=$(PROJECT_ROOT)/doc/images/$(1)_layout.png $(VIEW_EXE) -exit -no_init $(PROJECT_ROOT)/flow/image.tcl
+sram_lef = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 doc-images: part top
-	mkdir -p $(PROJECT_ROOT)/doc/images
-	cp $(BUILD)/acq_part/6_final_small.png $(PROJECT_ROOT)/doc/images/acq_part_layout.png
-	cp $(BUILD)/acq_top/6_final_small.png $(PROJECT_ROOT)/doc/images/acq_top_layout.png
+	$(call doc_image,acq_part,2.5,$(sram_lef)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
+	$(call doc_image,acq_top,3.5,$(sram_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/acq_part/abstract/acq_part.lef)
 
 # Floorplan and scan check
 check-floorplan:

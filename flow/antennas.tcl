@@ -21,7 +21,10 @@ global_route -end_incremental
 
 # Repair with a margin
 # Wires lengthen between global and detailed routing, so the diodes aim 30% below the allowed ratios.
+global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
+source $::env(PROJECT_FLOW_DIR)/fence_diodes.tcl
+global_route -end_incremental
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -12,6 +12,11 @@ read_def $::env(VIEW_DEF)
 proc draw_layout {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  if {[info exists ::env(VIEW_CELLS_ONLY)]} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::env(VIEW_RESOLUTION) $::env(VIEW_PNG)
 }

@@ -13,6 +13,11 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
 
+# Balance the clocks that scan shift times together
+if {[info exists ::env(BALANCE_CLOCKS)]} {
+  source $::env(PROJECT_FLOW_DIR)/balance_clocks.tcl
+}
+
 # Keep the leaf buffers of fenced cells in their fences
 source $::env(PROJECT_FLOW_DIR)/fence_buffers.tcl
 estimate_parasitics -placement

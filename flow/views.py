@@ -84,13 +84,6 @@ def main():
     log(f"{level} {step}: picture")
     run([viewer, "-exit", "-no_init", str(ROOT / "flow" / "image.tcl")], environment, out_dir / f"{step}_image.log")
 
-    # Draw a small picture of a routed step for the documents
-    if environment["VIEW_STAGE"] == "routed":
-        small = dict(environment)
-        small["VIEW_PNG"] = str(out_dir / f"{step}_small.png")
-        small["VIEW_RESOLUTION"] = "2.0" if level == "acq_part" else "5.0"
-        run([viewer, "-exit", "-no_init", str(ROOT / "flow" / "image.tcl")], small, out_dir / f"{step}_small.log")
-
 
 if __name__ == "__main__":
     main()

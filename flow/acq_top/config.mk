@@ -46,3 +46,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/acq_top/global_route.tcl
 # Their pin channels lie between the SRAMs, so the wire to a leaf buffer moved into a channel runs round the
 # stack; the tree's driver of that wire becomes a strength-8 cell.
 export FENCE_CLOCK_DRIVER = 8
+
+# ECO on the routed database
+# Repairs before routing judge estimated wires, which round the SRAM stack run shorter than the routed ones, so
+# slew, capacitance and hold are repaired once more on extracted wires before the fill.
+export PRE_FILLCELL_TCL = $(PROJECT_FLOW_DIR)/eco.tcl
+
+# rst_fe_n missed its removal check in scan shift by 0.1 ns; its functional bound of 4.0 ns has 2.4 ns to spare.
+export ECO_DELAY_PORTS = rst_fe_n
+
+# Clock balance
+# clk_fe's small tree reached its registers about 0.9 ns before clk_core's, and scan shift, which times both
+# clocks together, then failed hold on every path from clk_fe to clk_core by up to 1.2 ns.
+export BALANCE_CLOCKS = clk_fe clk_core
