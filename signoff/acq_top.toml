@@ -55,6 +55,24 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch of chain 0, where the chain passes from clk_fe to clk_core"
 
+# Stream FIFO between clk_fe and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_fifo.read_gray", "u_front.u_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_fifo.g_entry[*].stored"]
+to = ["u_front.u_fifo.read_data"]
+reason = "FIFO words, read only after the write pointer's Gray code has crossed, so each word stands still while it is read"
+
+# Stream reset as seen in clk_core, into clk_fe
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_stream_core.stage2"]
+reason = "the clk_core copy of the stream reset reaches clk_fe only through the two-flop synchronizer u_resets.u_core_live"
+
 # Resets
 [[crossing]]
 scheme = "reset"
