@@ -38,7 +38,20 @@ if {[info exists ::env(ECO_DELAY_PORTS)]} {
     puts "eco: delay cell on [$delayed_net getName] behind $port"
   }
 }
+
+# Delay the data into the pins that ECO_DELAY_PINS names
+# Scan shift times the clk_fe to clk_core crossings for hold, which the functional mode, the flow's, leaves out;
+# a delay cell in front of each first synchronizer stage gives them the hold that the tester's common clock needs.
+if {[info exists ::env(ECO_DELAY_PINS)]} {
+  foreach pin [get_pins $::env(ECO_DELAY_PINS)] {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name sync_delay -net_name sync_delay_net
+  }
+  puts "eco: delay cells in front of [llength [get_pins $::env(ECO_DELAY_PINS)]] pins"
+}
+
+# Repair hold and the last setup misses
 repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 
 # Move the hold buffers of SRAM pins into the pin channels, then repair the wires into the channels

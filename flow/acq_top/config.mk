@@ -55,6 +55,9 @@ export PRE_FILLCELL_TCL = $(PROJECT_FLOW_DIR)/eco.tcl
 # rst_fe_n missed its removal check in scan shift by 0.1 ns; its functional bound of 4.0 ns has 2.4 ns to spare.
 export ECO_DELAY_PORTS = rst_fe_n
 
+# The first stages of the write pointer's synchronizers missed hold in scan shift by up to 0.05 ns.
+export ECO_DELAY_PINS = u_front.u_fifo.g_write_sync*.u_sync.stage1*/D
+
 # Clock balance
 # clk_fe's small tree reached its registers about 0.9 ns before clk_core's, and scan shift, which times both
 # clocks together, then failed hold on every path from clk_fe to clk_core by up to 1.2 ns.
