@@ -46,6 +46,15 @@ functional SDC with the Tcl variable ``flow_scan_free`` set: both pins are then 
 partition's input budget, so that placement and repair also see the shift paths and mend their hold. Sign-off
 never sets the variable.
 
+Constraints after the clock tree
+--------------------------------
+
+Before the clock tree, ``at_mean_arrival`` gives only ``-clock``, so a port's budget counts from the clock's
+edge. Once the tree is built, the layout flow sets ``clock_tree_built`` and reads the SDC again, before any
+timing repair: every port delay then takes a ``-reference_pin`` at the register whose arrival lies nearest the
+mean, at every corner, as sign-off times it. The later steps of the flow keep these constraints. The partition's
+timing views are written the same way from its routed database, on extracted wires and with its built tree.
+
 Derates and limits
 ------------------
 

@@ -8,3 +8,21 @@ part-05,acq_part,RTL,detailed placement,0.489,0.000,-0.397,not routed,not routed
 top-02,acq_top,RTL,detailed placement,-0.696,-1.392,-0.631,not routed,not routed,434313,partition view with a setup check on rst_core_n; 4 unconstrained endpoints at the partitions' reset pins
 top-03,acq_top,RTL,detailed placement,0.079,0.000,-0.598,not routed,not routed,439970,partition view without the reset check; both modes clean; newer search RTL than top-02
 top-04,acq_top,RTL,detailed placement,0.065,0.000,-0.621,not routed,not routed,441008,scan pins moved beside pt_out; search RTL of the day; floorplan check 37 of 37; worst path rpt_ready to u_front.u_report.rpt_data (0.06 ns)
+part-06,acq_part,RTL,GDS and sign-off,0.633,0.000,0.002,2 gcell edges,0,230358,first routed partition; sign-off passed timing and decks; bench failed for a missing macro entry and 10 unread sign bits
+part-07,acq_part,RTL,GDS,0.149,0.000,-0.382,3 gcell edges,0,,new partition RTL; SRAM leaf clock buffers legalized 300 um away outside the pin-channel fences (clock slew 0.77 ns at B_CLK); flow figures
+part-08,acq_part,RTL,GDS and sign-off,0.576,0.000,0.034,3 gcell edges,0,235504,clock buffers moved into the fences and slew aim 0.20 ns; sign-off failed electrical (hold buffers far from SRAM B_ADDR: 0.718 ns against 0.595; scan_in[2] unbuffered) and gatesim
+part-09,acq_part,RTL,GDS,0.574,0.000,0.012,,0,,every buffer that drives only fenced cells moved into the fence; moved buffers' input wires then broke the data slew limit (1.17 ns); flow figures
+part-10,acq_part,RTL,GDS,0.696,0.000,0.038,,0,,repair after the moves at global route with a slew margin of 20%; sign-off electrical still 6 pins over (0.988 ns against 0.9) at the slow corner's maximum RC
+part-11,acq_part,RTL,GDS and sign-off,0.644,0.000,0.022,1 gcell edge,0,237683,slew margin 35% and capacitance margin 20%; SIGNOFF PASS (28 checks); clock skew 0.184 ns; clock-pin slew 103 ps; 6.98 mW
+top-05,acq_top,RTL,detailed route,0.500,0.000,0.017,15998,15,469608,first routed top on part-06 views; 496 diodes at the partitions; 15 router violations on VDD where a TopMetal1 strap straddled the SRAMs east edge; GDS merge lacked the partition GDS
+top-06,acq_top,RTL,GDS,0.500,0.000,0.017,15998,15,469608,top-05 with the partition GDS merged; flow figures
+top-07,acq_top,RTL,global route,,,,14451,,,placement density 0.45: 673 nets across the row of u_snap2 against 481 tracks; GRT-0116
+top-08,acq_top,RTL,detailed route,,,,,,,TopMetal1 offset 8.0 um and density 0.60 on part-07 views; stopped in detailed route once the partition changed; no violation on the grid at that point
+top-09,acq_top,RTL,GDS,-0.801,-2.228,-0.393,16035,0,,part-08 views; repair buffers into the snapshot SRAMs' pin channels legalized outside the fences (slews up to 3.35 ns); flow figures
+top-10,acq_top,RTL,GDS,-0.425,-20.810,-0.563,9608,0,,part-11 views; buffers moved into every fence including the pass-through stages; the spans lost their repeaters; flow figures
+top-11,acq_top,RTL,GDS and sign-off,-0.156,,-1.123,10558,0,476436,buffers moved into the SRAM channels only and moved clock buffers fed by strength-8 drivers; sign-off failed slack, clocks (442 ps), electrical (127 slew pins), antenna (14 nets), crossings (configuration); DRC and LVS clean
+top-12,acq_top,RTL,global route,,,,,,,a strength-8 buffer at every SRAM clock pin; GRT-0232 in the repair at global route
+top-13,acq_top,RTL,GDS and partial sign-off,,,,11675,0,,ECO on the routed database; functional slack met; 77 slew pins (2.64 ns); shift hold -1.22 ns from clk_fe to clk_core; removal of rst_fe_n -0.59 ns
+top-14,acq_top,RTL,GDS and partial sign-off,-0.067,,-0.047,,0,,clk_fe delayed at its port by 10 buffers to follow clk_core; delay cell behind rst_fe_n; ECO moves its hold buffers into the channels; 167 slew pins (2.0 ns); 5 antenna nets; clock-pin slew 341 ps
+top-15,acq_top,RTL,GDS and sign-off,-0.002,,-0.052,9984,0,483529,main build of top-14's settings; 6 buffers ahead of clk_fe; sign-off failed slack (one setup endpoint and three shift-mode hold endpoints), clocks (267.5 ps) and electrical (157 slew pins); antenna and crossings passed; DRC and LVS clean; 41.5 mW
+top-16,acq_top,RTL,GDS and sign-off,,,,9984,0,483636,ECO adds delay cells in front of the write pointer's first synchronizer stages and a last setup repair; rebuilt from the fill step; on a copy of top-15 sign-off slack passed 48 of 48
