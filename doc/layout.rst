@@ -171,8 +171,8 @@ stack and an SRAM strap via on the same strap broke the cut rules.
    * - ``acq_top``
      - 9,984 tracks on crowded gcell edges
      - 0 violations
-     - TOP_WNS
-     - TOP_HOLD
+     - -0.002 ns (top-15)
+     - -0.052 ns (top-15, scan shift)
 
 Top congestion
 ~~~~~~~~~~~~~~
@@ -214,10 +214,10 @@ stands in ``signoff/pending`` with its figure and cause.
      - ``acq_top``
    * - Setup slack, slow, ``func``
      - +0.644 ns
-     - TOP_WNS
+     - -0.002 ns (top-15)
    * - Hold slack, worst corner
      - +0.022 ns
-     - TOP_HOLD
+     - -0.052 ns (top-15, scan shift)
    * - Power (workload, typical)
      - 6.98 mW
      - 41.5 mW
