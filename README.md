@@ -32,7 +32,10 @@ frozen at commit 1ee7805: a later RTL change needs a reason from a report, a rev
   reached only round the stack or over it on TopMetal1; turning the SRAMs to open their channels to the logic changes
   the plan's floorplan and is not done.
 - Skew over the whole hierarchy: 0.718 ns against 0.6 ns (`scripts/own_flat_timing.py`), from the same cause.
-- The clock-trunk report (`scripts/own_clock_trunks.py`): see `doc/checks.rst` for its last result.
+- Clock trunks (`scripts/own_clock_trunks.py` on the routed layouts at commit 046451d): the trunk nets carry the
+  double width and spacing rule, but the router also takes them off Metal4 and Metal5 (1,305 um on Metal2, Metal3
+  and TopMetal1 in the partition, 2,447 um at the top), and 42 segments at the top are narrower than the rule.
+  The routing layers of the clock nets are not restricted yet.
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
 - `make signoff` has not been run from a clean checkout in one piece; its steps were run one by one.
@@ -56,6 +59,7 @@ frozen at commit 1ee7805: a later RTL change needs a reason from a report, a rev
 | Whole design | about 67,000 cells, 15 SRAMs | | 64,791 logic cells, 15 SRAMs | sign-off levels |
 | 128-delay search | about 16,400; goal 17,400 | | 17,133 cycles | bench workload |
 | Scan chains | 4 a level, at most 1,200 flops | 4 x 427 | 4 x 981, 16 partition chains | `own_scan_shift` |
+| Clock trunks | Metal4 and Metal5, double width and spacing | 1,305 um elsewhere | 2,447 um elsewhere | `own_clock_trunks` |
 
 ## Documents
 
