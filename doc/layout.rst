@@ -26,7 +26,7 @@ the top's.
      - 27,919
      - 483,636 um2
      - 85.0% (cells, SRAMs and partitions over the core)
-     - FAIL, see ``signoff/pending``
+     - OPEN, misses in ``signoff/pending``
 
 .. image:: images/acq_part_layout.png
    :alt: Routed partition, SRAM column on the west edge, pins at the north end of the east edge
@@ -109,8 +109,8 @@ own non-default rules are off, so the trunk rule is the only one.
      - 103 ps
    * - ``acq_top``
      - 2.08 ns mean
-     - 0.391 ns
-     - 267.5 ps (fails)
+     - 0.395 ns
+     - 275.6 ps (open)
 
 At the top the partitions' clock pins are sinks whose own insertion comes from the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of their Liberty view (1.1 to 1.4 ns at the slow corner), so the tree reaches a
@@ -171,8 +171,8 @@ stack and an SRAM strap via on the same strap broke the cut rules.
    * - ``acq_top``
      - 9,984 tracks on crowded gcell edges
      - 0 violations
-     - -0.002 ns (top-15)
-     - -0.052 ns (top-15, scan shift)
+     - +0.066 ns
+     - +0.034 ns
 
 Top congestion
 ~~~~~~~~~~~~~~
@@ -203,8 +203,11 @@ Sign-off
 --------
 
 ``make signoff`` builds both levels and runs ``signoff run`` on the partition and then on the top, one whole run
-at a time, and then the project's own checks (``scripts/own_*.py``). The partition passes. Each miss of the top
-stands in ``signoff/pending`` with its figure and cause.
+at a time, and then the project's own checks (``scripts/own_*.py``). The partition passes (SIGNOFF PASS, 28
+checks). The top is open (SIGNOFF OPEN, 28 checks passed): its electrical and clock slew misses at the snapshot
+SRAMs stand in ``signoff/pending`` with their figures and cause, as does the flat skew of 0.721 ns from
+``scripts/own_flat_timing.py``. The other own checks passed: floorplan figures (11), scan shift (126) and the
+four-state reset simulation (6).
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +217,10 @@ stands in ``signoff/pending`` with its figure and cause.
      - ``acq_top``
    * - Setup slack, slow, ``func``
      - +0.644 ns
-     - -0.002 ns (top-15)
+     - +0.066 ns
    * - Hold slack, worst corner
      - +0.022 ns
-     - -0.052 ns (top-15, scan shift)
+     - +0.034 ns
    * - Power (workload, typical)
      - 6.98 mW
      - 41.5 mW

@@ -25,4 +25,4 @@ top-12,acq_top,RTL,global route,,,,,,,a strength-8 buffer at every SRAM clock pi
 top-13,acq_top,RTL,GDS and partial sign-off,,,,11675,0,,ECO on the routed database; functional slack met; 77 slew pins (2.64 ns); shift hold -1.22 ns from clk_fe to clk_core; removal of rst_fe_n -0.59 ns
 top-14,acq_top,RTL,GDS and partial sign-off,-0.067,,-0.047,,0,,clk_fe delayed at its port by 10 buffers to follow clk_core; delay cell behind rst_fe_n; ECO moves its hold buffers into the channels; 167 slew pins (2.0 ns); 5 antenna nets; clock-pin slew 341 ps
 top-15,acq_top,RTL,GDS and sign-off,-0.002,,-0.052,9984,0,483529,main build of top-14's settings; 6 buffers ahead of clk_fe; sign-off failed slack (one setup endpoint and three shift-mode hold endpoints), clocks (267.5 ps) and electrical (157 slew pins); antenna and crossings passed; DRC and LVS clean; 41.5 mW
-top-16,acq_top,RTL,GDS and sign-off,,,,9984,0,483636,ECO adds delay cells in front of the write pointer's first synchronizer stages and a last setup repair; rebuilt from the fill step; on a copy of top-15 sign-off slack passed 48 of 48
+top-16,acq_top,RTL,GDS and sign-off,0.066,0.000,0.034,9984,0,483636,ECO adds delay cells in front of the write pointer's first synchronizer stages and a last setup repair; rebuilt from the fill step; SIGNOFF OPEN: slack 48 of 48; open electrical (156 slew pins) and clocks (275.6 ps); flat skew 0.721 ns
