@@ -18,7 +18,9 @@ These were mended by the ECO rather than by a rerun, since only the last step ch
 (``ECO_DELAY_PINS``), whose paths have a bound of 8.0 ns and no hold check in the functional mode, and a last setup
 repair with a margin of 0.05 ns. The rebuild ran from the fill step alone (top-16). The ECO, tried first on a copy
 of top-15's routed database, passed sign-off's slack check in every mode and corner (48 of 48 items); the electrical
-misses stayed (156 slew pins, worst 2.0 ns), since their cause is the floorplan.
+misses stayed (156 slew pins, worst 2.0 ns), since their cause is the floorplan. The whole sign-off run of
+top-16 then gave SIGNOFF OPEN: 28 checks passed, setup +0.066 ns and hold +0.034 ns, and only the electrical slew
+(156 pins) and clock slew (275.6 ps at the typical corner) misses stayed open, as listed.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +43,9 @@ misses stayed (156 slew pins, worst 2.0 ns), since their cause is the floorplan.
      - met
      - 157
      - 0
-   * - top-16 (ECO on top-15's routed copy)
-     - met
-     - met
+   * - top-16
+     - +0.066 ns
+     - +0.034 ns
      - met
      - 156
-     - 
+     - 0
