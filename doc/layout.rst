@@ -164,7 +164,7 @@ stack and an SRAM strap via on the same strap broke the cut rules.
      - Setup slack, slow (sign-off)
      - Hold slack (sign-off)
    * - ``acq_part``
-     - 3 gcell edges, 1 track each
+     - 4 gcell edges over by one track, 1 after repair
      - 0 violations
      - +0.644 ns
      - +0.022 ns (fast corner)
