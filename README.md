@@ -8,10 +8,11 @@ four instances of the hardened partition `acq_part`, 15 SRAMs in all.
 
 ![Routed top level](doc/images/acq_top_layout.png)
 
-**Status: not signed off.** `acq_part` gives SIGNOFF PASS. `acq_top` reaches GDS with clean DRC and LVS, but its
-sign-off fails on slew and capacitance (nets into the enclosed pin channels of the snapshot SRAMs), clock-pin slew
-and, in the last complete run (top-15), on one setup endpoint and three shift-mode hold endpoints. Every open item
-stands in `signoff/pending`. The figures below come from the sign-off runs part-11 (commit 6806a3d) and top-15 (commit 43fc8c9), and from the bench and own checks at commit f8306c8. The RTL is
+**Status: not signed off.** `acq_part` gives SIGNOFF PASS. `acq_top` gives SIGNOFF OPEN: it reaches GDS with
+clean DRC and LVS and every setup and hold slack met in both modes at every corner, but data slew and capacitance
+(nets into the enclosed pin channels of the snapshot SRAMs) and clock-pin slew stay open. Every open item stands in
+`signoff/pending`. The figures below come from the sign-off runs part-11 (commit 6806a3d) and top-16 (commit
+46b8026), and from the bench and own checks at commit f8306c8. The RTL is
 frozen at commit 1ee7805: a later RTL change needs a reason from a report, a review or a failing test.
 
 ### Closed
@@ -27,11 +28,11 @@ frozen at commit 1ee7805: a later RTL change needs a reason from a report, a rev
   equivalence of the placed partition with its RTL, early sign-off of both levels, and the floorplan check.
 
 ### Open
-- `acq_top` sign-off: slew and capacitance, clock-pin slew at the typical corner, and the last slack endpoints
-  (`signoff/pending`, `doc/layout.rst`). The cause is the snapshot SRAM stack, whose enclosed pin channels are
+- `acq_top` sign-off: data slew (156 pins, worst 2.0 ns against 0.9), capacitance (2 pins) and clock-pin slew at
+  the typical corner (275.6 ps against 150) (`signoff/pending`, `doc/layout.rst`). The cause is the snapshot SRAM stack, whose enclosed pin channels are
   reached only round the stack or over it on TopMetal1; turning the SRAMs to open their channels to the logic changes
   the plan's floorplan and is not done.
-- Skew over the whole hierarchy: 0.718 ns against 0.6 ns (`scripts/own_flat_timing.py`), from the same cause.
+- Skew over the whole hierarchy: 0.721 ns against 0.6 ns (`scripts/own_flat_timing.py`), from the same cause.
 - Clock trunks (`scripts/own_clock_trunks.py` on the routed layouts at commit 046451d): the trunk nets carry the
   double width and spacing rule, but the router also takes them off Metal4 and Metal5 (1,305 um on Metal2, Metal3
   and TopMetal1 in the partition, 2,447 um at the top), and 42 segments at the top are narrower than the rule.
@@ -45,12 +46,12 @@ frozen at commit 1ee7805: a later RTL change needs a reason from a report, a rev
 | Target | Limit | `acq_part` | `acq_top` | Source |
 |---|---|---|---|---|
 | Clock `clk_core` | 8.333 ns (120 MHz) | 8.333 ns | 8.333 ns | SDC, sign-off sdc |
-| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.644 ns | -0.002 ns | sign-off, part-11 and top-15 |
-| Hold slack, worst corner | >= 0 | +0.022 ns | -0.052 ns (shift) | sign-off, part-11 and top-15 |
-| Maximum transition, data | 0.9 ns | met | 2.0 ns on 157 pins | sign-off electrical |
-| Clock-pin slew, typical | 150 ps | 103 ps | 267.5 ps | sign-off clocks |
-| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.32 ns | 2.09 ns at the top's own registers | sign-off clocks |
-| Clock skew | 0.6 ns | 0.18 ns | 0.718 ns over the hierarchy | sign-off; `own_flat_timing` |
+| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.644 ns | +0.066 ns | sign-off, part-11 and top-16 |
+| Hold slack, worst corner | >= 0 | +0.022 ns | +0.034 ns | sign-off, part-11 and top-16 |
+| Maximum transition, data | 0.9 ns | met | 2.0 ns on 156 pins | sign-off electrical |
+| Clock-pin slew, typical | 150 ps | 103 ps | 275.6 ps | sign-off clocks |
+| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.32 ns | 2.08 ns at the top's own registers | sign-off clocks |
+| Clock skew | 0.6 ns | 0.18 ns | 0.39 ns at the top's own registers, 0.721 ns over the hierarchy | sign-off; `own_flat_timing` |
 | Static IR drop per rail | 1.0% a level, 2% in sum | 0.03% | 0.11% | sign-off ir |
 | Starting utilization | 52% | 52.1% (56.7% final) | | floorplan check, sign-off |
 | Channels between partitions | 30 um | | 29.4 um | `own_floorplan_figures` |
