@@ -40,6 +40,9 @@ frozen at commit 1ee7805: a later RTL change needs a reason from a report, a rev
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
 - `make signoff` has not been run from a clean checkout in one piece; its steps were run one by one.
+- The pass-through and configuration registers take their reset on a clock edge, so from a random power-up state
+  `pt_out_valid` can be high until the first `clk_core` edge in reset. One netlist simulation of the partition's
+  sign-off once failed on this and later runs passed; it is not fixed.
 
 ## Targets and results
 
