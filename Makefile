@@ -43,7 +43,7 @@ cts_steps = \
 route_steps = \
 	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	5_2_route:5_1_grt:route:-:- \
-	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_DELAY_PORTS,ECO_DELAY_PINS:flow/fence_buffers.tcl,flow/fence_diodes.tcl \
+	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_DELAY_PORTS,ECO_DELAY_PINS,SLEW_MARGIN,CAP_MARGIN:flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	6_1_fill:5_3_fillcell:final:-:- \
 	6_report:6_1_fill:final:-:- \
 	gds:6_report:final:-:-

@@ -11,6 +11,11 @@ import sys
 from pathlib import Path
 
 
+# Variables that the stock flow derives from its own results
+# They change once synthesis has written its files, so that a second make call would otherwise rerun every step.
+DERIVED = {"ABC_CLOCK_PERIOD_IN_PS", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_V", "RESULTS_ODB"}
+
+
 def log(message):
     print(f"stage: {message}", flush=True)
 
@@ -93,9 +98,10 @@ def main():
         table = read_stage_table(Path(os.environ["FLOW_HOME"]) / "scripts" / "variables.yaml")
         # Hooks and step scripts count only for the step that names them
         names = sorted(name for name in values
-                       if name in options.own
+                       if name not in DERIVED
+                       and (name in options.own
                        or (name in table and not name.endswith("_TCL")
-                           and (not table[name] or options.group in table[name])))
+                           and (not table[name] or options.group in table[name]))))
         for name in names:
             hasher.update(f"var {name}={values[name]}\n".encode())
             files += [word for word in values[name].split() if word.startswith(str(root))]

@@ -65,8 +65,6 @@ step "sign-off function of acq_top" signoff_run function signoff/acq_top.toml "$
 
 # Place both levels
 # The top reads the views of the placed partition, and each place target runs the placement checks of each mode.
-# One make call places both, because a second call would place the partition again: the flow's variables
-# change once its first synthesis step has written its results.
 step "layout of acq_part and acq_top through placement" make --no-print-directory THREADS="$THREADS" \
     ABSTRACT_STEP=3_place acq_part-place acq_top-place
 
