@@ -10,6 +10,15 @@ from pathlib import Path
 SRAM_CHANNEL_UM = 40.0
 SRAM_HALO_UM = 2.0
 
+# Snapshot SRAMs of the top
+# The TopMetal1 straps' offset, pitch and width are those of flow/acq_top/pdn.tcl.
+TOP_STRAP_OFFSET_UM = 8.0
+TOP_STRAP_PITCH_UM = 50.4
+TOP_STRAP_WIDTH_UM = 4.0
+SUPPLY_STRAP_INSET_UM = 20.0
+SRAM_SIDE_CHANNEL_UM = 80.0
+PIN_FENCE_UM = 38.0
+
 
 def log(message):
     print(f"floorplan: {message}", flush=True)
@@ -259,27 +268,58 @@ def plan_top(plan):
         plan.blockage((x0 - SRAM_HALO_UM, y0 - SRAM_HALO_UM, x1 + SRAM_HALO_UM, y1 + SRAM_HALO_UM),
                       note=f"halo of partition {corner}")
 
-    # Stack the snapshot SRAMs in the spine's north half
-    # Pins face south to the matched filter; a corridor along the spine's east side stays free for the
-    # pass-through, since over an SRAM only Metal5 and the top metals are free.
+    # Stand the snapshot SRAMs upright in the spine's north part
+    # Stacked with their pins south, two of them had their pin channels shut in between SRAMs, so that their nets
+    # ran round the stack with no room for a buffer (slew, capacitance and clock-pin slew misses). Turned by 90
+    # degrees, each has its pins on an upright channel that opens south to the logic. The first faces west and
+    # stands back to back with the second, which faces east like the third; the corridor along the spine's east
+    # side stays free for the pass-through.
     corridor = facts["corridor_um"]
-    sram_width = srams[0]["width"]
-    room = spine[2] - spine[0] - corridor
-    if sram_width > room:
-        sys.exit(f"floorplan: SRAMs of {sram_width} um leave no {corridor} um corridor in the spine")
-    x = plan.snap_x(spine[0] + (room - sram_width) / 2)
-    y_top = core[3]
-    for macro in sorted(srams, key=lambda macro: macro["name"]):
+    corridor_box = (spine[2] - corridor, core[1], spine[2], core[3])
+    sram_width = srams[0]["height"]
+    sram_height = srams[0]["width"]
+    y = plan.snap_y(core[3] - sram_height)
+
+    # Align the SRAMs with the TopMetal1 straps
+    # Turned SRAMs bring their supplies out as level Metal4 stripes, which the top's upright TopMetal1 straps cross.
+    # VDD! covers only the 38.8 um beside the pin edge, so a VDD strap must run 20 um from that edge, and no strap
+    # may straddle an SRAM's side, where its rail vias and the SRAM's vias break the cut rules.
+    first_vdd = core[0] + TOP_STRAP_OFFSET_UM + TOP_STRAP_PITCH_UM / 2
+
+    def vdd_strap(x):
+        return first_vdd + math.ceil((x - first_vdd) / TOP_STRAP_PITCH_UM - 1e-9) * TOP_STRAP_PITCH_UM
+
+    west_x = plan.snap_x(vdd_strap(spine[0] + SRAM_SIDE_CHANNEL_UM + SUPPLY_STRAP_INSET_UM) - SUPPLY_STRAP_INSET_UM)
+    second_east = vdd_strap(west_x + 2 * sram_width + 2 * SRAM_HALO_UM + TOP_STRAP_WIDTH_UM - SUPPLY_STRAP_INSET_UM) \
+        + SUPPLY_STRAP_INSET_UM
+    third_east = vdd_strap(second_east + SRAM_SIDE_CHANNEL_UM + sram_width - SUPPLY_STRAP_INSET_UM) \
+        + SUPPLY_STRAP_INSET_UM
+    layout = [(west_x, "R270", "west"),
+              (plan.snap_x(second_east - sram_width), "R90", "east"),
+              (plan.snap_x(third_east - sram_width), "R90", "east")]
+    if layout[2][0] + sram_width + SRAM_HALO_UM + PIN_FENCE_UM > corridor_box[0]:
+        sys.exit("floorplan: the upright SRAMs leave no pin channel beside the corridor")
+    strap_centres = [core[0] + TOP_STRAP_OFFSET_UM + index * TOP_STRAP_PITCH_UM / 2 for index in range(400)]
+    for x, orientation, side in layout:
+        for edge in (x, x + sram_width):
+            near = min(abs(centre - edge) for centre in strap_centres)
+            if near < TOP_STRAP_WIDTH_UM / 2 + SRAM_HALO_UM:
+                sys.exit(f"floorplan: a TopMetal1 strap straddles the SRAM side at x = {edge:.2f} um")
+
+    # Place them with their pin fences
+    for macro, (x, orientation, side) in zip(sorted(srams, key=lambda macro: macro["name"]), layout):
         if macro["pin_side"] != "south":
             sys.exit(f"floorplan: {macro['master']} has its pins on the {macro['pin_side']} edge")
-        y = plan.snap_y(y_top - macro["height"])
-        plan.macro(macro["name"], x, y, "R0")
-        plan.blockage((x - SRAM_HALO_UM, y - SRAM_HALO_UM, x + sram_width + SRAM_HALO_UM, y + macro["height"] + SRAM_HALO_UM),
+        plan.macro(macro["name"], x, y, orientation)
+        plan.blockage((x - SRAM_HALO_UM, y - SRAM_HALO_UM, x + sram_width + SRAM_HALO_UM, y + sram_height + SRAM_HALO_UM),
                       note=f"halo of {macro['name']}")
-        plan.pin_fence(macro["name"], (x, y - SRAM_CHANNEL_UM, x + sram_width, y - SRAM_HALO_UM))
-        y_top = y - SRAM_CHANNEL_UM
-    corridor_box = (spine[2] - corridor, core[1], spine[2], core[3])
-    log(f"snapshot SRAMs from y = {y_top + SRAM_CHANNEL_UM:.1f} um up; corridor x {corridor_box[0]:.1f} to {corridor_box[2]:.1f}")
+        if side == "east":
+            fence = (x + sram_width + SRAM_HALO_UM, y, x + sram_width + SRAM_HALO_UM + PIN_FENCE_UM, y + sram_height)
+        else:
+            fence = (x - SRAM_HALO_UM - PIN_FENCE_UM, y, x - SRAM_HALO_UM, y + sram_height)
+        plan.pin_fence(macro["name"], fence)
+        log(f"{macro['name']} {orientation} at x = {x:.2f} um, pins face {side}")
+    log(f"snapshot SRAMs from y = {y:.1f} um up; corridor x {corridor_box[0]:.1f} to {corridor_box[2]:.1f}")
 
     # Fence the pass-through stages
     # Stage 1 sits a third of the height from the north edge and stage 2 a third from the south, so each of the

@@ -128,13 +128,15 @@ def pin_side(component, sizes, pins):
     """Edge of the placed box that holds the macro's signal pins."""
     master, status, x, y, orient = component
     width, height = sizes[master]
-    points = pins[master]
-    mean_x = sum(point[0] for point in points) / len(points) / width - 0.5
-    mean_y = sum(point[1] for point in points) / len(points) / height - 0.5
-    if orient in ("S", "FN"):
-        mean_x = -mean_x
-    if orient in ("S", "FS"):
-        mean_y = -mean_y
+    turns = {"N": lambda px, py: (px, py), "S": lambda px, py: (width - px, height - py),
+             "W": lambda px, py: (height - py, px), "E": lambda px, py: (py, width - px),
+             "FN": lambda px, py: (width - px, py), "FS": lambda px, py: (px, height - py)}
+    if orient not in turns:
+        return f"unknown for {orient}"
+    placed_width, placed_height = (height, width) if orient in ("W", "E") else (width, height)
+    points = [turns[orient](px, py) for px, py in pins[master]]
+    mean_x = sum(point[0] for point in points) / len(points) / placed_width - 0.5
+    mean_y = sum(point[1] for point in points) / len(points) / placed_height - 0.5
     if abs(mean_x) > abs(mean_y):
         return "east" if mean_x > 0 else "west"
     return "north" if mean_y > 0 else "south"
@@ -311,12 +313,18 @@ def check_top(settings, design, sizes, pins, macros):
     srams = {name: c for name, c in macros.items() if c[0].startswith("RM_IHPSG13_1P")}
     corridor = [spine[2] - float(settings.get("CORRIDOR_WIDTH", 75)), spine[1], spine[2], spine[3]]
     middle = (die[1] + die[3]) / 2
+    others = [placed_box(c, sizes) for c in macros.values()]
     for name, component in sorted(srams.items()):
         box = placed_box(component, sizes)
+        side = pin_side(component, sizes, pins)
+        channel = channel_box(box, side, CHANNEL_UM) if side in ("east", "west") else None
+        shut = [other for other in others if other != box and channel and overlaps(channel, other)]
+        below = [other for other in others if channel and overlaps([channel[0], box[1] - CHANNEL_UM, channel[2], box[1]], other)]
         check(f"snapshot SRAM {name}",
-              box[0] >= spine[0] and box[2] <= corridor[0] and box[1] >= middle
-              and pin_side(component, sizes, pins) == "south",
-              f"at ({box[0]:.1f}, {box[1]:.1f}), pins face {pin_side(component, sizes, pins)}, corridor from x = {corridor[0]:.1f}")
+              box[0] >= spine[0] and box[2] <= corridor[0] and box[1] >= middle and channel is not None
+              and not shut and not below,
+              f"at ({box[0]:.1f}, {box[1]:.1f}), pins face {side}, {len(shut) + len(below)} macros in or below its "
+              f"{CHANNEL_UM:.0f} um pin channel, corridor from x = {corridor[0]:.1f}")
 
     # Pass-through pins and stages
     pass_in = sorted((n for n in design["pins"] if n.startswith("pt_in_data[")), key=bus_order) + ["pt_in_valid"]

@@ -29,8 +29,8 @@ export MAX_ROUTING_LAYER = TopMetal2
 export PDN_TCL = $(PROJECT_FLOW_DIR)/acq_top/pdn.tcl
 
 # Placement
-# Spreading the logic further (0.45) put more of it south of the snapshot SRAMs, and more nets than the columns
-# beside them can carry then had to cross their row, so global routing failed. 0.60 keeps it near the SRAMs.
+# 0.60 keeps the logic near the snapshot SRAMs' pin channels; with the SRAMs stacked, 0.45 spread it so far south
+# that global routing failed (run top-07).
 export PLACE_DENSITY = 0.60
 
 # Scan
@@ -43,13 +43,13 @@ export SCAN_HEAD_CLOCK = clk_fe
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/acq_top/global_route.tcl
 
 # Clock buffers at the snapshot SRAMs
-# Their pin channels lie between the SRAMs, so the wire to a leaf buffer moved into a channel runs round the
-# stack; the tree's driver of that wire becomes a strength-8 cell.
+# A leaf buffer moved into a pin channel can stand up to the channel's 784 um from its driver; the tree's driver
+# of that wire becomes a strength-8 cell.
 export FENCE_CLOCK_DRIVER = 8
 
 # ECO on the routed database
-# Repairs before routing judge estimated wires, which round the SRAM stack run shorter than the routed ones, so
-# slew, capacitance and hold are repaired once more on extracted wires before the fill.
+# Repairs before routing judge estimated wires, which can run shorter than the routed ones, so slew, capacitance
+# and hold are repaired once more on extracted wires before the fill.
 export PRE_FILLCELL_TCL = $(PROJECT_FLOW_DIR)/eco.tcl
 
 # rst_fe_n missed its removal check in scan shift by 0.1 ns; its functional bound of 4.0 ns has 2.4 ns to spare.

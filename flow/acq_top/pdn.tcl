@@ -43,8 +43,8 @@ set pair_bottom [expr {$channel_middle - $pair_spacing / 2 - $strap_width - $cor
 set strap_offset [expr {fmod($pair_bottom, $strap_pitch)}]
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-# The TopMetal1 offset keeps every strap clear of the snapshot SRAMs' east edge: a strap that straddles the edge
-# gets both a rail via stack and an SRAM strap via, whose cuts break the spacing and minimum-cut rules.
+# The floorplan places the snapshot SRAMs by this offset, pitch and width, so that no strap straddles an SRAM's
+# side: there a rail via stack and an SRAM via on the same strap break the spacing and minimum-cut rules.
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 8.0
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
   -offset $strap_offset
@@ -52,12 +52,12 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM grid
-# The SRAM brings its supplies out as upright Metal4 stripes, which only Metal5 crosses.
+# The SRAMs stand turned by 90 degrees, so their Metal4 supply stripes run level, across the core grid's upright
+# TopMetal1 straps; via stacks join them where they cross. The floorplan puts a VDD strap over each SRAM's VDD!
+# stripes, which cover only the 38.8 um beside its pins.
 define_pdn_grid -name sram_grid -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
-add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram_grid -layers {Metal4 TopMetal1}
 
 # Partition grid
 # The partitions' supply pins are TopMetal1 straps; the top's TopMetal2 straps join them from above.
