@@ -5,8 +5,40 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Take the cut resistances of the technology LEF
+# The platform's RC script sets every via to 2 ohms, a tenth of the LEF's 20 ohms a cut. A long routed wire with
+# many vias then reads a third of the resistance that sign-off extracts, and its slew miss stays unseen (run
+# top-18: 0.49 ns here against 0.97 ns at sign-off, on a 1,700 um scan wire).
+proc eco_lef_cut_resistances {path} {
+  set tech [ord::get_db_tech]
+  set layer ""
+  set cut 0
+  set count 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [$tech findLayer $layer] setResistance $ohms
+      incr count
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "eco: no cut resistance found in $path"
+  }
+  puts "eco: $count cut resistances from the technology LEF"
+}
+eco_lef_cut_resistances $::env(TECH_LEF)
+
 # Time the routed design on extracted wires
-# Repairs before routing judge estimated wires; round the SRAM stack the routed ones run longer.
+# Repairs before routing judge estimated wires, which the routed ones can exceed where they detour.
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
@@ -55,28 +87,58 @@ repair_timing -setup -setup_margin 0.05
 detailed_placement
 
 # Move the hold buffers of SRAM pins into the pin channels, then repair the wires into the channels
-# Outside its channel a hold buffer of an SRAM pin drives a wire round the SRAM stack. Once it stands at the pin,
-# the wire to it needs a strong driver, which the design repair gives; nothing is moved after that repair.
+# The legalizer leaves a hold buffer of an SRAM pin outside the pin channel's fence, up to the channel's length
+# from its pin. Once it stands at the pin, the wire to it needs a strong driver, which the design repair gives;
+# nothing is moved after that repair. Its margins are the flow's, which sign-off's slew at the slow corner's
+# maximum wire resistance needs: with 10% two scan inputs were left at 0.96 ns against 0.9 (run top-17).
 source $::env(PROJECT_FLOW_DIR)/fence_buffers.tcl
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 # Protect the SRAM pins against antennas
-# Long TopMetal1 wires over the SRAMs end on their pins; each diode goes next to its pin, inside the channel.
-global_route -start_incremental
-repair_antennas sg13g2_antennanp -ratio_margin 10
-source $::env(PROJECT_FLOW_DIR)/fence_diodes.tcl
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-check_antennas
+# Long wires up the pin channels end on the SRAM pins; each diode goes next to its pin, inside the channel.
+proc eco_antennas {} {
+  global_route -start_incremental
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  source $::env(PROJECT_FLOW_DIR)/fence_diodes.tcl
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  check_antennas
+}
+eco_antennas
+
+# Count what the extracted wires still miss
+proc eco_misses {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set hold [expr {[sta::worst_slack_cmd min] < 0.0}]
+  puts "eco: $slew slew and $capacitance capacitance misses, hold [expr {$hold ? "missed" : "met"}]"
+  return [expr {$slew + $capacitance + $hold}]
+}
+
+# Repair again until the extracted wires pass
+# A buffer that a repair adds is routed only afterwards, and its new wires can miss a limit in turn (run top-19:
+# a repair buffer's input wire at 0.98 ns).
+for {set round 1} {$round <= 3 && [eco_misses $eco_spef] > 0} {incr round} {
+  puts "eco: repair round $round"
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  eco_antennas
+}
 
 # Report the result on fresh extraction
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco_spef
-read_spef $eco_spef
+eco_misses $eco_spef
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
