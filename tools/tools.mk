@@ -13,5 +13,8 @@ PNR_EXE ?= /usr/local/bin/laypnr
 export OPENROAD_EXE := $(PNR_EXE)
 export PNR_TOOL := laypnr
 
+# Per-net routing layers, which the router holds to in global and detailed routing
+export TRUNK_LAYERS_TCL := $(PROJECT_ROOT)/tools/trunk_layers.tcl
+
 # Pictures and DEF for other tools come from OpenROAD itself, which cannot read the place-and-route databases.
 VIEW_EXE ?= /usr/local/bin/openroad
