@@ -39,9 +39,9 @@ place_steps = \
 	3_4_place_resized:3_3_place_gp:place:-:- \
 	3_5_place_dp:3_4_place_resized:place:-:-
 cts_steps = \
-	4_1_cts:3_5_place_dp:cts:POST_CTS_TCL,LEVEL_SDC,FENCE_CLOCK_DRIVER,BALANCE_CLOCKS:flow/post_cts.tcl,flow/clock_trunks.tcl,flow/fence_buffers.tcl,flow/port_buffers.tcl,flow/balance_clocks.tcl
+	4_1_cts:3_5_place_dp:cts:POST_CTS_TCL,LEVEL_SDC,FENCE_CLOCK_DRIVER,BALANCE_CLOCKS,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL,PARTITION_CLOCK_DELAY:flow/post_cts.tcl,flow/partition_clock_delay.tcl,flow/clock_trunks.tcl,flow/fence_buffers.tcl,flow/port_buffers.tcl,flow/balance_clocks.tcl
 route_steps = \
-	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl,flow/fence_diodes.tcl \
+	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	5_2_route:5_1_grt:route:-:- \
 	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_DELAY_PORTS,ECO_DELAY_PINS,SLEW_MARGIN,CAP_MARGIN:flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	6_1_fill:5_3_fillcell:final:-:- \
@@ -149,7 +149,7 @@ signoff:
 	@status=0; \
 	for level in acq_part acq_top; do \
 		echo "signoff: $$level"; \
-		signoff run -j $(SIGNOFF_CORES) signoff/$$level.toml || status=1; \
+		signoff run -j $(SIGNOFF_CORES) --record signoff/$$level.toml || status=1; \
 	done; \
 	for script in $$(grep -l '__name__ == "__main__"' $(PROJECT_ROOT)/scripts/own_*.py); do \
 		echo "signoff: $$script"; \

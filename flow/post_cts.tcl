@@ -18,6 +18,11 @@ if {[info exists ::env(BALANCE_CLOCKS)]} {
   source $::env(PROJECT_FLOW_DIR)/balance_clocks.tcl
 }
 
+# Delay the partitions' clock
+if {[info exists ::env(PARTITION_CLOCK_DELAY)]} {
+  source $::env(PROJECT_FLOW_DIR)/partition_clock_delay.tcl
+}
+
 # Keep the leaf buffers of fenced cells in their fences
 source $::env(PROJECT_FLOW_DIR)/fence_buffers.tcl
 estimate_parasitics -placement

@@ -33,6 +33,14 @@ export PDN_TCL = $(PROJECT_FLOW_DIR)/acq_top/pdn.tcl
 # that global routing failed (run top-07).
 export PLACE_DENSITY = 0.60
 
+# Clock trunks
+# The router holds the top's trunk nets to Metal4 and Metal5 by net; without that it took 2,447 um of trunk wire
+# onto other layers (run top-16).
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+
+# One buffer in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
+export PARTITION_CLOCK_DELAY = sg13g2_buf_4
+
 # Scan
 # The top's own chains are 0 to 3; clk_fe flip-flops head chain 0.
 export SCAN_CHAIN_PORTS = 0 1 2 3
