@@ -111,21 +111,28 @@ proc eco_antennas {} {
 eco_antennas
 
 # Count what the extracted wires still miss
+# Data slew counts against a limit 15% tighter than the project's, since sign-off still reads up to 12% more on
+# long wires than this extraction (run top-22: 0.81 ns here against 0.908 ns). The limits are set back after.
+source $::env(PROJECT_ROOT)/constraints/limits.tcl
+set ::eco_data_transition $data_transition_ns
 proc eco_misses {spef} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+  set_max_transition [expr {0.85 * $::eco_data_transition}] [current_design]
   set slew [sta::max_slew_violation_count]
+  set_max_transition $::eco_data_transition [current_design]
   set capacitance [sta::max_capacitance_violation_count]
   set hold [expr {[sta::worst_slack_cmd min] < 0.0}]
-  puts "eco: $slew slew and $capacitance capacitance misses, hold [expr {$hold ? "missed" : "met"}]"
+  puts "eco: $slew slew pins over 85% of the limit, $capacitance capacitance misses, hold [expr {$hold ? "missed" : "met"}]"
   return [expr {$slew + $capacitance + $hold}]
 }
 
 # Repair again until the extracted wires pass
 # A buffer that a repair adds is routed only afterwards, and its new wires can miss a limit in turn (run top-19:
-# a repair buffer's input wire at 0.98 ns).
-for {set round 1} {$round <= 3 && [eco_misses $eco_spef] > 0} {incr round} {
+# a repair buffer's input wire at 0.98 ns). A round that mends nothing ends the repair.
+set misses [eco_misses $eco_spef]
+for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
   puts "eco: repair round $round"
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -135,10 +142,14 @@ for {set round 1} {$round <= 3 && [eco_misses $eco_spef] > 0} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
   eco_antennas
+  set previous $misses
+  set misses [eco_misses $eco_spef]
+  if {$misses >= $previous} {
+    break
+  }
 }
 
-# Report the result on fresh extraction
-eco_misses $eco_spef
+# Report the result
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
