@@ -55,7 +55,9 @@ row, and says so where that test or run does not exist yet.
      - Only TopMetal1 and TopMetal2 cross the snapshot SRAMs, whose supply pins are vertical Metal4: the macros are
        unconnected.
      - medium
-     - Metal5 straps across every SRAM at both levels; a TopMetal2 pair over each channel.
+     - Metal5 straps across the partition's SRAMs; at the top, whose snapshot SRAMs stand turned so that their
+       Metal4 stripes run level, via stacks from the stripes to the upright TopMetal1 straps, which the floorplan
+       aligns with each SRAM's ``VDD!`` stripes; a TopMetal2 pair over each channel.
      - the flow's supply check after placement, in CI; sign-off grid, ir and lvs
    * - 8
      - Partitions fill the die to its edges, so the west and east edges have only the channel mouths for 44 and 54

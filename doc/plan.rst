@@ -128,7 +128,7 @@ Floorplan
        1,214.88 x 1,001.70 um core
    * - Spine
      - 919 um wide
-     - a 784.5 um snapshot SRAM plus a 75 um pass-through corridor and pin access
+     - three upright snapshot SRAMs of 191.3 um with their pin channels, plus a 75 um pass-through corridor
    * - Channels
      - 29.4 um, at mid-height of each partition column
      - repeater rows and clock-trunk buffers only
@@ -139,6 +139,16 @@ derived again from the first synthesis (run record ``runs/part-02-outline.rst``)
 The partition master has its pins on the east edge near its north end, so with the orientations shown every
 partition's pins sit at the corner nearest the centre of the die. Its SRAMs stand in a column along the west edge
 with 40 um pin channels, the segment buffer nearest the pins, and the logic in the east strip and above the column.
+
+The snapshot SRAMs stand upright (turned by 90 degrees) side by side in the spine's north part, from the core's
+north edge down to y = 1,315 um. ``u_snap0`` has its pins on the west and stands back to back with ``u_snap1``,
+whose pins face east like those of ``u_snap2``. Each pin channel (88, 111 and 60 um wide, the last beside the
+corridor) opens south to the matched filter and the logic below the SRAMs, and Metal5 is free over them. This
+departs from the architecture's first floorplan, which stacks the three SRAMs with their pins facing south: there
+the pin channels of ``u_snap0`` and ``u_snap1`` lay between two SRAMs, their nets ran round the stack with no
+room for a buffer, and sign-off found 156 pins over the slew limit (up to 2.0 ns against 0.9), two over the
+capacitance limit and 275.6 ps of clock-pin slew against 150 (run ``top-16``). The upright SRAMs passed those
+checks (runs ``top-19`` and later).
 
 Stream, clocks and resets (22 pins) enter at the mouth of the west channel on Metal3 and Metal5, and the report port
 (34 pins) leaves through the east channel. The pass-through pins sit in the middle third of the north and south
@@ -151,10 +161,13 @@ third from the south edge, so each of its three spans is about 730 um.
 Power grid
 ----------
 
-Every SRAM brings its supplies out as vertical Metal4 stripes, and only Metal5 crosses them, so each SRAM gets
-horizontal Metal5 straps at both levels. The partition has Metal1 rails, Metal5 straps across its SRAM column and
-TopMetal1 straps as its supply pins. The top has Metal5 straps across the snapshot SRAMs, TopMetal1 straps over the
-spine, and TopMetal2 straps over the whole die as the block's supply pins, joined to the partitions' TopMetal1; a
+Every SRAM brings its supplies out as Metal4 stripes along its short side. In the partition they stand upright,
+and only Metal5 crosses them, so its SRAM column gets horizontal Metal5 straps. The partition has Metal1 rails,
+those Metal5 straps and TopMetal1 straps as its supply pins. At the top the snapshot SRAMs are turned, so their
+stripes run level and the top's upright TopMetal1 straps cross them; via stacks join the two where they cross. The
+floorplan places each SRAM so that a VDD strap runs 20 um from its pin edge, over the ``VDD!`` stripes that cover
+only the 38.8 um beside the pins, and so that no strap straddles an SRAM's side. The top has TopMetal1 straps over
+the spine, and TopMetal2 straps over the whole die as the block's supply pins, joined to the partitions' TopMetal1; a
 VDD and VSS pair of TopMetal2 runs over each channel so that its rails are fed from above.
 
 The static drop limit of 2% per rail is shared, 1.0% to the top and 1.0% to the partition, because the drops of the

@@ -20,9 +20,12 @@ top-07,acq_top,RTL,global route,,,,14451,,,placement density 0.45: 673 nets acro
 top-08,acq_top,RTL,detailed route,,,,,,,TopMetal1 offset 8.0 um and density 0.60 on part-07 views; stopped in detailed route once the partition changed; no violation on the grid at that point
 top-09,acq_top,RTL,GDS,-0.801,-2.228,-0.393,16035,0,,part-08 views; repair buffers into the snapshot SRAMs' pin channels legalized outside the fences (slews up to 3.35 ns); flow figures
 top-10,acq_top,RTL,GDS,-0.425,-20.810,-0.563,9608,0,,part-11 views; buffers moved into every fence including the pass-through stages; the spans lost their repeaters; flow figures
-top-11,acq_top,RTL,GDS and sign-off,-0.156,,-1.123,10558,0,476436,buffers moved into the SRAM channels only and moved clock buffers fed by strength-8 drivers; sign-off failed slack, clocks (442 ps), electrical (127 slew pins), antenna (14 nets), crossings (configuration); DRC and LVS clean
+top-11,acq_top,RTL,GDS and sign-off,-0.156,,-1.123,10558,0,476436,"buffers moved into the SRAM channels only and moved clock buffers fed by strength-8 drivers; sign-off failed slack, clocks (442 ps), electrical (127 slew pins), antenna (14 nets), crossings (configuration); DRC and LVS clean"
 top-12,acq_top,RTL,global route,,,,,,,a strength-8 buffer at every SRAM clock pin; GRT-0232 in the repair at global route
 top-13,acq_top,RTL,GDS and partial sign-off,,,,11675,0,,ECO on the routed database; functional slack met; 77 slew pins (2.64 ns); shift hold -1.22 ns from clk_fe to clk_core; removal of rst_fe_n -0.59 ns
 top-14,acq_top,RTL,GDS and partial sign-off,-0.067,,-0.047,,0,,clk_fe delayed at its port by 10 buffers to follow clk_core; delay cell behind rst_fe_n; ECO moves its hold buffers into the channels; 167 slew pins (2.0 ns); 5 antenna nets; clock-pin slew 341 ps
-top-15,acq_top,RTL,GDS and sign-off,-0.002,,-0.052,9984,0,483529,main build of top-14's settings; 6 buffers ahead of clk_fe; sign-off failed slack (one setup endpoint and three shift-mode hold endpoints), clocks (267.5 ps) and electrical (157 slew pins); antenna and crossings passed; DRC and LVS clean; 41.5 mW
+top-15,acq_top,RTL,GDS and sign-off,-0.002,,-0.052,9984,0,483529,"main build of top-14's settings; 6 buffers ahead of clk_fe; sign-off failed slack (one setup endpoint and three shift-mode hold endpoints), clocks (267.5 ps) and electrical (157 slew pins); antenna and crossings passed; DRC and LVS clean; 41.5 mW"
 top-16,acq_top,RTL,GDS and sign-off,0.066,0.000,0.034,9984,0,483636,ECO adds delay cells in front of the write pointer's first synchronizer stages and a last setup repair; rebuilt from the fill step; SIGNOFF OPEN: slack 48 of 48; open electrical (156 slew pins) and clocks (275.6 ps); flat skew 0.721 ns
+top-17,acq_top,RTL,GDS and quick sign-off,0.210,0.000,0.020,16111,0,,snapshot SRAMs upright with pin channels open to the logic; quick sign-off (slack; electrical; clocks): slack 48 of 48; capacitance and clock-pin slew pass; 2 scan-input slew pins (0.961 ns)
+top-18,acq_top,RTL,GDS and quick sign-off,0.220,0.000,0.110,16111,0,,ECO repair with the flow's margins (35% slew; 20% capacitance): 1 slew pin left (0.969 ns; a 1700 um scan wire that the flow read at 0.49 ns) and one hold endpoint at -0.001 ns (fast)
+top-19,acq_top,RTL,GDS and quick sign-off,0.180,0.000,0.110,16111,0,,ECO extracts with the technology LEF's cut resistances and repeats its repair until the wires pass (one round); quick sign-off: slack 48 of 48; electrical and clocks pass; flat skew 0.552 ns
