@@ -29,3 +29,4 @@ top-16,acq_top,RTL,GDS and sign-off,0.066,0.000,0.034,9984,0,483636,ECO adds del
 top-17,acq_top,RTL,GDS and quick sign-off,0.210,0.000,0.020,16111,0,,snapshot SRAMs upright with pin channels open to the logic; quick sign-off (slack; electrical; clocks): slack 48 of 48; capacitance and clock-pin slew pass; 2 scan-input slew pins (0.961 ns)
 top-18,acq_top,RTL,GDS and quick sign-off,0.220,0.000,0.110,16111,0,,ECO repair with the flow's margins (35% slew; 20% capacitance): 1 slew pin left (0.969 ns; a 1700 um scan wire that the flow read at 0.49 ns) and one hold endpoint at -0.001 ns (fast)
 top-19,acq_top,RTL,GDS and quick sign-off,0.180,0.000,0.110,16111,0,,ECO extracts with the technology LEF's cut resistances and repeats its repair until the wires pass (one round); quick sign-off: slack 48 of 48; electrical and clocks pass; flat skew 0.552 ns
+top-20,acq_top,RTL,GDS and sign-off (stopped),0.180,0.000,0.110,16111,0,,whole sign-off run of top-19's layout; stopped after 75 minutes with four of the kit's extra design-rule decks still running; every other check passed except lvs; which found no signed-off run of the rebuilt partition GDS (its file changed with a new stream)

@@ -8,6 +8,13 @@ synth = "build/flow/acq_top/synth/acq_top.v"
 def = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.def"
 gds = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.gds"
 
+# Design rules
+# The kit's extra rules run flat on one core each, and on the top's 7.3 mm2 with upright SRAMs four of them were
+# still running after an hour (run top-20), against 35 minutes in all for the stacked layout of top-16. The top
+# runs the main deck alone, as sign-off's release runs do above 10,000 cells; the partition runs both.
+[decks]
+extra_rules = false
+
 # Modes
 [[mode]]
 name = "func"
