@@ -19,6 +19,10 @@ SUPPLY_STRAP_INSET_UM = 20.0
 SRAM_SIDE_CHANNEL_UM = 80.0
 PIN_FENCE_UM = 38.0
 
+# Rows keep this far from an upright SRAM's sides, along which its n-well runs. With cells and fill 2.1 um from the
+# side, the p-well between the n-wells broke rule NW.b1 (1.8 um) at 210 places (run top-21).
+UPRIGHT_SIDE_HALO_UM = 5.0
+
 
 def log(message):
     print(f"floorplan: {message}", flush=True)
@@ -297,7 +301,7 @@ def plan_top(plan):
     layout = [(west_x, "R270", "west"),
               (plan.snap_x(second_east - sram_width), "R90", "east"),
               (plan.snap_x(third_east - sram_width), "R90", "east")]
-    if layout[2][0] + sram_width + SRAM_HALO_UM + PIN_FENCE_UM > corridor_box[0]:
+    if layout[2][0] + sram_width + UPRIGHT_SIDE_HALO_UM + PIN_FENCE_UM > corridor_box[0]:
         sys.exit("floorplan: the upright SRAMs leave no pin channel beside the corridor")
     strap_centres = [core[0] + TOP_STRAP_OFFSET_UM + index * TOP_STRAP_PITCH_UM / 2 for index in range(400)]
     for x, orientation, side in layout:
@@ -311,12 +315,13 @@ def plan_top(plan):
         if macro["pin_side"] != "south":
             sys.exit(f"floorplan: {macro['master']} has its pins on the {macro['pin_side']} edge")
         plan.macro(macro["name"], x, y, orientation)
-        plan.blockage((x - SRAM_HALO_UM, y - SRAM_HALO_UM, x + sram_width + SRAM_HALO_UM, y + sram_height + SRAM_HALO_UM),
+        side_halo = UPRIGHT_SIDE_HALO_UM
+        plan.blockage((x - side_halo, y - SRAM_HALO_UM, x + sram_width + side_halo, y + sram_height + SRAM_HALO_UM),
                       note=f"halo of {macro['name']}")
         if side == "east":
-            fence = (x + sram_width + SRAM_HALO_UM, y, x + sram_width + SRAM_HALO_UM + PIN_FENCE_UM, y + sram_height)
+            fence = (x + sram_width + side_halo, y, x + sram_width + side_halo + PIN_FENCE_UM, y + sram_height)
         else:
-            fence = (x - SRAM_HALO_UM - PIN_FENCE_UM, y, x - SRAM_HALO_UM, y + sram_height)
+            fence = (x - side_halo - PIN_FENCE_UM, y, x - side_halo, y + sram_height)
         plan.pin_fence(macro["name"], fence)
         log(f"{macro['name']} {orientation} at x = {x:.2f} um, pins face {side}")
     log(f"snapshot SRAMs from y = {y:.1f} um up; corridor x {corridor_box[0]:.1f} to {corridor_box[2]:.1f}")
