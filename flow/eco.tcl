@@ -53,9 +53,10 @@ report_check_types -max_slew -max_capacitance -violators
 # The touched nets lose their wires at the end of the incremental session and are routed again in detail.
 global_route -start_incremental
 
-# Delay the asynchronous inputs that ECO_DELAY_PORTS names
-# The flow times only the functional mode, where these resets have no hold check; in scan shift they reach
-# registers straight through the synchronizers' bypass, and a delay cell behind the port gives them removal time.
+# Delay the inputs that ECO_DELAY_PORTS names
+# The flow times only the functional mode. In scan shift the resets reach registers straight through the
+# synchronizers' bypass, and a chain's scan input meets its first flip-flop under the shift mode's hold check; a
+# delay cell behind the port gives them removal or hold time.
 if {[info exists ::env(ECO_DELAY_PORTS)]} {
   foreach port $::env(ECO_DELAY_PORTS) {
     # Go behind the port's own buffer, which stays the cell at the pin

@@ -41,6 +41,11 @@ export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 # One buffer in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
 export PARTITION_CLOCK_DELAY = sg13g2_buf_4
 
+# Clock tree
+# The stock bound of 0.25 ns left the top's own registers spread over 0.63 ns at the slow corner, and the skew over
+# the whole hierarchy at 0.709 ns (run top-22); 0.15 ns brought it to 0.591 ns against the 0.6 ns limit.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.20 -apply_ndr none
+
 # Scan
 # The top's own chains are 0 to 3; clk_fe flip-flops head chain 0.
 export SCAN_CHAIN_PORTS = 0 1 2 3
@@ -61,7 +66,9 @@ export FENCE_CLOCK_DRIVER = 8
 export PRE_FILLCELL_TCL = $(PROJECT_FLOW_DIR)/eco.tcl
 
 # rst_fe_n missed its removal check in scan shift by 0.1 ns; its functional bound of 4.0 ns has 2.4 ns to spare.
-export ECO_DELAY_PORTS = rst_fe_n
+# scan_in[0], which enters chain 0 at a clk_fe flip-flop, missed hold in scan shift at the fast corner by 0.009 ns
+# in flat timing (run top-21); its shift paths have over 17 ns of setup slack.
+export ECO_DELAY_PORTS = rst_fe_n scan_in[0]
 
 # The first stages of the write pointer's synchronizers missed hold in scan shift by up to 0.05 ns.
 export ECO_DELAY_PINS = u_front.u_fifo.g_write_sync*.u_sync.stage1*/D
