@@ -114,8 +114,35 @@ when that report judged the same DEF and the check ran, and otherwise from the f
 final report, when that analysed the same DEF. Each level must stay within 1.0% of the supply and the sum of both
 levels within 2% on each rail. The script names the source of every figure.
 
-Results
--------
+Results of the last sign-off
+----------------------------
+
+``make signoff`` ran every script after the sign-off command, from a clean checkout of commit fce463d (runs
+part-12 and top-24), on the final layouts and with the sign-off command's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - pass, 126 items: the partition's 4 chains and the top's 20 shifted 4,800 bits intact; the top's own chains
+       hold 981 flip-flops each, with the lockup latch in chain 0
+   * - Reset
+     - pass, 6 items
+   * - Flat timing
+     - 38 of 40: setup and hold met in both modes at both corners (worst hold +0.022 ns, fast); insertion at most
+       2.65 ns through the hierarchy and 1.52 ns in a partition; skew 0.619 ns at the slow corner against 0.6 ns
+       (fail, both modes), 0.278 ns at the fast corner
+   * - Clock trunks
+     - fail: 1,305 um of the partition's trunk wire off Metal4 and Metal5 (1,128 um on TopMetal1); at the top
+       9.6 um off those layers and 12.9 um narrower than the rule; every trunk net of both levels carries the rule
+   * - Floorplan figures
+     - pass, 11 items: utilization 56.7% and 84.9%, channels 29.4 um, drop 0.027% + 0.089% (VDD) and 0.026% +
+       0.056% (VSS)
+
+First results
+-------------
 
 The scripts were run at commit ``562fa26`` on the placed layouts of runs part-05 (``build/flow/acq_part/3_place.def``)
 and top-04 (``build/flow/acq_top/3_place.def``), and on the first routed layouts of both levels, which are not yet in

@@ -50,7 +50,8 @@ row, and says so where that test or run does not exist yet.
      - high
      - SRAM clocks are balanced with their registers; hold delay cells on every SRAM input.
      - ``scripts/own_flat_timing.py`` (skew over all ``clk_core`` registers and SRAM clock pins); sign-off
-       hold at both corners
+       hold at both corners. Run top-24: sign-off hold met at every corner (+0.067 ns at the top, +0.022 ns in the
+       partition) and flat hold met (+0.022 ns); flat skew 0.619 ns against 0.6 ns at the slow corner, open
    * - 7
      - Only TopMetal1 and TopMetal2 cross the snapshot SRAMs, whose supply pins are vertical Metal4: the macros are
        unconnected.
@@ -81,7 +82,8 @@ row, and says so where that test or run does not exist yet.
      - Separate aging and OCV derate commands replace each other, so one of them drops out.
      - low
      - One derate script sets the combined factors.
-     - sign-off's sdc check (``constraints/derate.tcl`` sets the combined factors once)
+     - sign-off's sdc check (``constraints/derate.tcl`` sets the combined factors once); passed at both levels in
+       runs part-12 and top-24
    * - 12
      - Gating the pass-through valid flip-flops with the data would hold ``pt_out_valid`` at 1.
      - low

@@ -30,3 +30,8 @@ top-17,acq_top,RTL,GDS and quick sign-off,0.210,0.000,0.020,16111,0,,snapshot SR
 top-18,acq_top,RTL,GDS and quick sign-off,0.220,0.000,0.110,16111,0,,ECO repair with the flow's margins (35% slew; 20% capacitance): 1 slew pin left (0.969 ns; a 1700 um scan wire that the flow read at 0.49 ns) and one hold endpoint at -0.001 ns (fast)
 top-19,acq_top,RTL,GDS and quick sign-off,0.180,0.000,0.110,16111,0,,ECO extracts with the technology LEF's cut resistances and repeats its repair until the wires pass (one round); quick sign-off: slack 48 of 48; electrical and clocks pass; flat skew 0.552 ns
 top-20,acq_top,RTL,GDS and sign-off (stopped),0.180,0.000,0.110,16111,0,,whole sign-off run of top-19's layout; stopped after 75 minutes with four of the kit's extra design-rule decks still running; every other check passed except lvs; which found no signed-off run of the rebuilt partition GDS (its file changed with a new stream)
+top-21,acq_top,RTL,make signoff from a clean checkout,0.304,0.000,0.008,,0,,commit bc67b22 in 45 minutes: acq_part SIGNOFF PASS; acq_top SIGNOFF FAIL on drc only (rule NW.b1 at 210 places beside the upright SRAMs' sides); sign-off setup +0.304 ns and hold +0.008 ns; flat timing 39 of 40 (shift hold -0.009 ns at scan_in[0]; skew 0.521 ns); trunks 4 segments (2.4 um) off layer at the top
+top-22,acq_top,RTL,GDS and quick sign-off,,,,,0,,side halo of 5 um at the upright SRAMs and a delay cell behind scan_in[0]: slack; electrical and clocks pass; flat hold met but skew 0.709 ns (top registers 2.07 to 2.70 ns at the slow corner)
+top-23,acq_top,RTL,GDS and flat timing,0.646,0.000,0.025,,0,,the top's tree bound at 0.15 ns: flat skew 0.591 ns; all 40 flat timing items pass
+part-12,acq_part,RTL,make signoff from a clean checkout,0.644,0.000,0.022,1 gcell edge,0,237683,part of top-21 and top-24: DEF identical to part-11; SIGNOFF PASS (28 checks) in both
+top-24,acq_top,RTL,make signoff from a clean checkout,0.574,0.000,0.067,14201,0,474233,commit fce463d: SIGNOFF PASS (30 checks; main design-rule deck alone); own checks: flat timing 38 of 40 (skew 0.619 ns at the slow corner); trunks 9.6 um off layer and 12.9 um narrow at the top and 1305 um off layer in the partition; floorplan figures; reset and scan shift pass

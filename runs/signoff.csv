@@ -14,16 +14,16 @@ acq_part,synth_cells,12121
 acq_part,timed_endpoints,7695
 acq_part,wire_length_um,953801
 acq_top,bench_search_cycles,17133
-acq_top,cell_area_um2,483636
+acq_top,cell_area_um2,474233
 acq_top,core_area_um2,7.05912e+06
 acq_top,die_area_um2,7.27418e+06
 acq_top,excepted_endpoints,96
 acq_top,exceptions,10
-acq_top,hold_slack_ns,0.034188
+acq_top,hold_slack_ns,0.067343
 acq_top,max_delays_ns,32
 acq_top,period_ns,8.333
-acq_top,power_mw,41.5489
-acq_top,setup_slack_ns,0.066149
+acq_top,power_mw,40.9126
+acq_top,setup_slack_ns,0.574236
 acq_top,synth_cells,19740
 acq_top,timed_endpoints,19567
-acq_top,wire_length_um,3.49604e+06
+acq_top,wire_length_um,3.07981e+06

@@ -8,62 +8,76 @@ four instances of the hardened partition `acq_part`, 15 SRAMs in all.
 
 ![Routed top level](doc/images/acq_top_layout.png)
 
-**Status: not signed off.** `acq_part` gives SIGNOFF PASS. `acq_top` gives SIGNOFF OPEN: it reaches GDS with
-clean DRC and LVS and every setup and hold slack met in both modes at every corner, but data slew and capacitance
-(nets into the enclosed pin channels of the snapshot SRAMs) and clock-pin slew stay open. Every open item stands in
-`signoff/pending`. The figures below come from the sign-off runs part-11 (commit 6806a3d) and top-16 (commit
-46b8026), and from the bench and own checks at commit f8306c8. The RTL is
-frozen at commit 1ee7805: a later RTL change needs a reason from a report, a review or a failing test.
+**Status: both levels give SIGNOFF PASS** (`acq_part` 28 checks, `acq_top` 30 checks) in `make signoff` run from a
+clean checkout of commit fce463d in 57 minutes (runs part-12 and top-24). Two of the project's own checks, which
+the sign-off command does not make, stay open: the skew over the whole hierarchy (0.619 ns against 0.6 ns) and the
+clock trunks of the partition (`signoff/pending`). The figures below come from runs part-12 and top-24 unless a
+row names another run. The RTL is frozen at commit 1ee7805: a later RTL change needs a reason from a report, a
+review or a failing test.
 
 ### Closed
 - Specification, plan and review table (`doc/`), bit-accurate reference model (`model/`) with 62 tests, and the
   bench cases it generates (`tests/cases/`).
 - RTL of both levels; the bench passes all 11 runs on RTL and on both netlists, with coverage of 99.9% of lines and
-  99.0% of branches at the top, and catches 29 of 30 and 18 of 20 mutants at the top and 26 of 30 and 20 of 20 at
-  the partition.
-- `acq_part` from RTL to GDS with SIGNOFF PASS in both modes at every corner.
+  99.1% of branches at the top (100% and 100% in the partition), and catches 29 of 30 and 18 of 20 mutants at the
+  top and 26 of 30 and 20 of 20 at the partition.
+- `acq_part` and `acq_top` from RTL to GDS with SIGNOFF PASS in both modes at every corner. The top's snapshot
+  SRAMs stand upright, each with its pin channel open to the logic, which closed its slew, capacitance and
+  clock-pin slew misses (`doc/plan.rst`, `runs/top-19-upright-srams.rst`).
+- `make signoff` rebuilds both levels from a clean checkout, runs the sign-off command on each and then every own
+  check (runs top-21 at commit bc67b22 and top-24 at fce463d).
 - Scan: four chains a partition and four at the top, shifted through in simulation (`scripts/own_scan_shift.py`).
 - Four-state reset simulation of both levels (`scripts/own_reset_x.py`).
+- Flat timing across the hierarchy in both modes at the slow and fast corners: every slack, and insertion within
+  3.0 ns in a partition and 5.1 ns through the hierarchy (`scripts/own_flat_timing.py`).
 - CI: model, benches and mutants of both levels, the flow of both levels through placement with its checks,
   equivalence of the placed partition with its RTL, early sign-off of both levels, and the floorplan check.
 
 ### Open
-- `acq_top` sign-off: data slew (156 pins, worst 2.0 ns against 0.9), capacitance (2 pins) and clock-pin slew at
-  the typical corner (275.6 ps against 150) (`signoff/pending`, `doc/layout.rst`). The cause is the snapshot SRAM stack, whose enclosed pin channels are
-  reached only round the stack or over it on TopMetal1; turning the SRAMs to open their channels to the logic changes
-  the plan's floorplan and is not done.
-- Skew over the whole hierarchy: 0.721 ns against 0.6 ns (`scripts/own_flat_timing.py`), from the same cause.
-- Clock trunks (`scripts/own_clock_trunks.py` on the routed layouts at commit 046451d): the trunk nets carry the
-  double width and spacing rule, but the router also takes them off Metal4 and Metal5 (1,305 um on Metal2, Metal3
-  and TopMetal1 in the partition, 2,447 um at the top), and 42 segments at the top are narrower than the rule.
-  The routing layers of the clock nets are not restricted yet.
+- Skew over all `clk_core` registers and SRAM clock pins of the hierarchy: 0.619 ns at the slow corner against
+  0.6 ns (`scripts/own_flat_timing.py`, top-24), between a partition's segment buffer clock (2.034 ns) and a
+  despreader register of the top (2.653 ns). The top's own tree spreads its registers over about 0.6 ns; a bound of
+  0.15 ns on it gave 0.591 ns on the flow's parasitics (top-23), but sign-off's parasitics, which the check takes,
+  read 0.619 ns.
+- Clock trunks (`scripts/own_clock_trunks.py`, top-24): in the partition 1,305 um of trunk wire lie off Metal4 and
+  Metal5, 1,128 um of them on TopMetal1 on one trunk into a clock gate. The top holds its trunks to Metal4 and
+  Metal5 by net; 9.6 um off those layers and 12.9 um of narrow wire remain there, at the ways into clock pins.
+  Holding the partition's trunks the same way cleared its figures in a trial, but the top built on that partition
+  kept a pass-through wire at 0.98 ns of slew, and was not taken.
+- The top's design-rule check runs the kit's main deck alone (`decks.extra_rules = false` in `signoff/acq_top.toml`),
+  as sign-off's release runs do above 10,000 cells: on the upright-SRAM top four of the extra decks still ran after
+  an hour (top-20). The extra rules passed on the stacked layout of top-16 and on the partition; they were not run
+  on the final top.
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
-- `make signoff` has not been run from a clean checkout in one piece; its steps were run one by one.
 - The pass-through and configuration registers take their reset on a clock edge, so from a random power-up state
   `pt_out_valid` can be high until the first `clk_core` edge in reset. One netlist simulation of the partition's
   sign-off once failed on this and later runs passed; it is not fixed.
+- The equivalence check holds `scan_en` and `test_mode` at 0, so shift paths and the test-mode reset bypass are not
+  proved; the bench never searches more than 257 passes, so delay bits 12 and 13 and the 2,048-pass clamp are not
+  exercised.
 
 ## Targets and results
 
 | Target | Limit | `acq_part` | `acq_top` | Source |
 |---|---|---|---|---|
 | Clock `clk_core` | 8.333 ns (120 MHz) | 8.333 ns | 8.333 ns | SDC, sign-off sdc |
-| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.644 ns | +0.066 ns | sign-off, part-11 and top-16 |
-| Hold slack, worst corner | >= 0 | +0.022 ns | +0.034 ns | sign-off, part-11 and top-16 |
-| Maximum transition, data | 0.9 ns | met | 2.0 ns on 156 pins | sign-off electrical |
-| Clock-pin slew, typical | 150 ps | 103 ps | 275.6 ps | sign-off clocks |
-| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.32 ns | 2.08 ns at the top's own registers | sign-off clocks |
-| Clock skew | 0.6 ns | 0.18 ns | 0.39 ns at the top's own registers, 0.721 ns over the hierarchy | sign-off; `own_flat_timing` |
-| Static IR drop per rail | 1.0% a level, 2% in sum | 0.03% | 0.11% | sign-off ir |
-| Starting utilization | 52% | 52.1% (56.7% final) | | floorplan check, sign-off |
+| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.644 ns | +0.574 ns | sign-off slack |
+| Hold slack, worst corner | >= 0 | +0.022 ns | +0.067 ns | sign-off slack |
+| Maximum transition, data | 0.9 ns | met | met | sign-off electrical |
+| Clock-pin slew, typical | 150 ps | 103 ps | 128.7 ps | sign-off clocks |
+| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.32 ns | 2.36 ns at the top's own registers; 2.65 ns through the hierarchy | sign-off clocks; `own_flat_timing` |
+| Clock skew | 0.6 ns | 0.18 ns | 0.29 ns at the top's own registers, 0.619 ns over the hierarchy | sign-off clocks; `own_flat_timing` |
+| Static IR drop per rail | 1.0% a level, 2% in sum | 0.03% | 0.09% | sign-off ir |
+| Starting utilization | 52% | 52.1% (56.7% final) | 84.9% final, macros included | floorplan check, sign-off |
 | Channels between partitions | 30 um | | 29.4 um | `own_floorplan_figures` |
-| DRC and LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | clean | clean (main deck) | sign-off drc, lvs |
 | Cells | 13,000 and 15,000 planned (limits 26,000 and 30,000) | 12,121 synthesized | 19,740 synthesized, own logic | sign-off size |
 | Whole design | about 67,000 cells, 15 SRAMs | | 64,791 logic cells, 15 SRAMs | sign-off levels |
 | 128-delay search | about 16,400; goal 17,400 | | 17,133 cycles | bench workload |
+| Power, workload at the typical corner | | 6.98 mW | 40.9 mW | sign-off power |
 | Scan chains | 4 a level, at most 1,200 flops | 4 x 427 | 4 x 981, 16 partition chains | `own_scan_shift` |
-| Clock trunks | Metal4 and Metal5, double width and spacing | 1,305 um elsewhere | 2,447 um elsewhere | `own_clock_trunks` |
+| Clock trunks | Metal4 and Metal5, double width and spacing | 1,305 um elsewhere | 9.6 um elsewhere, 12.9 um narrow | `own_clock_trunks` |
 
 ## Documents
 
@@ -93,5 +107,7 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and OpenROAD-flow-script
     make signoff           # both levels from a clean checkout, the sign-off command and the own checks
     bash scripts/ci.sh     # the test command that CI runs
 
-`build/` is a link to a folder under `/var/cache`, made by hand and never committed; `.ci/run` makes its own.
+`make signoff` fails while any sign-off run or own check fails; at commit fce463d both sign-off runs passed and
+the flat skew and clock-trunk checks failed, as listed above. `build/` is a link to a folder under `/var/cache`,
+made by hand and never committed; `.ci/run` makes its own.
 Stages are redone when the content of their inputs changes.
