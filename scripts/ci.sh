@@ -59,9 +59,9 @@ step "model cases" "$PYTHON" -m model tests/cases/*/
 
 # Check the benches and mutants of both levels
 step "sign-off function of acq_part" signoff_run function signoff/acq_part.toml "$OUT/function_part" \
-    --only lock,design,bench,mutants
+    --only lock,design,bench,mutants,coverage
 step "sign-off function of acq_top" signoff_run function signoff/acq_top.toml "$OUT/function_top" \
-    --only lock,design,bench,mutants
+    --only lock,design,bench,mutants,coverage
 
 # Place both levels
 # The top reads the views of the placed partition, and each place target runs the placement checks of each mode.
