@@ -23,6 +23,13 @@ PIN_FENCE_UM = 38.0
 # side, the p-well between the n-wells broke rule NW.b1 (1.8 um) at 210 places (run top-21).
 UPRIGHT_SIDE_HALO_UM = 5.0
 
+# Clock pins
+# A clock pin on Metal3 made the router run the trunk's first micrometres at the default width (8.4 um on Metal4
+# at the top's clk_fe). On Metal5 at twice its 0.2 um width, the trunk leaves the pin on its own layer and rule.
+CLOCK_PIN_LAYER = "Metal5"
+CLOCK_PIN_WIDTH_UM = 0.4
+CLOCK_PIN_LENGTH_UM = 0.8
+
 
 def log(message):
     print(f"floorplan: {message}", flush=True)
@@ -116,8 +123,19 @@ class Plan:
         self.fence(name, box, members)
         log(f"{len(members)} cells fenced at the pins of {macro}")
 
-    def pin(self, name, layer, x, y):
-        self.emit(f"place_edge_pin {{{name}}} {layer} {x:.3f} {y:.3f}")
+    def pin(self, name, layer, x, y, size=None):
+        extra = f" {{{size[0]:.3f} {size[1]:.3f}}}" if size else ""
+        self.emit(f"place_edge_pin {{{name}}} {layer} {x:.3f} {y:.3f}{extra}")
+
+    def clock_pin(self, name, edge, position):
+        """A clock pin on Metal5 at the trunks' double width, so that the trunk starts on its own layer."""
+        x_offset, x_pitch, y_offset, y_pitch = self.tracks[CLOCK_PIN_LAYER]
+        if edge not in ("west", "east"):
+            sys.exit(f"floorplan: clock pin {name} on the {edge} edge, where {CLOCK_PIN_LAYER} does not run")
+        y = snap(position, y_offset, y_pitch)
+        x = self.die[0] if edge == "west" else self.die[2]
+        self.pin(name, CLOCK_PIN_LAYER, x, y, (CLOCK_PIN_LENGTH_UM, CLOCK_PIN_WIDTH_UM))
+        return (name, CLOCK_PIN_LAYER, x, y)
 
     def pins_along(self, names, edge, layers, start, step, direction):
         """Place pins one track pitch apart on an edge, alternating over the given layers."""
@@ -213,7 +231,8 @@ def plan_partition(plan):
         sys.exit(f"floorplan: ports without a place: {' '.join(missing)}")
     step = 4 * plan.tracks["Metal3"][3]
     start = plan.die[3] - 20.0
-    placed = plan.pins_along(names, "east", ["Metal3"], start, step, -1)
+    placed = [plan.clock_pin("clk_core", "east", start)]
+    placed += plan.pins_along([name for name in names if name != "clk_core"], "east", ["Metal3"], start - step, step, -1)
     log(f"{len(placed)} pins on the east edge, from y = {placed[0][3]:.2f} to {placed[-1][3]:.2f} um")
 
 
@@ -364,9 +383,13 @@ def plan_top(plan):
             + plan.ports(r"fe_data") + plan.ports(r"clk_core") + plan.ports(r"rst_core_n"))
     east = plan.ports(r"rpt_valid") + plan.ports(r"rpt_ready") + plan.ports(r"rpt_data")
     for names, edge in ((west, "west"), (east, "east")):
-        count = math.ceil(len(names) / 2)
+        clocks = [name for name in names if name in ("clk_fe", "clk_core")]
+        others = [name for name in names if name not in clocks]
+        count = len(clocks) + math.ceil(len(others) / 2)
         step = (channel[1] - channel[0] - 4.0) / count
-        plan.pins_along(names, edge, ["Metal3", "Metal5"], channel[0] + 2.0, step, 1)
+        for index, name in enumerate(clocks):
+            plan.clock_pin(name, edge, channel[0] + 2.0 + index * step)
+        plan.pins_along(others, edge, ["Metal3", "Metal5"], channel[0] + 2.0 + len(clocks) * step, step, 1)
         log(f"{len(names)} pins at the mouth of the {edge} channel, {step:.2f} um apart on two layers")
 
     placed = set(pass_in + pass_out + scan + west + east)

@@ -214,8 +214,12 @@ proc place_fixed_macro {name x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-proc place_edge_pin {name layer x y} {
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+proc place_edge_pin {name layer x y {size {}}} {
+  if {[llength $size]} {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+  } else {
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
 }
 
 proc fence_group {name box members} {
