@@ -10,6 +10,8 @@ from own_common import BUILD, ROOT, Checks, Missing, layout_of, main_guard, need
 
 TRUNK_LAYERS = ("Metal4", "Metal5")
 PIN_ACCESS_UM = 1.0
+STUB_LENGTH_UM = 2.5
+VIA_PAD_UM = 0.29
 DESCRIPTIONS = {"acq_part": "designs/acq_part.json", "acq_top": "design.json"}
 
 
@@ -49,6 +51,7 @@ def read_wires(path):
         row["width_um"] = float(row["width_um"])
         row["length_um"] = float(row["length_um"])
         row["near_pin"] = row["near_pin"] == "1"
+        row["pin_distance_um"] = float(row["pin_distance_um"])
         segments.append(row)
     return segments
 
@@ -76,7 +79,7 @@ def write_tables(level, segments, out_dir):
     print("\n".join(lines), flush=True)
 
 
-def judge(checks, level, segments, layers, rules, net_rules):
+def judge(checks, level, segments, layers, rules, net_rules, out_dir):
     """The trunk rule: Metal4 and Metal5 only, at double width, under a rule of double width and spacing."""
     nets = {row["net"]: row for row in segments}
     trunks = sorted(name for name, row in nets.items() if row["role"] == "trunk")
@@ -93,31 +96,45 @@ def judge(checks, level, segments, layers, rules, net_rules):
                         f"{len(unrouted)} of {len(trunks)} trunk nets have no wires {unrouted[:5]}"):
         return
 
-    # No trunk segment off Metal4 and Metal5, beyond the short stubs at the cells' pins
-    astray = [row for row in trunk_rows if row["layer"] not in TRUNK_LAYERS + ("unrouted",)
-              and not row["near_pin"] and row["length_um"] > 0]
-    stubs = sum(row["length_um"] for row in trunk_rows if row["layer"] not in TRUNK_LAYERS and row["near_pin"])
+    # Sort the trunk wire off the rule
+    # Off the rule means a layer other than Metal4 and Metal5, or a width under twice the layer's. The router can
+    # reach a cell's pin only through a short stub on the layers below, or tapers the wire to the default width
+    # beside the pin; such a stub must lie within PIN_ACCESS_UM of the pin's shapes and be no longer than
+    # STUB_LENGTH_UM. Every other segment off the rule fails.
+    def off_rule(row):
+        return row["layer"] not in TRUNK_LAYERS or row["width_um"] < 2 * layers[row["layer"]][0] - 1e-6
+
+    def stub(row):
+        return row["near_pin"] and row["length_um"] <= STUB_LENGTH_UM + 1e-6
+
+    # A tapered piece on Metal4 or Metal5 no longer than a via's landing pad (0.29 um) joins the via to the wide wire
+    # and lies within the two, so it adds no narrow wire; it is listed as a joint, wherever it stands.
+    def joint(row):
+        return row["layer"] in TRUNK_LAYERS and row["length_um"] <= VIA_PAD_UM + 1e-6
+
+    off = [row for row in trunk_rows if row["layer"] != "unrouted" and row["length_um"] > 0 and off_rule(row)]
+    stubs = [row for row in off if stub(row)]
+    joints = [row for row in off if not stub(row) and joint(row)]
+    astray = [row for row in off if not stub(row) and not joint(row)]
+    with open(out_dir / f"{level}_stubs.tsv", "w") as table:
+        table.write("kind\tnet\tpin\tlayer\twidth_um\tlength_um\tpin_distance_um\n")
+        for kind, rows in (("stub", stubs), ("joint", joints)):
+            for row in sorted(rows, key=lambda row: (row["net"], row["pin"], row["layer"])):
+                table.write(f"{kind}\t{row['net']}\t{row['pin']}\t{row['layer']}\t{row['width_um']:.3f}"
+                            f"\t{row['length_um']:.3f}\t{row['pin_distance_um']:.3f}\n")
+    checks.log(f"{level}: {len(stubs)} pin access stubs, {sum(row['length_um'] for row in stubs):.1f} um on "
+               f"{len({row['net'] for row in stubs})} nets, longest {max([row['length_um'] for row in stubs] or [0]):.2f} um; "
+               f"{len(joints)} joints at vias, {sum(row['length_um'] for row in joints):.2f} um ({level}_stubs.tsv)")
+
+    # No trunk segment off the rule beyond the stubs
     by_layer = defaultdict(float)
     for row in astray:
-        by_layer[row["layer"]] += row["length_um"]
-    worst = sorted({row["net"] for row in astray})
-    checks.check(f"{level} trunk layers", not astray,
-                 f"{len(astray)} trunk segments off {'/'.join(TRUNK_LAYERS)}, "
-                 f"{ {layer: round(length, 1) for layer, length in sorted(by_layer.items())} } um, on "
-                 f"{len(worst)} nets {worst[:4]}; {stubs:.1f} um of pin access stubs within {PIN_ACCESS_UM} um of "
-                 "their cells allowed")
-
-    # Trunk segments on Metal4 and Metal5 at double width
-    # A segment at a cell's pin that the router tapered to the default rule counts as a stub.
-    narrow = [row for row in trunk_rows if row["layer"] in TRUNK_LAYERS
-              and row["width_um"] < 2 * layers[row["layer"]][0] - 1e-6]
-    tapered = [row for row in narrow if row["near_pin"] and row["rule"] == "-"]
-    narrow = [row for row in narrow if row not in tapered]
-    on_trunk_layers = sum(row["length_um"] for row in trunk_rows if row["layer"] in TRUNK_LAYERS)
-    checks.check(f"{level} trunk width", not narrow,
-                 f"{len(narrow)} segments on {'/'.join(TRUNK_LAYERS)} narrower than twice the layer's width, "
-                 f"{sum(row['length_um'] for row in narrow):.1f} of {on_trunk_layers:.1f} um; "
-                 f"{sum(row['length_um'] for row in tapered):.1f} um tapered at pins allowed")
+        by_layer[(row["layer"], row["width_um"])] += row["length_um"]
+    worst = sorted(astray, key=lambda row: -row["length_um"])
+    checks.check(f"{level} trunk layers and width", not astray,
+                 f"{len(astray)} trunk segments off the rule, "
+                 f"{ {f'{layer} {width:.2f}': round(length, 1) for (layer, width), length in sorted(by_layer.items())} } um; "
+                 f"longest {[(row['net'], row['layer'], row['length_um'], row['pin'], row['pin_distance_um']) for row in worst[:4]]}")
 
     # Each trunk net carries a rule of double width and spacing on Metal4 and Metal5
     unruled = []
@@ -163,7 +180,7 @@ def main():
             segments = read_wires(out_dir / f"{level}_segments.tsv")
             layers, rules, net_rules = read_rules(out_dir / f"{level}_rules.tsv")
             write_tables(level, segments, out_dir)
-            judge(checks, level, segments, layers, rules, net_rules)
+            judge(checks, level, segments, layers, rules, net_rules, out_dir)
 
     main_guard(checks, body)
 

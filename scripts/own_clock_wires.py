@@ -65,20 +65,36 @@ while queue:
     nets[net.getName()] = (net, clock, depth, role, loads)
 
 
-def near_a_pin(net, box, margin):
-    """True when a wire box lies within margin of the outline of a cell that has a pin on the net."""
+def box_distance(first, second):
+    """Distance between two boxes, 0 where they touch or overlap."""
+    dx = max(second[0] - first[2], first[0] - second[2], 0)
+    dy = max(second[1] - first[3], first[1] - second[3], 0)
+    return max(dx, dy)
+
+
+def pin_boxes(net):
+    """Name and shape outline of every pin on a net, cell pins and ports."""
+    boxes = []
     for iterm in net.getITerms():
-        outline = iterm.getInst().getBBox()
-        if outline.xMin() - margin <= box[0] and box[2] <= outline.xMax() + margin \
-                and outline.yMin() - margin <= box[1] and box[3] <= outline.yMax() + margin:
-            return True
-    return False
+        outline = iterm.getBBox()
+        boxes.append((f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}",
+                      (outline.xMin(), outline.yMin(), outline.xMax(), outline.yMax())))
+    for bterm in net.getBTerms():
+        outline = bterm.getBBox()
+        boxes.append((bterm.getName(), (outline.xMin(), outline.yMin(), outline.xMax(), outline.yMax())))
+    return boxes
+
+
+def nearest_pin(boxes, box):
+    """The pin nearest to a wire box, and its distance."""
+    return min(((name, box_distance(box, outline)) for name, outline in boxes), key=lambda item: item[1],
+               default=("-", 0))
 
 
 # Write every wire segment of every clock net
 margin = int(float(os.environ["OWN_PIN_ACCESS_UM"]) * dbu)
 with open(os.environ["OWN_WIRES"], "w") as report:
-    report.write("net\tclock\tdepth\trole\tloads\trule\tlayer\twidth_um\tlength_um\tnear_pin\n")
+    report.write("net\tclock\tdepth\trole\tloads\trule\tlayer\twidth_um\tlength_um\tnear_pin\tpin\tpin_distance_um\n")
     rules = open(os.environ["OWN_RULES"], "w")
     routing_layers = [layer for layer in tech.getDB().getTech().getLayers() if layer.getType() == "ROUTING"]
     for layer in routing_layers:
@@ -95,8 +111,9 @@ with open(os.environ["OWN_WIRES"], "w") as report:
         load_text = ",".join(f"{kind}={count}" for kind, count in loads.items() if count)
         wire = net.getWire()
         if wire is None:
-            report.write(f"{name}\t{clock}\t{depth}\t{role}\t{load_text}\t-\tunrouted\t0\t0\t0\n")
+            report.write(f"{name}\t{clock}\t{depth}\t{role}\t{load_text}\t-\tunrouted\t0\t0\t0\t-\t0\n")
             continue
+        boxes = pin_boxes(net)
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
@@ -108,9 +125,11 @@ with open(os.environ["OWN_WIRES"], "w") as report:
                     continue
                 box = (item.xMin(), item.yMin(), item.xMax(), item.yMax())
                 width = min(box[2] - box[0], box[3] - box[1])
+                pin, distance = nearest_pin(boxes, box)
                 length = max(box[2] - box[0], box[3] - box[1]) - width
                 report.write(f"{name}\t{clock}\t{depth}\t{role}\t{load_text}\t"
                              f"{path.rule.getName() if path.rule else '-'}\t{shape.layer.getName()}\t"
-                             f"{width / dbu:.3f}\t{length / dbu:.3f}\t{int(near_a_pin(net, box, margin))}\n")
+                             f"{width / dbu:.3f}\t{length / dbu:.3f}\t{int(distance <= margin)}\t{pin}\t"
+                             f"{distance / dbu:.3f}\n")
     rules.close()
 print(f"wires: {len(nets)} clock nets written", flush=True)
