@@ -23,6 +23,21 @@ if {[info exists ::env(PARTITION_CLOCK_DELAY)]} {
   source $::env(PROJECT_FLOW_DIR)/partition_clock_delay.tcl
 }
 
+# Buffer the clock pins
+if {[info exists ::env(CLOCK_PORT_BUFFER)]} {
+  source $::env(PROJECT_FLOW_DIR)/clock_port_buffer.tcl
+}
+
+# Split the pass-through's long spans
+if {[info exists ::env(PASS_THROUGH_SPAN_UM)]} {
+  source $::env(PROJECT_FLOW_DIR)/pass_through_repeaters.tcl
+}
+
+# Delay the SRAM clocks
+if {[info exists ::env(SRAM_CLOCK_DELAY)]} {
+  source $::env(PROJECT_FLOW_DIR)/sram_clock_delay.tcl
+}
+
 # Keep the leaf buffers of fenced cells in their fences
 source $::env(PROJECT_FLOW_DIR)/fence_buffers.tcl
 estimate_parasitics -placement

@@ -28,3 +28,17 @@ export PLACE_DENSITY = 0.60
 
 # Scan
 export SCAN_CHAIN_PORTS = 0 1 2 3
+
+# Clock trunks
+# The router holds the trunk nets to Metal4 and Metal5 by net; without that one trunk into a clock gate took
+# 1,128 um of TopMetal1 across the SRAM column (run part-12).
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+
+# SRAM clocks
+# One sg13g2_buf_4 a round in front of each SRAM clock pin until it leads the earliest register by 0.05 ns or less.
+export SRAM_CLOCK_DELAY = sg13g2_buf_4
+export SRAM_CLOCK_LEAD = 0.05
+
+# Clock pin
+# A strength-8 buffer beside the clock pin drives the trunk to the root of the tree.
+export CLOCK_PORT_BUFFER = sg13g2_buf_8
