@@ -18,14 +18,16 @@ foreach inst [$block getInsts] {
     }
     lassign [$iterm getAvgXY] found x y
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    insert_buffer -load_pins $pin -buffer_cell $::env(PARTITION_CLOCK_DELAY) -buffer_name partition_clock_delay \
-      -net_name partition_clock_delay_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr added
+    foreach cell $::env(PARTITION_CLOCK_DELAY) {
+      insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name partition_clock_delay \
+        -net_name partition_clock_delay_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr added
+    }
   }
 }
 if {$added == 0} {
   error "partition clock delay: no partition clock pin found"
 }
-puts "partition clock delay: $added $::env(PARTITION_CLOCK_DELAY) cells in front of partition clock pins"
+puts "partition clock delay: $added cells ($::env(PARTITION_CLOCK_DELAY)) in front of partition clock pins"
 detailed_placement
 estimate_parasitics -placement

@@ -41,6 +41,10 @@ export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 # One buffer in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
 export PARTITION_CLOCK_DELAY = sg13g2_buf_4
 
+# Pass-through spans
+# Repeaters split each span of the pass-through into pieces of 400 um or less.
+export PASS_THROUGH_SPAN_UM = 400
+
 # Clock tree
 # The stock bound of 0.25 ns left the top's own registers spread over 0.63 ns at the slow corner, and the skew over
 # the whole hierarchy at 0.709 ns (run top-22); 0.15 ns brought it to 0.591 ns against the 0.6 ns limit.
