@@ -58,9 +58,14 @@ def read_stage_table(path):
     return table
 
 
+def portable(text, root):
+    """Name the checkout's own paths relative to its root."""
+    return text.replace(str(root) + "/", "$PROJECT_ROOT/")
+
+
 def digest_file(hasher, path, root):
     """Hash a file of the project or its build by content, and a kit file by its path."""
-    hasher.update(f"file {path}\n".encode())
+    hasher.update(f"file {portable(path, root)}\n".encode())
     file = Path(path)
     if file.is_file() and str(file.absolute()).startswith(str(root) + "/"):
         hasher.update(file.read_bytes())
@@ -85,8 +90,10 @@ def main():
 
     # Hash the inputs
     # Variables count by value, and a value that names a file of the project counts by that file's content too.
+    # Paths inside the checkout count relative to its root, so that another checkout with a copy of the build
+    # finds its steps up to date.
     hasher = hashlib.sha256()
-    hasher.update(f"step {options.step}\ncommand {' '.join(command)}\n".encode())
+    hasher.update(f"step {options.step}\ncommand {portable(' '.join(command), root)}\n".encode())
     if options.after:
         previous = stamps / f"{options.after}.key"
         if not previous.exists():
@@ -103,7 +110,7 @@ def main():
                        or (name in table and not name.endswith("_TCL")
                            and (not table[name] or options.group in table[name]))))
         for name in names:
-            hasher.update(f"var {name}={values[name]}\n".encode())
+            hasher.update(f"var {name}={portable(values[name], root)}\n".encode())
             files += [word for word in values[name].split() if word.startswith(str(root))]
     for path in sorted(set(files)):
         digest_file(hasher, path, root)
