@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition LEF and Liberty views from a saved step."""
+"""LEF and Liberty views of a level from a saved step."""
 
 import os
 import sys
@@ -14,9 +14,14 @@ def main():
     level, step, results, out_dir = sys.argv[1], sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
     out_dir.mkdir(parents=True, exist_ok=True)
     values = read_vars(results.parents[3] / "objects" / "ihp-sg13g2" / level / "base" / "vars.sh")
-    # The typical corner has no list of its own in the flow: take the slow one's files at 1.2 V and 25 C
-    libraries = {"slow": values["SLOW_LIB_FILES"], "fast": values["FAST_LIB_FILES"],
-                 "typ": values["SLOW_LIB_FILES"].replace("slow_1p08V_125C", "typ_1p20V_25C")}
+    # The typical corner has no list of its own in the flow: take the slow one's files at 1.2 V and 25 C, and a
+    # partition's typical view in place of its slow one
+    typical = [name.replace("slow_1p08V_125C", "typ_1p20V_25C").replace("_slow.lib", "_typ.lib")
+               for name in values["SLOW_LIB_FILES"].split()]
+    missing = [name for name in typical if not Path(name).is_file()]
+    if missing:
+        sys.exit(f"abstract: no typical Liberty {' '.join(missing)}")
+    libraries = {"slow": values["SLOW_LIB_FILES"], "fast": values["FAST_LIB_FILES"], "typ": " ".join(typical)}
     for corner in ("slow", "typ", "fast"):
         environment = dict(os.environ)
         environment.update({

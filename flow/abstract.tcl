@@ -1,4 +1,4 @@
-# Partition views for the top
+# Block views of a level
 
 # Load one corner
 # Each corner is written in a session of its own, since with several corners loaded every view takes the slow
@@ -30,10 +30,11 @@ if {$::env(ABSTRACT_STAGE) eq "routed"} {
   estimate_parasitics -placement
 }
 
-# Leave the asynchronous reset out of the view
+# Leave the asynchronous resets out of the view
 # The partition bounds rst_core_n inside by its own constraints, and the top bounds it up to the partition's pin.
-# A check on the pin in the view would stand unclocked at the top, where the reset has no input delay.
-set_false_path -from [get_ports rst_core_n]
+# A check on the pin in the view would stand unclocked at the top, where the reset has no input delay. The top's
+# view leaves out rst_core_n and rst_fe_n alike, since each reaches only its own synchronizers.
+set_false_path -from [get_ports {rst_*_n}]
 
 # Write the timing view
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER) $::env(ABSTRACT_LIB)
