@@ -12,7 +12,7 @@ export SYNTH_COMMAND := $(synth_command)
 export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan signoff doc-images clean-part clean-top
+	top-cts top-grt top-route check-floorplan signoff doc-images clean-part clean-top pin-order
 all: part top
 
 # Stock flow of one level
@@ -146,6 +146,7 @@ SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) part
 	$(MAKE) top
+	$(MAKE) pin-order
 	@status=0; \
 	for level in acq_part acq_top; do \
 		echo "signoff: $$level"; \
@@ -156,6 +157,12 @@ signoff:
 		$(PYTHON) $$script || status=1; \
 	done; \
 	exit $$status
+
+# Pass-through pin order
+# doc/pin_order.rst is a committed copy of this file, which sign-off holds equal to it ([[rebuilt]]).
+pin_order = $(BUILD)/acq_top/pin_order.rst
+pin-order: top
+	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py $(call results,acq_top)/6_final.def $(pin_order)
 
 # Layout pictures of the documents
 # Small pictures of the final layouts with cells and macros alone, which doc/images holds as committed files.

@@ -50,6 +50,12 @@ lef = "build/flow/acq_part/abstract/acq_part.lef"
 gds = "build/flow/acq_part/orfs/results/ihp-sg13g2/acq_part/base/6_final.gds"
 lib = { slow = "build/flow/acq_part/abstract/acq_part_slow.lib", typical = "build/flow/acq_part/abstract/acq_part_typ.lib", fast = "build/flow/acq_part/abstract/acq_part_fast.lib" }
 
+# Pass-through pin order
+# doc/pin_order.rst is the committed copy of the table that make pin-order writes from the final DEF.
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/flow/acq_top/pin_order.rst"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
