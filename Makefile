@@ -12,7 +12,7 @@ export SYNTH_COMMAND := $(synth_command)
 export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan signoff doc-images clean-part clean-top pin-order
+	top-cts top-grt top-route check-floorplan signoff doc-images clean-part clean-top pin-order handoff handoff-run
 all: part top
 
 # Stock flow of one level
@@ -163,6 +163,30 @@ signoff:
 pin_order = $(BUILD)/acq_top/pin_order.rst
 pin-order: top
 	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py $(call results,acq_top)/6_final.def $(pin_order)
+
+# Hand-off views
+# build/handoff gets both levels' GDS, LEF, Liberty at each corner, netlists with and without supplies, SPEF and
+# constraints, the pass-through pin order and a manifest with each file's run, commit and checksum. RUN names the
+# run, as in make handoff RUN=top-25. The netlists and SPEF are a step of each level, redone only when its final
+# database or the scripts change; copying, the manifest and the check of the views run every time.
+HANDOFF := $(PROJECT_ROOT)/build/handoff
+define handoff_rules
+.PHONY: $(1)-handoff-views
+$(1)-handoff-views: $(1)-route
+	$(call stage,$(1)) --step handoff_views --after gds \
+		--files $(PROJECT_ROOT)/flow/handoff.tcl $(PROJECT_ROOT)/flow/handoff.py $(PROJECT_ROOT)/flow/views.py \
+		--outputs $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1)_pg.v $(BUILD)/$(1)/handoff/$(1).spef \
+		-- $(PYTHON) $(PROJECT_ROOT)/flow/handoff.py views --level $(1) --build $(BUILD)
+endef
+$(foreach level,acq_part acq_top,$(eval $(call handoff_rules,$(level))))
+
+handoff-run:
+	@test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=top-25"; exit 1; }
+
+handoff: handoff-run part top acq_top-abstract acq_part-handoff-views acq_top-handoff-views pin-order
+	$(PYTHON) $(PROJECT_ROOT)/flow/handoff.py collect --build $(BUILD) --out $(HANDOFF) --run $(RUN) --pin-order $(pin_order)
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_views.py $(HANDOFF) --def acq_part=$(call results,acq_part)/6_final.def \
+		--def acq_top=$(call results,acq_top)/6_final.def
 
 # Layout pictures of the documents
 # Small pictures of the final layouts with cells and macros alone, which doc/images holds as committed files.

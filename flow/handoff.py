@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+"""Hand-off views of both levels."""
+
+import argparse
+import csv
+import hashlib
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+from views import read_vars, run
+
+ROOT = Path(os.environ["PROJECT_ROOT"])
+LEVELS = ("acq_part", "acq_top")
+CORNERS = ("slow", "typ", "fast")
+SINGLE_RC = ("the platform has one RC rule file (rcx_patterns.rules) with one corner, so this one SPEF serves slow, "
+             "typ and fast alike")
+
+
+def log(message):
+    print(f"handoff: {message}", flush=True)
+
+
+def results_of(build, level):
+    return build / level / "orfs" / "results" / "ihp-sg13g2" / level / "base"
+
+
+def write_views(level, build):
+    """Netlists and SPEF of a level's final database."""
+    results = results_of(build, level)
+    values = read_vars(results.parents[3] / "objects" / "ihp-sg13g2" / level / "base" / "vars.sh")
+    out_dir = build / level / "handoff"
+    out_dir.mkdir(parents=True, exist_ok=True)
+    environment = dict(os.environ)
+    environment.update({
+        "HANDOFF_ODB": str(results / "6_final.odb"),
+        "HANDOFF_NETLIST": str(out_dir / f"{level}.v"),
+        "HANDOFF_NETLIST_SUPPLIES": str(out_dir / f"{level}_pg.v"),
+        "HANDOFF_SPEF": str(out_dir / f"{level}.spef"),
+        "HANDOFF_RCX_RULES": str(Path(values["PLATFORM_DIR"]) / "rcx_patterns.rules"),
+        "TECH_LEF": values["TECH_LEF"],
+    })
+    log(f"{level}: netlists and SPEF")
+    run([os.environ["OPENROAD_EXE"], "-exit", "-no_init", str(ROOT / "flow" / "handoff.tcl")], environment,
+        out_dir / "handoff.log")
+
+
+def git(*arguments):
+    result = subprocess.run(["git", "-C", str(ROOT), *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"handoff: git {' '.join(arguments)} failed: {result.stderr.strip()}")
+    return result.stdout.strip()
+
+
+def collect(build, out_dir, run_name, pin_order):
+    """Copy every view into one folder and write its manifest."""
+    if not run_name:
+        sys.exit("handoff: name the run, as in make handoff RUN=top-25")
+    describe = git("describe", "--always", "--dirty")
+    commit = git("rev-parse", "HEAD")
+    if out_dir.exists():
+        shutil.rmtree(out_dir)
+    out_dir.mkdir(parents=True)
+    rows = []
+
+    # Copy one file and note where it came from
+    def take(source, name, level, view, corner="", note=""):
+        source = Path(source)
+        if not source.is_file():
+            sys.exit(f"handoff: {source} is missing")
+        shutil.copyfile(source, out_dir / name)
+        shown = os.path.relpath(source, ROOT) if str(source).startswith(f"{ROOT}/") else str(source)
+        rows.append({"file": name, "level": level, "view": view, "corner": corner, "run": run_name,
+                     "describe": describe, "commit": commit, "source": shown, "note": note,
+                     "sha256": hashlib.sha256((out_dir / name).read_bytes()).hexdigest()})
+
+    for level in LEVELS:
+        results = results_of(build, level)
+        views = build / level / "handoff"
+        abstract = build / level / "abstract"
+        parts = "standard cells and SRAMs" + (", and acq_part" if level == "acq_top" else "")
+        take(results / "6_final.gds", f"{level}.gds", level, "GDS", note=f"merged with {parts}")
+        take(abstract / f"{level}.lef", f"{level}.lef", level, "LEF abstract",
+             note="every layer that the block uses is obstructed over the whole outline")
+        for corner in CORNERS:
+            take(abstract / f"{level}_{corner}.lib", f"{level}_{corner}.lib", level, "Liberty", corner,
+                 "written in a session with this corner alone, from the functional SDC with scan ports timed and "
+                 "reset ports left out; wires extracted with the platform's 2 ohms a via, where the SPEF takes the "
+                 "technology LEF's 20")
+        take(views / f"{level}.v", f"{level}.v", level, "netlist", note="without supply pins")
+        take(views / f"{level}_pg.v", f"{level}_pg.v", level, "netlist", note="with supply pins")
+        take(views / f"{level}.spef", f"{level}.spef", level, "SPEF", "slow typ fast", SINGLE_RC)
+        for mode in ("func", "shift"):
+            take(ROOT / "constraints" / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", level, "SDC", mode,
+                 "sources derate.tcl and limits.tcl beside it, and /opt/signoff/sdc.tcl of the sign-off command "
+                 "(not copied)")
+    take(ROOT / "constraints" / "derate.tcl", "derate.tcl", "both", "derates",
+         note="OCV and aging derates, sourced by every SDC")
+    take(ROOT / "constraints" / "limits.tcl", "limits.tcl", "both", "limits",
+         note="transition and fanout limits, tightened to the kit's standard-cell Liberty that the session has loaded")
+    take(pin_order, "pin_order.rst", "acq_top", "pass-through pin order",
+         note="written by scripts/pin_order.py from the final DEF")
+
+    # Write the manifest
+    with open(out_dir / "MANIFEST.csv", "w", newline="") as channel:
+        writer = csv.DictWriter(channel, fieldnames=list(rows[0]))
+        writer.writeheader()
+        writer.writerows(rows)
+    log(f"wrote {out_dir / 'MANIFEST.csv'}: {len(rows)} files of run {run_name} at {describe}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=("views", "collect"))
+    parser.add_argument("--level", choices=LEVELS)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--run", default="")
+    parser.add_argument("--pin-order")
+    options = parser.parse_args()
+    if options.action == "views":
+        write_views(options.level, Path(options.build))
+    else:
+        collect(Path(options.build), Path(options.out), options.run, Path(options.pin_order))
+
+
+if __name__ == "__main__":
+    main()
