@@ -71,9 +71,12 @@ the steps from the first one that reads it.
      - all of the above, and the partition's LEF and Liberty views
      - ``abstract.py``, ``abstract.tcl``
    * - ``make signoff``
-     - both levels to GDS, the sign-off command on the partition and then on the top, and every
-       ``scripts/own_*.py`` check
+     - both levels to GDS, the pass-through pin order, the sign-off command on the partition and then on the top,
+       and every ``scripts/own_*.py`` check
      -
+   * - ``make handoff RUN=NAME``
+     - both levels to GDS, and the views for chip integration in ``build/handoff`` (see Hand-off views)
+     - ``handoff.py``, ``handoff.tcl``, ``abstract.py``, ``scripts/pin_order.py``, ``scripts/check_views.py``
 
 Judge a change at global route before you route it in detail: ``make part-grt`` or ``make top-grt`` stops there,
 and the step's log gives the overflow and the timing on global routes. The flow uses 8 threads (``THREADS`` in the
@@ -235,7 +238,8 @@ from the routed database into ``build/flow/acq_part/abstract``. Each corner is w
 because with several corners loaded every view takes the slow corner's clock-to-output. Each reads the partition's
 functional SDC with ``abstract_view`` set, which leaves out ``set_driving_cell``, since the top drives the pins
 itself, and times the partition with its built tree on extracted wires. The partition's GDS is merged into the
-top's from ``build/flow/acq_part/orfs/results``.
+top's from ``build/flow/acq_part/orfs/results``. ``make handoff`` writes the top's views with the same script (see
+Hand-off views).
 
 Sign-off
 --------
