@@ -4,7 +4,7 @@ Layout
 Both levels go from the synthesized netlist to GDS through the stock OpenROAD flow scripts, with the project's
 settings in ``flow/common.mk`` and ``flow/LEVEL/config.mk`` and its hooks in ``flow/``. The partition is laid out
 first. Its routed database gives the LEF and Liberty views that the top reads as a macro, and its GDS is merged into
-the top's.
+the top's. What the chip needs to place and connect the top is in Epsomite-ACQ integration notes.
 
 .. list-table::
    :header-rows: 1
