@@ -14,6 +14,7 @@ RESET_CORE = 0x3
 IDLE = 0x4
 HOLD_READY = 0x5
 RELEASE_READY = 0x6
+REPEAT = 0x7
 END = 0xF
 
 
@@ -47,6 +48,7 @@ class Engine:
         self.search = None
         self.done_pending = 0
         self.action_index = 0
+        self.last_word = None
 
     @property
     def frozen(self):
@@ -68,6 +70,8 @@ class Engine:
                 self.hold_ready()
             elif op == RELEASE_READY:
                 self.release_ready()
+            elif op == REPEAT:
+                self.repeat(data)
             elif op == END:
                 break
             else:
@@ -82,6 +86,7 @@ class Engine:
 
     # One stream word through the parser
     def send(self, word):
+        self.last_word = word
         if is_packet_word(word):
             write = self.parser.push(word)
             if write is not None:
@@ -93,6 +98,13 @@ class Engine:
         completed = self.capture.push(*sample_fields(word), self.registers["REQUANT_LEVEL"])
         if completed and self.search is not None:
             self.try_start()
+
+    # Run of the previous stream word
+    def repeat(self, count):
+        if self.last_word is None:
+            raise CaseError(f"action {self.action_index}: repeats a word before any was sent")
+        for _ in range(count):
+            self.send(self.last_word)
 
     def register_write(self, address, value):
         requested = self.registers.write(address, value)

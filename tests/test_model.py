@@ -18,7 +18,8 @@ from model.capture import (HALFBAND_TAPS, RING_WORDS, HalfbandDecimator, Snapsho
 from model.codes import code_chips, lfsr_step, pilot_code, state_after  # noqa: E402
 from model.dechirp import COSINE, SINE, dechirp, table_entry  # noqa: E402
 from model.despreader import despread  # noqa: E402
-from model.engine import END, RESET_CORE, RESET_FRONT_END, SEND, WAIT_DONE, Engine, read_actions, read_expect  # noqa: E402
+from model.engine import (END, REPEAT, RESET_CORE, RESET_FRONT_END, SEND, WAIT_DONE, CaseError, Engine,  # noqa: E402
+                          read_actions, read_expect)
 from model.fft16 import fft16  # noqa: E402
 from model.matched_filter import segment_sums  # noqa: E402
 from model.merge import interpolate, merge  # noqa: E402
@@ -601,6 +602,26 @@ def test_core_reset_abandons_search_and_restores_registers():
     assert engine.searches[0].state == "abandoned"
     assert engine.registers["SEARCH_PASSES"] == 16
     assert engine.capture.ring.held == 0
+
+
+def test_repeat_sends_the_previous_word_again():
+    rng = np.random.default_rng(54)
+    words = sample_words([], 32 * 20, 24.0, rng)
+    words[100:400] = [words[100]] * 300
+    words[500:503] = [0x8081, 0x8081, 0x8081]
+    runs = [(SEND, word) for word in words[:101]] + [(REPEAT, 299)] + [(SEND, word) for word in words[400:501]]
+    runs += [(REPEAT, 2)] + [(SEND, word) for word in words[503:]] + [(END, 0)]
+    plain = [(SEND, word) for word in words] + [(END, 0)]
+    repeated = Engine()
+    reference = Engine()
+    repeated.run(runs)
+    reference.run(plain)
+    assert repeated.capture.ring.window(20) == reference.capture.ring.window(20)
+    assert repeated.parser.cut_packets == reference.parser.cut_packets == 2
+
+    # A repeat needs a word before it
+    with pytest.raises(CaseError):
+        Engine().run([(REPEAT, 1), (END, 0)])
 
 
 def test_exact_samples_through_the_decimator():
