@@ -13,8 +13,8 @@ sys.path.insert(0, str(ROOT))
 
 from model.bursts import Burst, bin_hz, rate_units, sample_words, words_for_samples  # noqa: E402
 from model.codes import pilot_code, state_after  # noqa: E402
-from model.engine import (END, HOLD_READY, IDLE, RELEASE_READY, RESET_CORE, RESET_FRONT_END, SEND,  # noqa: E402
-                          WAIT_DONE, Engine)
+from model.engine import (END, HOLD_READY, IDLE, RELEASE_READY, REPEAT, RESET_CORE, RESET_FRONT_END,  # noqa: E402
+                          SEND, WAIT_DONE, Engine)
 from model.registers import ADDRESS_OF, REGISTER_MAP, packet_words  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -62,6 +62,20 @@ class CaseBuilder:
 
     def send(self, words):
         self.actions.extend((SEND, word & 0xFFFF) for word in words)
+
+    # Send words with every run of more than two equal words as one word and a repeat
+    def send_runs(self, words):
+        index = 0
+        while index < len(words):
+            end = index + 1
+            while end < len(words) and words[end] == words[index] and end - index <= 0xFFFF:
+                end += 1
+            self.send([words[index]])
+            if end - index > 2:
+                self.actions.append((REPEAT, end - index - 1))
+            else:
+                self.send(words[index + 1:end])
+            index = end
 
     def write(self, name, value):
         self.send(register_write_words(name, value))
@@ -597,6 +611,71 @@ def case_fe_reset_capture():
     return case
 
 
+# Full search: 2,048 passes, once as written and once clamped
+FULL_PASSES = 2048
+FULL_PASSES_CLAMPED = 0xFFF
+FULL_RATE_BASE = -768
+FULL_RATE_STEP = 96
+
+# Ring words written before the first window, so that the window wraps the ring at its word 1,200
+FULL_LEAD_WORDS = 336
+
+
+def full_search_bursts(rng, specs):
+    bursts = [Burst(delay=delay, doppler_hz=bins * bin_hz(), rate_hz_per_s=rate, phase_deg=phase, amplitude=20)
+              for delay, bins, rate, phase in specs]
+    for burst in bursts:
+        burst.id_word = random_id(rng)
+    return bursts
+
+
+def case_full_search():
+    case = CaseBuilder("full_search", "Two searches of 2,048 passes (16,384 delays), the longest that the "
+                       "specification allows: the first with SEARCH_PASSES written as 2,048, the second with 4,095, "
+                       "which the search clamps to 2,048. Their bursts lie above delay 8,192, so that delay bits 12 "
+                       "and 13 of the detections are set, in the last two passes, and across the ring's wrap, which "
+                       "falls at window word 1,200. The bench measures the first search's time from this case. "
+                       "The samples are free of noise, so that the stream's silent stretches are sent as runs.")
+    rng = np.random.default_rng(12012)
+    case.write("THRESHOLD", 0x200)
+    case.write("RATE_BASE", rate_register(FULL_RATE_BASE))
+    case.write("RATE_STEP", FULL_RATE_STEP)
+    write_spread_seeds(case)
+
+    # Delay, Doppler in bins, rate in Hz/s and phase of each burst
+    plans = [
+        (FULL_PASSES, [(12345.3, 1.5, 200.0, 30), (16370.0, -2.0, -300.0, 200), (16383.0, 4.0, 0.0, 75)]),
+        (FULL_PASSES_CLAMPED, [(14100.6, -5.5, 350.0, 120), (16376.0, 6.0, -150.0, 300)]),
+    ]
+    for number, (written, specs) in enumerate(plans):
+        bursts = full_search_bursts(rng, specs)
+        lead = FULL_LEAD_WORDS if number == 0 else 0
+        case.write("SEARCH_PASSES", written)
+        case.send_runs(capture_words(bursts, FULL_PASSES, rng, SPREAD_PILOT_SEED, SPREAD_ID_SEED, sigma=0.0,
+                                     extra_words=lead))
+        case.request()
+        case.wait_done()
+        wanted = []
+        for burst in bursts:
+            rate_index = int(round((rate_units(burst.rate_hz_per_s) - FULL_RATE_BASE) / FULL_RATE_STEP))
+            wanted.append(Wanted(delay_range(burst.delay), bin_range(burst.doppler_hz), id_word=burst.id_word,
+                                 id_errors=2))
+            case.notes.append(f"Search {number} (SEARCH_PASSES written as {written}): burst at delay {burst.delay}, "
+                              f"{doppler_bins(burst.doppler_hz):+.1f} bins, {burst.rate_hz_per_s:+.0f} Hz/s (nearest "
+                              f"rate index {rate_index}), phase {burst.phase_deg:.0f} degrees, amplitude "
+                              f"{burst.amplitude:.0f}, ID {burst.id_word:012X}.")
+        case.expect(wanted)
+    case.end()
+    case.notes.append(f"Before the first window, {FULL_LEAD_WORDS} ring words of silence are written, so that both "
+                      f"windows start at ring address {FULL_LEAD_WORDS} and wrap from address 1,535 to 0 at window "
+                      "word 1,200. The matched filter reads across the wrap in passes 1,376 to 2,047, and so does "
+                      "the despread of every burst from delay 14,100 on.")
+    case.notes.append("Up to two ID bit errors are accepted, because the bursts of the last passes overlap in time.")
+    case.settings_note = (f"THRESHOLD 0x200, RATE_BASE {FULL_RATE_BASE} ({rate_register(FULL_RATE_BASE):#06x}), "
+                          f"RATE_STEP {FULL_RATE_STEP}, {SEEDS_NOTE}, no noise")
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "boundary": case_boundary,
@@ -607,6 +686,7 @@ CASE_BUILDERS = {
     "reset_fe": case_reset_fe,
     "reset_core": case_reset_core,
     "fe_reset_capture": case_fe_reset_capture,
+    "full_search": case_full_search,
 }
 
 
@@ -627,7 +707,7 @@ def write_case(case):
 
 
 def stream_words(case):
-    return sum(1 for op, _ in case.actions if op == SEND)
+    return sum(1 if op == SEND else data for op, data in case.actions if op in (SEND, REPEAT))
 
 
 def detection_line(detection, admitted, target):
@@ -724,6 +804,7 @@ Action    Meaning
 4xxxx     Idle for xxxx clk_fe cycles.
 5xxxx     Hold rpt_ready low until the next op 6.
 60000     Release rpt_ready.
+7xxxx     Send the previous stream word again, xxxx times.
 Fxxxx     End.
 ========  ==========================================================================================
 

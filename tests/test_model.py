@@ -31,7 +31,7 @@ from model.search import screen_and_merge  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["workload", "boundary", "phases", "early_start", "config_during_search", "backpressure", "reset_fe",
-              "reset_core", "fe_reset_capture"]
+              "reset_core", "fe_reset_capture", "full_search"]
 
 
 # Helpers that the checks use, each also run on a bad input below
