@@ -18,3 +18,9 @@ export TRUNK_LAYERS_TCL := $(PROJECT_ROOT)/tools/trunk_layers.tcl
 
 # Pictures and DEF for other tools come from OpenROAD itself, which cannot read the place-and-route databases.
 VIEW_EXE ?= /usr/local/bin/openroad
+
+# Bench simulation
+# Poppy runs the top-level bench's long runs on the RTL in four states, with the kit's cell and memory models and
+# their timing off. The sign-off command runs the other runs itself.
+BENCH_SIM_EXE ?= poppy
+bench_sim_command = $(BENCH_SIM_EXE) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
