@@ -10,9 +10,10 @@ export PROJECT_ROOT FLOW_HOME
 include $(PROJECT_ROOT)/tools/tools.mk
 export SYNTH_COMMAND := $(synth_command)
 export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
+export BENCH_SIM_COMMAND := $(bench_sim_command)
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan signoff doc-images clean-part clean-top
+	top-cts top-grt top-route check-floorplan full-search signoff doc-images clean-part clean-top
 all: part top
 
 # Stock flow of one level
@@ -167,6 +168,12 @@ sram_lef = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 doc-images: part top
 	$(call doc_image,acq_part,2.5,$(sram_lef)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
 	$(call doc_image,acq_top,3.5,$(sram_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/acq_part/abstract/acq_part.lef)
+
+# Full search of the bench
+# The bench's full_search run in the simulator. It takes minutes, so the sign-off bench leaves it out.
+FULL_SEARCH_ARGS ?=
+full-search:
+	$(PYTHON) scripts/own_full_search.py $(FULL_SEARCH_ARGS)
 
 # Floorplan and scan check
 check-floorplan:

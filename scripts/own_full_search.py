@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Full search of the top-level bench."""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import time
+from pathlib import Path
+
+from own_common import BUILD, KIT, ROOT, Checks, Missing, main_guard, need, run_status
+
+TEST = "full_search"
+PASSES = 2048
+
+# The requirements' search time of 16,384 delays, read as about 2.1 million cycles within 5%
+REQUIRED_CYCLES = 2_100_000
+REQUIRED_SPREAD = 0.05
+
+# Memory models of the kit, each with the behavioural core that it instantiates
+MEMORY_CORES = {"1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
+
+
+def file_list(out_dir):
+    """The kit's cell and memory models, the RTL and the bench, as design.json lists them."""
+    description = json.loads(need(ROOT / "design.json", "design description").read_text())
+    cells = KIT / "sg13g2_stdcell" / "verilog"
+    files = [need(cells / "sg13g2_stdcell.v", "cell models"), need(cells / "sg13g2_udp.v", "cell primitives")]
+    cores = set()
+    rtl_modules = {Path(path).stem for path in description["files"]}
+    for macro in description.get("macros") or []:
+        # A hardened block is simulated as its RTL
+        if macro in rtl_modules:
+            continue
+        files.append(need(KIT / "sg13g2_sram" / "verilog" / f"{macro}.v", f"model of {macro}"))
+        cores.add(MEMORY_CORES["1P" if "_1P_" in macro else "2P"])
+    files += [need(KIT / "sg13g2_sram" / "verilog" / core, "memory core model") for core in sorted(cores)]
+    files += [need(ROOT / path, "RTL file") for path in description["files"]]
+    files += [need(ROOT / path, "bench file") for path in description["bench"]["files"]]
+    out_dir.mkdir(parents=True, exist_ok=True)
+    listing = out_dir / "files.f"
+    listing.write_text("".join(f"{path}\n" for path in files))
+    return listing, description
+
+
+def expected_words(case_dir):
+    """Report words of the case, up to the closing 00000000."""
+    words = []
+    for line in need(case_dir / TEST / "expect.hex", "expected report words").read_text().splitlines():
+        text = line.split("//")[0].strip()
+        if not text:
+            continue
+        if int(text, 16) == 0:
+            return words
+        words.append(text)
+    raise Missing(f"{case_dir / TEST / 'expect.hex'} has no closing 00000000")
+
+
+def judge(checks, code, output, expected):
+    """Closing lines of the run."""
+    lines = [line.strip() for line in output.splitlines() if line.strip()]
+    bench_lines = [line for line in lines if line.startswith("BENCH ")]
+    failures = [line for line in lines if line.startswith("BENCH FAIL")]
+    passed = bench_lines[-1:] == ["BENCH PASS"] and not failures
+    checks.check("bench verdict", code == 0 and passed,
+                 f"the simulator exited {code}, " + (f"{len(failures)} BENCH FAIL lines, first: {failures[0]}"
+                                                      if failures else f"last verdict {(bench_lines or ['none'])[-1]}"))
+
+    closing = re.search(r"acq_tb: (\d+) stream words, (\d+) report words", output)
+    received = int(closing.group(2)) if closing else None
+    checks.check("report words", received == len(expected),
+                 f"{received} report words received, {len(expected)} expected"
+                 if closing else "no closing count of the bench")
+
+    figure = re.search(r"^FIGURE full_search_cycles (\d+)$", output, re.M)
+    if not figure:
+        checks.check("search time", False, "no FIGURE full_search_cycles line")
+        return None
+    cycles = int(figure.group(1))
+    low = REQUIRED_CYCLES * (1 - REQUIRED_SPREAD)
+    high = REQUIRED_CYCLES * (1 + REQUIRED_SPREAD)
+    checks.check("search time", low <= cycles <= high,
+                 f"{cycles} clk_core cycles for {PASSES} passes ({cycles / PASSES:.1f} a pass), required about "
+                 f"{REQUIRED_CYCLES} ({low:.0f} to {high:.0f})")
+    for index, later in enumerate(re.findall(r"done word on rpt_data (\d+) clk_core cycles", output)[1:], 1):
+        checks.log(f"search {index} took {later} clk_core cycles")
+    return cycles
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", default="tests/cases", help="folder that holds the case (default: tests/cases)")
+    parser.add_argument("--out", default=str(BUILD / "full_search"), help="output folder")
+    parser.add_argument("--timeout-us", type=int, default=60000, help="the bench's bound on simulated time")
+    arguments = parser.parse_args()
+    out_dir = Path(arguments.out)
+    case_dir = (ROOT / arguments.cases).resolve()
+    checks = Checks("full_search")
+
+    def body():
+        command = os.environ.get("BENCH_SIM_COMMAND", "").strip()
+        if not command:
+            raise Missing("BENCH_SIM_COMMAND is not set; run make full-search, which takes it from tools/tools.mk")
+        listing, description = file_list(out_dir)
+        expected = expected_words(case_dir)
+        period = description["clocks"][0]["period_ns"]
+        checks.log(f"{len(description['files'])} RTL files, bench {description['bench']['top']}, case "
+                   f"{case_dir / TEST}, {len(expected)} report words expected")
+
+        # Run the bench and keep its log
+        log_path = out_dir / f"{TEST}.log"
+        checks.log(f"running +test={TEST} in the simulator, log {log_path}")
+        started = time.perf_counter()
+        code, output = run_status(shlex.split(command) + ["-f", listing, "--top", description["bench"]["top"],
+                                                          f"+test={TEST}", f"+cases={case_dir}",
+                                                          f"+timeout_us={arguments.timeout_us}",
+                                                          f"+period_ns={period}"],
+                                  log_path, timeout=3600)
+        seconds = time.perf_counter() - started
+        for line in output.splitlines():
+            if "done word on rpt_data" in line or line.startswith("FIGURE") or "BENCH FAIL" in line:
+                checks.log(line.strip())
+        checks.log(f"run took {seconds:.0f} s")
+        cycles = judge(checks, code, output, expected)
+        if cycles is not None:
+            print(f"FIGURE full_search_cycles {cycles}", flush=True)
+
+    main_guard(checks, body)
+
+
+if __name__ == "__main__":
+    main()
