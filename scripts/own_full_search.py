@@ -18,6 +18,10 @@ PASSES = 2048
 REQUIRED_CYCLES = 2_100_000
 REQUIRED_SPREAD = 0.05
 
+# The specification's bound: passes of 1,024 cycles, plus what its goal for 16 passes leaves beyond 15 of them
+PASS_CYCLES = 1024
+FIXED_CYCLES = 17_400 - 15 * PASS_CYCLES
+
 # Memory models of the kit, each with the behavioural core that it instantiates
 MEMORY_CORES = {"1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
 
@@ -81,8 +85,12 @@ def judge(checks, code, output, expected):
     low = REQUIRED_CYCLES * (1 - REQUIRED_SPREAD)
     high = REQUIRED_CYCLES * (1 + REQUIRED_SPREAD)
     checks.check("search time", low <= cycles <= high,
-                 f"{cycles} clk_core cycles for {PASSES} passes ({cycles / PASSES:.1f} a pass), required about "
-                 f"{REQUIRED_CYCLES} ({low:.0f} to {high:.0f})")
+                 f"{cycles} clk_core cycles for {PASSES} passes, required about {REQUIRED_CYCLES} ({low:.0f} to "
+                 f"{high:.0f})")
+    bound = (PASSES - 1) * PASS_CYCLES + FIXED_CYCLES
+    checks.check("pass time", cycles <= bound,
+                 f"{cycles} clk_core cycles, {cycles - (PASSES - 1) * PASS_CYCLES} more than {PASSES - 1} passes of "
+                 f"{PASS_CYCLES}, at most {bound} ({FIXED_CYCLES} more)")
     for index, later in enumerate(re.findall(r"done word on rpt_data (\d+) clk_core cycles", output)[1:], 1):
         checks.log(f"search {index} took {later} clk_core cycles")
     return cycles
