@@ -21,6 +21,7 @@ VIEW_EXE ?= /usr/local/bin/openroad
 
 # Bench simulation
 # Poppy runs the top-level bench's long runs on the RTL in four states, with the kit's cell and memory models and
-# their timing off. The sign-off command runs the other runs itself.
+# their timing off. The sign-off command runs the other runs itself. The caller fills in {files}, a file list,
+# and {top}, the bench's module, and adds the plusargs.
 BENCH_SIM_EXE ?= poppy
-bench_sim_command = $(BENCH_SIM_EXE) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps
+bench_sim_command = $(BENCH_SIM_EXE) sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps -f {files} --top {top}
