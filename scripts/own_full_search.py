@@ -110,6 +110,8 @@ def main():
         command = os.environ.get("BENCH_SIM_COMMAND", "").strip()
         if not command:
             raise Missing("BENCH_SIM_COMMAND is not set; run make full-search, which takes it from tools/tools.mk")
+        if "{files}" not in command or "{top}" not in command:
+            raise Missing(f"BENCH_SIM_COMMAND names no {{files}} or no {{top}}: {command}")
         listing, description = file_list(out_dir)
         expected = expected_words(case_dir)
         period = description["clocks"][0]["period_ns"]
@@ -120,10 +122,9 @@ def main():
         log_path = out_dir / f"{TEST}.log"
         checks.log(f"running +test={TEST} in the simulator, log {log_path}")
         started = time.perf_counter()
-        code, output = run_status(shlex.split(command) + ["-f", listing, "--top", description["bench"]["top"],
-                                                          f"+test={TEST}", f"+cases={case_dir}",
-                                                          f"+timeout_us={arguments.timeout_us}",
-                                                          f"+period_ns={period}"],
+        simulate = [word.format(files=listing, top=description["bench"]["top"]) for word in shlex.split(command)]
+        code, output = run_status(simulate + [f"+test={TEST}", f"+cases={case_dir}",
+                                              f"+timeout_us={arguments.timeout_us}", f"+period_ns={period}"],
                                   log_path, timeout=3600)
         seconds = time.perf_counter() - started
         for line in output.splitlines():
