@@ -2,10 +2,10 @@ Own checks
 ==========
 
 The sign-off command judges most of the requirements, but not scan shift, the state of the outputs after reset,
-timing across the hierarchy, the clock trunks or the floorplan figures. Five short scripts in ``scripts/`` cover
-them. Each prints its progress, one ``PASS`` or ``FAIL`` line for every item and a closing line
-``N passed, M failed``, and exits with 1 when an item fails or when an input, a tool or a report section is
-missing. Their output goes to ``build/checks/``.
+timing across the hierarchy, the clock trunks, the floorplan figures or the time of a full search. Six short
+scripts in ``scripts/`` cover them. Each prints its progress, one ``PASS`` or ``FAIL`` line for every item and a
+closing line ``N passed, M failed``, and exits with 1 when an item fails or when an input, a tool or a report
+section is missing. Their output goes to ``build/checks/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +28,17 @@ missing. Their output goes to ``build/checks/``.
    * - ``own_floorplan_figures.py``
      - utilization, channels between partitions, static drop per level and of both levels
      - ``python3 scripts/own_floorplan_figures.py``
+   * - ``own_full_search.py``
+     - the bench's ``full_search`` run: every report word of two 2,048-pass searches equals the model's, and the
+       search time is about 2.1 million cycles
+     - ``make full-search``
 
 The layout checks read the final layout that ``signoff/acq_part.toml`` and ``signoff/acq_top.toml`` name under
 ``[files]``, and they fail if it holds no routed wires. With ``--stage place`` they read the placed DEFs in
 ``build/flow/LEVEL/3_place.def`` instead. ``--part-def`` and ``--top-def`` take another DEF of either level.
 Every script needs ``openroad``, ``sta``, ``yosys`` or ``verilator`` on the path, as the machine provides them.
+The full search takes its simulator command from ``tools/tools.mk``, so you run it through make, which exports
+that command.
 
 Scan shift
 ----------
@@ -113,6 +119,24 @@ spine are printed. The static drop of each rail (``VDD``, ``VSS``) comes from th
 when that report judged the same DEF and the check ran, and otherwise from the flow's own drop analysis in its
 final report, when that analysed the same DEF. Each level must stay within 1.0% of the supply and the sum of both
 levels within 2% on each rail. The script names the source of every figure.
+
+Full search
+-----------
+
+The requirements give about 2.1 million cycles for a search of 16,384 delays (2,048 passes), which the sign-off
+bench cannot afford. The script builds the top-level bench in the simulator, four-state, on the RTL that
+``design.json`` lists, with the kit's cell and memory models, and runs ``+test=full_search`` on the case of the
+same name in ``tests/cases``, with ``clk_core`` at the period of ``design.json``. The bench compares every
+report word with the model's. The script requires that the bench ends with ``BENCH PASS`` and no ``BENCH FAIL``,
+that the simulator exits 0, that all 27 expected words were received, and that the bench printed
+``FIGURE full_search_cycles N``. N must lie within 5% of 2,100,000, the script's reading of "about", and must not
+exceed 2,047 passes of 1,024 cycles plus 2,040 cycles. The 2,040 cycles are what the specification's goal of
+17,400 cycles for 16 passes leaves beyond 15 passes, so one cycle more in every pass fails. The script prints the
+figure again as its last ``FIGURE`` line and keeps the log in ``build/checks/full_search/``. ``--cases DIR`` runs
+the case of another folder, and ``make full-search FULL_SEARCH_ARGS=...`` passes such options.
+
+Run full-search measured 2,097,901 cycles for each of the two searches, 1,773 cycles more than 2,047 passes of
+1,024, and took 138 to 169 s on a loaded machine.
 
 Results of the last sign-off
 ----------------------------
@@ -297,6 +321,10 @@ Each script was run once on an input with a fault put in by hand, and failed.
    * - Floorplan figures
      - ``u_part_sw`` moved 10.08 um down in the top
      - fail: channel 39.48 um; the drop is refused, since the flow analysed another DEF
+   * - Full search
+     - expected word 10 (counted from 0) of a copy of the case changed from ``1FFFE088`` to ``1FFFE080``, the
+       upper delay neighbour flag of the last pass cleared
+     - fail: ``report word 10 is 1fffe088, expected 1fffe080``, after the whole run
 
 Limits of these checks
 ----------------------
@@ -317,3 +345,5 @@ Limits of these checks
   activity, so its figures are estimates. The sign-off report's ``ir`` items have not yet been seen in a finished
   run, so their parsing is untested.
 - The channel check assumes the planned arrangement of two partitions in each column.
+- The full search runs on the RTL only, never on a netlist, and its samples carry no noise. Only the first
+  search's time is judged.
