@@ -44,7 +44,7 @@ cts_steps = \
 route_steps = \
 	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	5_2_route:5_1_grt:route:-:- \
-	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_DELAY_PORTS,ECO_DELAY_PINS,SLEW_MARGIN,CAP_MARGIN:flow/fence_buffers.tcl,flow/fence_diodes.tcl \
+	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_DELAY_PORTS,ECO_DELAY_PINS,SLEW_MARGIN,CAP_MARGIN:flow/fence_buffers.tcl,flow/fence_diodes.tcl,flow/cut_resistances.tcl \
 	6_1_fill:5_3_fillcell:final:-:- \
 	6_report:6_1_fill:final:-:- \
 	gds:6_report:final:-:-
@@ -112,7 +112,7 @@ $(1)-route: $(1)-gds
 
 $(1)-abstract: $(1)-$(if $(filter 3_place,$(ABSTRACT_STEP)),place,route)
 	$(call stage,$(1)) --step abstract --after $(abstract_after) \
-		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(call constraint_files,$(1)) \
+		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(PROJECT_ROOT)/flow/cut_resistances.tcl $(call constraint_files,$(1)) \
 		--outputs $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_slow.lib $(BUILD)/$(1)/abstract/$(1)_typ.lib \
 		$(BUILD)/$(1)/abstract/$(1)_fast.lib \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py $(1) $(ABSTRACT_STEP) $(call results,$(1)) $(BUILD)/$(1)/abstract
@@ -175,7 +175,7 @@ define handoff_rules
 .PHONY: $(1)-handoff-views
 $(1)-handoff-views: $(1)-route
 	$(call stage,$(1)) --step handoff_views --after gds \
-		--files $(PROJECT_ROOT)/flow/handoff.tcl $(PROJECT_ROOT)/flow/handoff.py $(PROJECT_ROOT)/flow/views.py \
+		--files $(PROJECT_ROOT)/flow/handoff.tcl $(PROJECT_ROOT)/flow/handoff.py $(PROJECT_ROOT)/flow/cut_resistances.tcl $(PROJECT_ROOT)/flow/views.py \
 		--outputs $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1)_pg.v $(BUILD)/$(1)/handoff/$(1).spef \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/handoff.py views --level $(1) --build $(BUILD)
 endef

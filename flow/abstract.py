@@ -27,6 +27,7 @@ def main():
         environment.update({
             "DESIGN_NAME": level,
             "PLATFORM_DIR": values["PLATFORM_DIR"],
+            "TECH_LEF": values["TECH_LEF"],
             "ABSTRACT_CORNER": corner,
             "ABSTRACT_STAGE": "routed" if step.startswith("6") else "placed",
             "ABSTRACT_LIBS": libraries[corner],

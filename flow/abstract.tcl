@@ -17,6 +17,8 @@ if {$::env(ABSTRACT_STAGE) eq "routed"} {
 }
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] cut_resistances.tcl]
+lef_cut_resistances $::env(TECH_LEF)
 
 # Time the routed partition on extracted wires with its built tree
 # A placed one has ideal clocks and estimated wires, enough for the top's first floorplans.

@@ -6,36 +6,8 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 }
 
 # Take the cut resistances of the technology LEF
-# The platform's RC script sets every via to 2 ohms, a tenth of the LEF's 20 ohms a cut. A long routed wire with
-# many vias then reads a third of the resistance that sign-off extracts, and its slew miss stays unseen (run
-# top-18: 0.49 ns here against 0.97 ns at sign-off, on a 1,700 um scan wire).
-proc eco_lef_cut_resistances {path} {
-  set tech [ord::get_db_tech]
-  set layer ""
-  set cut 0
-  set count 0
-  set channel [open $path]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      [$tech findLayer $layer] setResistance $ohms
-      incr count
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-      set cut 0
-    }
-  }
-  close $channel
-  if {$count == 0} {
-    error "eco: no cut resistance found in $path"
-  }
-  puts "eco: $count cut resistances from the technology LEF"
-}
-eco_lef_cut_resistances $::env(TECH_LEF)
+source $::env(PROJECT_FLOW_DIR)/cut_resistances.tcl
+lef_cut_resistances $::env(TECH_LEF)
 
 # Time the routed design on extracted wires
 # Repairs before routing judge estimated wires, which the routed ones can exceed where they detour.
