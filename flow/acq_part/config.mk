@@ -42,3 +42,8 @@ export SRAM_CLOCK_LEAD = 0.05
 # Clock pin
 # A strength-8 buffer beside the clock pin drives the trunk to the root of the tree.
 export CLOCK_PORT_BUFFER = sg13g2_buf_8
+
+# ECO on the routed database
+# Hold into the SRAMs came out at +0.012 ns at sign-off's fast corner (run part-13), where the flow had aimed at
+# 0.1 ns on estimated wires; hold, slew and capacitance are repaired once more on extracted wires before the fill.
+export PRE_FILLCELL_TCL = $(PROJECT_FLOW_DIR)/eco.tcl
