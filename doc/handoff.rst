@@ -33,8 +33,12 @@ Once the layouts exist, the target takes about 2 minutes, and under a minute whe
      - parasitics of the routed layout, one file for every corner (see below)
      - ``flow/handoff.tcl``
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``derate.tcl``, ``limits.tcl``
-     - constraints by mode as sign-off reads them, and the derates and limits that they source
+     - constraints by mode, and the derates and limits that they source
      - copied from ``constraints/``
+   * - ``LEVEL_MODE_CORNER_signoff.sdc``
+     - the constraints as sign-off timed the final layout, one file for each mode and corner, with the port
+       budgets resolved to numbers and the derates and limits included
+     - sign-off's timing session (``build/signoff/LEVEL/timing``)
    * - ``pin_order.rst``
      - pass-through pin order
      - ``scripts/pin_order.py``
@@ -57,9 +61,9 @@ other input has setup and hold arcs against its clock, every output a clock-to-o
 ``clk_fe`` at the top) carries its insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``. The reset
 ports have no arcs, because each reaches only its own two-flop synchronizers.
 
-The views time the wires with the platform's via resistance of 2 ohms a cut, as the flow does, while the SPEF and
-sign-off take the technology LEF's 20 ohms. On the top at the slow corner the LEF's values make the clock-to-output
-0.04 to 0.35 ns longer and move setup and hold by less than 0.1 ns (top rebuilt from the inputs of run top-24).
+The views time the wires with the technology LEF's cut resistances (20 ohms a cut), as the SPEF and sign-off do.
+The platform's RC script sets 2 ohms a via, which made the top's clock-to-output 0.04 to 0.35 ns short at the slow
+corner (top rebuilt from the inputs of run top-24).
 
 Parasitics
 ----------
@@ -76,6 +80,11 @@ The SDCs are the files in ``constraints/``. They time the ports from the registe
 of the hand-off. Set the Tcl variable ``clock_tree_built`` to 1 before you read an SDC on the routed layout, as
 sign-off does, or the budgets count from the clock's edge. ``limits.tcl`` reads the limits of the kit's
 standard-cell Liberty that the session has loaded, and only tightens them.
+
+Where you have no sign-off command, use the ``*_signoff.sdc`` files. Sign-off writes them from its own timing
+session of the final layout, one for each mode and corner, with every budget resolved to a number against a
+reference pin at the registers' mean clock arrival. ``make handoff`` therefore needs a finished ``make signoff``
+of the same layouts, and stops when the sign-off report judged another DEF.
 
 Pass-through pin order
 ----------------------

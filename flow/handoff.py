@@ -4,6 +4,7 @@
 import argparse
 import csv
 import hashlib
+import json
 import os
 import shutil
 import subprocess
@@ -14,6 +15,7 @@ from views import read_vars, run
 
 ROOT = Path(os.environ["PROJECT_ROOT"])
 LEVELS = ("acq_part", "acq_top")
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 CORNERS = ("slow", "typ", "fast")
 SINGLE_RC = ("the platform has one RC rule file (rcx_patterns.rules) with one corner, so this one SPEF serves slow, "
              "typ and fast alike")
@@ -76,8 +78,29 @@ def collect(build, out_dir, run_name, pin_order):
                      "describe": describe, "commit": commit, "source": shown, "note": note,
                      "sha256": hashlib.sha256((out_dir / name).read_bytes()).hexdigest()})
 
+    # Take the constraints that sign-off timed this very layout with
+    # Its effective SDC of each mode and corner has the port budgets resolved to numbers, so it needs no helper of
+    # the sign-off command.
+    def signoff_constraints(level, results):
+        report_path = ROOT / "build" / "signoff" / level / "report.json"
+        if not report_path.is_file():
+            sys.exit(f"handoff: no sign-off report of {level} at {report_path}; run make signoff first")
+        report = json.loads(report_path.read_text())
+        def_path = results / "6_final.def"
+        judged = {Path(name).name: digest for name, digest in report.get("inputs", {}).items()
+                  if name.endswith(f"{level}/base/6_final.def")}
+        digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
+        if judged.get("6_final.def") != digest:
+            sys.exit(f"handoff: the sign-off report of {level} judged another layout than {def_path}")
+        for mode in ("func", "shift"):
+            for corner, folder in SIGNOFF_CORNERS.items():
+                take(report_path.parent / "timing" / mode / folder / "effective.sdc",
+                     f"{level}_{mode}_{corner}_signoff.sdc", level, "SDC as sign-off timed it", f"{mode} {corner}",
+                     "written by sign-off's timing session: port budgets resolved to numbers, derates and limits included")
+
     for level in LEVELS:
         results = results_of(build, level)
+        signoff_constraints(level, results)
         views = build / level / "handoff"
         abstract = build / level / "abstract"
         parts = "standard cells and SRAMs" + (", and acq_part" if level == "acq_top" else "")
@@ -87,8 +110,7 @@ def collect(build, out_dir, run_name, pin_order):
         for corner in CORNERS:
             take(abstract / f"{level}_{corner}.lib", f"{level}_{corner}.lib", level, "Liberty", corner,
                  "written in a session with this corner alone, from the functional SDC with scan ports timed and "
-                 "reset ports left out; wires extracted with the platform's 2 ohms a via, where the SPEF takes the "
-                 "technology LEF's 20")
+                 "reset ports left out; wires extracted with the technology LEF's cut resistances, as the SPEF")
         take(views / f"{level}.v", f"{level}.v", level, "netlist", note="without supply pins")
         take(views / f"{level}_pg.v", f"{level}_pg.v", level, "netlist", note="with supply pins")
         take(views / f"{level}.spef", f"{level}.spef", level, "SPEF", "slow typ fast", SINGLE_RC)
