@@ -59,6 +59,11 @@ repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.05
 detailed_placement
 
+# Buffer again the inputs whose buffer a setup repair took out
+# The repairs since placement may remove a port's buffer; rpt_ready then met its logic bare at sign-off (run
+# top-26).
+source $::env(PROJECT_FLOW_DIR)/port_buffers.tcl
+
 # Move the hold buffers of SRAM pins into the pin channels, then repair the wires into the channels
 # The legalizer leaves a hold buffer of an SRAM pin outside the pin channel's fence, up to the channel's length
 # from its pin. Once it stands at the pin, the wire to it needs a strong driver, which the design repair gives;

@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = acq_top
 include $(PROJECT_ROOT)/flow/common.mk
 
 # Memories and partitions
-# The partition stands as a macro, from the LEF and Liberty views of its placed database.
+# The partition stands as a macro, from the LEF and Liberty views of its routed database.
 export SRAM_NAME = RM_IHPSG13_1P_512x64_c2_bm_bist
 export PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/acq_part/abstract
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION_VIEWS)/acq_part.lef
@@ -37,6 +37,8 @@ export PLACE_DENSITY = 0.60
 # The router holds the top's trunk nets to Metal4 and Metal5 by net; without that it took 2,447 um of trunk wire
 # onto other layers (run top-16).
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/detail_route.tcl
+export CLOCK_TRUNKS_FIRST = 1
 
 # One buffer in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
 export PARTITION_CLOCK_DELAY = sg13g2_buf_4
