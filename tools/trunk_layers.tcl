@@ -10,3 +10,15 @@ proc trunk_layers {nets bottom top} {
   set_net_routing -layers $bottom-$top [lmap net $nets {$net getName}]
   puts "clock trunks: [llength $nets] nets held to $bottom-$top"
 }
+
+# Route the trunk nets first
+# laypnr's detailed_route -first_nets routes the named nets first and lets them give way last. The stock step
+# script takes its arguments from DETAILED_ROUTE_ARGS in place of its defaults, so the defaults are repeated.
+proc trunk_first {nets} {
+  if {![llength $nets]} {
+    return
+  }
+  set names [lmap net $nets {$net getName}]
+  set ::env(DETAILED_ROUTE_ARGS) [list -verbose 1 -drc_report_iter_step 5 -first_nets $names]
+  puts "clock trunks: [llength $names] nets routed first"
+}
