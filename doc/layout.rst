@@ -86,10 +86,16 @@ Clock tree
 ----------
 
 The tree is built with sink clusters of at most 8, since the kit's fanout limit of 8 binds clock nets too, a skew
-bound of 0.25 ns, which leaves 0.05 ns of each level's 0.3 ns for routing, and a slew aim of 0.20 ns at the slow
-corner, which keeps the clock pins near 100 ps at the typical corner, under sign-off's 150 ps. The SRAM clock pins
-are sinks of the same tree as the registers and arrive with them (0.83 to 1.00 ns against 0.88 to 1.19 ns at the
-slow corner in the first partition), so no SRAM gets an early clock.
+bound of 0.25 ns in the partition and 0.15 ns at the top, and a slew aim of 0.20 ns at the slow corner, which keeps
+the clock pins near 100 ps at the typical corner, under sign-off's 150 ps.
+
+The tree builder hangs the SRAM clock pins on a tree of their own, which reached them 0.15 to 0.23 ns before the
+partition's earliest register (run part-12), and across the hierarchy that lead added in full to the skew.
+``sram_clock_delay.tcl`` therefore puts an ``sg13g2_buf_4`` in front of each SRAM clock pin that still leads the
+earliest register by more than 0.05 ns, one round at a time, so that the SRAMs arrive inside the registers' window
+as the plan asks. Each buffer costs the SRAM's read path its delay, which took the partition's setup slack from
+0.64 to 0.43 ns. ``clock_port_buffer.tcl`` puts an ``sg13g2_buf_8`` beside the partition's clock pin, so that the
+trunk starts at that buffer and the pin's own net is a few micrometres long.
 
 The port budgets count from the registers' mean clock arrival, which exists only once the tree is built, so
 ``post_cts.tcl`` reads the constraints again after the tree and only then repairs setup and hold. Hold repair keeps
@@ -101,10 +107,12 @@ Metal4 and Metal5. It walks each tree from its clock port; a trunk is a clock ne
 last level above the leaf buffers". It runs again right before global routing, so that buffers added since the
 tree get the rule too. The global router keeps clock nets on Metal4 and Metal5 (``set_routing_layers -clock``), but
 only those that reach no register or macro clock pin, and it takes a clock gate's or a partition's clock pin for
-such a pin. At the top, ``CLOCK_TRUNK_LAYERS`` therefore holds every trunk to Metal4 and Metal5 by net, through the
-router's per-net layer range (``tools/trunk_layers.tcl``), which both routers keep apart from the ways into pins.
-The partition does not: there a trunk into a clock gate runs 1,128 um on TopMetal1 across the SRAM column (see
-Clock trunks below). The tree's own non-default rules are off, so the trunk rule is the only one.
+such a pin; in the partition one trunk into a clock gate then ran 1,128 um on TopMetal1 (run part-12). Both levels
+therefore hold every trunk to Metal4 and Metal5 by net (``CLOCK_TRUNK_LAYERS``), through the router's per-net
+layer range (``tools/trunk_layers.tcl``), which leaves out only the ways into pins. The clock ports and the
+partition's clock pin are drawn on Metal5 at 0.4 um, so that each trunk leaves its pin on its own layer and width.
+At the top the detailed router routes the trunks before the other nets (``detail_route.tcl``). The tree's own
+non-default rules are off, so the trunk rule is the only one.
 
 .. list-table::
    :header-rows: 1

@@ -35,3 +35,8 @@ top-22,acq_top,RTL,GDS and quick sign-off,,,,,0,,side halo of 5 um at the uprigh
 top-23,acq_top,RTL,GDS and flat timing,0.646,0.000,0.025,,0,,the top's tree bound at 0.15 ns: flat skew 0.591 ns; all 40 flat timing items pass
 part-12,acq_part,RTL,make signoff from a clean checkout,0.644,0.000,0.022,1 gcell edge,0,237683,part of top-21 and top-24: DEF identical to part-11; SIGNOFF PASS (28 checks) in both
 top-24,acq_top,RTL,make signoff from a clean checkout,0.574,0.000,0.067,14201,0,474233,commit fce463d: SIGNOFF PASS (30 checks; main design-rule deck alone); own checks: flat timing 38 of 40 (skew 0.619 ns at the slow corner); trunks 9.6 um off layer and 12.9 um narrow at the top and 1305 um off layer in the partition; floorplan figures; reset and scan shift pass
+part-13,acq_part,RTL,GDS and quick sign-off,0.414,0.000,0.012,,0,,SRAM clock pins delayed by one sg13g2_buf_4 each into the registers' window (lead 0.15 to 0.23 ns before); trunks held to Metal4/Metal5 by net; clock pin on Metal5 at 0.4 um; slack; electrical and clocks pass; trunks: 128.5 um of narrow Metal4 from the clock pin down the die's edge
+part-14,acq_part,RTL,GDS and quick sign-off,0.431,0.000,0.032,,0,,strength-8 buffer beside the clock pin; slack; electrical and clocks pass; trunks: no wire off the rule (254 pin access stubs; 143.9 um)
+top-25,acq_top,RTL,GDS and quick sign-off,0.116,0.000,0.069,,0,,on part-14; repeaters split the pass-through spans to 400 um (184 sg13g2_buf_4); slack; electrical and clocks pass (worst setup scan_in[0] in the functional mode); flat skew 0.409 ns on the flow's parasitics; trunks pass with 4 joints of 0.13 um at vias
+part-15,acq_part,RTL,GDS and quick sign-off,0.431,0.000,0.050,,0,,ECO on the routed database; views with the technology LEF's cut resistances; slack; electrical and clocks pass
+top-26,acq_top,RTL,GDS and quick sign-off,0.502,0.000,0.085,,0,,on part-15; electrical failed (rpt_ready met its logic with no buffer after setup repair removed it); flat skew 0.382 ns; trunks failed on 19.1 um of tapered Metal4/Metal5 beside a partition clock buffer in the pass-through corridor and a clock gate
