@@ -99,10 +99,11 @@ From the root down to the last level above the leaf buffers, the trunks run on M
 and double spacing. SRAM clock pins are balanced with their registers, not advanced.
 
 A trunk can reach a cell's pin only through a short stub: the via stack down to the pin, a jog on Metal2 or Metal3,
-and the first micrometres of Metal4 or Metal5, which the router tapers to the default width at the pin. A stub must
-lie within 1.0 um of its pin's shapes and be at most 2.5 um long, about five Metal4 tracks. The clock-trunk report
-lists every stub by net, pin, layer and length, and any other trunk wire off Metal4 and Metal5, or narrower than
-0.4 um, fails it. The clock ports of the top and the partition's clock pin are drawn on Metal5 at 0.4 um, so that
+and the first micrometres of Metal4 or Metal5, which the router tapers to the default width at the pin. The stub
+runs from the pin to the nearest track where the double width and spacing fit, which can lie two double-width
+pitches (2 x 0.82 um) off the pin in each direction. A stub must therefore lie within 2.0 um of its pin's shapes
+and be at most 3.0 um long. The clock-trunk report lists every stub by net, pin, layer and length, and any other
+trunk wire off Metal4 and Metal5, or narrower than 0.4 um, fails it. The clock ports of the top and the partition's clock pin are drawn on Metal5 at 0.4 um, so that
 each trunk leaves its pin on its own layer and width.
 
 Floorplan

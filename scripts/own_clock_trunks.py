@@ -9,8 +9,8 @@ from pathlib import Path
 from own_common import BUILD, ROOT, Checks, Missing, layout_of, main_guard, need, run
 
 TRUNK_LAYERS = ("Metal4", "Metal5")
-PIN_ACCESS_UM = 1.0
-STUB_LENGTH_UM = 2.5
+PIN_ACCESS_UM = 2.0
+STUB_LENGTH_UM = 3.0
 VIA_PAD_UM = 0.29
 DESCRIPTIONS = {"acq_part": "designs/acq_part.json", "acq_top": "design.json"}
 
