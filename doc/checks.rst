@@ -103,10 +103,13 @@ buffers, inverters, clock gates or a partition's clock pin lies above the leaf b
 diodes count as neither. The report ``build/checks/trunks/LEVEL_clock_wires.tsv`` gives the wire length of every
 clock net by layer and width, and ``LEVEL_summary.txt`` sums it by role, layer and width.
 
-Every trunk net must be routed. A trunk segment may lie on another layer than Metal4 and Metal5 only as a stub
-within 1 um of a cell that has a pin on the net. Trunk segments on Metal4 and Metal5 must be 0.4 um wide, twice the
-layers' width, except where the router tapered them at a pin. Every trunk net must carry a rule of twice the
-width and twice the spacing on both layers.
+Every trunk net must be routed and carry a rule of twice the width and twice the spacing on Metal4 and Metal5.
+Every trunk segment must lie on Metal4 or Metal5 at 0.4 um, twice the layers' width, with two exceptions that the
+plan bounds. A stub at a pin (within 2.0 um of the pin's shapes and at most 3.0 um long) may lie on a lower layer
+or at the default width, since a trunk reaches a cell's pin only that way. A joint of the default width on Metal4
+or Metal5 no longer than a via's landing pad (0.29 um) lies within the via and the wide wire that it joins, so it
+adds no narrow wire. ``LEVEL_stubs.tsv`` lists every stub and joint by net, pin, layer, width and length, and any
+other segment off the rule fails the check.
 
 Floorplan figures
 -----------------
