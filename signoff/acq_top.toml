@@ -9,9 +9,11 @@ def = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.def"
 gds = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.gds"
 
 # Design rules
-# The kit's extra rules run flat on one core each, and on the top's 7.3 mm2 with upright SRAMs four of them were
-# still running after an hour (run top-20), against 35 minutes in all for the stacked layout of top-16. The top
-# runs the main deck alone, as sign-off's release runs do above 10,000 cells; the partition runs both.
+# The kit's extra rules run flat, one deck a process. On the upright-SRAM layout of top-24 the first four decks
+# still ran after 85 minutes at 4 processes, against 35 minutes in all for the stacked layout of top-16, and a whole
+# sign-off of the top takes about 35 minutes without them. make signoff therefore runs the main deck alone at the
+# top, as sign-off's release runs do above 10,000 cells; the extra rules run once on the final GDS in a run of
+# their own (runs/top-drc-extra.rst). The partition runs both.
 [decks]
 extra_rules = false
 
