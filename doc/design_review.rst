@@ -48,10 +48,11 @@ row, and says so where that test or run does not exist yet.
    * - 6
      - SRAM clocks advanced by 0.5 ns leave 0.1 ns of skew for five trees, and SRAM inputs need up to 1.4 ns of hold.
      - high
-     - SRAM clocks are balanced with their registers; hold delay cells on every SRAM input.
+     - SRAM clocks are balanced with their registers by a buffer in front of each SRAM clock pin that leads the
+       earliest register; hold delay cells on every SRAM input, and an ECO on extracted wires.
      - ``scripts/own_flat_timing.py`` (skew over all ``clk_core`` registers and SRAM clock pins); sign-off
-       hold at both corners. Run top-24: sign-off hold met at every corner (+0.067 ns at the top, +0.022 ns in the
-       partition) and flat hold met (+0.022 ns); flat skew 0.619 ns against 0.6 ns at the slow corner, open
+       hold at both corners. Top-24 gave 0.619 ns of flat skew, with the SRAMs 0.15 to 0.23 ns ahead of their
+       registers; SKEW_RESULT
    * - 7
      - Only TopMetal1 and TopMetal2 cross the snapshot SRAMs, whose supply pins are vertical Metal4: the macros are
        unconnected.
@@ -71,7 +72,7 @@ row, and says so where that test or run does not exist yet.
      - medium
      - Pass length is the larger of 64 x N and 1,024; the floorplan holds N = 8 and 16.
      - open: the RTL implements N = 16 only, which is nearest the planned sizes; N = 8 is neither built nor
-       synthesized
+       synthesized, and every run up to the release (top-29) is of N = 16
    * - 10
      - With the report FIFO nearly full, a three-word detection writes one word and drops two, and the done word is
        lost.
@@ -94,7 +95,9 @@ row, and says so where that test or run does not exist yet.
      - high
      - A search of P passes waits for ceil(P/2) + 512 words: 1,536 for P = 2,048, and every read is still of a
        written word.
-     - ``test_words_needed`` at P = 1, 16, 2,047 and 2,048; bench run ``early_start`` at P = 16 (pass)
+     - ``test_words_needed`` at P = 1, 16, 2,047 and 2,048; bench run ``early_start`` at P = 16 (pass); the
+       long bench run ``full_search`` (``make full-search``) searches 2,048 passes twice, the second written as
+       4,095, with detections at delays above 8,192 and in the last pass (pass, 2,097,901 cycles)
    * - 14
      - Dechirping each block from segment 0 puts the power of a burst with a Doppler rate into different bins in the
        two blocks.
