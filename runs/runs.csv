@@ -40,3 +40,5 @@ part-14,acq_part,RTL,GDS and quick sign-off,0.431,0.000,0.032,,0,,strength-8 buf
 top-25,acq_top,RTL,GDS and quick sign-off,0.116,0.000,0.069,,0,,on part-14; repeaters split the pass-through spans to 400 um (184 sg13g2_buf_4); slack; electrical and clocks pass (worst setup scan_in[0] in the functional mode); flat skew 0.409 ns on the flow's parasitics; trunks pass with 4 joints of 0.13 um at vias
 part-15,acq_part,RTL,GDS and quick sign-off,0.431,0.000,0.050,,0,,ECO on the routed database; views with the technology LEF's cut resistances; slack; electrical and clocks pass
 top-26,acq_top,RTL,GDS and quick sign-off,0.502,0.000,0.085,,0,,on part-15; electrical failed (rpt_ready met its logic with no buffer after setup repair removed it); flat skew 0.382 ns; trunks failed on 19.1 um of tapered Metal4/Metal5 beside a partition clock buffer in the pass-through corridor and a clock gate
+top-27,acq_top,RTL,GDS and quick sign-off,0.525,0.000,0.086,,0,,on part-15; the detailed router routes the clock trunks first; the ECO buffers again the inputs whose buffer a setup repair took out; slack; electrical and clocks pass; flat timing 40 of 40 (skew 0.326 ns; insertion 2.28 ns); trunks: 3 segments (4.6 um) off the rule
+top-28,acq_top,RTL,GDS,0.525,0.000,0.086,,0,,port buffers leave diodes alone; DEF identical to top-27
