@@ -321,6 +321,10 @@ Each script was run once on an input with a fault put in by hand, and failed.
    * - Clock trunks
      - the trunk rule taken off the partition's net ``_00194_``
      - fail: 1 of 73 trunk nets without the rule
+   * - Clock trunks, stubs and joints
+     - the final layouts of top-24, routed before the trunks were held by net in the partition
+     - fail at both levels: 1,128.5 um of TopMetal1 and 117.5 um of Metal2 and Metal3 in the partition, 12.7 um
+       of narrow Metal4 and Metal5 at the top's Metal3 clock ports
    * - Floorplan figures
      - ``u_part_sw`` moved 10.08 um down in the top
      - fail: channel 39.48 um; the drop is refused, since the flow analysed another DEF
@@ -343,10 +347,11 @@ Limits of these checks
   endpoints there; the bound from the ``rst_core_n`` port still covers those paths.
 - Skew is judged on late arrivals; the spread of early arrivals is printed beside it.
 - The trunk check finds trees by cell names (buffers, inverters, clock gates) and registers by their clock pin
-  names, since the layout holds no timing views. The 1 um stub allowance is the script's own reading of the rule.
+  names, since the layout holds no timing views. The bounds of a stub (2.0 um from its pin, 3.0 um long) and of
+  a joint (0.29 um) are the plan's, not the specification's.
 - The flow's drop analysis counts the top's own cells only, not the partitions' current, with the flow's default
-  activity, so its figures are estimates. The sign-off report's ``ir`` items have not yet been seen in a finished
-  run, so their parsing is untested.
+  activity, so its figures are estimates. The sign-off report's ``ir`` figures, which the script takes when the
+  report judged the same DEF, were read from finished runs from top-24 on.
 - The channel check assumes the planned arrangement of two partitions in each column.
 - The full search runs on the RTL only, never on a netlist, and its samples carry no noise. Only the first
   search's time is judged.

@@ -124,22 +124,22 @@ non-default rules are off, so the trunk rule is the only one.
    * - ``acq_part``
      - 1.32 ns mean
      - 0.184 ns
-     - 103 ps
+     - 113 ps
    * - ``acq_top``
-     - 2.36 ns mean
+     - 2.14 ns mean
      - 0.294 ns
-     - 128.7 ps
+     - 139 ps
 
 At the top the partitions' clock pins are sinks whose own insertion comes from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of their Liberty view (1.1 to 1.4 ns at the slow corner), so the tree reaches a
-partition pin that much earlier than the top's own registers. Sign-off's skew and insertion figures count only the
-top's own registers. Across both levels (``scripts/own_flat_timing.py``) the partitions' SRAM clock pins are the
-earliest sinks, so ``partition_clock_delay.tcl`` puts one ``sg13g2_buf_4`` in front of each partition's clock pin,
-and the top's tree is built with a skew bound of 0.15 ns, against 0.25 ns in the partition. In run top-24 the
-insertion is at most 2.65 ns from the ``clk_core`` port and 1.52 ns inside a partition, within 5.1 and 3.0 ns, but
-the skew is 0.619 ns at the slow corner against 0.6 ns, between a partition's segment buffer clock (2.03 ns) and
-a despreader register of the top (2.65 ns); this stays open. At the top, clk_fe is delayed at its port by buffers
-(``balance_clocks.tcl``), so that its registers arrive with clk_core's; scan shift times the two clocks together.
+``max_clock_tree_path`` arcs of their Liberty view, so the tree reaches a partition pin that much earlier than the
+top's own registers. Sign-off's skew and insertion figures count only the top's own registers, so
+``scripts/own_flat_timing.py`` judges both levels together. ``partition_clock_delay.tcl`` puts one
+``sg13g2_buf_4`` in front of each partition's clock pin, so that the partitions' window lies inside the top's. In
+the release run (top-29) the insertion is at most 2.41 ns from the ``clk_core`` port and 1.53 ns inside a
+partition, within 5.1 and 3.0 ns, and the skew over every register and SRAM clock pin of the hierarchy is 0.369 ns
+at the slow corner and 0.135 ns at the fast one, against 0.6 ns. At the top, clk_fe is delayed at its port by
+buffers (``balance_clocks.tcl``), so that its registers arrive with clk_core's; scan shift times the two clocks
+together.
 
 SRAM pin channels
 -----------------
@@ -171,10 +171,10 @@ The partition's abstract carries no antenna figures, so at the top ``partition_a
 ``sg13g2_antennanp`` diode beside every partition input and beside every gate that a partition output drives,
 before global routing (496 diodes).
 
-At the top, ``eco.tcl`` runs on the routed database before the fill. It extracts the routed wires with the
+At both levels ``eco.tcl`` runs on the routed database before the fill. It extracts the routed wires with the
 technology LEF's cut resistances (20 ohms a via, where the platform's RC script sets 2 ohms, which left a long
-wire's slew at half of what sign-off reads), repairs slew, capacitance and hold on them, routes the touched nets
-again, and repairs the antennas at the SRAM pins. It then repeats repair, routing and antenna repair, up to three
+wire's slew at half of what sign-off reads), repairs slew, capacitance and hold on them, puts a buffer again behind any input whose buffer a
+setup repair took out, routes the touched nets again, and repairs the antennas at the SRAM pins. It then repeats repair, routing and antenna repair, up to three
 rounds and while a round still mends something, as long as a data pin's slew exceeds 85% of the limit or hold is
 missed, since sign-off reads up to 12% more slew than this extraction. Fill is ``sg13g2_fill_1`` to
 ``sg13g2_fill_8`` alone, since decap cells break rule M1.b. The floorplan aligns the snapshot SRAMs with the top's
@@ -190,15 +190,15 @@ break the cut rules.
      - Setup slack, slow (sign-off)
      - Hold slack (sign-off)
    * - ``acq_part``
-     - 4 gcell edges over by one track, 1 after repair
+     - 1 gcell edge over by one track after repair
      - 0 violations
-     - +0.644 ns
-     - +0.022 ns (fast corner)
+     - +0.431 ns
+     - +0.050 ns (fast corner)
    * - ``acq_top``
-     - 14,201 tracks over the adjusted capacity on 9,926 gcell edges, all with free tracks
+     - 10,598 tracks over the adjusted capacity on 6,832 gcell edges, 3 of them short of tracks
      - 0 violations
-     - +0.574 ns
-     - +0.067 ns
+     - +0.525 ns
+     - +0.086 ns (fast corner)
 
 Top congestion
 ~~~~~~~~~~~~~~
@@ -213,30 +213,38 @@ router ends with no violation. The run record ``runs/top-19-upright-srams.rst`` 
 Clock trunks
 ~~~~~~~~~~~~
 
-``scripts/own_clock_trunks.py`` measures every clock net's wire by layer and width on the final DEFs.
+``scripts/own_clock_trunks.py`` measures every clock net's wire by layer and width on the final DEFs, and lists
+every stub at a pin (see Clock tree in the plan for its bounds).
 
 .. list-table::
    :header-rows: 1
 
    * - Trunk wire
-     - ``acq_part``
-     - ``acq_top``, stacked SRAMs (top-16)
-     - ``acq_top``, held by net
-   * - Off Metal4 and Metal5, beyond 1 um of a cell
-     - 1,305 um (1,128 um on TopMetal1)
-     - 2,447 um
-     - 9.6 um
-   * - On Metal4 or Metal5 narrower than the rule
-     - 0 um
-     - 1,241 um
-     - 12.9 um
+     - ``acq_part``, top-24
+     - ``acq_top``, top-24
+     - ``acq_part``, release (part-16)
+     - ``acq_top``, release (top-29)
+   * - Off Metal4 and Metal5, beyond the stubs
+     - 1,246 um (1,128.5 um on TopMetal1)
+     - 0
+     - 0
+     - 1.26 um (Metal2)
+   * - On Metal4 or Metal5 narrower than the rule, beyond the stubs and joints
+     - 0
+     - 12.7 um
+     - 0
+     - 3.3 um
+   * - Stubs at pins
+     - 389, 278.5 um
+     - 819, 370.5 um
+     - 254, 143.9 um
+     - 826, 373.2 um
 
-The partition's 1,128 um of TopMetal1 belong to one trunk into a clock gate, which the global router takes for a
-leaf and routes across the SRAM column. Held by net, the partition's trunks all stayed on Metal4 and Metal5 in a
-trial build (2.1 um of narrow wire at its clock port) and passed slack, electrical and clocks, but the top built on
-that partition then kept one pass-through wire at 0.98 ns of slew, which its ECO did not mend, so the partition
-keeps its signed-off layout and this item stays open. At the top, what remains lies at the ways into the
-partitions' and the die's clock pins.
+The partition's trunks all stay on Metal4 and Metal5 at double width once they are held by net and the trunk
+starts at the buffer beside the clock pin. At the top three pieces remain: 1.26 um of Metal2 where a trunk passes
+under the supply via stack at (1,993.76, 1,062.18) um, 2.52 um of Metal4 that the router tapered 7.3 um from a
+partition's clock buffer in the pass-through corridor, and 0.82 um of Metal5 tapered 2.6 um from a leaf buffer's
+pin. They stay open in ``signoff/pending``. The record ``runs/top-28-skew-and-trunks.rst`` has the steps.
 
 Partition views
 ---------------
@@ -253,13 +261,13 @@ Sign-off
 --------
 
 ``make signoff`` builds both levels and runs ``signoff run`` on the partition and then on the top, one whole run
-at a time, and then the project's own checks (``scripts/own_*.py``). Run from a clean checkout of commit fce463d
-(runs part-12 and top-24, 57 minutes), both levels passed: SIGNOFF PASS with 28 checks for the partition and 30
-for the top. The top's design-rule check ran the kit's main deck alone (``decks.extra_rules = false``), since its
-extra rules ran over an hour on the upright-SRAM layout. Of the own checks, the floorplan figures (11), the
-four-state reset simulation (6) and scan shift (126) passed; flat timing passed 38 of 40 items, all but the skew at
-the slow corner in both modes (0.619 ns against 0.6), and the clock-trunk check failed on the partition's trunks
-and on the top's remaining pin access, as ``signoff/pending`` lists.
+at a time, and then the project's own checks (``scripts/own_*.py``). Release 1.0 is its run from a clean checkout
+of commit 0c2daf2 (runs part-16 and top-29, 63 minutes, ``runs/release-1.0.rst``): SIGNOFF PASS with 29 checks for
+the partition and 31 for the top, the die-area goal included. The top's design-rule check ran the kit's main deck
+alone (``decks.extra_rules = false``), since its extra rules run for hours on this die; they run once on the
+release GDS in a run of their own. Of the own checks, flat timing (40), the floorplan figures (11), the full search
+(4), the four-state reset simulation (6) and scan shift (126) passed, and the clock-trunk check failed on 4.6 um of
+the top's trunk wire, as ``signoff/pending`` lists.
 
 .. list-table::
    :header-rows: 1
@@ -268,17 +276,17 @@ and on the top's remaining pin access, as ``signoff/pending`` lists.
      - ``acq_part``
      - ``acq_top``
    * - Setup slack, slow, ``func``
-     - +0.644 ns
-     - +0.574 ns
+     - +0.431 ns
+     - +0.525 ns
    * - Hold slack, worst corner
-     - +0.022 ns
-     - +0.067 ns
+     - +0.050 ns
+     - +0.086 ns
    * - Power (workload, typical)
-     - 6.98 mW
-     - 40.9 mW
+     - 7.10 mW
+     - 41.3 mW
    * - Static drop
-     - 0.03% (limit 1.0%)
-     - 0.09% (limit 1.0%)
+     - 0.032% (limit 1.0%)
+     - 0.059% (limit 1.0%)
    * - DRC, LVS
      - clean
      - clean (main deck)

@@ -42,3 +42,5 @@ part-15,acq_part,RTL,GDS and quick sign-off,0.431,0.000,0.050,,0,,ECO on the rou
 top-26,acq_top,RTL,GDS and quick sign-off,0.502,0.000,0.085,,0,,on part-15; electrical failed (rpt_ready met its logic with no buffer after setup repair removed it); flat skew 0.382 ns; trunks failed on 19.1 um of tapered Metal4/Metal5 beside a partition clock buffer in the pass-through corridor and a clock gate
 top-27,acq_top,RTL,GDS and quick sign-off,0.525,0.000,0.086,,0,,on part-15; the detailed router routes the clock trunks first; the ECO buffers again the inputs whose buffer a setup repair took out; slack; electrical and clocks pass; flat timing 40 of 40 (skew 0.326 ns; insertion 2.28 ns); trunks: 3 segments (4.6 um) off the rule
 top-28,acq_top,RTL,GDS,0.525,0.000,0.086,,0,,port buffers leave diodes alone; DEF identical to top-27
+part-16,acq_part,RTL,make signoff from a clean checkout,0.431,0.000,0.050,,0,238751,release 1.0 (commit 0c2daf2): DEF identical to part-15; SIGNOFF PASS (29 checks); 7.10 mW; drop 0.032%
+top-29,acq_top,RTL,make signoff from a clean checkout,0.525,0.000,0.086,,0,468629,release 1.0 (commit 0c2daf2) in 63 minutes: DEF identical to top-28; SIGNOFF PASS (31 checks; main design-rule deck alone); own checks: flat timing 40 of 40 (skew 0.369 ns); trunks 3 segments (4.6 um) off the rule; floorplan figures; full search (2;097;901 cycles); reset and scan shift pass; make handoff built 35 files

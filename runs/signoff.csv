@@ -1,29 +1,29 @@
 name,figure,value
 acq_part,bench_search_cycles,17133
-acq_part,cell_area_um2,237683
+acq_part,cell_area_um2,238751
 acq_part,core_area_um2,1.21695e+06
 acq_part,die_area_um2,1.26723e+06
 acq_part,excepted_endpoints,6
 acq_part,exceptions,4
-acq_part,hold_slack_ns,0.022246
+acq_part,hold_slack_ns,0.050398
 acq_part,max_delays_ns,4
 acq_part,period_ns,8.333
-acq_part,power_mw,6.98443
-acq_part,setup_slack_ns,0.644464
+acq_part,power_mw,7.10481
+acq_part,setup_slack_ns,0.430751
 acq_part,synth_cells,12121
 acq_part,timed_endpoints,7695
-acq_part,wire_length_um,953801
+acq_part,wire_length_um,965552
 acq_top,bench_search_cycles,17133
-acq_top,cell_area_um2,474233
+acq_top,cell_area_um2,468629
 acq_top,core_area_um2,7.05912e+06
 acq_top,die_area_um2,7.27418e+06
 acq_top,excepted_endpoints,96
 acq_top,exceptions,10
-acq_top,hold_slack_ns,0.067343
+acq_top,hold_slack_ns,0.085534
 acq_top,max_delays_ns,32
 acq_top,period_ns,8.333
-acq_top,power_mw,40.9126
-acq_top,setup_slack_ns,0.574236
-acq_top,synth_cells,19740
+acq_top,power_mw,41.335
+acq_top,setup_slack_ns,0.524838
+acq_top,synth_cells,19584
 acq_top,timed_endpoints,19567
-acq_top,wire_length_um,3.07981e+06
+acq_top,wire_length_um,2.98331e+06
