@@ -144,8 +144,8 @@ Run full-search measured 2,097,901 cycles for each of the two searches, 1,773 cy
 Results of the last sign-off
 ----------------------------
 
-``make signoff`` ran every script after the sign-off command, from a clean checkout of commit fce463d (runs
-part-12 and top-24), on the final layouts and with the sign-off command's parasitics:
+``make signoff`` ran every script after the sign-off command, from a clean checkout of commit 0c2daf2 (release 1.0,
+runs part-16 and top-29), on the final layouts and with the sign-off command's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -153,20 +153,22 @@ part-12 and top-24), on the final layouts and with the sign-off command's parasi
    * - Check
      - Result
    * - Scan shift
-     - pass, 126 items: the partition's 4 chains and the top's 20 shifted 4,800 bits intact; the top's own chains
-       hold 981 flip-flops each, with the lockup latch in chain 0
+     - pass, 126 items: the partition's 4 chains (445, 445, 445 and 442 flip-flops) and the top's 20 shifted 4,800
+       bits intact; the top's own chains hold 981 flip-flops each, with the lockup latch in chain 0
    * - Reset
      - pass, 6 items
    * - Flat timing
-     - 38 of 40: setup and hold met in both modes at both corners (worst hold +0.022 ns, fast); insertion at most
-       2.65 ns through the hierarchy and 1.52 ns in a partition; skew 0.619 ns at the slow corner against 0.6 ns
-       (fail, both modes), 0.278 ns at the fast corner
+     - pass, 40 items: setup and hold met in both modes at both corners (worst hold +0.056 ns, fast); insertion at
+       most 2.41 ns through the hierarchy and 1.53 ns in a partition; skew 0.369 ns at the slow corner and
+       0.135 ns at the fast one
    * - Clock trunks
-     - fail: 1,305 um of the partition's trunk wire off Metal4 and Metal5 (1,128 um on TopMetal1); at the top
-       9.6 um off those layers and 12.9 um narrower than the rule; every trunk net of both levels carries the rule
+     - 7 of 8: the partition passes with 254 stubs (143.9 um); at the top 3 segments (4.6 um) lie off the rule
+       beyond 826 stubs (373.2 um) and 4 joints; every trunk net of both levels carries the rule
    * - Floorplan figures
-     - pass, 11 items: utilization 56.7% and 84.9%, channels 29.4 um, drop 0.027% + 0.089% (VDD) and 0.026% +
-       0.056% (VSS)
+     - pass, 11 items: utilization 56.8% and 84.8%, channels 29.4 um, drop 0.019% + 0.059% (VDD) and 0.032% +
+       0.032% (VSS)
+   * - Full search
+     - pass, 4 items: 27 report words, 2,097,901 cycles
 
 First results
 -------------

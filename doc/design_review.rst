@@ -52,7 +52,9 @@ row, and says so where that test or run does not exist yet.
        earliest register; hold delay cells on every SRAM input, and an ECO on extracted wires.
      - ``scripts/own_flat_timing.py`` (skew over all ``clk_core`` registers and SRAM clock pins); sign-off
        hold at both corners. Top-24 gave 0.619 ns of flat skew, with the SRAMs 0.15 to 0.23 ns ahead of their
-       registers; SKEW_RESULT
+       registers. With the SRAM clocks delayed into their registers' window, the release run (top-29) gives a flat
+       skew of 0.369 ns at the slow corner and 0.135 ns at the fast one, and sign-off hold of +0.086 ns at the top
+       and +0.050 ns in the partition (pass)
    * - 7
      - Only TopMetal1 and TopMetal2 cross the snapshot SRAMs, whose supply pins are vertical Metal4: the macros are
        unconnected.
