@@ -7,10 +7,10 @@ straps across the whole block. This page tells you how to place the block, feed 
 and shift its scan chains. The behaviour at the ports is specified in Epsomite-ACQ interface and behaviour, and the
 reasons behind the floorplan are in Epsomite-ACQ implementation plan.
 
-The layout and the figures on this page come from runs part-12 and top-24, a ``make signoff`` from a clean checkout
-of commit fce463d in which both levels gave SIGNOFF PASS (run record Sign-off from a clean checkout). Each table
-names the run or the check that gave its figures. Figures marked as measured here were taken on the same layout
-with OpenSTA, as described in Measurements at the end. They will all be replaced by the figures of the release run.
+The layout and the figures on this page come from the release run, runs part-16 and top-29, a ``make signoff`` from
+a clean checkout of commit 0c2daf2 in which both levels gave SIGNOFF PASS and the project's own checks all passed
+except the top's clock-trunk check (see Open items). Each table names the run or the check that gave its figures.
+Figures marked as measured here were taken on the same layout with OpenSTA, as described in Measurements at the end.
 
 Outline
 -------
@@ -35,7 +35,7 @@ Outline
      - three, standing upright in the spine from y = 1,315.44 um to the core's north edge, at x = 1,343.52 to
        2,038.86 um
 
-All figures are from the sign-off and the final DEF of run top-24. Every pin position on this page assumes the
+All figures are from the sign-off and the final DEF of run top-29. Every pin position on this page assumes the
 block is placed unrotated, so that the stream enters on the west edge and the reports leave on the east edge, as
 the specification requires.
 
@@ -44,7 +44,7 @@ each partition column, and a margin of about 20 um all round. The first estimate
 3,560 x 2,230 um. Its sizes were then derived again from the first synthesis, 20 + 1,235 + 919 + 1,235 + 20 um
 wide and 20 + 1,026 + 29.4 + 1,026 + 20 um high (Epsomite-ACQ implementation plan, section Floorplan). The outline
 at RTL freeze is locked as a sign-off goal of at most 7,274,200 um2 of die area, so a later build cannot grow it
-without failing sign-off.
+without failing sign-off. Sign-off's goals check of run top-29 judged it and passed, at 7,274,181.6 um2.
 
 Layers
 ------
@@ -57,32 +57,32 @@ its supply.
 
    * - Layer
      - Use at the top
-     - Top's signal wire (top-24)
+     - Top's signal wire (top-29)
    * - Metal1
      - cell rails, 0.44 um
      - none
    * - Metal2
      - signals, pins on the north and south edges
-     - 692,453 um
+     - 669,535 um
    * - Metal3
      - signals, pins on the west and east edges
-     - 621,466 um
+     - 614,456 um
    * - Metal4
      - signals, pins on the north and south edges, the SRAMs' supply stripes
-     - 1,100,978 um
+     - 1,019,865 um
    * - Metal5
      - signals, pins on the west and east edges
-     - 584,612 um
+     - 603,040 um
    * - TopMetal1
      - signals, upright supply straps over the spine and the channels
-     - 68,282 um
+     - 59,624 um
    * - TopMetal2
      - supply straps and supply pins across the block, signals over the spine
-     - 12,016 um
+     - 16,789 um
 
 The wire lengths are those of sign-off's routing check and count the top's own wires, not those inside the
-partitions. The top's TopMetal2 signal wires lie over the spine and the east partitions' inner edge, from
-x = 1,307.9 to 2,388.6 um and y = 314.1 to 2,090.0 um (final DEF of top-24).
+partitions. The top's TopMetal2 signal wires lie over the spine alone, from x = 1,271.4 to 2,169.7 um and y = 414.3
+to 1,726.0 um (final DEF of top-29).
 
 Signal pins
 -----------
@@ -90,8 +90,9 @@ Signal pins
 Every signal pin is a rectangle at the outline, 0.72 x 0.2 um on the west and east edges and 0.2 x 0.72 um on the
 north and south edges. Pins come in pairs that share one position on two layers. On the west and east edges the
 first pin of a pair is on Metal3 and the second on Metal5, and on the north and south edges the first is on Metal2
-and the second on Metal4. Positions below are pin centres in the block's coordinates, taken from the final DEF of
-run top-24.
+and the second on Metal4. The two clock pins are the exception. Each is 0.8 x 0.4 um on Metal5 alone, so that a
+clock trunk of double width leaves the pin on its own layer. Positions below are pin centres in the block's
+coordinates, taken from the final DEF of run top-29.
 
 .. list-table::
    :header-rows: 1
@@ -101,16 +102,17 @@ run top-24.
      - Edge
      - Layers
      - Position (um)
-   * - Front-end stream
-     - ``fe_valid`` with ``fe_ready``, then ``fe_data[0]`` to ``fe_data[15]`` in pairs of bits
+   * - Clocks
+     - ``clk_fe``, then ``clk_core``
+     - west
+     - Metal5
+     - y = 1,047.9 (``clk_fe``) and 1,050.0 (``clk_core``)
+   * - Front-end stream and resets
+     - ``rst_fe_n`` with ``fe_valid``, ``fe_ready`` with ``fe_data[0]``, then ``fe_data[1]`` to ``fe_data[15]``
+       in pairs of bits, the last with ``rst_core_n``
      - west
      - Metal3, Metal5
-     - y = 1,050.0 to 1,068.48
-   * - Clocks and resets
-     - ``clk_fe`` with ``rst_fe_n``, ``clk_core`` with ``rst_core_n``
-     - west
-     - clocks on Metal3, resets on Metal5
-     - y = 1,047.9 (``clk_fe``, ``rst_fe_n``) and 1,071.0 (``clk_core``, ``rst_core_n``)
+     - y = 1,052.1 to 1,071.0, one pair every 2.1 um
    * - Reports
      - ``rpt_valid`` with ``rpt_ready``, then ``rpt_data[0]`` to ``rpt_data[31]`` in pairs of bits
      - east
@@ -178,7 +180,7 @@ core, in pairs of ``VSS`` below ``VDD``.
      - 2,070.5 to 2,074.5 um
      - 20.16 to 3,409.44 um
 
-The figures are those of the final DEF of run top-24. The two straps of a pair stand 8.0 um apart. The power grid
+The figures are those of the final DEF of run top-29. The two straps of a pair stand 8.0 um apart. The power grid
 script of the top (``flow/acq_top/pdn.tcl``) sets their offset so that one pair runs over each channel, here
 ``VSS`` at y = 1,050.5 um and ``VDD`` at y = 1,062.5 um, and feeds the channel's rails from above. Below the
 TopMetal2 straps, upright TopMetal1 straps of 4.0 um at the same pitch (``VSS`` centred at x = 28.16 um,
@@ -200,32 +202,32 @@ length, so the drop along the straps falls to your grid.
    :header-rows: 1
 
    * - Rail
-     - ``acq_part`` (part-12)
-     - ``acq_top`` (top-24)
+     - ``acq_part`` (part-16)
+     - ``acq_top`` (top-29)
      - Both levels
      - Limit
    * - ``VDD``
-     - 0.027% (0.327 mV)
-     - 0.089% (1.07 mV)
-     - 0.116%
+     - 0.019% (0.227 mV)
+     - 0.059% (0.709 mV)
+     - 0.078%
      - 2%, shared as 1.0% a level
    * - ``VSS``
-     - 0.026% (0.316 mV)
-     - 0.056% (0.668 mV)
-     - 0.082%
+     - 0.032% (0.380 mV)
+     - 0.032% (0.381 mV)
+     - 0.063%
      - 2%, shared as 1.0% a level
 
-These are sign-off's static drop figures at the workload's power at the typical corner, 40.9 mW for the whole block,
-in which each partition draws 6.98 mW. The top's analysis feeds its 41 TopMetal2 straps of each net, and the
-partition's feeds its 24 TopMetal1 pin shapes of each net. The specification's limit of 2% a rail is shared between
-the levels because their drops add, and the block uses what the column Both levels gives. If your own limit of 2%
-counts from your supply to every cell, your grid, the straps included, may then drop 1.88% on ``VDD`` and 1.92% on
-``VSS`` at this power.
+These are sign-off's static drop figures at the workload's power at the typical corner, 41.3 mW for the whole block,
+in which each partition counts with the 7.105 mW of its own workload run (part-16). The top's analysis feeds its 41
+TopMetal2 straps of each net, and the partition's feeds its 24 TopMetal1 pin shapes of each net. The specification's
+limit of 2% a rail is shared between the levels because their drops add, and the block uses what the column Both
+levels gives. If your own limit of 2% counts from your supply to every cell, your grid, the straps included, may
+then drop 1.92% on ``VDD`` and 1.94% on ``VSS`` at this power.
 
-As an estimate of the drop along the straps, the block's workload current of 34 mA spread evenly over 41 straps
-gives 0.83 mA a strap. A strap of 3,389 x 4 um has about 12.3 ohm at the 0.0145 ohm a square that sign-off's
+As an estimate of the drop along the straps, the block's workload current of 34.4 mA spread evenly over 41 straps
+gives 0.84 mA a strap. A strap of 3,389 x 4 um has about 12.3 ohm at the 0.0145 ohm a square that sign-off's
 analysis takes for TopMetal2. Fed at both ends it drops about 1.3 mV (0.11%) at its middle, and fed at one end only
-about 5 mV (0.4%) at its far end. This is a hand calculation, not a measurement, and the real current is not even
+about 5.2 mV (0.43%) at its far end. This is a hand calculation, not a measurement, and the real current is not even
 along the strap.
 
 Clocks
@@ -252,43 +254,45 @@ earlier than your registers by the mean insertion below.
      - Sinks
    * - ``clk_core``
      - slow, 1.08 V, 125 C
-     - 2.362 ns
-     - 2.034 to 2.653 ns
-     - 10,920
+     - 2.141 ns
+     - 2.045 to 2.414 ns
+     - 10,893
    * - ``clk_core``
      - typical, 1.20 V, 25 C
-     - 1.479 ns
-     - 1.263 to 1.673 ns
-     - 10,920
+     - 1.336 ns
+     - 1.275 to 1.490 ns
+     - 10,893
    * - ``clk_core``
      - fast, 1.32 V, -40 C
-     - 0.982 ns
-     - 0.844 to 1.122 ns
-     - 10,920
+     - 0.877 ns
+     - 0.840 to 0.974 ns
+     - 10,893
    * - ``clk_fe``
      - slow
-     - 2.112 ns
-     - 2.245 to 2.266 ns
+     - 1.979 ns
+     - 2.078 to 2.151 ns
      - 166
    * - ``clk_fe``
      - typical
-     - 1.343 ns
-     - 1.422 to 1.451 ns
+     - 1.244 ns
+     - 1.296 to 1.353 ns
      - 166
    * - ``clk_fe``
      - fast
-     - 0.920 ns
-     - 0.968 to 1.006 ns
+     - 0.839 ns
+     - 0.867 to 0.914 ns
      - 166
 
-All figures are from run top-24, with the constraints' derates. The mean is sign-off's figure, which takes each
+All figures are from run top-29, with the constraints' derates. The mean is sign-off's figure, which takes each
 register's arrival midway between its early and late arrival, over the top's own rising-edge registers without the
-SRAMs. The
-range is the late arrival at every register and SRAM clock pin of the whole hierarchy, the partitions included. The
-``clk_core`` sinks are 3,764 pins of the top and 7,156 in the partitions. The port registers stand within 0.120 ns
-of the mean on ``clk_core`` and 0.006 ns on ``clk_fe`` at the slow corner (sign-off's clocks check), so the mean
-serves for every port. Inside the block, buffers at the ``clk_fe`` pin delay that clock so that its registers are
-clocked close to those of ``clk_core``.
+SRAMs. The range is the late arrival at every register and SRAM clock pin of the whole hierarchy, the partitions
+included. The ``clk_core`` sinks are 3,761 pins of the top (3,758 registers and 3 SRAMs) and 7,132 in the partitions
+(1,777 registers and 6 SRAM clock pins in each). The port registers stand within 0.152 ns of the mean on
+``clk_core`` and 0.033 ns on ``clk_fe`` at the slow corner (sign-off's clocks check), so the mean serves for every
+port. The insertion through the hierarchy is at most 2.414 ns at the slow corner, and 1.529 ns inside a partition
+from the buffer that drives its clock pin, against the specification's 5.1 and 3.0 ns (flat timing check). Inside
+the block, buffers at the ``clk_fe`` pin delay that clock so that its registers are clocked close to those of
+``clk_core``.
 
 The skew inside the block is given below.
 
@@ -300,29 +304,32 @@ The skew inside the block is given below.
      - Typical
      - Fast
      - Source
-   * - The partition's registers (part-12)
+   * - The partition's registers (part-16)
      - 0.184 ns
      -
      -
      - sign-off clocks check
-   * - The top's own registers (top-24)
+   * - The top's own registers (top-29)
      - 0.294 ns
      -
      -
      - sign-off clocks check
-   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-24)
-     - 0.619 ns
-     - 0.410 ns
-     - 0.278 ns
+   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-29)
+     - 0.369 ns
+     - 0.215 ns
+     - 0.135 ns
      - flat timing check at the slow and fast corners, measured here at the typical one
-   * - Every ``clk_fe`` register (top-24)
-     - 0.022 ns
-     - 0.029 ns
-     - 0.038 ns
+   * - Every ``clk_fe`` register (top-29)
+     - 0.073 ns
+     - 0.057 ns
+     - 0.047 ns
      - measured here
 
-The skew over the whole hierarchy exceeds the specification's 0.6 ns at the slow corner and stands under Open items.
-Setup and hold inside the block are met with this skew in both modes at every corner.
+The skew over the whole hierarchy is within the specification's 0.6 ns at every corner. Inside each partition a
+buffer in front of every SRAM clock pin delays it into the arrival window of the partition's registers, 2.172 to
+2.250 ns against 2.065 to 2.265 ns at the slow corner. The top's three snapshot SRAMs are the earliest sinks of the
+hierarchy, 2.045 to 2.108 ns against 2.100 ns for the top's earliest register (measured here). Setup and hold
+inside the block are met with this skew in both modes at every corner.
 
 Resets
 ------
@@ -336,9 +343,15 @@ To reset the block:
 
 #. Assert both resets. Assertion needs no clock.
 #. Run both clocks with the resets low for at least eight ``clk_fe`` cycles (about 260 ns). This is what the
-   four-state reset simulation verifies, and it also clears the pass-through and configuration registers, which in
-   simulation take their reset on a clock edge (see Open items).
+   four-state reset simulation verifies.
 #. Release the resets in either order. The reset simulation releases ``rst_fe_n`` first.
+
+While a reset is asserted, the outputs that it reaches hold the values given in the table below, from the
+assertion on and whether the clocks run or not, because the registers behind ``pt_out_valid``, ``rpt_valid`` and
+``fe_ready`` and the reset synchronizers all reset asynchronously. A two-state simulation from a random power-up
+state can show these outputs at a random value until the first clock edge, since a simulated register acts on the
+edge of its reset and a synchronizer that starts with its output low gives no edge. The chip holds the reset
+values throughout (run record Random start before the first reset).
 
 After the release of ``rst_core_n`` the block's ``clk_core`` logic leaves reset on the second rising edge of
 ``clk_core``, and the pass-through takes its first word on the third edge. ``fe_ready`` rises only when both
@@ -409,7 +422,7 @@ with 10 fF in the constraints.
 The scan ports carry a budget in functional operation too, since ``scan_en`` only selects each flip-flop's input and
 the chains stay connected. The reasons for each budget are in Constraints, section Top port budgets.
 
-The block meets every budget with the following worst slack, measured here on the layout of run top-24 with the
+The block meets every budget with the following worst slack, measured here on the layout of run top-29 with the
 partitions timed by their Liberty views, as sign-off times them. Setup is worst at the slow corner and hold at the
 fast one.
 
@@ -419,43 +432,45 @@ fast one.
    * - Ports
      - Functional setup
      - Functional hold
-     - Closest path
+     - Path of the smaller slack
    * - ``fe_data``, ``fe_valid`` in
-     - 14.65 ns
-     - 0.186 ns
-     - ``fe_data[14]`` into the receiver (hold)
+     - 13.95 ns
+     - 0.139 ns
+     - ``fe_data[9]`` into the receiver (hold)
    * - ``fe_ready`` out
-     - 15.20 ns
-     - 0.372 ns
+     - 14.75 ns
+     - 0.510 ns
      - ``fe_ready`` from its register (hold)
    * - ``pt_in`` in
-     - 2.87 ns
-     - 0.067 ns
-     - ``pt_in_data[34]`` into stage 1 (hold)
+     - 2.78 ns
+     - 0.117 ns
+     - ``pt_in_data[70]`` into stage 1 (hold)
    * - ``pt_out`` out
-     - 2.68 ns
-     - 0.304 ns
-     - ``pt_out_data[89]`` from stage 2 (hold)
+     - 3.01 ns
+     - 0.232 ns
+     - ``pt_out_data[29]`` from stage 2 (hold)
    * - ``rpt_ready`` in
-     - 0.651 ns
-     - 0.250 ns
-     - ``rpt_ready`` into the report data register (setup)
+     - 0.527 ns
+     - 0.233 ns
+     - ``rpt_ready`` into the report valid register (hold)
    * - ``rpt_data``, ``rpt_valid`` out
-     - 0.768 ns
-     - 0.458 ns
-     - ``rpt_data[2]`` (setup)
+     - 1.50 ns
+     - 0.324 ns
+     - ``rpt_data[10]`` (hold)
    * - ``scan_in`` in
-     - 0.630 ns
-     - 0.107 ns
-     - ``scan_in[0]`` into chain 0 (setup)
+     - 1.06 ns
+     - 0.156 ns
+     - ``scan_in[17]`` into ``u_part_se`` (hold)
    * - ``scan_out`` out
-     - 2.54 ns
-     - 0.331 ns
-     - ``scan_out[9]`` from ``u_part_ne`` (setup)
+     - 1.79 ns
+     - 0.399 ns
+     - ``scan_out[19]`` from ``u_part_se`` (hold)
 
-In scan shift every port has more than 25 ns of setup slack and the same hold slack as above. The hold margin at
-``pt_in`` is the smallest of the block, so your launching register for ``pt_in`` must not be clocked earlier than
-the block's reference register, and the wire from it must keep its minimum delay at or above 0.
+The worst setup path of ``rpt_ready`` ends at the report data register, and that of ``scan_in`` at chain 0's first
+flip-flop through ``scan_in[0]``. In scan shift every port of the table has more than 26 ns of setup slack and the
+same hold slack as above. The hold margin at ``pt_in`` is the smallest of the block, so your launching register for
+``pt_in`` must not be clocked earlier than the block's reference register, and the wire from it must keep its
+minimum delay at or above 0.
 
 Pass-through
 ------------
@@ -463,10 +478,14 @@ Pass-through
 The pass-through carries the neighbour's 96-bit bus and its valid from the north edge to the south edge in exactly
 two ``clk_core`` register stages, so ``pt_out_data`` and ``pt_out_valid`` equal ``pt_in_data`` and ``pt_in_valid``
 of two cycles earlier. The stage registers lie a third of the block's height from the north edge and a third from
-the south edge, so each of the three spans is about 707 um. Of the 8.333 ns period, the 3.3 ns budget on each side and
-0.25 ns of uncertainty leave 4.78 ns inside the block for the span from ``pt_in`` to stage 1 and for the span from
-stage 2 to ``pt_out``. The data registers of each stage load only when that stage's valid input is 1, so
-``pt_out_data`` holds the last valid word while ``pt_out_valid`` is 0. The valid registers are never gated.
+the south edge, so each of the three spans is about 707 um. Repeaters split the longer spans. In run top-29 the flow
+placed 188 ``sg13g2_buf_4`` on the 188 spans longer than 400 um after the clock tree, and timing repair later
+removed 13 of them and made 47 smaller, so the final layout holds 175, 128 of them ``sg13g2_buf_4``. The worst data
+transition of the block at sign-off is 0.658 ns at the slow corner, within the specification's 0.9 ns. Of the 8.333
+ns period, the 3.3 ns budget on each side and 0.25 ns of uncertainty leave 4.78 ns inside the block for the span
+from ``pt_in`` to stage 1 and for the span from stage 2 to ``pt_out``. The data registers of each stage load only
+when that stage's valid input is 1, so ``pt_out_data`` holds the last valid word while ``pt_out_valid`` is 0. The
+valid registers are never gated.
 
 The table of the pass-through's pin order below is generated by ``scripts/pin_order.py``.
 
@@ -487,20 +506,21 @@ the order ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``. Chain n ru
      - Flip-flops
    * - 0, 1, 2, 3
      - top
-     - 981, 980, 981, 982
+     - 981, 981, 981, 981
    * - 4 to 7, 8 to 11, 12 to 15, 16 to 19
      - ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``
-     - 443, 445, 442, 447 in each partition
+     - 445, 445, 445, 442 in each partition
 
-The lengths are those traced and shifted by the scan shift check of run top-24, in which every chain of both levels
-shifted 4,800 random bits intact. The longest chain sets the shift of one pattern, 39.3 us at 25 MHz.
+The lengths are those traced and shifted by the scan shift check of run top-29, in which every chain of both levels
+shifted 4,800 bits with none wrong. The longest chain sets the shift of one pattern, 39.2 us at 25 MHz.
 Chain 0 starts with the ``clk_fe`` flip-flops and passes to ``clk_core`` through a lockup latch.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``clk_core`` and ``clk_fe`` at 25 MHz (40 ns) from one
 source, in phase at the block's pins. In functional operation both controls must be 0. Scan shift times the two
-clocks together. Measured here on run top-24, the hold slack of the paths between them is 0.100 ns from ``clk_fe``
-to ``clk_core`` and 0.186 ns from ``clk_core`` to ``clk_fe`` at the fast corner, so ``clk_core`` may reach its pin
-at most 0.100 ns after ``clk_fe``, and ``clk_fe`` at most 0.186 ns after ``clk_core``.
+clocks together. Measured here on run top-29, the hold slack of the paths between them is 0.144 ns from ``clk_fe``
+to ``clk_core`` and 0.153 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.364 and 0.557 ns at the slow
+one), so ``clk_core`` may reach its pin at most 0.144 ns after ``clk_fe``, and ``clk_fe`` at most 0.153 ns after
+``clk_core``. Both worst paths run from the stream FIFO's Gray pointers into their synchronizers.
 
 Blockages and keep-outs
 -----------------------
@@ -511,48 +531,50 @@ from Metal1 to TopMetal2, and route nothing of your own over it. Inside the outl
 pins at the edge and to the ends of the supply straps.
 
 The margin between the core and the outline holds no cells. The block's wires enter it only near its pins, beside the
-west and east pins, on the north edge between x = 2,101.4 and 2,159.5 um, and on the south edge between
-x = 1,599.8 and 2,167.7 um, where scan wires run along the edge up to TopMetal1 (final DEF
-of top-24). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
+west and east pins, on the north edge between x = 2,101.0 and 2,161.9 um, and on the south edge between
+x = 1,484.6 and 2,163.8 um, where scan wires run along the edge up to TopMetal1 (wire centre lines in the final DEF
+of top-29). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
 which the top was built with, obstructs Metal1 to TopMetal1 over the partition in the same way.
 
 Open items
 ----------
 
-These items stand open at commit fce463d.
+These items stand open at commit 0c2daf2.
 
-- The skew over every ``clk_core`` register and SRAM clock pin of the hierarchy exceeds the specification's 0.6 ns
-  at the slow corner (see Clocks), between a partition's segment buffer clock and a despreader register of the top.
-  Slack is met with it.
-- The clock trunks are not all on Metal4 and Metal5 at double width and spacing. The partition has 1,305 um of trunk
-  wire on other layers, 1,128 um of it on TopMetal1 on one trunk into a clock gate. The top has 9.6 um on other
-  layers and 12.9 um of narrow wire at the ways into clock pins (clock trunk check, top-24).
-- The top's design-rule check ran the kit's main deck alone. The extra rules passed on the partition and on an
-  earlier top layout, but were not run on the final top. Sign-off did not check metal density, so your chip's
-  density check and fill must cover the block.
-- The pass-through and configuration registers take their reset on a clock edge in simulation, so from a random
-  power-up state ``pt_out_valid`` can be high until the first ``clk_core`` edge in reset. The reset sequence above
-  covers it.
+- The clock trunks of the top are not all on Metal4 and Metal5 at double width and spacing. Beyond the stubs at the
+  pins, 3 segments of 4.6 um in all are off the rule: 1.26 um of Metal2 where a trunk passes under a supply via
+  stack, 2.52 um of narrow Metal4 7.3 um from a partition's clock buffer and 0.82 um of narrow Metal5 2.6 um from a
+  leaf buffer (clock trunk check, top-29). The item stands in the sign-off pending list. The partition passes the
+  check.
+- The top's design-rule check in sign-off runs the kit's main deck alone (590 rules in top-29), while the
+  partition's runs the extra rules too (862 rules in part-16). The kit's extra rules are run once on the final GDS
+  of top-29 in a run of their own, and its run record gives the result. Sign-off did not check metal density at
+  either level, so your chip's density check and fill must cover the block.
 - The equivalence check holds ``scan_en`` and ``test_mode`` at 0, so the shift paths and the test-mode reset bypass
-  are not proved. The testbench never searches more than 257 passes.
+  are not proved. The scan shift check simulates every chain instead. The full search of 2,048 passes
+  (``make full-search``, 2,097,901 ``clk_core`` cycles) runs on the RTL alone and outside sign-off (run record
+  Full search of 2,048 passes).
 - ``FFT_POINTS`` is built at 16 points only.
-- At commit fce463d, ``make top`` and ``make signoff`` write no LEF or Liberty view of ``acq_top``. Until they do,
-  take the pins, straps and obstructions from this page and the final DEF. The supply straps end inside the margin
-  of the west and east edges, so the view must leave your strap continuations room to reach them.
-- The constraints read the sign-off command's helper for the mean clock arrival from its installation, so they do
-  not load on a machine without that command. There, set each port delay against the mean insertion given under
-  Clocks.
-- The die-area goal was locked after run top-24. The outline of run top-24 is within it, and the release run is the
-  first whose sign-off judges it.
+- ``make handoff`` writes the LEF of ``acq_top``, its Liberty at the slow, typical and fast corners, the netlists,
+  the SPEF and sign-off's effective SDC of each mode and corner (Hand-off views), and its check of the views passed
+  on the layouts of top-29. The SPEF has one RC corner, which serves all three timing corners, because the kit has a
+  single extraction rule set (Hand-off views, section Parasitics).
+- The LEF obstructs TopMetal2 over the whole outline, the margin included, while its supply pins end at the core,
+  20.16 um inside the west and east edges. Your strap continuations across the margin (see Supply) overlap that
+  obstruction, so your router and your design-rule check must take them as connections to the pins.
+- The constraints in ``constraints/`` read the sign-off command's helper for the mean clock arrival from its
+  installation, so they load only where that command is installed. Elsewhere use sign-off's effective SDC of each
+  mode and corner, which ``make handoff`` writes and which need no helper (Hand-off views, section Constraints).
 
 Measurements
 ------------
 
 The figures marked as measured here were taken with OpenSTA on the netlists and the parasitics that sign-off of run
-top-24 extracted for each corner, with the kit's standard-cell and SRAM Liberty of that corner and the top's
-constraints read with the clock tree built and clocks propagated. Insertion and skew come from the arrival at every
-register and SRAM clock pin, with the partitions' netlists linked and their parasitics read under each instance. The
-mean insertion agreed with sign-off's figures to the picosecond. Port slack and the hold between the clocks in scan
-shift come from the top's netlist with the partitions' Liberty views, as sign-off times it, and the worst output
-setup and hold and the worst input hold agreed with sign-off's within 2 ps. Pin and strap positions were read from
-the final DEF.
+top-29 extracted for each corner, with the kit's standard-cell and SRAM Liberty of that corner and the top's
+constraints of commit 0c2daf2 read with the clock tree built and clocks propagated. Insertion and skew come from the
+arrival at every register and SRAM clock pin, with the partitions' netlists linked and their parasitics of part-16
+read under each instance. The mean insertion agreed with sign-off's figures within 1 ps, and the skew with the flat
+timing check's to the picosecond. Port slack and the hold between the clocks in scan shift come from the top's
+netlist with the partition's Liberty views of part-16, as sign-off times it. The worst input setup, output setup and
+output hold agreed with sign-off's slack check within 3 ps. Pin and strap positions, the TopMetal2 signal wires, the
+wires in the margin and the pass-through repeaters were read from the final DEF.
