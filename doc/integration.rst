@@ -570,11 +570,12 @@ Measurements
 ------------
 
 The figures marked as measured here were taken with OpenSTA on the netlists and the parasitics that sign-off of run
-top-29 extracted for each corner, with the kit's standard-cell and SRAM Liberty of that corner and the top's
-constraints of commit 0c2daf2 read with the clock tree built and clocks propagated. Insertion and skew come from the
-arrival at every register and SRAM clock pin, with the partitions' netlists linked and their parasitics of part-16
-read under each instance. The mean insertion agreed with sign-off's figures within 1 ps, and the skew with the flat
-timing check's to the picosecond. Port slack and the hold between the clocks in scan shift come from the top's
-netlist with the partition's Liberty views of part-16, as sign-off times it. The worst input setup, output setup and
-output hold agreed with sign-off's slack check within 3 ps. Pin and strap positions, the TopMetal2 signal wires, the
-wires in the margin and the pass-through repeaters were read from the final DEF.
+top-29 extracted for each corner, with the kit's standard-cell Liberty of that corner and the SRAM Liberty that
+sign-off reads with it (the fast corner's SRAM files are characterized at -55 C), and with the top's constraints of
+commit 0c2daf2 read with the clock tree built and clocks propagated. Insertion and skew come from the arrival at
+every register and SRAM clock pin, with the partitions' netlists linked and their parasitics of part-16 read under
+each instance. The mean insertion agreed with sign-off's figures within 1 ps, and the skew and the number of sinks
+with the flat timing check's. Port slack and the hold between the clocks in scan shift come from the top's netlist
+with the partition's Liberty views of part-16, as sign-off times it. The worst input setup, output setup and output
+hold agreed with sign-off's slack check within 3 ps. Pin and strap positions, the TopMetal2 signal wires, the wires
+in the margin and the pass-through repeaters were read from the final DEF.
