@@ -546,10 +546,10 @@ These items stand open at commit 0c2daf2.
   stack, 2.52 um of narrow Metal4 7.3 um from a partition's clock buffer and 0.82 um of narrow Metal5 2.6 um from a
   leaf buffer (clock trunk check, top-29). The item stands in the sign-off pending list. The partition passes the
   check.
-- The top's design-rule check in sign-off runs the kit's main deck alone (590 rules in top-29), while the
-  partition's runs the extra rules too (862 rules in part-16). The kit's extra rules are run once on the final GDS
-  of top-29 in a run of their own, and its run record gives the result. Sign-off did not check metal density at
-  either level, so your chip's density check and fill must cover the block.
+- The release run's design-rule check of the top ran the kit's main deck alone (590 rules in top-29), while the
+  partition's ran the extra rules too (862 rules in part-16). The extra rules then ran on the same GDS of top-29 in
+  a run of their own and found no marker (run record The kit's extra design rules on the release top). Sign-off did
+  not check metal density at either level, so your chip's density check and fill must cover the block.
 - The equivalence check holds ``scan_en`` and ``test_mode`` at 0, so the shift paths and the test-mode reset bypass
   are not proved. The scan shift check simulates every chain instead. The full search of 2,048 passes
   (``make full-search``, 2,097,901 ``clk_core`` cycles) runs on the RTL alone and outside sign-off (run record

@@ -263,9 +263,9 @@ Sign-off
 ``make signoff`` builds both levels and runs ``signoff run`` on the partition and then on the top, one whole run
 at a time, and then the project's own checks (``scripts/own_*.py``). Release 1.0 is its run from a clean checkout
 of commit 0c2daf2 (runs part-16 and top-29, 63 minutes, ``runs/release-1.0.rst``): SIGNOFF PASS with 29 checks for
-the partition and 31 for the top, the die-area goal included. The top's design-rule check ran the kit's main deck
-alone (``decks.extra_rules = false``), since its extra rules run for hours on this die; they run once on the
-release GDS in a run of their own. Of the own checks, flat timing (40), the floorplan figures (11), the full search
+the partition and 31 for the top, the die-area goal included. The release run checked the top with the kit's main deck
+alone; the extra decks then ran on the same GDS in 43 minutes and found no marker (``runs/top-drc-extra.rst``), and
+``signoff/acq_top.toml`` now runs them in every sign-off of the top. Of the own checks, flat timing (40), the floorplan figures (11), the full search
 (4), the four-state reset simulation (6) and scan shift (126) passed, and the clock-trunk check failed on 4.6 um of
 the top's trunk wire, as ``signoff/pending`` lists.
 

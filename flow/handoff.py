@@ -60,7 +60,13 @@ def collect(build, out_dir, run_name, pin_order):
     """Copy every view into one folder and write its manifest."""
     if not run_name:
         sys.exit("handoff: name the run, as in make handoff RUN=top-25")
-    describe = git("describe", "--always", "--dirty")
+    # Name the checkout, dirty only for changes of its own
+    # make signoff's record rewrites runs/signoff.csv with the run's figures, which no view depends on.
+    describe = git("describe", "--always")
+    changed = [line.split(maxsplit=1)[-1] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()
+               if line.split(maxsplit=1)[-1] != "runs/signoff.csv"]
+    if changed:
+        describe += "-dirty"
     commit = git("rev-parse", "HEAD")
     if out_dir.exists():
         shutil.rmtree(out_dir)

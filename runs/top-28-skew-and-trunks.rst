@@ -64,9 +64,12 @@ Pass-through
 ------------
 
 A trial build on a partition with trunks held by net had left one wire of the top at 0.98 ns of slew. The
-pass-through's three spans run about 700 um each, driven by a small port buffer or a stage flip-flop. Repeaters
-(``pass_through_repeaters.tcl``, 184 ``sg13g2_buf_4``) now split every span to 400 um or less; no slew pin
-came near the limit in top-25 to top-28.
+pass-through's three spans run about 700 um each, driven by a small port buffer or a stage flip-flop.
+``pass_through_repeaters.tcl`` now splits every span longer than 400 um after the tree (184 ``sg13g2_buf_4`` in
+top-25, 188 in top-28). The setup and design repairs that follow may take a repeater out or resize it: the final
+layout of top-28 keeps 175 of the 188 (128 ``sg13g2_buf_4``, 5 ``sg13g2_buf_2`` and 42 ``sg13g2_buf_1``), so a few
+spans are about 700 um long again. Sign-off's worst data transition was 0.658 ns against 0.9 ns in the release run
+of the same layout (top-29), and no slew pin failed from top-25 on.
 
 Results
 -------

@@ -27,8 +27,10 @@ failing test.
   synthesized and final netlists of both levels pass too (`runs/reset-random-start.rst`).
 - A full 2,048-pass search of 16,384 delays, with detections at delays above 8,192 and in the last pass and a pass
   count written above the limit, takes 2,097,901 cycles (`make full-search`, `runs/full-search.rst`).
-- `acq_part` and `acq_top` from RTL to GDS with SIGNOFF PASS in both modes at every corner, DRC (the top's main
-  deck) and LVS clean without waivers.
+- `acq_part` and `acq_top` from RTL to GDS with SIGNOFF PASS in both modes at every corner, DRC and LVS clean
+  without waivers. The release run checked the top with the kit's main design-rule deck; the extra decks then ran
+  to completion on the same GDS and found no marker (`runs/top-drc-extra.rst`), and `make signoff` runs them at the
+  top from now on.
 - Skew over every `clk_core` register and SRAM clock pin of the hierarchy: 0.369 ns at the slow corner and
   0.135 ns at the fast one, since the SRAM clocks now arrive inside their registers' window
   (`runs/top-28-skew-and-trunks.rst`).
@@ -42,9 +44,6 @@ failing test.
   bounds: 1.26 um of Metal2 where a trunk passes under a supply via stack, 2.52 um of Metal4 that the router
   tapered beside a partition's clock buffer in the pass-through corridor, and 0.82 um of tapered Metal5 beside a
   leaf buffer (`signoff/pending`, `scripts/own_clock_trunks.py`). The partition passes.
-- The top's sign-off runs the kit's main design-rule deck alone (`decks.extra_rules = false`), since the extra
-  decks run for hours on this die; they run once on the release GDS in a run of their own
-  (`runs/top-drc-extra.rst`).
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
 - The equivalence check holds `scan_en` and `test_mode` at 0, so shift paths and the test-mode reset bypass are not
@@ -65,7 +64,7 @@ failing test.
 | Starting utilization | 52% | 52.4% (56.8% final) | 84.8% final, macros included | floorplan check, sign-off |
 | Outline | 1,267,300 and 7,274,200 um2 | 1,235.04 x 1,026.06 um | 3,429.6 x 2,121.0 um | sign-off goals |
 | Channels between partitions | 30 um | | 29.4 um | `own_floorplan_figures` |
-| DRC and LVS | clean, no waiver | clean | clean (main deck) | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | clean | clean (main deck; extra decks clean in a run of their own) | sign-off drc, lvs |
 | Cells | 13,000 and 15,000 planned (limits 26,000 and 30,000) | 12,121 synthesized | 19,584 synthesized, own logic | sign-off size |
 | Whole design | about 67,000 cells, 15 SRAMs | | 64,705 logic cells, 15 SRAMs | sign-off levels |
 | 128-delay search | about 16,400; goal 17,400 | | 17,133 cycles | bench workload |
