@@ -14,8 +14,9 @@ top-29, `runs/release-1.0.rst`) gives **SIGNOFF PASS at both levels**: `acq_part
 0.6 ns), floorplan figures, scan shift, the four-state reset simulation and the full search pass; the clock-trunk
 check fails at the top on 4.6 um of trunk wire (below), so **the design is not signed off in full**: the
 specification's clock-trunk rule is the one open item. `make handoff RUN=top-29` then built every view of the
-manifest. The figures below come from that run unless a row names another. Later commits add documents and run
-records only. The RTL is frozen at commit 1ee7805: a later RTL change needs a reason from a report, a review or a
+manifest. The figures below come from that run unless a row names another. Later commits change no layout: they
+add documents and run records, the kit's extra design rules to the top's sign-off, and a finer test of a dirty
+checkout in the hand-off manifest. The RTL is frozen at commit 1ee7805: a later RTL change needs a reason from a report, a review or a
 failing test.
 
 ### Closed
