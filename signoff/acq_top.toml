@@ -2,6 +2,7 @@
 
 include = "signoff/acq_top.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/flow/acq_top/synth/acq_top.v"
@@ -9,13 +10,13 @@ def = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.def"
 gds = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.gds"
 
 # Design rules
-# The kit's extra rules run flat, one deck a process. On the upright-SRAM layout of top-24 the first four decks
-# still ran after 85 minutes at 4 processes, against 35 minutes in all for the stacked layout of top-16, and a whole
-# sign-off of the top takes about 35 minutes without them. make signoff therefore runs the main deck alone at the
-# top, as sign-off's release runs do above 10,000 cells; the extra rules run once on the final GDS in a run of
-# their own (runs/top-drc-extra.rst). The partition runs both.
+# The kit's extra rules run flat, one deck a process. On the release GDS (top-29) they took 43 minutes at four
+# processes, the longest deck 29 minutes, and passed with no marker (runs/top-drc-extra.rst); the main deck alone
+# took 24 minutes within the whole run. The 86 minutes without an end on top-24's layout were measured on a machine
+# loaded with layout runs. A release checks every rule of the kit, so the top runs the extra decks too, with twice
+# the tools' time-outs (patience, above).
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Modes
 [[mode]]
