@@ -102,11 +102,18 @@ mode and sign-off's effective SDC of each mode and corner; and the derate and li
 pin order. Its view check passed every item, among them all 294 top pins in the LEF at their DEF shapes,
 obstructions on Metal1 to TopMetal2, and clock-to-output falling from slow to typical to fast on every output.
 
+Extra rules in a whole run
+--------------------------
+
+The release run's top sign-off ran the kit's main design-rule deck alone. After the extra decks had passed on the
+same GDS in a check of their own (``runs/top-drc-extra.rst``), the whole sign-off of the top was run once more on
+the release checkout's build with ``decks.extra_rules = true`` and ``patience = 2``, the setting of the later
+commits: SIGNOFF PASS with 32 checks in 54 minutes, the design-rule check 3,246 s of it.
+
 What this run did not check
 ---------------------------
 
-- The top's design-rule check ran the kit's main deck alone; the extra rules run once on this GDS in a run of their
-  own (``runs/top-drc-extra.rst``).
+- The top's design-rule check ran the kit's main deck alone; the extra rules ran on this GDS afterwards (above).
 - Sign-off's equivalence and RTL checks hold ``scan_en`` and ``test_mode`` at 0, and 308 of the top's 13,103
   compare points rest on 20,000 random cycles, not a proof.
 - Sign-off's routing check holds the trunks to the LEF's spacing, not to their rule's double spacing, and the

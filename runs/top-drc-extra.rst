@@ -53,10 +53,17 @@ running after 86 minutes and was stopped; that figure measured the loaded machin
 Decision
 --------
 
-At 43 minutes on four processes, with the longest deck at 29 minutes, the extra rules add about 20 minutes to a
-whole sign-off of the top, whose main deck took 24 minutes within the release run. A release should check every
-rule of the kit, so ``signoff/acq_top.toml`` now sets ``decks.extra_rules = true`` and ``patience = 2``. A whole
-sign-off of the release layout with that setting was run to confirm it (``runs/release-1.0.rst``, section Extra
-rules in a whole run).
+At 43 minutes on four processes, with the longest deck at 29 minutes, the extra rules cost less than the hour
+that the top-24 attempt suggested. A release should check every rule of the kit, so ``signoff/acq_top.toml`` now
+sets ``decks.extra_rules = true`` and ``patience = 2``. A whole sign-off of the release layout with that setting,
+at eight processes and with every other check running beside it, passed:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3246 s
+    SIGNOFF PASS acq_top: 32 passed; not applicable: frozen, faults
+
+It took 54 minutes, against 25 for the release run's top sign-off with the main deck alone, so ``make signoff``
+now takes about an hour and a half.
 
 Not checked: the kit's density rules, which need fill.

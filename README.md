@@ -108,6 +108,7 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and OpenROAD-flow-script
 
 To rebuild release 1.0, check out commit 0c2daf2 into a new folder, make `build/` a link to an empty folder
 under `/var/cache`, and run `make signoff` and then `make handoff RUN=top-29`. `make signoff` took 63 minutes on
-8 threads. `make signoff` fails while any sign-off run or own check fails; at release 1.0 both sign-off runs pass
+8 threads at that commit; with the extra design rules that the later commits add to the top's sign-off, it takes
+about 90 minutes. `make signoff` fails while any sign-off run or own check fails; at release 1.0 both sign-off runs pass
 and only the clock-trunk check fails, as listed above. `build/` is never committed, and `.ci/run` makes its own.
 Stages are redone when the content of their inputs changes.
