@@ -127,6 +127,11 @@ for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
   }
 }
 
+# Put the last clock trunk wire off the rule back on it
+# Every repair round reroutes nets in detail, so this comes after the last of them.
+source $::env(PROJECT_FLOW_DIR)/trunk_eco.tcl
+trunk_eco
+
 # Report the result
 puts "eco: after"
 report_worst_slack -max
