@@ -153,6 +153,41 @@ def judge(checks, level, segments, layers, rules, net_rules, out_dir):
         checks.log(f"{level}: clock nets that also reach logic other than clock pins: {others[:5]}")
 
 
+def judge_spacing(checks, level, layout, segments, out_dir):
+    """The rule's spacing: every trunk segment at the rule's width keeps the rule's spacing to all else.
+
+    own_trunk_spacing.py measures, in the layout, the gap from each such segment to the nearest shape of another net
+    or cell on its layer. Within PIN_ACCESS_UM of the net's own pins the router may come nearer, as it may narrow the
+    wire there; such segments are listed and allowed, as the stubs are.
+    """
+    trunks = sorted({row["net"] for row in segments if row["role"] == "trunk"})
+    nets_file = out_dir / f"{level}_trunk_nets.txt"
+    nets_file.write_text("\n".join(trunks) + "\n")
+    table = out_dir / f"{level}_spacing.tsv"
+    environment = {
+        "OWN_LEFS": " ".join(str(path) for path in layout["lefs"]), "OWN_DEF": str(layout["def"]),
+        "OWN_TRUNK_LAYERS": " ".join(TRUNK_LAYERS), "OWN_TRUNK_NETS": str(nets_file),
+        "OWN_PIN_ACCESS_UM": str(PIN_ACCESS_UM), "OWN_SPACING": str(table),
+    }
+    run(["openroad", "-python", "-exit", ROOT / "scripts" / "own_trunk_spacing.py"],
+        out_dir / f"{level}_spacing.log", environment)
+    lines = need(table, "trunk spacing table").read_text().splitlines()
+    measured = [line for line in lines if line.startswith("# measured ")]
+    if not measured:
+        raise Missing(f"{table} has no count of measured segments")
+    count = int(measured[0].split()[2])
+    header = lines[0].split("\t")
+    rows = [dict(zip(header, line.split("\t"))) for line in lines[1:] if not line.startswith("#")]
+    at_pins = [row for row in rows if row["near_pin"] == "1"]
+    astray = [row for row in rows if row["near_pin"] != "1"]
+    checks.log(f"{level}: {count} trunk segments at the rule's width measured; {len(at_pins)} within "
+               f"{PIN_ACCESS_UM} um of their pins come nearer than the rule's spacing ({level}_spacing.tsv)")
+    worst = sorted(astray, key=lambda row: float(row["gap_um"]))
+    checks.check(f"{level} trunk spacing", count > 0 and not astray,
+                 f"{len(astray)} of {count} trunk segments nearer than the rule's spacing to another net or cell; "
+                 f"nearest {[(row['net'], row['layer'], row['neighbour'], row['gap_um']) for row in worst[:4]]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stage", choices=("place", "final"), default="final",
@@ -181,6 +216,7 @@ def main():
             layers, rules, net_rules = read_rules(out_dir / f"{level}_rules.tsv")
             write_tables(level, segments, out_dir)
             judge(checks, level, segments, layers, rules, net_rules, out_dir)
+            judge_spacing(checks, level, layout, segments, out_dir)
 
     main_guard(checks, body)
 
