@@ -21,8 +21,10 @@ Once the layouts exist, the target takes about 2 minutes, and under a minute whe
      - the stock flow's GDS step (``6_final.gds``)
    * - ``acq_top.lef``, ``acq_part.lef``
      - abstract with the pins as placed, the supply pins on the top straps (TopMetal2 at the top, TopMetal1 at the
-       partition), and an obstruction over the whole outline on every layer that the block uses
-     - ``flow/abstract.py``
+       partition), and an obstruction over the whole outline on every layer that the block uses; at the top,
+       TopMetal2 is obstructed over the box of the block's own TopMetal2 shapes alone, so that the margin stays
+       free for the chip's continuations of the supply straps
+     - ``flow/abstract.py``, narrowed by ``flow/handoff.py``
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing views at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C
      - ``flow/abstract.py``
@@ -109,7 +111,8 @@ Checking the views
      - Held to
    * - LEF
      - the DEF's outline and every pin's layer and shape, and an obstruction on every layer that the DEF wires, on
-       Metal1 where standard cells are placed, and at the top on every layer of the partition's LEF
+       Metal1 where standard cells are placed, and at the top on every layer of the partition's LEF; every centre
+       point of the DEF's wires and special wires lies under an obstruction of its layer
    * - Liberty
      - its corner's name, voltage and temperature, setup and hold arcs on every input that the netlist reads,
        a clock-to-output arc on every output, and clock-to-output slow > typical > fast on every output
@@ -121,6 +124,7 @@ Checking the views
      - the folder's files and their checksums, and a run and commit on every row
 
 On the layouts rebuilt from the inputs of run top-24, all 27 items pass. ``tests/test_check_views.py`` damages
-copies of the views (a LEF without its TopMetal2 obstruction, a fast view with the slow clock-to-output, a typical
+copies of the views (a LEF without its TopMetal2 obstruction, a LEF whose TopMetal2 obstruction stops short of
+the block's straps, a fast view with the slow clock-to-output, a typical
 view without hold arcs, a file changed after the manifest) and expects the check to fail on each. It needs
 ``build/handoff`` and runs outside CI (``python3 -m pytest tests/test_check_views.py``, about a minute).

@@ -6,6 +6,7 @@ import csv
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -49,6 +50,47 @@ def write_views(level, build):
         out_dir / "handoff.log")
 
 
+def layer_extent(def_path, layer):
+    """Box, in um, of every shape that a DEF draws on one layer: special wires, signal wires and pin shapes.
+
+    Special wires count by their width across their centre line; signal wires and vias on the layer by their centre
+    points grown by the layer's 2.0 um default width all round, more than their half width and end extension.
+    """
+    text = Path(def_path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for width, x0, y0, x1, y1 in re.findall(
+            rf"(?:ROUTED|NEW) {layer} (\d+) \+ SHAPE \S+ \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text):
+        x1, y1 = (x0 if x1 == "*" else x1), (y0 if y1 == "*" else y1)
+        half = int(width) / 2
+        if y0 == y1:
+            boxes.append((min(int(x0), int(x1)), int(y0) - half, max(int(x0), int(x1)), int(y0) + half))
+        else:
+            boxes.append((int(x0) - half, min(int(y0), int(y1)), int(x0) + half, max(int(y0), int(y1))))
+    grow = 2.0 * units
+    for x0, y0, rest in re.findall(rf"(?:ROUTED|NEW) {layer} (?:TAPER )?\( (\d+) (\d+) \)([^\n]*)", text):
+        points = [(int(x0), int(y0))]
+        second = re.match(r" \( (\S+) (\S+) \)", rest)
+        if second:
+            points.append((int(x0) if second.group(1) == "*" else int(second.group(1)),
+                           int(y0) if second.group(2) == "*" else int(second.group(2))))
+        boxes += [(x - grow, y - grow, x + grow, y + grow) for x, y in points]
+    if not boxes:
+        sys.exit(f"handoff: {def_path} draws nothing on {layer}")
+    return tuple(round(value / units, 3) for value in (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                                                         max(box[2] for box in boxes), max(box[3] for box in boxes)))
+
+
+def open_margin(lef_text, macro, layer, box):
+    """Obstruct one layer of a macro's LEF over a box in place of the whole outline."""
+    pattern = rf"(MACRO {macro}\b.*?\n  OBS\n(?:.*?\n)*?    LAYER {layer} ;\n     RECT )[^\n]*( ;\n)"
+    rewritten, count = re.subn(pattern, lambda found: f"{found.group(1)}{' '.join(f'{v:g}' for v in box)}{found.group(2)}",
+                               lef_text, count=1, flags=re.S)
+    if count != 1:
+        sys.exit(f"handoff: no {layer} obstruction of {macro} to narrow")
+    return rewritten
+
+
 def git(*arguments):
     result = subprocess.run(["git", "-C", str(ROOT), *arguments], capture_output=True, text=True)
     if result.returncode != 0:
@@ -74,11 +116,13 @@ def collect(build, out_dir, run_name, pin_order):
     rows = []
 
     # Copy one file and note where it came from
-    def take(source, name, level, view, corner="", note=""):
+    def take(source, name, level, view, corner="", note="", rewrite=None):
         source = Path(source)
         if not source.is_file():
             sys.exit(f"handoff: {source} is missing")
         shutil.copyfile(source, out_dir / name)
+        if rewrite:
+            (out_dir / name).write_text(rewrite((out_dir / name).read_text()))
         shown = os.path.relpath(source, ROOT) if str(source).startswith(f"{ROOT}/") else str(source)
         rows.append({"file": name, "level": level, "view": view, "corner": corner, "run": run_name,
                      "describe": describe, "commit": commit, "source": shown, "note": note,
@@ -111,8 +155,19 @@ def collect(build, out_dir, run_name, pin_order):
         abstract = build / level / "abstract"
         parts = "standard cells and SRAMs" + (", and acq_part" if level == "acq_top" else "")
         take(results / "6_final.gds", f"{level}.gds", level, "GDS", note=f"merged with {parts}")
-        take(abstract / f"{level}.lef", f"{level}.lef", level, "LEF abstract",
-             note="every layer that the block uses is obstructed over the whole outline")
+        # The top's supply pins are TopMetal2 straps that the chip's grid continues across the margin, which holds no
+        # TopMetal2 of the block: that layer is obstructed over the box of the block's own TopMetal2 shapes alone.
+        if level == "acq_top":
+            extent = layer_extent(results / "6_final.def", "TopMetal2")
+            log(f"{level}: TopMetal2 obstructed over {extent} um")
+            take(abstract / f"{level}.lef", f"{level}.lef", level, "LEF abstract",
+                 note=f"every layer that the block uses is obstructed over the whole outline, but TopMetal2 over the "
+                      f"box of the block's own TopMetal2 ({' '.join(f'{v:g}' for v in extent)} um), so that the "
+                      f"margin stays free for the supply straps' continuations",
+                 rewrite=lambda text: open_margin(text, level, "TopMetal2", extent))
+        else:
+            take(abstract / f"{level}.lef", f"{level}.lef", level, "LEF abstract",
+                 note="every layer that the block uses is obstructed over the whole outline")
         for corner in CORNERS:
             take(abstract / f"{level}_{corner}.lib", f"{level}_{corner}.lib", level, "Liberty", corner,
                  "written in a session with this corner alone, from the functional SDC with scan ports timed and "

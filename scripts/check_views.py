@@ -45,12 +45,22 @@ def read_def(path):
         pins[name.group(1).replace("\\", "")] = shapes
     wired = set(re.findall(r"(?:ROUTED|NEW) (\S+)", section("NETS") + section("SPECIALNETS")))
     masters = set(re.findall(r"^\s+- \S+ (\S+)", section("COMPONENTS"), re.M))
-    return die, pins, wired, masters
+    # Centre points of every wire, by layer, in um from the die's corner
+    points = {}
+    wires = section("NETS") + section("SPECIALNETS")
+    for layer, rest in re.findall(r"(?:ROUTED|NEW) (\S+)((?: (?:TAPER|\d+ \+ SHAPE \S+))? \( [^\n]*)", wires):
+        last = None
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", rest):
+            x = last[0] if x == "*" else float(x)
+            y = last[1] if y == "*" else float(y)
+            last = (x, y)
+            points.setdefault(layer, []).append((x / units - die[0], y / units - die[1]))
+    return die, pins, wired, masters, points
 
 
 def read_lef(path, macro):
-    """Size, pin shapes and obstruction layers of one macro."""
-    size, pins, obstructions = None, {}, set()
+    """Size, pin shapes, obstruction layers and obstruction boxes by layer of one macro."""
+    size, pins, obstructions, boxes = None, {}, set(), {}
     inside, pin, layer, in_obs = False, None, None, False
     for line in Path(path).read_text().splitlines():
         words = line.replace(";", " ").split()
@@ -73,12 +83,14 @@ def read_lef(path, macro):
                 obstructions.add(layer)
         elif words[0] == "RECT" and pin:
             pins[pin].add((layer, tuple(round(float(value), 3) for value in words[1:5])))
+        elif words[0] == "RECT" and in_obs:
+            boxes.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
         elif words[0] == "END" and len(words) > 1 and words[1] in (pin, macro):
             pin = None if words[1] == pin else pin
             inside = inside and words[1] != macro
         elif words[0] == "END" and len(words) == 1 and in_obs:
             in_obs = False
-    return size, pins, obstructions
+    return size, pins, obstructions, boxes
 
 
 def read_liberty(path):
@@ -118,10 +130,10 @@ def late_clock_to_output(pin):
 
 
 def check_level(folder, level, def_path):
-    die, def_pins, wired, masters = read_def(def_path)
+    die, def_pins, wired, masters, points = read_def(def_path)
 
     # Outline view
-    size, lef_pins, obstructions = read_lef(folder / f"{level}.lef", level)
+    size, lef_pins, obstructions, obstruction_boxes = read_lef(folder / f"{level}.lef", level)
     check(f"{level} LEF size", size == (round(die[2] - die[0], 3), round(die[3] - die[1], 3)),
           f"{size} against the DEF's {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
     misplaced = [name for name, shapes in def_pins.items() if not shapes <= lef_pins.get(name, set())]
@@ -136,6 +148,19 @@ def check_level(folder, level, def_path):
     check(f"{level} LEF obstructions", used <= obstructions,
           f"on {' '.join(sorted(obstructions))}; used {' '.join(sorted(used))}"
           + (f"; missing {' '.join(sorted(used - obstructions))}" if used - obstructions else ""))
+    # Every wire of the layout lies under its layer's obstruction
+    outside = {}
+    for layer, centres in points.items():
+        layer_boxes = obstruction_boxes.get(layer, [])
+        stray = [point for point in centres if not any(box[0] - 1e-3 <= point[0] <= box[2] + 1e-3
+                                                       and box[1] - 1e-3 <= point[1] <= box[3] + 1e-3
+                                                       for box in layer_boxes)]
+        if stray:
+            outside[layer] = stray
+    check(f"{level} LEF obstructions cover the wires", points and not outside,
+          f"{sum(len(centres) for centres in points.values())} wire points on {len(points)} layers"
+          + "".join(f"; {len(stray)} on {layer} outside its obstruction, first at {stray[0]}"
+                    for layer, stray in sorted(outside.items())))
 
     # Timing views
     # An input that no instance of the netlist reads has no arcs to check.

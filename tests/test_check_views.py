@@ -44,6 +44,18 @@ def test_lef_without_top_layer(tmp_path):
     assert re.search(r"FAIL acq_top LEF obstructions: .*missing TopMetal2", result.stdout)
 
 
+def test_lef_obstruction_short_of_the_wires(tmp_path):
+    lef = (HANDOFF / "acq_top.lef").read_text()
+    narrowed = re.sub(r"(    LAYER TopMetal2 ;\n     RECT )[^\n]*(?= ;\n  END\nEND acq_top)", r"\g<1>20.16 42.5 3000 2074.5",
+                      lef)
+    assert narrowed != lef
+    copy_with(tmp_path, "acq_top.lef", narrowed)
+    result = run_check(tmp_path)
+    assert result.returncode == 1
+    assert re.search(r"FAIL acq_top LEF obstructions cover the wires: .* on TopMetal2 outside its obstruction",
+                     result.stdout)
+
+
 def test_fast_view_with_slow_clock_to_output(tmp_path):
     slow = (HANDOFF / "acq_top_slow.lib").read_text()
     fast = slow.replace("library (acq_top_slow)", "library (acq_top_fast)")
