@@ -111,6 +111,13 @@ or Metal5 no longer than a via's landing pad (0.29 um) lies within the via and t
 adds no narrow wire. ``LEVEL_stubs.tsv`` lists every stub and joint by net, pin, layer, width and length, and any
 other segment off the rule fails the check.
 
+The spacing is measured too, since the rule's spacing is twice the LEF's and neither the router's check nor
+sign-off's routing check holds a wire to it. ``scripts/own_trunk_spacing.py`` reads each routed DEF in OpenROAD's
+Python, gathers every shape on Metal4 and Metal5 (signal and supply wires, vias, cell and block pins, and
+obstructions), and gives for every trunk segment at the rule's width the gap to the nearest shape of another net
+or cell. A segment nearer than the rule's 0.42 um fails the check, unless it lies within 2.0 um of its own net's
+pins, where it is listed in ``LEVEL_spacing.tsv`` like a stub.
+
 Floorplan figures
 -----------------
 
@@ -323,6 +330,10 @@ Each script was run once on an input with a fault put in by hand, and failed.
    * - Clock trunks
      - the trunk rule taken off the partition's net ``_00194_``
      - fail: 1 of 73 trunk nets without the rule
+   * - Clock trunks, spacing
+     - a copy of the top's DEF (top-30) with a lifted Metal4 trunk piece moved 0.28 um towards a supply via stack,
+       and a wrong-way Metal5 jog widened in place beside another
+     - fail: 3 of 2,931 segments nearer than 0.42 um, at 0.295 um from ``VSS`` and 0.290 um from ``VDD``
    * - Clock trunks, stubs and joints
      - the final layouts of top-24, routed before the trunks were held by net in the partition
      - fail at both levels: 1,128.5 um of TopMetal1 and 117.5 um of Metal2 and Metal3 in the partition, 12.7 um
@@ -350,7 +361,9 @@ Limits of these checks
 - Skew is judged on late arrivals; the spread of early arrivals is printed beside it.
 - The trunk check finds trees by cell names (buffers, inverters, clock gates) and registers by their clock pin
   names, since the layout holds no timing views. The bounds of a stub (2.0 um from its pin, 3.0 um long) and of
-  a joint (0.29 um) are the plan's, not the specification's.
+  a joint (0.29 um) are the plan's, not the specification's. Its spacing measure takes shapes as rectangles and the
+  gap between corners as a straight line; it measures only segments drawn at the rule's width, since the narrow
+  stubs and joints keep the LEF's spacing by the router's own check.
 - The flow's drop analysis counts the top's own cells only, not the partitions' current, with the flow's default
   activity, so its figures are estimates. The sign-off report's ``ir`` figures, which the script takes when the
   report judged the same DEF, were read from finished runs from top-24 on.

@@ -176,7 +176,8 @@ technology LEF's cut resistances (20 ohms a via, where the platform's RC script 
 wire's slew at half of what sign-off reads), repairs slew, capacitance and hold on them, puts a buffer again behind any input whose buffer a
 setup repair took out, routes the touched nets again, and repairs the antennas at the SRAM pins. It then repeats repair, routing and antenna repair, up to three
 rounds and while a round still mends something, as long as a data pin's slew exceeds 85% of the limit or hold is
-missed, since sign-off reads up to 12% more slew than this extraction. Fill is ``sg13g2_fill_1`` to
+missed, since sign-off reads up to 12% more slew than this extraction. Its last step, ``trunk_eco.tcl``, puts
+trunk wire that the router left off the trunk rule back on it (see Clock trunks below). Fill is ``sg13g2_fill_1`` to
 ``sg13g2_fill_8`` alone, since decap cells break rule M1.b. The floorplan aligns the snapshot SRAMs with the top's
 TopMetal1 straps, so that none straddles an SRAM's side, where a rail via stack and an SRAM via on the same strap
 break the cut rules.
@@ -213,8 +214,9 @@ router ends with no violation. The run record ``runs/top-19-upright-srams.rst`` 
 Clock trunks
 ~~~~~~~~~~~~
 
-``scripts/own_clock_trunks.py`` measures every clock net's wire by layer and width on the final DEFs, and lists
-every stub at a pin (see Clock tree in the plan for its bounds).
+``scripts/own_clock_trunks.py`` measures every clock net's wire by layer and width on the final DEFs, lists
+every stub at a pin (see Clock tree in the plan for its bounds), and measures the spacing that every trunk segment
+at the rule's width keeps to other nets and cells.
 
 .. list-table::
    :header-rows: 1
@@ -222,29 +224,50 @@ every stub at a pin (see Clock tree in the plan for its bounds).
    * - Trunk wire
      - ``acq_part``, top-24
      - ``acq_top``, top-24
-     - ``acq_part``, release (part-16)
-     - ``acq_top``, release (top-29)
+     - ``acq_top``, release 1.0 (top-29)
+     - ``acq_part``, release 1.1 (part-17)
+     - ``acq_top``, release 1.1 (top-32)
    * - Off Metal4 and Metal5, beyond the stubs
      - 1,246 um (1,128.5 um on TopMetal1)
      - 0
-     - 0
      - 1.26 um (Metal2)
+     - 0
+     - 0
    * - On Metal4 or Metal5 narrower than the rule, beyond the stubs and joints
      - 0
      - 12.7 um
-     - 0
      - 3.3 um
+     - 0
+     - 0
    * - Stubs at pins
      - 389, 278.5 um
      - 819, 370.5 um
+     - 826, 373.2 um
      - 254, 143.9 um
      - 826, 373.2 um
+   * - Segments at the rule's width nearer than its spacing to anything
+     - not measured
+     - not measured
+     - not measured
+     - 0 of 874
+     - 0 of 2,929
 
 The partition's trunks all stay on Metal4 and Metal5 at double width once they are held by net and the trunk
-starts at the buffer beside the clock pin. At the top three pieces remain: 1.26 um of Metal2 where a trunk passes
-under the supply via stack at (1,993.76, 1,062.18) um, 2.52 um of Metal4 that the router tapered 7.3 um from a
-partition's clock buffer in the pass-through corridor, and 0.82 um of Metal5 tapered 2.6 um from a leaf buffer's
-pin. They stay open in ``signoff/pending``. The record ``runs/top-28-skew-and-trunks.rst`` has the steps.
+starts at the buffer beside the clock pin. At the top, holding the trunks by net and routing them first left three
+pieces off the rule in release 1.0, all beside the supply via stacks that join the Metal1 rails to the TopMetal1
+straps: 1.26 um of Metal2 where a trunk dropped under a stack, and two tapers of 2.52 um and 0.82 um. Routed again
+alone, the nets took the same shapes.
+
+``trunk_eco.tcl`` mends such pieces on the routed database, as the last step of the ECO at both levels. It widens
+a tapered piece that lies more than 2.0 um from every pin of its net, lifts a lower-layer piece whose two ends climb
+by vias to the rule's wire on Metal4, and moves a wrong-way jog aside by whole tracks when its wide piece would come
+too near something. The router's rule check holds wires to the LEF's spacing only, so each edit is first drawn with
+a probe, a patch 0.21 um wider all round than each new piece, and is kept only if the probe touches no other net,
+pin or obstruction and the wire without it adds no violation and no open; otherwise the net keeps its routed wire.
+In top-30 it widened 2.52 um and 0.81 um, lifted 1.26 um onto Metal4 and moved one jog by 0.48 um, and the
+partition had nothing to mend. It cannot widen a piece that data wires crowd: with the pass-through repeaters held
+by ``dont_touch`` (trial top-31), the router tapered 5.04 um of trunk between two data nets, and the step left it.
+The record ``runs/top-30-trunk-eco.rst`` has the steps and ``runs/top-28-skew-and-trunks.rst`` the earlier ones.
 
 Partition views
 ---------------
