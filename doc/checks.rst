@@ -151,8 +151,8 @@ Run full-search measured 2,097,901 cycles for each of the two searches, 1,773 cy
 Results of the last sign-off
 ----------------------------
 
-``make signoff`` ran every script after the sign-off command, from a clean checkout of commit 0c2daf2 (release 1.0,
-runs part-16 and top-29), on the final layouts and with the sign-off command's parasitics:
+``make signoff`` ran every script after the sign-off command, from a clean checkout of commit 67e46e5 (release 1.1,
+runs part-17 and top-32), on the final layouts and with the sign-off command's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +169,10 @@ runs part-16 and top-29), on the final layouts and with the sign-off command's p
        most 2.41 ns through the hierarchy and 1.53 ns in a partition; skew 0.369 ns at the slow corner and
        0.135 ns at the fast one
    * - Clock trunks
-     - 7 of 8: the partition passes with 254 stubs (143.9 um); at the top 3 segments (4.6 um) lie off the rule
-       beyond 826 stubs (373.2 um) and 4 joints; every trunk net of both levels carries the rule
+     - pass, 10 items: no trunk segment off the rule beyond 254 stubs (143.9 um) in the partition and 826 stubs
+       (373.2 um) and 3 joints at the top; every trunk net of both levels carries the rule; 874 and 2,929 segments
+       at the rule's width, none nearer than 0.42 um to another net or cell. Release 1.0 (top-29) failed on 4.6 um
+       of the top's trunk wire in 3 segments
    * - Floorplan figures
      - pass, 11 items: utilization 56.8% and 84.8%, channels 29.4 um, drop 0.019% + 0.059% (VDD) and 0.032% +
        0.032% (VSS)

@@ -52,7 +52,7 @@ row, and says so where that test or run does not exist yet.
        earliest register; hold delay cells on every SRAM input, and an ECO on extracted wires.
      - ``scripts/own_flat_timing.py`` (skew over all ``clk_core`` registers and SRAM clock pins); sign-off
        hold at both corners. Top-24 gave 0.619 ns of flat skew, with the SRAMs 0.15 to 0.23 ns ahead of their
-       registers. With the SRAM clocks delayed into their registers' window, the release run (top-29) gives a flat
+       registers. With the SRAM clocks delayed into their registers' window, the release runs (top-29 and top-32) give a flat
        skew of 0.369 ns at the slow corner and 0.135 ns at the fast one, and sign-off hold of +0.086 ns at the top
        and +0.050 ns in the partition (pass)
    * - 7
@@ -74,7 +74,7 @@ row, and says so where that test or run does not exist yet.
      - medium
      - Pass length is the larger of 64 x N and 1,024; the floorplan holds N = 8 and 16.
      - open: the RTL implements N = 16 only, which is nearest the planned sizes; N = 8 is neither built nor
-       synthesized, and every run up to the release (top-29) is of N = 16
+       synthesized, and every run up to release 1.1 (top-32) is of N = 16
    * - 10
      - With the report FIFO nearly full, a three-word detection writes one word and drops two, and the done word is
        lost.

@@ -7,10 +7,14 @@ straps across the whole block. This page tells you how to place the block, feed 
 and shift its scan chains. The behaviour at the ports is specified in Epsomite-ACQ interface and behaviour, and the
 reasons behind the floorplan are in Epsomite-ACQ implementation plan.
 
-The layout and the figures on this page come from the release run, runs part-16 and top-29, a ``make signoff`` from
-a clean checkout of commit 0c2daf2 in which both levels gave SIGNOFF PASS and the project's own checks all passed
-except the top's clock-trunk check (see Open items). Each table names the run or the check that gave its figures.
-Figures marked as measured here were taken on the same layout with OpenSTA, as described in Measurements at the end.
+The layout is that of release 1.1, runs part-17 and top-32, a ``make signoff`` from a clean checkout of commit
+67e46e5 in which both levels gave SIGNOFF PASS and all of the project's own checks passed. Most figures on this page
+were taken on release 1.0, runs part-16 and top-29 (commit 0c2daf2). The two releases have the same partition
+layout and the same top layout but for the wires of three clock trunk nets, 4.6 um in all, which release 1.1 puts
+on the trunk rule (run record Clock trunks by ECO on the routed top); their sign-off figures are the same to the
+last digit shown here, and the top's setup slack differs by 0.1 ps. Each table names the run or the check that gave
+its figures. Figures marked as measured here were taken on the layout of top-29 with OpenSTA, as described in
+Measurements at the end, and were not taken again on top-32.
 
 Outline
 -------
@@ -528,7 +532,8 @@ Blockages and keep-outs
 The block uses every routing layer from Metal1 to TopMetal2 over its whole outline, including signal wires on
 TopMetal2 over the spine and supply straps on TopMetal2 across the core. Treat the outline as blocked on every layer
 from Metal1 to TopMetal2, and route nothing of your own over it. Inside the outline you connect only to the signal
-pins at the edge and to the ends of the supply straps.
+pins at the edge and to the ends of the supply straps. The LEF leaves TopMetal2 free in the margin, where the block
+has no TopMetal2, so that your continuations of the straps cross no obstruction.
 
 The margin between the core and the outline holds no cells. The block's wires enter it only near its pins, beside the
 west and east pins, on the north edge between x = 2,101.0 and 2,161.9 um, and on the south edge between
@@ -539,17 +544,10 @@ which the top was built with, obstructs Metal1 to TopMetal1 over the partition i
 Open items
 ----------
 
-These items stand open at commit 0c2daf2.
+These items stand open at commit 67e46e5.
 
-- The clock trunks of the top are not all on Metal4 and Metal5 at double width and spacing. Beyond the stubs at the
-  pins, 3 segments of 4.6 um in all are off the rule: 1.26 um of Metal2 where a trunk passes under a supply via
-  stack, 2.52 um of narrow Metal4 7.3 um from a partition's clock buffer and 0.82 um of narrow Metal5 2.6 um from a
-  leaf buffer (clock trunk check, top-29). The item stands in the sign-off pending list. The partition passes the
-  check.
-- The release run's design-rule check of the top ran the kit's main deck alone (590 rules in top-29), while the
-  partition's ran the extra rules too (862 rules in part-16). The extra rules then ran on the same GDS of top-29 in
-  a run of their own and found no marker (run record The kit's extra design rules on the release top). Sign-off did
-  not check metal density at either level, so your chip's density check and fill must cover the block.
+- Sign-off did not check metal density at either level, so your chip's density check and fill must cover the
+  block. Both levels' design-rule checks ran the kit's main and extra decks (862 rules).
 - The equivalence check holds ``scan_en`` and ``test_mode`` at 0, so the shift paths and the test-mode reset bypass
   are not proved. The scan shift check simulates every chain instead. The full search of 2,048 passes
   (``make full-search``, 2,097,901 ``clk_core`` cycles) runs on the RTL alone and outside sign-off (run record
@@ -557,11 +555,12 @@ These items stand open at commit 0c2daf2.
 - ``FFT_POINTS`` is built at 16 points only.
 - ``make handoff`` writes the LEF of ``acq_top``, its Liberty at the slow, typical and fast corners, the netlists,
   the SPEF and sign-off's effective SDC of each mode and corner (Hand-off views), and its check of the views passed
-  on the layouts of top-29. The SPEF has one RC corner, which serves all three timing corners, because the kit has a
+  on the layouts of top-32 (``make handoff RUN=top-32``). The SPEF has one RC corner, which serves all three timing corners, because the kit has a
   single extraction rule set (Hand-off views, section Parasitics).
-- The LEF obstructs TopMetal2 over the whole outline, the margin included, while its supply pins end at the core,
-  20.16 um inside the west and east edges. Your strap continuations across the margin (see Supply) overlap that
-  obstruction, so your router and your design-rule check must take them as connections to the pins.
+- The LEF obstructs every layer from Metal1 to TopMetal1 over the whole outline, the margin included, and
+  TopMetal2 over the box of the block's own TopMetal2 shapes, from (20.16, 42.5) to (3,409.44, 2,074.5) um, so the
+  margin is free on TopMetal2 for your strap continuations (see Supply). Release 1.0's LEF obstructed TopMetal2 over
+  the whole outline too.
 - The constraints in ``constraints/`` read the sign-off command's helper for the mean clock arrival from its
   installation, so they load only where that command is installed. Elsewhere use sign-off's effective SDC of each
   mode and corner, which ``make handoff`` writes and which need no helper (Hand-off views, section Constraints).

@@ -284,13 +284,12 @@ Sign-off
 --------
 
 ``make signoff`` builds both levels and runs ``signoff run`` on the partition and then on the top, one whole run
-at a time, and then the project's own checks (``scripts/own_*.py``). Release 1.0 is its run from a clean checkout
-of commit 0c2daf2 (runs part-16 and top-29, 63 minutes, ``runs/release-1.0.rst``): SIGNOFF PASS with 29 checks for
-the partition and 31 for the top, the die-area goal included. The release run checked the top with the kit's main deck
-alone; the extra decks then ran on the same GDS in 43 minutes and found no marker (``runs/top-drc-extra.rst``), and
-``signoff/acq_top.toml`` now runs them in every sign-off of the top. Of the own checks, flat timing (40), the floorplan figures (11), the full search
-(4), the four-state reset simulation (6) and scan shift (126) passed, and the clock-trunk check failed on 4.6 um of
-the top's trunk wire, as ``signoff/pending`` lists.
+at a time, and then the project's own checks (``scripts/own_*.py``). Release 1.1 is its run from a clean checkout
+of commit 67e46e5 (runs part-17 and top-32, 88 minutes, ``runs/release-1.1.rst``): SIGNOFF PASS with 29 checks for
+the partition and 31 for the top, the die-area goal and the kit's extra design rules included, and every own check
+passed: flat timing (40), clock trunks (10), the floorplan figures (11), the full search (4), the four-state reset
+simulation (6) and scan shift (126). Release 1.0 (commit 0c2daf2, runs part-16 and top-29, ``runs/release-1.0.rst``)
+had the same layouts but for three trunk nets of the top, and failed the clock-trunk check on 4.6 um of them.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +311,7 @@ the top's trunk wire, as ``signoff/pending`` lists.
      - 0.059% (limit 1.0%)
    * - DRC, LVS
      - clean
-     - clean (main deck)
+     - clean (main and extra decks)
    * - Search cycles (bench)
      - 17,133
      - 17,133

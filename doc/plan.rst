@@ -103,8 +103,11 @@ and the first micrometres of Metal4 or Metal5, which the router tapers to the de
 runs from the pin to the nearest track where the double width and spacing fit, which can lie two double-width
 pitches (2 x 0.82 um) off the pin in each direction. A stub must therefore lie within 2.0 um of its pin's shapes
 and be at most 3.0 um long. The clock-trunk report lists every stub by net, pin, layer and length, and any other
-trunk wire off Metal4 and Metal5, or narrower than 0.4 um, fails it. The clock ports of the top and the partition's clock pin are drawn on Metal5 at 0.4 um, so that
-each trunk leaves its pin on its own layer and width.
+trunk wire off Metal4 and Metal5, or narrower than 0.4 um, fails it; it also fails any trunk wire at 0.4 um beyond
+the stubs that stands nearer than 0.42 um to another net or cell. The clock ports of the top and the partition's
+clock pin are drawn on Metal5 at 0.4 um, so that each trunk leaves its pin on its own layer and width. Where the
+router still leaves trunk wire off the rule beside a supply via stack, an ECO step on the routed database widens it,
+lifts it or moves its jog by whole tracks, where the rule's spacing allows.
 
 Floorplan
 ---------

@@ -46,3 +46,5 @@ part-16,acq_part,RTL,make signoff from a clean checkout,0.431,0.000,0.050,,0,238
 top-29,acq_top,RTL,make signoff from a clean checkout,0.525,0.000,0.086,,0,468629,release 1.0 (commit 0c2daf2) in 63 minutes: DEF identical to top-28; SIGNOFF PASS (31 checks; main design-rule deck alone); own checks: flat timing 40 of 40 (skew 0.369 ns); trunks 3 segments (4.6 um) off the rule; floorplan figures; full search (2;097;901 cycles); reset and scan shift pass; make handoff built 35 files
 top-30,acq_top,RTL,GDS,0.600,0.000,0.112,,0,468629,on part-16; ECO step trunk_eco.tcl at the end of eco.tcl: 2.52 um and 0.81 um of tapered trunk widened; 1.26 um of Metal2 dive lifted onto Metal4; one Metal5 jog moved by 0.48 um; slack and hold are the flow's own figures on extracted wires; trunks: 0 segments off the rule and 0 of 2;929 nearer than the rule's spacing; DEF differs from top-29 in those three nets alone
 top-31,acq_top,RTL,GDS,0.661,0.000,0.108,,0,471114,trial on top-30: dont_touch on the 188 pass-through repeaters; the trunk ECO could not widen a 5.04 um taper between two data nets and one data pin stayed over 85% of the slew limit; taken back
+part-17,acq_part,RTL,make signoff from a clean checkout,0.431,0.000,0.050,,0,238751,release 1.1 (commit 67e46e5): the ECO's trunk step finds nothing to mend; DEF identical to part-16; SIGNOFF PASS (29 checks); trunks: 0 of 874 segments nearer than the rule's spacing
+top-32,acq_top,RTL,make signoff from a clean checkout,0.525,0.000,0.086,,0,468629,release 1.1 (commit 67e46e5) in 88 minutes: DEF identical to top-30; SIGNOFF PASS (31 checks; extra design rules included; drc 3;140 s); own checks all pass: flat timing 40 of 40 (skew 0.369 ns); trunks 10 of 10 (0 segments off the rule; 0 of 2;929 nearer than the rule's spacing); floorplan figures; full search (2;097;901 cycles); reset and scan shift; make handoff RUN=top-32 built 35 files at commit 7db6728

@@ -23,7 +23,7 @@ acq_top,hold_slack_ns,0.085534
 acq_top,max_delays_ns,32
 acq_top,period_ns,8.333
 acq_top,power_mw,41.335
-acq_top,setup_slack_ns,0.524838
+acq_top,setup_slack_ns,0.524915
 acq_top,synth_cells,19584
 acq_top,timed_endpoints,19567
 acq_top,wire_length_um,2.98331e+06

@@ -100,7 +100,7 @@ or a joint of at most 0.29 um at a via, as ``acq_top_stubs.tsv`` lists.
 Trial: repeaters kept from repair (top-31)
 ------------------------------------------
 
-The setup and design repairs after the tree had taken 13 of the 188 pass-through repeaters out and downsized 42.
+The setup and design repairs after the tree had taken 13 of the 188 pass-through repeaters out and downsized 47.
 top-31 set ``dont_touch`` on the repeaters once placed. On the flow's own extracted wires its setup slack was
 +0.661 ns and its hold slack +0.108 ns, against +0.600 and +0.112 ns in top-30, but the changed routes gave a trunk a 5.04 um taper
 between two data nets of ``u_front.u_report``, which the ECO cannot widen without moving those nets, and one data

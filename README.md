@@ -8,16 +8,20 @@ four instances of the hardened partition `acq_part`, 15 SRAMs in all.
 
 ![Routed top level](doc/images/acq_top_layout.png)
 
-**Release 1.0 is commit 0c2daf2.** `make signoff` run from a clean checkout of that commit (runs part-16 and
-top-29, `runs/release-1.0.rst`) gives **SIGNOFF PASS at both levels**: `acq_part` with 29 checks and `acq_top` with
-31, the die-area goal included. Of the project's own checks, flat timing across the hierarchy (skew 0.369 ns against
-0.6 ns), floorplan figures, scan shift, the four-state reset simulation and the full search pass; the clock-trunk
-check fails at the top on 4.6 um of trunk wire (below), so **the design is not signed off in full**: the
-specification's clock-trunk rule is the one open item. `make handoff RUN=top-29` then built every view of the
-manifest. The figures below come from that run unless a row names another. Later commits change no layout: they
-add documents and run records, the kit's extra design rules to the top's sign-off, and a finer test of a dirty
-checkout in the hand-off manifest. The RTL is frozen at commit 1ee7805: a later RTL change needs a reason from a report, a review or a
-failing test.
+**Release 1.1 is commit 67e46e5** (tag `release-1.1`). `make signoff` run from a clean checkout of that commit
+(runs part-17 and top-32, `runs/release-1.1.rst`, 88 minutes on 8 threads) gives **SIGNOFF PASS at both levels**:
+`acq_part` with 29 checks and `acq_top` with 31, the die-area goal and the kit's extra design rules included. All
+six of the project's own checks pass on those layouts: flat timing across the hierarchy (skew 0.369 ns against
+0.6 ns), clock trunks (every trunk on Metal4 and Metal5 at double width beyond the pin access stubs, and at double
+spacing), floorplan figures, scan shift, the four-state reset simulation and the full search. `signoff/pending` is
+empty. `make handoff RUN=top-32` then built every view of the manifest, at commit 7db6728, whose changes after the
+release touch only the hand-off LEF and its check. The figures below come from runs part-17 and top-32 unless a row
+names another. Later commits change no layout: they add documents and run records. The RTL is frozen at commit
+1ee7805: a later RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.0 (commit 0c2daf2, runs part-16 and top-29) had the same layouts but for three clock trunk nets of the
+top, where 4.6 um of trunk wire lay off the rule; an ECO step on the routed database now mends them
+(`runs/top-30-trunk-eco.rst`).
 
 ### Closed
 - Specification, plan, review table and integration notes (`doc/`), bit-accurate reference model (`model/`) with
@@ -28,27 +32,31 @@ failing test.
   synthesized and final netlists of both levels pass too (`runs/reset-random-start.rst`).
 - A full 2,048-pass search of 16,384 delays, with detections at delays above 8,192 and in the last pass and a pass
   count written above the limit, takes 2,097,901 cycles (`make full-search`, `runs/full-search.rst`).
-- `acq_part` and `acq_top` from RTL to GDS with SIGNOFF PASS in both modes at every corner, DRC and LVS clean
-  without waivers. The release run checked the top with the kit's main design-rule deck; the extra decks then ran
-  to completion on the same GDS and found no marker (`runs/top-drc-extra.rst`), and `make signoff` runs them at the
-  top from now on.
+- `acq_part` and `acq_top` from RTL to GDS with SIGNOFF PASS in both modes at every corner, DRC (main and extra
+  decks) and LVS clean without waivers.
 - Skew over every `clk_core` register and SRAM clock pin of the hierarchy: 0.369 ns at the slow corner and
-  0.135 ns at the fast one, since the SRAM clocks now arrive inside their registers' window
+  0.135 ns at the fast one, since the SRAM clocks arrive inside their registers' window
   (`runs/top-28-skew-and-trunks.rst`).
+- Clock trunks at both levels on Metal4 and Metal5 at double width and double spacing, beyond 254 and 826 pin
+  access stubs within the plan's bounds (`scripts/own_clock_trunks.py`, `runs/top-30-trunk-eco.rst`).
 - Hand-off views of both levels (`make handoff`, `doc/handoff.rst`) and the integration notes
   (`doc/integration.rst`), with the pass-through pin order generated from the final DEF (`doc/pin_order.rst`).
 - CI: model, benches, mutants and coverage of both levels, the flow of both levels through placement with its
   checks, equivalence of the placed partition with its RTL, early sign-off of both levels, and the floorplan check.
 
 ### Open
-- Clock trunks at the top: 3 segments, 4.6 um in all, lie off the rule beyond the pin access stubs that the plan
-  bounds: 1.26 um of Metal2 where a trunk passes under a supply via stack, 2.52 um of Metal4 that the router
-  tapered beside a partition's clock buffer in the pass-through corridor, and 0.82 um of tapered Metal5 beside a
-  leaf buffer (`signoff/pending`, `scripts/own_clock_trunks.py`). The partition passes.
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
 - The equivalence check holds `scan_en` and `test_mode` at 0, so shift paths and the test-mode reset bypass are not
-  proved; the full search runs on the RTL only.
+  proved; 308 of the top's 13,103 compare points of sign-off's RTL check rest on random simulation; the full search
+  runs on the RTL only.
+- The timing repairs after the clock tree may remove or shrink pass-through repeaters (13 removed and 47 downsized
+  of 188); holding them with `dont_touch` (trial top-31) led the router to taper 5 um of a trunk that the ECO
+  could not mend, so it was not taken. The worst data transition is 0.658 ns against 0.9 ns.
+- The trunk ECO mends tapers and dives that have room beside them; where data wires crowd a trunk it leaves the
+  wire as routed, and the trunk check then fails. It has mended every piece of this layout only.
+- The SPEF has one RC corner, as the kit has one extraction rule set. Partition hold slack is +0.050 ns at the fast
+  corner.
 
 ## Targets and results
 
@@ -65,14 +73,14 @@ failing test.
 | Starting utilization | 52% | 52.4% (56.8% final) | 84.8% final, macros included | floorplan check, sign-off |
 | Outline | 1,267,300 and 7,274,200 um2 | 1,235.04 x 1,026.06 um | 3,429.6 x 2,121.0 um | sign-off goals |
 | Channels between partitions | 30 um | | 29.4 um | `own_floorplan_figures` |
-| DRC and LVS | clean, no waiver | clean | clean (main deck; extra decks clean in a run of their own) | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | clean | clean, extra decks included | sign-off drc, lvs |
 | Cells | 13,000 and 15,000 planned (limits 26,000 and 30,000) | 12,121 synthesized | 19,584 synthesized, own logic | sign-off size |
 | Whole design | about 67,000 cells, 15 SRAMs | | 64,705 logic cells, 15 SRAMs | sign-off levels |
 | 128-delay search | about 16,400; goal 17,400 | | 17,133 cycles | bench workload |
 | 16,384-delay search | about 2.1 million cycles | | 2,097,901 cycles | `make full-search` |
 | Power, workload at the typical corner | | 7.10 mW | 41.3 mW | sign-off power |
 | Scan chains | 4 a level, at most 1,200 flops | 4 of 442 to 445 | 4 of 981, and 16 partition chains | `own_scan_shift` |
-| Clock trunks | Metal4 and Metal5, double width and spacing | met (254 pin access stubs) | 4.6 um off the rule | `own_clock_trunks` |
+| Clock trunks | Metal4 and Metal5, double width and spacing | met (254 pin access stubs; 874 segments keep the spacing) | met (826 pin access stubs; 2,929 segments keep the spacing) | `own_clock_trunks` |
 
 ## Documents
 
@@ -106,9 +114,9 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and OpenROAD-flow-script
     make full-search       # the full 2,048-pass search in the simulator (about 3 minutes)
     bash scripts/ci.sh     # the test command that CI runs
 
-To rebuild release 1.0, check out commit 0c2daf2 into a new folder, make `build/` a link to an empty folder
-under `/var/cache`, and run `make signoff` and then `make handoff RUN=top-29`. `make signoff` took 63 minutes on
-8 threads at that commit; with the extra design rules that the later commits add to the top's sign-off, it takes
-about 90 minutes. `make signoff` fails while any sign-off run or own check fails; at release 1.0 both sign-off runs pass
-and only the clock-trunk check fails, as listed above. `build/` is never committed, and `.ci/run` makes its own.
+To rebuild release 1.1, check out commit 67e46e5 into a new folder, make `build/` a link to an empty folder
+under `/var/cache`, and run `make signoff` and then `make handoff RUN=top-32` (the hand-off as released was built
+at commit 7db6728, whose LEF leaves the margin free on TopMetal2). `make signoff` took 88 minutes on 8 threads,
+52 of them the top's sign-off with the extra design rules. `make signoff` fails while any sign-off run or own check
+fails; at release 1.1 all pass. `build/` is never committed, and `.ci/run` makes its own.
 Stages are redone when the content of their inputs changes.
