@@ -123,8 +123,9 @@ Checking the views
    * - manifest
      - the folder's files and their checksums, and a run and commit on every row
 
-On the layouts of release 1.1 (runs part-17 and top-32, ``make handoff RUN=top-32``), all 29 items pass. ``tests/test_check_views.py`` damages
-copies of the views (a LEF without its TopMetal2 obstruction, a LEF whose TopMetal2 obstruction stops short of
-the block's straps, a fast view with the slow clock-to-output, a typical
-view without hold arcs, a file changed after the manifest) and expects the check to fail on each. It needs
+On the layouts of release 1.1 (runs part-17 and top-32, ``make handoff RUN=top-32``), all 29 items pass.
+``tests/test_check_views.py`` damages copies of the views (a LEF without its TopMetal2 obstruction, a LEF whose
+TopMetal2 obstruction stops short of the block's straps, a fast view with the slow clock-to-output, a typical view
+without hold arcs, a file changed after the manifest) and expects the check to fail on each; its 6 tests passed on
+the views of top-32. It needs
 ``build/handoff`` and runs outside CI (``python3 -m pytest tests/test_check_views.py``, about a minute).
