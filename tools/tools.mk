@@ -16,6 +16,9 @@ export PNR_TOOL := laypnr
 # Per-net routing layers, which the router holds to in global and detailed routing
 export TRUNK_LAYERS_TCL := $(PROJECT_ROOT)/tools/trunk_layers.tcl
 
+# Rule check of the routed design, which the ECO's trunk step counts on
+export ROUTE_CHECK_TCL := $(PROJECT_ROOT)/tools/route_check.tcl
+
 # Pictures and DEF for other tools come from OpenROAD itself, which cannot read the place-and-route databases.
 VIEW_EXE ?= /usr/local/bin/openroad
 
