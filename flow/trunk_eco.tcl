@@ -446,23 +446,11 @@ proc trunk_eco_probes {pieces dbu} {
   return $probes
 }
 
-# Count the design's rule violations and opens
+# Count the design's rule violations and opens, by the router's own check (ROUTE_CHECK_TCL)
+source $::env(ROUTE_CHECK_TCL)
 proc trunk_eco_violations {} {
-  set report [file join $::env(REPORTS_DIR) trunk_eco_drc.rpt]
-  set log [file join $::env(REPORTS_DIR) trunk_eco_check.log]
-  tee -quiet -file $log [list detailed_route -check_only -output_drc $report -verbose 1]
-  set count ""
-  set channel [open $log]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {Number of violations = ([0-9]+)} $line -> found]} {
-      set count $found
-    }
-  }
-  close $channel
-  if {$count eq ""} {
-    error "trunk eco: no violation count in $log"
-  }
-  return [expr {$count + [check_wiring]}]
+  return [route_check_violations [file join $::env(REPORTS_DIR) trunk_eco_drc.rpt] \
+    [file join $::env(REPORTS_DIR) trunk_eco_check.log]]
 }
 
 # Segments of rule width that an edit has drawn anew: paths of the edited wire that the routed one does not hold
