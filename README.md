@@ -17,8 +17,9 @@ spacing), floorplan figures, scan shift, the four-state reset simulation and the
 empty. `make handoff RUN=top-32` then built every view of the manifest, at commit 7db6728, whose changes after the
 release are the hand-off LEF's TopMetal2 obstruction, its check and documents. The figures below come from runs
 part-17 and top-32 unless a row names another. Later commits change no layout: they add documents and run records,
-and move the router's rule check of the ECO's trunk step into `tools/` (both levels rebuilt after that give the
-release's DEFs). The RTL is frozen at commit 1ee7805: a later RTL change needs a reason from a report, a review or a failing test.
+and move the router's rule check of the ECO's trunk step into `tools/` (both levels rebuilt after that, runs
+part-18 and top-33, give the release's DEFs). The RTL is frozen at commit 1ee7805: a later RTL change needs a
+reason from a report, a review or a failing test.
 
 Release 1.0 (commit 0c2daf2, runs part-16 and top-29) had the same layouts but for three clock trunk nets of the
 top, where 4.6 um of trunk wire lay off the rule; an ECO step on the routed database now mends them
