@@ -48,5 +48,5 @@ top-30,acq_top,RTL,GDS,0.600,0.000,0.112,,0,468629,on part-16; ECO step trunk_ec
 top-31,acq_top,RTL,GDS,0.661,0.000,0.108,,0,471114,trial on top-30: dont_touch on the 188 pass-through repeaters; the trunk ECO could not widen a 5.04 um taper between two data nets and one data pin stayed over 85% of the slew limit; taken back
 part-17,acq_part,RTL,make signoff from a clean checkout,0.431,0.000,0.050,,0,238751,release 1.1 (commit 67e46e5): the ECO's trunk step finds nothing to mend; DEF identical to part-16; SIGNOFF PASS (29 checks); trunks: 0 of 874 segments nearer than the rule's spacing
 top-32,acq_top,RTL,make signoff from a clean checkout,0.525,0.000,0.086,,0,468629,release 1.1 (commit 67e46e5) in 88 minutes: DEF identical to top-30; SIGNOFF PASS (31 checks; extra design rules included; drc 3;140 s); own checks all pass: flat timing 40 of 40 (skew 0.369 ns); trunks 10 of 10 (0 segments off the rule; 0 of 2;929 nearer than the rule's spacing); floorplan figures; full search (2;097;901 cycles); reset and scan shift; make handoff RUN=top-32 built 35 files at commit 7db6728
-part-18,acq_part,RTL,GDS,0.431,0.000,0.050,,0,238751,rebuild from the fill stage at commit 85455c9 (the trunk step's rule check moved into tools/): DEF identical to part-17; flow figures not taken again
+part-18,acq_part,RTL,GDS,0.431,0.000,0.050,,0,238751,rebuild from the fill stage at commit 85455c9 (the trunk step's rule check moved into tools/): DEF identical to part-17; slack is part-17's sign-off figure
 top-33,acq_top,RTL,GDS,0.525,0.000,0.086,,0,468629,rebuild from the fill stage at commit 85455c9 (the trunk step's rule check moved into tools/): DEF identical to top-32; GDS differs in time stamps alone; slack is top-32's sign-off figure
