@@ -2,6 +2,7 @@
 """RTL files of a level."""
 
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -10,7 +11,8 @@ DESCRIPTIONS = {"acq_part": Path("designs") / "acq_part.json", "acq_top": Path("
 
 def main():
     level = sys.argv[1]
-    description = DESCRIPTIONS[level]
+    # Take another description where LEVEL_DESCRIPTION names one, as the ECO does for its patched copy
+    description = Path(os.environ.get("LEVEL_DESCRIPTION", DESCRIPTIONS[level]))
     if not description.exists():
         sys.exit(f"sources: no {description}")
     files = json.loads(description.read_text())["files"]
