@@ -183,9 +183,10 @@ Configuration registers
      - Magnitude threshold of the requantizer, in units of the decimator's full-precision output.
    * - 0x08
      - ``COMMAND``
-     - 1
+     - 2
      - 0
-     - Writing a value with bit 0 set requests a search. Nothing is stored.
+     - Writing a value with bit 0 set requests a search, and one with bit 1 set (STOP) stops the search that is
+       waiting or running. Nothing is stored.
 
 Bits of a written value above a register's width are ignored. A register holds the bits as written; the clamps of
 ``SEARCH_PASSES`` and the seeds apply to the search's copy. A write takes effect in the cycle after word 3 is
@@ -270,6 +271,49 @@ the one that completes word W. Every ring word completed before that point is wr
 the order of the stream words, not on their timing. Sample words before that point that do not complete a ring word
 are discarded with the partly assembled word at the next capture restart and are not counted as dropped. Capture freezes at that point even when the report FIFO has no free entry or
 the 8 cycles after reset have not passed; the first pass then waits for them.
+
+Stopping a search
+~~~~~~~~~~~~~~~~~
+
+A write to ``COMMAND`` with bit 1 set (STOP) ends a search early. The search control registers the stop one cycle
+after the write takes effect and judges it against the state of the search in that cycle. Number the cycles of pass k
+from 0, the first cycle of the pass, to 1,023. The ``pass_start`` pulse of pass k, with its ``pass_first`` and
+``pass_last`` flags, is decided in cycle 271 of the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search state when the stop is registered
+     - Outcome
+   * - Idle (no search waiting or running)
+     - Ignored.
+   * - Waiting (request accepted, no pass started)
+     - The search ends without a pass. It ends in the first cycle in which the report FIFO has a free entry, and its
+       done word is written in the next cycle.
+   * - Running, write taking effect in cycle 269 of pass k or earlier
+     - Pass k is the last pass. Its pulse carries ``pass_last``.
+   * - Running, write taking effect in cycle 270 of pass k (k < P-1) or later
+     - Pass k+1 is the last pass.
+   * - Running, after the pulse of the last pass
+     - Ignored. The search ends as usual.
+
+A stop in the cycle in which a waiting search starts finds it running, so pass 0 becomes the last pass. Between the
+start and the first cycle of pass 0, the stop also makes pass 0 the last.
+
+A stopped search ends exactly as a search of the shortened pass count with the search's own settings would. Every
+pass that ran is screened, merged and reported, lane 7 of the last pass has no upper delay neighbour, the last
+detection is despread, and then the done word is written and the ring is released. ``pass_last`` never changes between
+a pass's pulse and its last cycle. The done word of a search that a stop shortened, or ended while it waited, has the
+type 0xE and the same fields as the type 0xF. A stop that shortens nothing, such as one before the pulse of the last
+pass, leaves the search unchanged and its done word is 0xF.
+
+A write with bits 0 and 1 both set while the block is idle is a search request, and its stop is ignored, because the
+block is idle when the stop is registered. A host that writes all ones to start a search therefore still gets a full
+search. The same write to a running search stops it, and its request is ignored. A second stop, or a request, during a
+stopped search is ignored. A stop changes no register: ``SEARCH_PASSES`` and the other settings apply to the next
+search as written. While the report FIFO is full, a stopped waiting search keeps the ring as it is, and the capture
+state stays as it was, until an entry frees. The end of a stopped waiting search restarts capture exactly as the end
+of any search does.
 
 Let y[n] be the n-th sample of the window (n = 0 at delay 0), as a complex value with I and Q from {-3, -1, 1, 3}.
 
@@ -485,7 +529,8 @@ Each detection gives five report words, and each search ends with one done word.
    * - detection 4
      - 31:28 = 0x5, 27:24 zero, 23:0 ID bits 23:0
    * - done
-     - 31:28 = 0xF, 27:20 detections dropped, 19:8 sample words dropped, 7:0 cut packets
+     - 31:28 = 0xF, or 0xE for a stopped search, 27:20 detections dropped, 19:8 sample words dropped, 7:0 cut
+       packets
 
 The report FIFO holds 16 words. A detection is admitted only whole, and only if at least six entries are free, so
 that one entry always stays free for the done word. A detection that finds less room is dropped and counted, and the
@@ -503,6 +548,11 @@ plus about 300 of fill (stream FIFO, start, block 0 of pass 0), about 1,100 for 
 merge, and about 450 for the last pass's despread when it holds a detection: about 16,700 to 17,200 cycles. The
 bench's workload run prints it as ``FIGURE search_cycles N``, and the goal ``bench_search_cycles`` is at most
 17,400.
+
+A search that a stop cut to k+1 passes takes the time of a search of k+1 passes with the same window, since it ran
+its first k+1 passes as that search would. The window still holds the W words of the full pass count, so the search
+starts no earlier than that search would. A waiting search that is stopped ends within a cycle of the stop's
+registration, or as soon as a report entry frees.
 
 Pass-through
 ------------
@@ -594,3 +644,11 @@ Requests that meet on one resource
    * - Search request during a search
      - ``COMMAND`` write
      - Ignored.
+   * - Search control
+     - ``COMMAND`` write with STOP, and the search's own progress
+     - Judged in the cycle that registers the stop, as in "Stopping a search": ignored while idle or after the last
+       pass's pulse, ends a waiting search once a report entry is free, and otherwise makes the pass whose pulse comes
+       next the last one.
+   * - Search control
+     - ``COMMAND`` write with both bits set
+     - Idle: a search request, and the stop is ignored. Waiting or running: a stop, and the request is ignored.
