@@ -26,15 +26,20 @@ def log(message):
     print(f"handoff: {message}", flush=True)
 
 
-def results_of(build, level):
-    return build / level / "orfs" / "results" / "ihp-sg13g2" / level / "base"
+def results_of(build, level, variant="base"):
+    return build / level / "orfs" / "results" / "ihp-sg13g2" / level / variant
 
 
-def write_views(level, build):
+def folder_of(build, level, variant="base"):
+    """The level's own folder of views: build/flow/LEVEL, or build/flow/LEVEL_VARIANT for a variant such as the ECO."""
+    return build / (level if variant == "base" else f"{level}_{variant}")
+
+
+def write_views(level, build, variant="base"):
     """Netlists and SPEF of a level's final database."""
-    results = results_of(build, level)
+    results = results_of(build, level, variant)
     values = read_vars(results.parents[3] / "objects" / "ihp-sg13g2" / level / "base" / "vars.sh")
-    out_dir = build / level / "handoff"
+    out_dir = folder_of(build, level, variant) / "handoff"
     out_dir.mkdir(parents=True, exist_ok=True)
     environment = dict(os.environ)
     environment.update({
@@ -98,8 +103,9 @@ def git(*arguments):
     return result.stdout.strip()
 
 
-def collect(build, out_dir, run_name, pin_order):
-    """Copy every view into one folder and write its manifest."""
+def collect(build, out_dir, run_name, pin_order, top_variant="base"):
+    """Copy every view into one folder and write its manifest; the top's come from its variant (base or eco)."""
+    variants = {"acq_part": "base", "acq_top": top_variant}
     if not run_name:
         sys.exit("handoff: name the run, as in make handoff RUN=top-25")
     # Name the checkout, dirty only for changes of its own
@@ -131,14 +137,14 @@ def collect(build, out_dir, run_name, pin_order):
     # Take the constraints that sign-off timed this very layout with
     # Its effective SDC of each mode and corner has the port budgets resolved to numbers, so it needs no helper of
     # the sign-off command.
-    def signoff_constraints(level, results):
-        report_path = ROOT / "build" / "signoff" / level / "report.json"
+    def signoff_constraints(level, results, variant):
+        report_path = ROOT / "build" / "signoff" / folder_of(Path(), level, variant) / "report.json"
         if not report_path.is_file():
             sys.exit(f"handoff: no sign-off report of {level} at {report_path}; run make signoff first")
         report = json.loads(report_path.read_text())
         def_path = results / "6_final.def"
         judged = {Path(name).name: digest for name, digest in report.get("inputs", {}).items()
-                  if name.endswith(f"{level}/base/6_final.def")}
+                  if name.endswith(f"{level}/{variant}/6_final.def")}
         digest = hashlib.sha256(def_path.read_bytes()).hexdigest()
         if judged.get("6_final.def") != digest:
             sys.exit(f"handoff: the sign-off report of {level} judged another layout than {def_path}")
@@ -149,10 +155,11 @@ def collect(build, out_dir, run_name, pin_order):
                      "written by sign-off's timing session: port budgets resolved to numbers, derates and limits included")
 
     for level in LEVELS:
-        results = results_of(build, level)
-        signoff_constraints(level, results)
-        views = build / level / "handoff"
-        abstract = build / level / "abstract"
+        variant = variants[level]
+        results = results_of(build, level, variant)
+        signoff_constraints(level, results, variant)
+        views = folder_of(build, level, variant) / "handoff"
+        abstract = folder_of(build, level, variant) / "abstract"
         parts = "standard cells and SRAMs" + (", and acq_part" if level == "acq_top" else "")
         take(results / "6_final.gds", f"{level}.gds", level, "GDS", note=f"merged with {parts}")
         # The top's supply pins are TopMetal2 straps that the chip's grid continues across the margin, which holds no
@@ -202,11 +209,13 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--run", default="")
     parser.add_argument("--pin-order")
+    parser.add_argument("--variant", default="base", choices=("base", "eco"),
+                        help="the flow variant of the level (views) or of the top (collect): base or eco")
     options = parser.parse_args()
     if options.action == "views":
-        write_views(options.level, Path(options.build))
+        write_views(options.level, Path(options.build), options.variant)
     else:
-        collect(Path(options.build), Path(options.out), options.run, Path(options.pin_order))
+        collect(Path(options.build), Path(options.out), options.run, Path(options.pin_order), options.variant)
 
 
 if __name__ == "__main__":
