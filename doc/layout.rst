@@ -258,16 +258,19 @@ pieces off the rule in release 1.0, all beside the supply via stacks that join t
 straps: 1.26 um of Metal2 where a trunk dropped under a stack, and two tapers of 2.52 um and 0.82 um. Routed again
 alone, the nets took the same shapes.
 
-``trunk_eco.tcl`` mends such pieces on the routed database, as the last step of the ECO at both levels. It widens
-a tapered piece that lies more than 2.0 um from every pin of its net, lifts a lower-layer piece whose two ends climb
+``trunk_eco.tcl`` mends such pieces on the routed database, as the last step of the ECO at both levels. It widens a
+tapered piece that lies more than 2.0 um from every pin of its net, lifts a lower-layer piece whose two ends climb
 by vias to the rule's wire on Metal4, and moves a wrong-way jog aside by whole tracks when its wide piece would come
-too near something. The router's rule check holds wires to the LEF's spacing only, so each edit is first drawn with
-a probe, a patch 0.21 um wider all round than each new piece, and is kept only if the probe touches no other net,
-pin or obstruction and the wire without it adds no violation and no open; otherwise the net keeps its routed wire.
-In top-30 it widened 2.52 um and 0.81 um, lifted 1.26 um onto Metal4 and moved one jog by 0.48 um, and the
-partition had nothing to mend. It cannot widen a piece that data wires crowd: with the pass-through repeaters held
-by ``dont_touch`` (trial top-31), the router tapered 5.04 um of trunk between two data nets, and the step left it.
-The record ``runs/top-30-trunk-eco.rst`` has the steps and ``runs/top-28-skew-and-trunks.rst`` the earlier ones.
+too near something; the ways into pins, the stubs that the plan allows, stay as they are. Rerouting those nets alone
+drew the same pieces again, and the router's own rule check finds nothing wrong with the wide wire in their place.
+Each net is edited alone, and the whole design's wiring is checked after each edit. The router's rule check holds
+wires to the LEF's spacing only, so each edit is first drawn with a probe, a patch 0.21 um wider all round than each
+new piece, and is kept only if the probe touches no other net, pin or obstruction and the wire without it adds no
+violation and no open; otherwise the net keeps its routed wire. In top-30 it widened 2.52 um and 0.81 um, lifted
+1.26 um onto Metal4 and moved one jog by 0.48 um, and the partition had nothing to mend. It cannot widen a piece
+that data wires crowd: with the pass-through repeaters held by ``dont_touch`` (trial top-31), the router tapered
+5.04 um of trunk between two data nets, and the step left it. The record ``runs/top-30-trunk-eco.rst`` has the steps
+and ``runs/top-28-skew-and-trunks.rst`` the earlier ones.
 
 Partition views
 ---------------

@@ -1,20 +1,5 @@
 # Clock trunk wire back on the rule, by ECO on the routed database
-#
-# The router keeps a trunk net on Metal4 and Metal5 at the double width of its rule, but here and there it draws a
-# piece at the default width (a taper) or drops under a supply via stack on Metal2 for a track's length, far from
-# any pin (run top-29: 4.6 um in three pieces). Rerouting those nets alone drew the same pieces again. The router's
-# own rule check finds nothing wrong with the wide wire in their place, so this step redraws them on the routed
-# database:
-#   - a tapered piece on Metal4 or Metal5 that lies over TRUNK_PIN_ACCESS_UM from every pin of its net and is longer
-#     than a via's landing pad gets the rule's width;
-#   - a piece on a layer under Metal4 whose both ends climb by vias to Metal4 wire of the rule, away from every pin,
-#     moves up onto Metal4 at the rule's width, and the vias and landing patches of the dive go.
-# Each net is edited alone and the whole design's wiring is checked after it; a net whose edit adds a violation or
-# an open gets its old wire back. The router's check holds a wire to the technology LEF's spacing, not to the
-# rule's double spacing, so each redrawn piece is checked once more with a probe: a patch that stands out
-# TRUNK_ECO_PROBE_UM all round it (the rule's spacing less the layer's least spacing). A piece whose probe adds a
-# violation does not keep the rule's spacing, and its net gets its old wire back. The ways into pins (the stubs that
-# the plan allows) are left as they are.
+# What it mends and how each edit is checked: Layout, section Clock trunks.
 
 set ::trunk_eco_rule clock_trunk
 set ::trunk_eco_layers {Metal4 Metal5}
