@@ -63,6 +63,14 @@ step "sign-off function of acq_part" signoff_run function signoff/acq_part.toml 
 step "sign-off function of acq_top" signoff_run function signoff/acq_top.toml "$OUT/function_top" \
     --only lock,design,bench,mutants,coverage
 
+# Check the search stop ECO's patched model, bench and mutants
+# make eco-sources applies eco/*.patch to a copy of the release's sources in build/eco/src.
+step "sources of the search stop ECO" make --no-print-directory eco-sources
+step "model tests of the ECO" sh -c "cd build/eco/src && $PYTHON -m pytest -q tests/test_model.py"
+step "model cases of the ECO" sh -c "cd build/eco/src && $PYTHON -m model tests/cases/*/"
+step "sign-off function of the ECO" signoff_run function signoff/acq_top_eco.toml "$OUT/function_eco" \
+    --only lock,design,bench,mutants,coverage
+
 # Place both levels
 # The top reads the views of the placed partition, and each place target runs the placement checks of each mode.
 step "layout of acq_part and acq_top through placement" make --no-print-directory THREADS="$THREADS" \
