@@ -6,7 +6,7 @@ import json
 from collections import defaultdict
 from pathlib import Path
 
-from own_common import BUILD, ROOT, Checks, Missing, layout_of, main_guard, need, run
+from own_common import BUILD, ROOT, Checks, Missing, layout_of, main_guard, need, run, signoff_config
 
 TRUNK_LAYERS = ("Metal4", "Metal5")
 PIN_ACCESS_UM = 2.0
@@ -15,12 +15,13 @@ VIA_PAD_UM = 0.29
 DESCRIPTIONS = {"acq_part": "designs/acq_part.json", "acq_top": "design.json"}
 
 
-def clock_ports(level):
-    """Clock ports that the level's design description lists."""
-    description = json.loads(need(ROOT / DESCRIPTIONS[level], "design description").read_text())
+def clock_ports(level, config_path=None):
+    """Clock ports that the design description of the level's sign-off configuration lists."""
+    name = signoff_config(level, config_path).get("design") or DESCRIPTIONS[level]
+    description = json.loads(need(ROOT / name, "design description").read_text())
     ports = [clock["port"] for clock in description.get("clocks", [])]
     if not ports:
-        raise Missing(f"{DESCRIPTIONS[level]} lists no clock")
+        raise Missing(f"{name} lists no clock")
     return ports
 
 
@@ -194,6 +195,7 @@ def main():
                         help="placed layouts (build/flow/LEVEL/3_place.def) or the final ones that signoff/ names")
     parser.add_argument("--part-def", help="partition DEF in place of the stage's")
     parser.add_argument("--top-def", help="top DEF in place of the stage's")
+    parser.add_argument("--top-config", help="the top's sign-off configuration (default signoff/acq_top.toml)")
     parser.add_argument("--out", default=str(BUILD / "trunks"), help="output folder")
     arguments = parser.parse_args()
     out_dir = Path(arguments.out)
@@ -202,12 +204,14 @@ def main():
 
     def body():
         overrides = {"acq_part": arguments.part_def, "acq_top": arguments.top_def}
+        configs = {"acq_part": None, "acq_top": arguments.top_config}
         for level in ("acq_part", "acq_top"):
-            layout = layout_of(level, arguments.stage, overrides[level])
+            layout = layout_of(level, arguments.stage, overrides[level], configs[level])
             checks.log(f"{level}: reading the clock wires of {layout['def']}")
             environment = {
                 "OWN_LEFS": " ".join(str(path) for path in layout["lefs"]), "OWN_DEF": str(layout["def"]),
-                "OWN_CLOCK_PORTS": " ".join(clock_ports(level)), "OWN_PIN_ACCESS_UM": str(PIN_ACCESS_UM),
+                "OWN_CLOCK_PORTS": " ".join(clock_ports(level, configs[level])),
+                "OWN_PIN_ACCESS_UM": str(PIN_ACCESS_UM),
                 "OWN_WIRES": str(out_dir / f"{level}_segments.tsv"), "OWN_RULES": str(out_dir / f"{level}_rules.tsv"),
             }
             run(["openroad", "-python", "-exit", ROOT / "scripts" / "own_clock_wires.py"],

@@ -86,10 +86,29 @@ def run(command, log_path, environment=None, timeout=3600):
     return output
 
 
-def signoff_config(level):
-    """The level's sign-off configuration as read by tomllib."""
-    with open(need(ROOT / "signoff" / f"{level}.toml", "sign-off configuration"), "rb") as handle:
-        return tomllib.load(handle)
+def merge_config(into, added, path):
+    """Add one configuration file's tables to another's: tables merge, lists add up, values must agree."""
+    for key, value in added.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge_config(into[key], value, path)
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = into[key] + value
+        elif into[key] != value:
+            raise Missing(f"{path} sets {key} to {value!r}, which another included file sets to {into[key]!r}")
+
+
+def signoff_config(level, path=None):
+    """The level's sign-off configuration with the files that it includes, as the sign-off command reads it."""
+    path = Path(path) if path else ROOT / "signoff" / f"{level}.toml"
+    with open(need(path if path.is_absolute() else ROOT / path, "sign-off configuration"), "rb") as handle:
+        config = tomllib.load(handle)
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        with open(need(ROOT / name, f"file included by {path}"), "rb") as handle:
+            merge_config(config, tomllib.load(handle), name)
+    return config
 
 
 def digest(path):
@@ -101,9 +120,17 @@ def digest(path):
     return hasher.hexdigest()
 
 
+def report_path(level, config_path=None):
+    """Where the sign-off command writes its report for a configuration: build/signoff/NAME/report.json."""
+    if not config_path:
+        return ROOT / "build" / "signoff" / level / "report.json"
+    name = signoff_config(level, config_path).get("name") or Path(config_path).stem
+    return ROOT / "build" / "signoff" / name / "report.json"
+
+
 def signoff_report(level, def_path, path=None):
     """The sign-off command's finished report on this very layout, with its path; None and a reason otherwise."""
-    path = Path(path) if path else ROOT / "build" / "signoff" / level / "report.json"
+    path = Path(path) if path else report_path(level)
     if not path.exists():
         return None, f"no sign-off report at {path}"
     report = json.loads(path.read_text())
@@ -127,9 +154,9 @@ def is_routed(def_path):
     return False
 
 
-def layout_of(level, stage, def_override=None):
+def layout_of(level, stage, def_override=None, config_path=None):
     """DEF, LEFs and Liberty files of one level at a stage (place or final)."""
-    config = signoff_config(level)
+    config = signoff_config(level, config_path)
     if def_override:
         def_path = need(def_override, f"{level} DEF")
     elif stage == "place":
@@ -137,7 +164,7 @@ def layout_of(level, stage, def_override=None):
     else:
         files = config.get("files", {})
         if "def" not in files:
-            raise Missing(f"signoff/{level}.toml names no def under [files]")
+            raise Missing(f"{config_path or f'signoff/{level}.toml'} names no def under [files]")
         def_path = need(ROOT / files["def"], f"{level} final DEF")
     if stage == "final" and not is_routed(def_path):
         raise Missing(f"{def_path} holds no routed wires, so it is not a final layout")

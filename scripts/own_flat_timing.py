@@ -4,8 +4,8 @@
 import argparse
 from pathlib import Path
 
-from own_common import (BUILD, CORNERS, PARTITIONS, ROOT, Checks, Missing, export, layout_of, main_guard, need, run,
-                        signoff_config, signoff_report)
+from own_common import (BUILD, CORNERS, PARTITIONS, ROOT, Checks, Missing, export, layout_of, main_guard, need,
+                        report_path, run, signoff_config, signoff_report)
 
 INSERTION_TOP_NS = 5.1
 INSERTION_PARTITION_NS = 3.0
@@ -14,14 +14,14 @@ TIMED_CORNERS = ("slow", "fast")
 SRAM_CLOCK_PINS = 27
 
 
-def parasitics(level, stage, layout, out_dir, checks):
+def parasitics(level, stage, layout, out_dir, checks, report_file):
     """Netlist and parasitics of one level for each corner, with a note of where they came from."""
     if stage == "place":
         exported = export(layout, out_dir / "export", netlist=True, spef=True)
         return exported["netlist"], {corner: exported["spef"] for corner in TIMED_CORNERS}, \
             "estimated from the placement (no wires), the same for both corners"
     # Take the sign-off command's parasitics when its finished report judged this very layout
-    report, found = signoff_report(level, layout["def"])
+    report, found = signoff_report(level, layout["def"], report_file)
     if report:
         signoff_dir = found.parent
         spefs = {corner: signoff_dir / "parasitics" / f"{CORNERS[corner]['name']}.spef" for corner in TIMED_CORNERS}
@@ -43,7 +43,9 @@ def read_figures(path):
     for line in need(path, "figures of a timing session").read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "arrival":
-            arrivals[fields[1]] = (float(fields[2]), float(fields[3]))
+            if len(fields) != 5:
+                raise Missing(f"{path}: an arrival line without its arrivals and slew: {line}")
+            arrivals[fields[1]] = tuple(float(value) for value in fields[2:5])
         elif fields[0] == "entry":
             entries[fields[1]] = None if fields[2] == "none" else (fields[2], float(fields[3]), float(fields[4]))
         else:
@@ -79,6 +81,10 @@ def judge_clocks(checks, session, arrivals, entries):
         checks.check(f"{session} insertion in {instance}", inside <= INSERTION_PARTITION_NS,
                      f"{inside:.3f} ns from {entry[0]} ({entry[1]:.3f} ns) to {worst}, limit {INSERTION_PARTITION_NS} ns")
 
+    # Note the slowest clock pin; the sign-off command judges slew, so this is a figure only
+    slowest = max(arrivals, key=lambda name: arrivals[name][2])
+    checks.log(f"{session}: slowest clock pin {slowest}, {arrivals[slowest][2]:.3f} ns transition")
+
     # Skew over every clk_core register and memory clock pin of the hierarchy
     late = sorted(arrivals, key=lambda name: arrivals[name][0])
     skew = arrivals[late[-1]][0] - arrivals[late[0]][0]
@@ -95,6 +101,10 @@ def main():
                         help="placed layouts (build/flow/LEVEL/3_place.def) or the final ones that signoff/ names")
     parser.add_argument("--part-def", help="partition DEF in place of the stage's")
     parser.add_argument("--top-def", help="top DEF in place of the stage's")
+    parser.add_argument("--top-config", help="the top's sign-off configuration (default signoff/acq_top.toml)")
+    parser.add_argument("--part-report", help="the partition's sign-off report.json (default build/signoff/acq_part)")
+    parser.add_argument("--top-report", help="the top's sign-off report.json (default build/signoff/NAME, NAME that of "
+                        "the top's configuration)")
     parser.add_argument("--clocks", choices=("ideal", "propagated"),
                         help="clocks for slack (default: ideal for placed layouts, propagated for final ones)")
     parser.add_argument("--out", default=str(BUILD / "flat"), help="output folder")
@@ -105,20 +115,25 @@ def main():
     def body():
         # Netlists and parasitics of both levels
         overrides = {"acq_part": arguments.part_def, "acq_top": arguments.top_def}
-        layouts = {level: layout_of(level, arguments.stage, overrides[level]) for level in ("acq_part", "acq_top")}
+        configs = {"acq_part": None, "acq_top": arguments.top_config}
+        reports = {"acq_part": arguments.part_report or report_path("acq_part"),
+                   "acq_top": arguments.top_report or report_path("acq_top", arguments.top_config)}
+        layouts = {level: layout_of(level, arguments.stage, overrides[level], configs[level])
+                   for level in ("acq_part", "acq_top")}
         netlists = {}
         spefs = {}
         for level, layout in layouts.items():
             checks.log(f"{level}: {layout['def']}")
-            netlists[level], spefs[level], origin = parasitics(level, arguments.stage, layout, out_dir, checks)
+            netlists[level], spefs[level], origin = parasitics(level, arguments.stage, layout, out_dir, checks,
+                                                               reports[level])
             checks.log(f"{level}: netlist {netlists[level]}, parasitics {origin}")
 
         # Slack with ideal clocks before the tree, propagated after it
         clocks = arguments.clocks or ("ideal" if arguments.stage == "place" else "propagated")
         checks.log(f"slack with {clocks} clocks; insertion and skew with propagated clocks")
-        modes = signoff_config("acq_top").get("mode", [])
+        modes = signoff_config("acq_top", arguments.top_config).get("mode", [])
         if not modes:
-            raise Missing("signoff/acq_top.toml lists no [[mode]]")
+            raise Missing(f"{arguments.top_config or 'signoff/acq_top.toml'} lists no [[mode]]")
         rows = []
         for mode in modes:
             if len(mode["sdc"]) != 1:

@@ -73,7 +73,7 @@ puts $figures "hold_wns_ns\t[format %.4f [sta::time_sta_ui [sta::worst_slack_cmd
 puts $figures "hold_tns_ns\t[format %.4f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 puts $figures "endpoints\t[llength [sta::endpoints]]"
 
-# Record clock arrivals
+# Record clock arrivals and slews
 # Insertion and skew are taken from the arrivals at each register and memory clock pin of clk_core, with the
 # clock propagated through the tree as built, whatever the slack above used.
 set_propagated_clock [all_clocks]
@@ -92,7 +92,7 @@ foreach pin $sinks {
     continue
   }
   dict set seen $name 1
-  puts $figures "arrival\t$name\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]"
+  puts $figures "arrival\t$name\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]\t[get_property $pin slew_max]"
 }
 
 # Record where the clock enters each partition

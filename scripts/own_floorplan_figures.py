@@ -6,6 +6,7 @@ import re
 from pathlib import Path
 
 from own_common import BUILD, ROOT, Checks, Missing, digest, export, layout_of, main_guard, need, signoff_report
+from own_common import report_path as default_report
 
 CHANNEL_UM = 30.0
 LEVEL_DROP_PCT = 1.0
@@ -102,8 +103,13 @@ def drop_from_report(checks, level, report, path):
 def drop_from_flow(level, def_path):
     """Per-rail drop in percent from the flow's final report, or None when it did not analyse this layout."""
     base = ROOT / "build" / "flow" / level / "orfs"
-    log = base / "logs" / "ihp-sg13g2" / level / "base" / "6_report.log"
-    final = base / "results" / "ihp-sg13g2" / level / "base" / "6_final.def"
+    # A DEF among the flow's results names its variant (base, or eco for the search stop ECO); any other is
+    # compared with the release's
+    results = base / "results" / "ihp-sg13g2" / level
+    parent = Path(def_path).resolve().parent
+    variant = parent.name if parent.parent == results.resolve() else "base"
+    log = base / "logs" / "ihp-sg13g2" / level / variant / "6_report.log"
+    final = base / "results" / "ihp-sg13g2" / level / variant / "6_final.def"
     if not log.exists() or not final.exists():
         return None, log
     if log.stat().st_mtime < final.stat().st_mtime:
@@ -129,22 +135,24 @@ def main():
     parser.add_argument("--part-def", help="partition DEF in place of the stage's")
     parser.add_argument("--top-def", help="top DEF in place of the stage's")
     parser.add_argument("--part-report", help="the partition's sign-off report.json (default build/signoff/acq_part)")
-    parser.add_argument("--top-report", help="the top's sign-off report.json (default build/signoff/acq_top)")
+    parser.add_argument("--top-report", help="the top's sign-off report.json (default build/signoff/NAME, NAME that of "
+                        "the top's configuration)")
+    parser.add_argument("--top-config", help="the top's sign-off configuration (default signoff/acq_top.toml)")
     parser.add_argument("--out", default=str(BUILD / "floorplan"), help="output folder")
     arguments = parser.parse_args()
     out_dir = Path(arguments.out)
     checks = Checks("floorplan")
 
     def body():
-        overrides = {"acq_part": (arguments.part_def, arguments.part_report),
-                     "acq_top": (arguments.top_def, arguments.top_report)}
+        top_report = arguments.top_report or default_report("acq_top", arguments.top_config)
+        overrides = {"acq_part": (arguments.part_def, arguments.part_report or default_report("acq_part"), None),
+                     "acq_top": (arguments.top_def, top_report, arguments.top_config)}
         drops = {}
-        for level, (def_override, report_override) in overrides.items():
-            layout = layout_of(level, arguments.stage, def_override)
+        for level, (def_override, report_path, config_path) in overrides.items():
+            layout = layout_of(level, arguments.stage, def_override, config_path)
             checks.log(f"{level}: {layout['def']}")
             geometry = read_geometry(export(layout, out_dir, geometry=True)["geometry"])
-            report, found = signoff_report(level, layout["def"], report_override)
-            report_path = found if report else Path(report_override or ROOT / "build" / "signoff" / level / "report.json")
+            report, found = signoff_report(level, layout["def"], report_path)
             checks.log(f"{level}: sign-off report {found}" if report else f"{level}: {found}; it is not used")
             utilization(checks, level, geometry, report)
             if level == "acq_top":

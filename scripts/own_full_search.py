@@ -26,9 +26,9 @@ FIXED_CYCLES = 17_400 - 15 * PASS_CYCLES
 MEMORY_CORES = {"1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
 
 
-def file_list(out_dir):
-    """The kit's cell and memory models, the RTL and the bench, as design.json lists them."""
-    description = json.loads(need(ROOT / "design.json", "design description").read_text())
+def file_list(out_dir, description_path):
+    """The kit's cell and memory models, the RTL and the bench, as the design description lists them."""
+    description = json.loads(need(description_path, "design description").read_text())
     cells = KIT / "sg13g2_stdcell" / "verilog"
     files = [need(cells / "sg13g2_stdcell.v", "cell models"), need(cells / "sg13g2_udp.v", "cell primitives")]
     cores = set()
@@ -98,12 +98,15 @@ def judge(checks, code, output, expected):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--cases", default="tests/cases", help="folder that holds the case (default: tests/cases)")
+    parser.add_argument("--design", default="design.json",
+                        help="design description, with paths from the project's root (default: design.json; "
+                        "build/eco/src/design.json for the search stop ECO's RTL and bench)")
+    parser.add_argument("--cases", help="folder that holds the case (default: the bench's data folder in the design "
+                        "description, tests/cases for the release)")
     parser.add_argument("--out", default=str(BUILD / "full_search"), help="output folder")
     parser.add_argument("--timeout-us", type=int, default=60000, help="the bench's bound on simulated time")
     arguments = parser.parse_args()
     out_dir = Path(arguments.out)
-    case_dir = (ROOT / arguments.cases).resolve()
     checks = Checks("full_search")
 
     def body():
@@ -112,7 +115,13 @@ def main():
             raise Missing("BENCH_SIM_COMMAND is not set; run make full-search, which takes it from tools/tools.mk")
         if "{files}" not in command or "{top}" not in command:
             raise Missing(f"BENCH_SIM_COMMAND names no {{files}} or no {{top}}: {command}")
-        listing, description = file_list(out_dir)
+        listing, description = file_list(out_dir, ROOT / arguments.design)
+
+        # Take the cases that the bench reads with this description, unless a folder is given
+        data = description["bench"].get("data") or []
+        if not arguments.cases and len(data) != 1:
+            raise Missing(f"{arguments.design} names {len(data)} bench data folders; give --cases")
+        case_dir = ROOT / (arguments.cases or data[0])
         expected = expected_words(case_dir)
         period = description["clocks"][0]["period_ns"]
         checks.log(f"{len(description['files'])} RTL files, bench {description['bench']['top']}, case "

@@ -80,7 +80,7 @@ def judge_trace(checks, level, chains, flops, partition_lengths):
     return lengths
 
 
-def cell_models(out_dir):
+def cell_models(out_dir, bench_dir):
     """Verilog models of the kit's cells from Liberty, and empty memories."""
     out_dir.mkdir(parents=True, exist_ok=True)
     liberty = need(PLATFORM_DIR / "lib" / f"sg13g2_stdcell_{CORNERS['typ']['cells']}.lib", "standard-cell Liberty")
@@ -94,14 +94,15 @@ def cell_models(out_dir):
     text = cells.read_text()
     if "module sg13g2_slgcp_1" in text:
         raise Missing("the Liberty models now hold the clock gate; drop tb/scan/sg13g2_slgcp_1.v")
-    return [cells, memories, need(ROOT / "tb" / "scan" / "sg13g2_slgcp_1.v", "clock gate model")]
+    return [cells, memories, need(bench_dir / "sg13g2_slgcp_1.v", "clock gate model")]
 
 
-def simulate(level, netlists, models, out_dir, seed):
+def simulate(level, netlists, models, out_dir, seed, bench_dir):
     """Build the level's bench on its netlists and run it from a random start."""
     bench = BENCHES[level]
     build = out_dir / f"{bench}.build"
-    sources = models + netlists + [ROOT / "tb" / "scan" / "scan_flush.sv", ROOT / "tb" / "scan" / f"{bench}.sv"]
+    sources = models + netlists + [need(bench_dir / "scan_flush.sv", "scan bench"),
+                                   need(bench_dir / f"{bench}.sv", "scan bench")]
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
          "--x-initial", "unique", "--x-assign", "unique", "-j", "4", "--top-module", bench, "-Mdir", build,
          "-o", bench, *sources], out_dir / f"{bench}.build.log", timeout=3600)
@@ -136,6 +137,9 @@ def main():
                         help="placed layouts (build/flow/LEVEL/3_place.def) or the final ones that signoff/ names")
     parser.add_argument("--part-def", help="partition DEF in place of the stage's")
     parser.add_argument("--top-def", help="top DEF in place of the stage's")
+    parser.add_argument("--top-config", help="the top's sign-off configuration (default signoff/acq_top.toml)")
+    parser.add_argument("--bench-dir", default=str(ROOT / "tb" / "scan"),
+                        help="folder of the shift benches and the clock gate model (default tb/scan)")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random start state")
     parser.add_argument("--out", default=str(BUILD / "scan"), help="output folder")
     arguments = parser.parse_args()
@@ -145,9 +149,11 @@ def main():
     def body():
         # Export netlists and chain traces
         overrides = {"acq_part": arguments.part_def, "acq_top": arguments.top_def}
+        configs = {"acq_part": None, "acq_top": arguments.top_config}
+        bench_dir = ROOT / arguments.bench_dir
         exported = {}
         for level in CHAINS:
-            layout = layout_of(level, arguments.stage, overrides[level])
+            layout = layout_of(level, arguments.stage, overrides[level], configs[level])
             checks.log(f"{level}: exporting {layout['def']}")
             exported[level] = export(layout, out_dir / "export", netlist=True, chains=True)
 
@@ -159,13 +165,13 @@ def main():
 
         # Flush every chain in simulation
         checks.log("writing cell models from the kit's Liberty")
-        models = cell_models(out_dir / "models")
+        models = cell_models(out_dir / "models", bench_dir)
         checks.log("acq_part: building and running the shift bench")
-        output = simulate("acq_part", [exported["acq_part"]["netlist"]], models, out_dir, arguments.seed)
+        output = simulate("acq_part", [exported["acq_part"]["netlist"]], models, out_dir, arguments.seed, bench_dir)
         judge_run(checks, "acq_part", output, part_lengths)
         checks.log("acq_top: building and running the shift bench with the partitions' netlist")
         output = simulate("acq_top", [exported["acq_part"]["netlist"], exported["acq_top"]["netlist"]], models,
-                          out_dir, arguments.seed)
+                          out_dir, arguments.seed, bench_dir)
         judge_run(checks, "acq_top", output, top_lengths)
 
     main_guard(checks, body)
