@@ -6,35 +6,63 @@ import json
 import re
 from pathlib import Path
 
-from own_common import BUILD, KIT, ROOT, Checks, main_guard, need, run_status
+from own_common import BUILD, KIT, LEVELS, ROOT, Checks, export, layout_of, main_guard, need, run_status
 
 DESCRIPTIONS = {"acq_top": "design.json", "acq_part": "designs/acq_part.json"}
 BENCHES = {"acq_top": "top_reset_tb", "acq_part": "part_reset_tb"}
 
+SCAN_WIDTHS = {"acq_top": 20, "acq_part": 4}
+
 # Memory models of the kit, each with the behavioural core that it instantiates
 MEMORY_CORES = {"1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
 
+# Bench variant for netlists, which judges scan_out apart
+NETLIST_DEFINE = "RESET_NETLIST"
+SCAN_LINE = re.compile(r"^reset: scan_out unknown after reset: (\d+) of (\d+) bits \(([^)]*)\) at ([\d.]+) ns$", re.M)
 
-def file_list(level, source, out_dir):
-    """The kit's cell and memory models, the level's RTL as its design description lists it, and the bench."""
-    description = json.loads(need(source / DESCRIPTIONS[level], "design description").read_text())
+
+def file_list(level, description, design_files, bench_dir, out_dir, defines=()):
+    """The bench's defines, the kit's cell and memory models, the level's design files and the bench, in a file list."""
     cells = KIT / "sg13g2_stdcell" / "verilog"
-    files = [need(cells / "sg13g2_stdcell.v", "cell models"), need(cells / "sg13g2_udp.v", "cell primitives")]
+    files = [f"+define+{name}" for name in defines]
+    files += [need(cells / "sg13g2_stdcell.v", "cell models"), need(cells / "sg13g2_udp.v", "cell primitives")]
     cores = set()
-    rtl_modules = {Path(path).stem for path in description["files"]}
     for macro in description.get("macros") or []:
-        # A hardened block is simulated as its RTL
-        if macro in rtl_modules:
+        # A hardened block comes as its RTL or its netlist among the design files
+        if macro in LEVELS:
             continue
         files.append(need(KIT / "sg13g2_sram" / "verilog" / f"{macro}.v", f"model of {macro}"))
         cores.add(MEMORY_CORES["1P" if "_1P_" in macro else "2P"])
     files += [need(KIT / "sg13g2_sram" / "verilog" / core, "memory core model") for core in sorted(cores)]
-    files += [need(source / path, "RTL file") for path in description["files"]]
-    files.append(need(ROOT / "tb" / "reset" / f"{BENCHES[level]}.sv", "reset bench"))
+    files += design_files
+    files.append(need(bench_dir / f"{BENCHES[level]}.sv", "reset bench"))
     out_dir.mkdir(parents=True, exist_ok=True)
     listing = out_dir / f"{level}.f"
     listing.write_text("".join(f"{path}\n" for path in files))
-    return listing, len(description["files"])
+    return listing
+
+
+def judge_scan_out(checks, level, netlist, output):
+    """The netlist variant's line on scan_out, which only that variant prints; its figure, or None."""
+    found = SCAN_LINE.findall(output)
+    if not netlist:
+        checks.check(f"{level} bench variant", not found and "scan_out unknown" not in output,
+                     "RTL bench, scan_out judged with every output" if not found
+                     else "the RTL run printed the netlist variant's scan_out line")
+        return None
+    if len(found) != 1:
+        checks.check(f"{level} scan_out after reset", False,
+                     f"{len(found)} lines on scan_out after reset, one expected: the bench ran without "
+                     f"{NETLIST_DEFINE} or stopped early")
+        return None
+    unknown, width, listed, time_ns = found[0]
+    bits = [] if listed == "none" else [int(word) for word in listed.split()]
+    consistent = (int(width) == SCAN_WIDTHS[level] and len(bits) == int(unknown)
+                  and all(0 <= bit < int(width) for bit in bits))
+    checks.check(f"{level} scan_out after reset", consistent,
+                 f"{unknown} of {width} bits unknown at {time_ns} ns, judged apart (bits {listed})"
+                 if consistent else f"unparsed scan_out line for {SCAN_WIDTHS[level]} bits: {found[0]}")
+    return {"unknown": int(unknown), "width": int(width), "bits": bits, "time_ns": float(time_ns)} if consistent else None
 
 
 def judge(checks, level, code, output):
@@ -59,23 +87,70 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", default=str(ROOT),
                         help="folder that holds the design descriptions and rtl/ (default: this checkout)")
+    parser.add_argument("--top-design", help="the top's design description, whose files are named from the project's "
+                        "root, in place of the one in --source (build/eco/src/design.json for the ECO's RTL)")
+    parser.add_argument("--netlist", action="store_true",
+                        help="simulate the netlists of the final layouts in place of the RTL, with scan_out reported apart")
+    parser.add_argument("--part-def", help="with --netlist, partition DEF in place of the one that signoff/ names")
+    parser.add_argument("--top-def", help="with --netlist, top DEF in place of the one that signoff/ names")
+    parser.add_argument("--top-config", help="with --netlist, the top's sign-off configuration, which names its DEF "
+                        "(default signoff/acq_top.toml)")
+    parser.add_argument("--bench-dir", default=str(ROOT / "tb" / "reset"), help="folder of the reset benches")
     parser.add_argument("--seed", type=int, default=1, help="the simulator's seed")
     parser.add_argument("--out", default=str(BUILD / "reset"), help="output folder")
     arguments = parser.parse_args()
     source = Path(arguments.source).resolve()
+    bench_dir = ROOT / arguments.bench_dir
     out_dir = Path(arguments.out)
     checks = Checks("reset")
+    figures = {}
 
     def body():
+        # Export both levels' netlists when they stand in for the RTL
+        # The top's netlist instantiates the partition as a block, so the top's run reads both netlists.
+        netlists = {}
+        if arguments.netlist:
+            overrides = {"acq_part": (arguments.part_def, None), "acq_top": (arguments.top_def, arguments.top_config)}
+            for level, (def_override, config_path) in overrides.items():
+                layout = layout_of(level, "final", def_override, config_path)
+                checks.log(f"{level}: writing the netlist of {layout['def']}")
+                netlists[level] = export(layout, out_dir / "export", netlist=True)["netlist"]
+
         for level in ("acq_part", "acq_top"):
-            listing, count = file_list(level, source, out_dir)
-            checks.log(f"{level}: {count} RTL files from {source}, bench {BENCHES[level]}")
+            if arguments.top_design and level == "acq_top":
+                description = json.loads(need(ROOT / arguments.top_design, "design description").read_text())
+                root = ROOT
+            else:
+                description = json.loads(need(source / DESCRIPTIONS[level], "design description").read_text())
+                root = source
+            if arguments.netlist:
+                design_files = [netlists["acq_part"]] + ([netlists["acq_top"]] if level == "acq_top" else [])
+                origin = "the netlists " + ", ".join(str(path) for path in design_files)
+            else:
+                design_files = [need(root / path, "RTL file") for path in description["files"]]
+                origin = f"{len(design_files)} RTL files from {root}"
+            defines = [NETLIST_DEFINE] if arguments.netlist else []
+            listing = file_list(level, description, design_files, bench_dir, out_dir, defines)
+            checks.log(f"{level}: {origin}, bench {bench_dir / BENCHES[level]}.sv")
             code, output = run_status([ROOT / "tools" / "four_state.sh", BENCHES[level], arguments.seed, listing],
                                       out_dir / f"{level}.log", timeout=1800)
             for line in output.splitlines():
                 if line.startswith("reset:") and not line.startswith("reset: violation"):
                     checks.log(f"{level}: {line[len('reset: '):]}")
             judge(checks, level, code, output)
+            figures[level] = judge_scan_out(checks, level, arguments.netlist, output)
+
+        # Record the scan_out figures of a netlist run
+        if arguments.netlist:
+            lines = ["level     unknown  of  bits"]
+            for level, figure in figures.items():
+                if figure:
+                    listed = " ".join(str(bit) for bit in figure["bits"]) or "none"
+                    lines.append(f"{level:9} {figure['unknown']:7} {figure['width']:3}  {listed}")
+                else:
+                    lines.append(f"{level:9} no figure")
+            (out_dir / "scan_out.txt").write_text("\n".join(lines) + "\n")
+            checks.log(f"scan_out unknown after reset, by level, in {out_dir / 'scan_out.txt'}")
 
     main_guard(checks, body)
 

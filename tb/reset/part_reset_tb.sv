@@ -56,11 +56,27 @@ module part_reset_tb;
 
   assign every_output = {scan_out, cand_data, cand_valid};
 
+  // Outputs that must be known after reset
+  // In a netlist each scan_out bit is the last flop of its chain, which may have no reset, so RESET_NETLIST
+  // leaves scan_out out here and reports its unknown bits apart.
+`ifdef RESET_NETLIST
+  logic [32:0] known_output;
+
+  assign known_output = {cand_data, cand_valid};
+`else
+  logic [36:0] known_output;
+
+  assign known_output = every_output;
+`endif
+
   logic control_armed = 1'b0;
   logic every_armed = 1'b0;
   int   samples = 0;
   int   violations = 0;
   int   unknown_before = 0;
+`ifdef RESET_NETLIST
+  logic scan_out_reported = 1'b0;
+`endif
 
   // Report one violation
   task automatic violation(string what);
@@ -71,6 +87,22 @@ module part_reset_tb;
     end
   endtask
 
+`ifdef RESET_NETLIST
+  // Report the unknown scan_out bits
+  task automatic report_scan_out(string when);
+    int    unknown = 0;
+    string bits = "";
+    for (int bit_index = 0; bit_index < $bits(scan_out); bit_index++) begin
+      if ($isunknown(scan_out[bit_index])) begin
+        unknown++;
+        bits = {bits, $sformatf(" %0d", bit_index)};
+      end
+    end
+    $display("reset: scan_out unknown %s: %0d of %0d bits (%s) at %0.3f ns", when, unknown, $bits(scan_out),
+             unknown == 0 ? "none" : bits.substr(1, bits.len() - 1), $realtime);
+  endtask
+`endif
+
   // Judge the outputs once
   task automatic sample();
     samples++;
@@ -80,9 +112,15 @@ module part_reset_tb;
     if (control_armed && !rst_core_n && cand_valid !== 1'b0) begin
       violation($sformatf("cand_valid %b in reset", cand_valid));
     end
-    if (every_armed && $isunknown(every_output)) begin
+    if (every_armed && $isunknown(known_output)) begin
       violation($sformatf("output unknown: cand_data %h scan_out %b", cand_data, scan_out));
     end
+`ifdef RESET_NETLIST
+    if (every_armed && !scan_out_reported) begin
+      report_scan_out("after reset");
+      scan_out_reported = 1'b1;
+    end
+`endif
   endtask
 
   always @(negedge clk_core) begin
@@ -134,6 +172,9 @@ module part_reset_tb;
     cycles(300);
 
     // Close
+`ifdef RESET_NETLIST
+    report_scan_out("at the end");
+`endif
     $display("reset: %0d samples, %0d violations", samples, violations);
     if (violations != 0 || unknown_before == 0) begin
       $error("reset: RESET FAIL");

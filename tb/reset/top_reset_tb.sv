@@ -68,11 +68,27 @@ module top_reset_tb;
   assign control = {cand_valid, pt_out_valid, rpt_valid, fe_ready};
   assign every_output = {cand_data, scan_out, pt_out_data, rpt_data, control};
 
+  // Outputs that must be known after reset
+  // In a netlist each scan_out bit is the last flop of its chain, which may have no reset, so RESET_NETLIST
+  // leaves scan_out out here and reports its unknown bits apart.
+`ifdef RESET_NETLIST
+  logic [262:0] known_output;
+
+  assign known_output = {cand_data, pt_out_data, rpt_data, control};
+`else
+  logic [282:0] known_output;
+
+  assign known_output = every_output;
+`endif
+
   logic control_armed = 1'b0;
   logic every_armed = 1'b0;
   int   samples = 0;
   int   violations = 0;
   int   unknown_before = 0;
+`ifdef RESET_NETLIST
+  logic scan_out_reported = 1'b0;
+`endif
 
   // Report one violation
   task automatic violation(string what);
@@ -82,6 +98,22 @@ module top_reset_tb;
       $error("reset: %s at %0.3f ns", what, $realtime);
     end
   endtask
+
+`ifdef RESET_NETLIST
+  // Report the unknown scan_out bits
+  task automatic report_scan_out(string when);
+    int    unknown = 0;
+    string bits = "";
+    for (int bit_index = 0; bit_index < $bits(scan_out); bit_index++) begin
+      if ($isunknown(scan_out[bit_index])) begin
+        unknown++;
+        bits = {bits, $sformatf(" %0d", bit_index)};
+      end
+    end
+    $display("reset: scan_out unknown %s: %0d of %0d bits (%s) at %0.3f ns", when, unknown, $bits(scan_out),
+             unknown == 0 ? "none" : bits.substr(1, bits.len() - 1), $realtime);
+  endtask
+`endif
 
   // Judge the outputs once
   // While a reset is asserted, the ports behind it must refuse transfers: every valid and fe_ready low.
@@ -98,10 +130,16 @@ module top_reset_tb;
     if (control_armed && (!rst_core_n || !rst_fe_n) && fe_ready !== 1'b0) begin
       violation($sformatf("fe_ready %b in reset", fe_ready));
     end
-    if (every_armed && $isunknown(every_output)) begin
+    if (every_armed && $isunknown(known_output)) begin
       violation($sformatf("output unknown: rpt_data %h pt_out_data %h scan_out %h cand_data %h",
                           rpt_data, pt_out_data, scan_out, cand_data));
     end
+`ifdef RESET_NETLIST
+    if (every_armed && !scan_out_reported) begin
+      report_scan_out("after reset");
+      scan_out_reported = 1'b1;
+    end
+`endif
   endtask
 
   // Sample in the middle of every clk_core cycle and of every clk_fe cycle
@@ -178,6 +216,9 @@ module top_reset_tb;
     core_cycles(300);
 
     // Close
+`ifdef RESET_NETLIST
+    report_scan_out("at the end");
+`endif
     $display("reset: %0d samples, %0d violations", samples, violations);
     if (violations != 0 || unknown_before == 0) begin
       $error("reset: RESET FAIL");
