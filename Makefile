@@ -13,7 +13,7 @@ export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 export BENCH_SIM_COMMAND := $(bench_sim_command)
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan full-search signoff doc-images clean-part clean-top pin-order handoff handoff-run
+	top-cts top-grt top-route check-floorplan full-search signoff own-checks doc-images clean-part clean-top pin-order handoff handoff-run
 all: part top
 
 # Stock flow of one level
@@ -213,23 +213,50 @@ eco-handoff-views: eco-route
 		--outputs $(BUILD)/acq_top_eco/handoff/acq_top.v $(BUILD)/acq_top_eco/handoff/acq_top_pg.v $(BUILD)/acq_top_eco/handoff/acq_top.spef \
 		-- $(PYTHON) $(PROJECT_ROOT)/flow/handoff.py views --level acq_top --variant eco --build $(BUILD)
 
-# Sign-off of both levels
-# Build both levels to GDS, run the sign-off command on the partition and then on the top, one whole run at a
-# time, and then every scripts/own_*.py that runs as a program (the others are shared parts). Each runs even when
+# Sign-off of both levels and of the ECO
+# Build both levels and the ECO to GDS, run the sign-off command on the partition, the release top and the ECO, one
+# whole run at a time, and then the own checks on the release's layouts and again on the ECO's. Each runs even when
 # an earlier one fails, and the target fails at the end if any did. A clean build folder gives a clean rebuild.
 SIGNOFF_CORES ?= 8
+ECO_CONFIG := signoff/acq_top_eco.toml
+own_release = \
+	scripts/own_scan_chains.py \
+	scripts/own_scan_shift.py \
+	scripts/own_flat_timing.py \
+	scripts/own_clock_trunks.py \
+	scripts/own_floorplan_figures.py \
+	scripts/own_reset_x.py \
+	"scripts/own_reset_x.py --netlist --out build/checks/reset_netlist" \
+	scripts/own_full_search.py
+own_eco = \
+	"scripts/own_scan_chains.py --top-config $(ECO_CONFIG) --out build/own_eco/chains" \
+	"scripts/own_scan_shift.py --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/scan --out build/own_eco/scan" \
+	"scripts/own_flat_timing.py --top-config $(ECO_CONFIG) --out build/own_eco/flat" \
+	"scripts/own_clock_trunks.py --top-config $(ECO_CONFIG) --out build/own_eco/trunks" \
+	"scripts/own_floorplan_figures.py --top-config $(ECO_CONFIG) --out build/own_eco/floorplan" \
+	"scripts/own_reset_x.py --top-design build/eco/src/design.json --bench-dir build/eco/src/tb/reset --out build/own_eco/reset_rtl" \
+	"scripts/own_reset_x.py --netlist --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/reset --out build/own_eco/reset" \
+	"scripts/own_full_search.py --design build/eco/src/design.json --out build/own_eco/full_search" \
+	"scripts/own_eco_equiv.py --out build/own_eco/equiv"
 signoff:
 	$(MAKE) part
 	$(MAKE) top
 	$(MAKE) pin-order
+	$(MAKE) eco
 	@status=0; \
-	for level in acq_part acq_top; do \
-		echo "signoff: $$level"; \
-		signoff run -j $(SIGNOFF_CORES) --record signoff/$$level.toml || status=1; \
+	for config in acq_part acq_top acq_top_eco; do \
+		echo "signoff: $$config"; \
+		signoff run -j $(SIGNOFF_CORES) --record signoff/$$config.toml || status=1; \
 	done; \
-	for script in $$(grep -l '__name__ == "__main__"' $(PROJECT_ROOT)/scripts/own_*.py); do \
-		echo "signoff: $$script"; \
-		$(PYTHON) $$script || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The own checks alone, on the layouts as built and with the sign-off reports that judged them
+own-checks:
+	@status=0; \
+	for command in $(own_release) $(own_eco); do \
+		echo "own check: $$command"; \
+		$(PYTHON) $$command || status=1; \
 	done; \
 	exit $$status
 

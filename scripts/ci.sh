@@ -56,6 +56,7 @@ mkdir -p "$OUT"
 # Check the reference model
 step "model tests" "$PYTHON" -m pytest -q tests/test_model.py
 step "model cases" "$PYTHON" -m model tests/cases/*/
+step "tests of the scan chain and cone checks" "$PYTHON" -m pytest -q tests/test_scan_chains.py tests/test_own_eco_equiv.py
 
 # Check the benches and mutants of both levels
 step "sign-off function of acq_part" signoff_run function signoff/acq_part.toml "$OUT/function_part" \
