@@ -306,9 +306,14 @@ doc_image = mkdir -p $(PROJECT_ROOT)/doc/images && VIEW_CELLS_ONLY=1 QT_QPA_PLAT
 	VIEW_LEFS="$(3)" VIEW_DEF=$(call results,$(1))/6_final.def VIEW_RESOLUTION=$(2) \
 	VIEW_PNG=$(PROJECT_ROOT)/doc/images/$(1)_layout.png $(VIEW_EXE) -exit -no_init $(PROJECT_ROOT)/flow/image.tcl
 sram_lef = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-doc-images: part top
+doc-images: part top eco
 	$(call doc_image,acq_part,2.5,$(sram_lef)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
 	$(call doc_image,acq_top,3.5,$(sram_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/acq_part/abstract/acq_part.lef)
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+		VIEW_LEFS="$(sram_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/acq_part/abstract/acq_part.lef" \
+		VIEW_DEF=$(eco_results)/6_final.def VIEW_RESOLUTION=0.6 VIEW_PNG=$(PROJECT_ROOT)/doc/images/acq_top_eco_cells.png \
+		$(VIEW_EXE) -exit -no_init $(PROJECT_ROOT)/flow/eco_image.tcl
 
 # Full search of the bench
 # The bench's full_search run in the simulator. It takes minutes, so the sign-off bench leaves it out.

@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export THREADS="${THREADS:-8}"
+# The sign-off command's function checks run one bench or mutant a job; CI has the machine to itself
+SIGNOFF_JOBS="${SIGNOFF_JOBS:-14}"
 export TMPDIR="${TMPDIR:-/tmp}"
 OUT=build/ci
 PYTHON="${PYTHON:-python3}"
@@ -38,7 +40,7 @@ step() {
 signoff_run() {
     local kind=$1 config=$2 out=$3
     shift 3
-    signoff run "$config" -j "$THREADS" --out "$out" "$@" 2>&1 | tee "${out}.log"
+    signoff run "$config" -j "$SIGNOFF_JOBS" --out "$out" "$@" 2>&1 | tee "${out}.log"
     local code=${PIPESTATUS[0]}
     local verdict
     verdict=$(grep -o '^SIGNOFF [A-Z]*' "${out}.log" | tail -1)
