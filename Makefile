@@ -237,7 +237,8 @@ own_eco = \
 	"scripts/own_reset_x.py --top-design build/eco/src/design.json --bench-dir build/eco/src/tb/reset --out build/own_eco/reset_rtl" \
 	"scripts/own_reset_x.py --netlist --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/reset --out build/own_eco/reset" \
 	"scripts/own_full_search.py --design build/eco/src/design.json --out build/own_eco/full_search" \
-	"scripts/own_eco_equiv.py --out build/own_eco/equiv"
+	"scripts/own_eco_equiv.py --out build/own_eco/equiv" \
+	"scripts/own_stop_mutants.py --jobs 4 --out build/own_eco/stop_mutants"
 signoff:
 	$(MAKE) part
 	$(MAKE) top
