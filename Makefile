@@ -13,7 +13,7 @@ export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 export BENCH_SIM_COMMAND := $(bench_sim_command)
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan full-search signoff own-checks doc-images clean-part clean-top pin-order handoff handoff-run
+	top-cts top-grt top-route check-floorplan full-search signoff own-checks own-checks-release own-checks-eco doc-images clean-part clean-top pin-order handoff handoff-run
 all: part top
 
 # Stock flow of one level
@@ -253,13 +253,19 @@ signoff:
 	exit $$status
 
 # The own checks alone, on the layouts as built and with the sign-off reports that judged them
-own-checks:
-	@status=0; \
-	for command in $(own_release) $(own_eco); do \
+# own-checks-release and own-checks-eco take one top each.
+own_checks_run = @status=0; \
+	for command in $(1); do \
 		echo "own check: $$command"; \
 		$(PYTHON) $$command || status=1; \
 	done; \
 	exit $$status
+own-checks-release:
+	$(call own_checks_run,$(own_release))
+own-checks-eco:
+	$(call own_checks_run,$(own_eco))
+own-checks:
+	@status=0; $(MAKE) own-checks-release || status=1; $(MAKE) own-checks-eco || status=1; exit $$status
 
 # Pass-through pin order
 # doc/pin_order.rst is a committed copy of this file, which sign-off holds equal to it ([[rebuilt]]).

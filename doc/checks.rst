@@ -1,11 +1,13 @@
 Own checks
 ==========
 
-The sign-off command judges most of the requirements, but not scan shift, the state of the outputs after reset,
-timing across the hierarchy, the clock trunks, the floorplan figures or the time of a full search. Six short
-scripts in ``scripts/`` cover them. Each prints its progress, one ``PASS`` or ``FAIL`` line for every item and a
-closing line ``N passed, M failed``, and exits with 1 when an item fails or when an input, a tool or a report
-section is missing. Their output goes to ``build/checks/``.
+The sign-off command judges most of the requirements, but not scan shift and chain membership, the state of the
+outputs after reset, timing across the hierarchy, the clock trunks, the floorplan figures or the time of a full
+search. Short scripts in ``scripts/`` cover them, and two more probe the search stop ECO. Each prints its progress,
+one ``PASS`` or ``FAIL`` line for every item and a closing line ``N passed, M failed``, and exits with 1 when an
+item fails or when an input, a tool or a report section is missing. Their output goes to ``build/checks/``, and for
+the ECO's layout to ``build/own_eco/``. ``make own-checks`` runs every one on the release's layouts and again on
+the ECO's, and ``make signoff`` runs it after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +18,12 @@ section is missing. Their output goes to ``build/checks/``.
    * - ``own_scan_shift.py``
      - every scan chain of both levels shifts a pattern intact, at its traced length
      - ``python3 scripts/own_scan_shift.py``
+   * - ``own_scan_chains.py``
+     - every flip-flop of both levels lies on exactly one scan chain, and no chain holds more than 1,200
+     - ``python3 scripts/own_scan_chains.py``
    * - ``own_reset_x.py``
-     - no control output of the top or the partition is unknown after reset, and no output once reset has acted
+     - no control output of the top or the partition is unknown after reset, and no output once reset has acted,
+       on the RTL and, with ``--netlist``, on the final netlists (``scan_out`` reported apart)
      - ``python3 scripts/own_reset_x.py``
    * - ``own_flat_timing.py``
      - setup and hold across the hierarchy in both modes at the slow and fast corners, insertion delay and skew
@@ -32,9 +38,19 @@ section is missing. Their output goes to ``build/checks/``.
      - the bench's ``full_search`` run: every report word of two 2,048-pass searches equals the model's, and the
        search time is about 2.1 million cycles
      - ``make full-search``
+   * - ``own_eco_equiv.py``
+     - the ECO's one register that sign-off's equiv check does not prove, ``rpt_data[28]``: its next state equals the
+       resynthesis's wherever ``read_pointer`` is not 15, and the RTL never reaches 15
+     - ``python3 scripts/own_eco_equiv.py``
+   * - ``own_stop_mutants.py``
+     - 30 mutants of the ECO's new logic, each caught by the bench's stop run or the search unit bench, or listed as
+       equivalent with its reason
+     - ``python3 scripts/own_stop_mutants.py``
 
 The layout checks read the final layout that ``signoff/acq_part.toml`` and ``signoff/acq_top.toml`` name under
-``[files]``, and they fail if it holds no routed wires. With ``--stage place`` they read the placed DEFs in
+``[files]``, and they fail if it holds no routed wires. ``--top-config signoff/acq_top_eco.toml`` takes the ECO's
+top instead, and the checks that simulate take the ECO's patched bench parts with ``--bench-dir`` and its design
+description with ``--top-design`` or ``--design`` (``build/eco/src``, made by ``make eco-sources``). With ``--stage place`` they read the placed DEFs in
 ``build/flow/LEVEL/3_place.def`` instead. ``--part-def`` and ``--top-def`` take another DEF of either level.
 Every script needs ``openroad``, ``sta``, ``yosys`` or ``verilator`` on the path, as the machine provides them.
 The full search takes its simulator command from ``tools/tools.mk``, so you run it through make, which exports
@@ -58,6 +74,18 @@ number of inverters, that every scan flip-flop lies on exactly one chain, that t
 lockup latch and every partition chain is used once, and that the measured length equals the traced one with
 every pattern bit intact.
 
+Scan chains
+-----------
+
+``own_scan_chains.py`` reads each level's final DEF and the kit's Liberty, and traces every chain from
+``scan_in[i]`` through scan inputs, buffers, inverters, the listed lockup latch and, at the top, the partitions'
+chains to ``scan_out[i]``. It fails on a flip-flop or listed latch on no chain or on two, a chain of more than
+1,200 flip-flops (the requirements' limit), a partition chain left out, and a scan enable that ``scan_en`` does not
+drive. Its tests (``tests/test_scan_chains.py``, run by CI) use two small DEFs in ``tests/cases``: a plain flop on
+no chain, a scan flop swapped for a plain one, chains of 1,200 and 1,201, a broken chain, a partition chain passed
+by and a scan enable tied low each fail it. On a copy of the ECO's DEF with the new ``stop`` register made a plain
+flop it failed with that register on no chain.
+
 Reset
 -----
 
@@ -75,6 +103,14 @@ sampled in the middle of every cycle of both clocks. The partition bench does th
 its own outputs, and a second reset while running. Each bench also counts the output bits that are unknown before
 the first reset, and fails if there are none, because the run would then prove nothing. ``--source DIR`` takes the
 RTL from another copy of the project.
+
+``--netlist`` runs the same benches on the netlists of both levels' final layouts, with ``RESET_NETLIST`` defined.
+In functional mode ``scan_out[i]`` is the output of the last flip-flop of chain i, where the RTL ties it low, and a
+chain may end on a flip-flop without reset, so the benches then leave ``scan_out`` out of the outputs that must be
+known and print how many of its bits are unknown after reset; a missing line fails the check, and so does the line
+in an RTL run. On the release's and the ECO's layouts 13 of the top's 20 bits and all 4 of the partition's are
+unknown after reset, each at a chain that ends on a flip-flop without reset (traced by hand, not by the script).
+A netlist with the input of the ``pt_out_valid`` buffer left open failed the check with 2,253 violations.
 
 Flat timing
 -----------
@@ -147,6 +183,30 @@ the case of another folder, and ``make full-search FULL_SEARCH_ARGS=...`` passes
 
 Run full-search measured 2,097,901 cycles for each of the two searches, 1,773 cycles more than 2,047 passes of
 1,024, and took 138 to 169 s on a loaded machine.
+
+ECO equivalence stand-in
+------------------------
+
+Sign-off's equiv check proves the ECO's final netlist equal to the patched RTL's resynthesis for every register
+but ``rpt_data[28]``, which stands on the pending list (``signoff/pending``). ``own_eco_equiv.py`` takes that
+register's next-state cone from both netlists back to register outputs and ports, writes each as a combinational
+module from the cells' Liberty functions, and proves the two equal with Yosys's SAT solver wherever
+``read_pointer`` is not 15; without that assumption it must find a difference, or it fails. It then proves with
+SymbiYosys, on ``top_report.sv`` alone, that ``read_pointer`` never exceeds ``LAST_ENTRY`` (14) from reset. The
+difference is the RTL's X: ``entry[read_pointer]`` at 15 reads an entry that does not exist, which release 1.1's
+synthesis, kept by the ECO, and the resynthesis resolve differently. It compares one cone, with leaves of the same
+name taken as equal, and relies on sign-off's rtl check for the rest. ``tests/test_own_eco_equiv.py`` (CI) runs it
+on hand-written netlists of three and four cells in ``tests/cases``.
+
+Stop logic mutants
+------------------
+
+Sign-off's mutant draw put one of its 50 mutants into the ECO's new logic. ``own_stop_mutants.py`` applies 30 fixed
+mutants of the new and changed lines (conditions stuck, operands inverted, a compare moved by one, a register's
+reset, hold or clear dropped) to its own patched copy, one at a time, and runs the bench's stop run and the search
+unit bench (``tb/unit/search_top_tb.sv`` of the ECO, which stops in exact cycles) in Verilator on each. The
+unmutated copy must pass both, a substitution must match its line exactly once, and a build error or time-out
+fails the script. A mutant that survives must be listed as equivalent with its reason.
 
 Results of the last sign-off
 ----------------------------

@@ -130,3 +130,70 @@ row, and says so where that test or run does not exist yet.
      - A ``clk_fe`` reset seen in ``clk_core`` while the ring is not frozen restarts capture, so a waiting search
        keeps waiting.
      - bench run ``fe_reset_capture`` (pass)
+
+Search stop
+-----------
+
+The plan of the search stop, an ECO on release 1.1, was reviewed in the same way before the change was made, with
+the RTL that it touches. Four faults were shown with failing cases and the plan was fixed; the fifth row is a risk
+of the layout step, which the ECO's run covers. The change is described in Epsomite-ACQ interface and behaviour,
+section Stopping a search, and in Layout, section Search stop ECO. The bench's ``stop`` run plays eleven scenarios
+and passes on the patched RTL and, in sign-off's gatesim check, on the patched RTL's synthesized netlist and the
+ECO's final netlist; the model's tests named below are in the patched ``tests/test_model.py``. The runs are
+recorded in ``runs/eco-03-search-stop.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A search ends with ``rpt_ready`` low and the report FIFO full. A new request waits, since the start rule needs a
+       free entry. A stop that writes its done word at once overwrites the oldest unread word, and the host reads a
+       done word ahead of the previous search's reports and then again.
+     - high
+     - A stopped waiting search ends only in a cycle with a free report entry, the condition of its first pass.
+     - bench run ``stop``, scenario "stop in the last pass, then stop while waiting with the report FIFO full"
+       (every earlier word in order, one 0xE done word); model test
+       ``test_stop_while_waiting_holds_its_done_word_for_a_free_entry`` (pass)
+   * - S2
+     - Reloading the pass count copy at the stop also loads ``THRESHOLD``, both seeds and both rates, which share its
+       clock gate: settings written in pass 3 and a stop in pass 5 change the code, the threshold, the despreader's
+       seed and the partitions' rates in mid-search.
+     - high
+     - The new last pass is a flag of the sequencer's own, and the end of the search compares the records with the
+       sequencer's pass count. The copies and their gate are unchanged.
+     - bench run ``stop``, scenario "settings during a search, front-end reset, 0x3 in the first cycle after it"
+       (results equal the model's search of the shortened count with the old settings); model test
+       ``test_settings_during_a_search_then_a_stop_keep_the_old_settings``; sign-off's rtl check of the ECO's
+       netlist against the patched RTL (pass)
+   * - S3
+     - A write of 0x3 while idle starts nothing in the search control, but capture holds the stream for the request,
+       so ``fe_ready`` stays low until ``rst_core_n``. A host that writes all ones gets no done word.
+     - medium
+     - Both bits while idle make a request and the stop is ignored, since the block is idle when the stop is
+       registered. The stop is decoded apart from ``search_request``.
+     - bench run ``stop``, scenarios "request 0x3 while idle", "all ones while idle, stop at the natural end" (full
+       searches, 0xF done words) and 0x3 written while running; model tests
+       ``test_request_with_stop_while_idle_is_a_full_search`` and
+       ``test_0x3_while_running_stops_and_its_request_is_ignored`` (pass)
+   * - S4
+     - New flip-flops copied from the patched RTL's synthesis are plain flops, since scan comes later in the flow. A
+       stuck-at fault on the stop register, which ends every search at once, would ship untestable.
+     - medium
+     - The ECO adds its five registers as scan flip-flops and stitches each into the top chain of the register that
+       it joins, just ahead of it (chains 0 and 1, now 982 and 985 flip-flops), and a check of the ECO's database
+       fails on any flip-flop on no chain.
+     - ``scripts/own_scan_chains.py`` on the ECO's layout (3,929 flip-flops, none on no chain) and its test with one
+       plain flop (``tests/test_scan_chains.py``); scan shift through all twenty chains of the ECO's layout (pass)
+   * - S5
+     - risk: the level's routed ECO step legalizes the whole design, and its setup repair once removed a start cell
+       (run top-26), which would break the frozen placement.
+     - risk
+     - Every cell of the release is locked before the new cells are placed and marked do-not-touch before any repair.
+     - sign-off's frozen check of the ECO (placement, pins, pin order, outline and ports kept) and its goals of no
+       cell moved or removed (pass)

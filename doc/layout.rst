@@ -272,6 +272,51 @@ that data wires crowd: with the pass-through repeaters held by ``dont_touch`` (t
 5.04 um of trunk between two data nets, and the step left it. The record ``runs/top-30-trunk-eco.rst`` has the steps
 and ``runs/top-28-skew-and-trunks.rst`` the earlier ones.
 
+Search stop ECO
+---------------
+
+Release 1.2 adds the search stop (Epsomite-ACQ interface and behaviour, section Stopping a search) to the routed
+top of release 1.1 as a functional ECO, and leaves the release's databases as they are: ``make top`` still builds
+release 1.1, and ``make eco`` builds the ECO beside it, as the flow variant ``eco`` of the top's work folder.
+
+``make eco-sources`` copies the released RTL, bench, model and cases into ``build/eco/src`` and applies
+``eco/*.patch`` to the copy; the ECO's sign-off configuration (``signoff/acq_top_eco.toml``) names that copy's
+description. ``make eco-synth`` synthesizes the patched RTL as the release top was synthesized; that netlist is the
+reference of the ECO's equivalence check and gives the new registers' names. The new logic is written apart as
+``eco/search_stop_logic.sv``, whose ports are the registers that it reads and the next states that it changes, and
+``make eco-logic`` maps it alone to the kit's cells (59 cells).
+
+``flow/search_stop_eco.tcl`` then runs on a copy of the release top's final database:
+
+- it takes the fill out and locks every cell of the release, so that legalization and repair can place and size
+  only the new cells;
+- it maps each port of the new logic to a net of the release: a register's output, the net at its D pin (which
+  the new logic takes over), or, for the done word's type bit, the input of the first buffer of the tree that
+  carries the bit to the report FIFO's entries and its output register. Only that buffer moves to the new logic,
+  since synthesis shares the logic's own net with the logic of other bits;
+- it adds the five new registers as ``sg13g2_sdfrbpq_1`` scan flip-flops, each stitched into the scan chain just
+  ahead of the register that it joins, with reset and scan enable from the nets of nearby registers. The four
+  registers of the search control get a leaf clock buffer of their own (``sg13g2_buf_2``) on the net that feeds
+  their neighbours' leaf buffer; the first tries hung them on the neighbouring leaves, whose ``sg13g2_buf_1``
+  drivers then gave 178 ps and 241 ps of clock-pin slew against 150 ps. The sequencer's one new register joins the
+  nearest leaf with room (five sinks);
+- it places each new cell at the mean of the pins that it joins, legalizes them, destroys the wires of the nets
+  whose pins changed (142) and routes them again, incrementally;
+- it then runs the level's routed ECO step (``eco.tcl``, with its hold, slew and antenna repair and the trunk
+  step) with the release's cells marked do-not-touch, fills the rows and unlocks the release's cells.
+
+.. figure:: images/acq_top_eco_cells.png
+   :width: 60%
+
+   The ECO's cells in the top's final layout (``make doc-images``): the new logic in green, the five scan
+   flip-flops in yellow, the leaf clock buffer in cyan. Each logic cell stands at the mean of the pins that it
+   joins, so the decode of the command address lies near the packet parser's registers, at the bottom.
+
+The stock flow's last steps (fill check, final report, GDS) follow on the result. The ECO's sign-off holds the
+release's placement, pins, pin order, outline and ports under ``[frozen]``, and bounds the cells added (120) and
+the nets rerouted (400) from the change's estimate. The run record ``runs/eco-03-search-stop.rst`` gives the
+figures of the run.
+
 Partition views
 ---------------
 
