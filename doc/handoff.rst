@@ -5,8 +5,10 @@ Chip integration takes ``acq_top`` as a hard block. ``make handoff RUN=NAME`` wr
 from their final databases into ``build/handoff``, one folder, with a manifest that gives each file's run, commit
 and checksum. You name the run yourself (``make handoff RUN=top-25``), and the target stops without a name.
 
-The target depends on ``make part`` and ``make top``, whose steps are redone only when the content of their inputs
-changed, so on an unchanged checkout it writes the views alone. The top's LEF and Liberty, and each level's
+The top's views come from the search stop ECO's database (release 1.2), and ``TOP_VARIANT=base`` takes them from
+release 1.1's top instead (``make handoff RUN=top-32 TOP_VARIANT=base``); the partition's are the same for both.
+The target depends on ``make part`` and ``make eco`` (or ``make top``), whose steps are redone only when the content
+of their inputs changed, so on an unchanged checkout it writes the views alone. The top's LEF and Liberty, and each level's
 netlists and SPEF, are steps under the same rule. Copying, the manifest and the check of the views run every time.
 Once the layouts exist, the target takes about 2 minutes, and under a minute when nothing changed.
 
@@ -123,9 +125,10 @@ Checking the views
    * - manifest
      - the folder's files and their checksums, and a run and commit on every row
 
-On the layouts of release 1.1 (runs part-17 and top-32, ``make handoff RUN=top-32``), all 29 items pass.
+On the layouts of release 1.2 (runs part-19 and eco-03, ``make handoff RUN=eco-03``), all 29 items pass, as they
+did on release 1.1's (runs part-17 and top-32, ``make handoff RUN=top-32``).
 ``tests/test_check_views.py`` damages copies of the views (a LEF without its TopMetal2 obstruction, a LEF whose
 TopMetal2 obstruction stops short of the block's straps, a fast view with the slow clock-to-output, a typical view
 without hold arcs, a file changed after the manifest) and expects the check to fail on each; its 6 tests passed on
-the views of top-32. It needs
+the views of top-32 and again on those of eco-03. It needs
 ``build/handoff`` and runs outside CI (``python3 -m pytest tests/test_check_views.py``, about a minute).
