@@ -227,7 +227,8 @@ own_release = \
 	scripts/own_floorplan_figures.py \
 	scripts/own_reset_x.py \
 	"scripts/own_reset_x.py --netlist --out build/checks/reset_netlist" \
-	scripts/own_full_search.py
+	scripts/own_full_search.py \
+	"scripts/own_integration_figures.py --top-config signoff/acq_top.toml --out build/checks/integration"
 own_eco = \
 	"scripts/own_scan_chains.py --top-config $(ECO_CONFIG) --out build/own_eco/chains" \
 	"scripts/own_scan_shift.py --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/scan --out build/own_eco/scan" \
@@ -238,7 +239,8 @@ own_eco = \
 	"scripts/own_reset_x.py --netlist --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/reset --out build/own_eco/reset" \
 	"scripts/own_full_search.py --design build/eco/src/design.json --out build/own_eco/full_search" \
 	"scripts/own_eco_equiv.py --out build/own_eco/equiv" \
-	"scripts/own_stop_mutants.py --jobs 4 --out build/own_eco/stop_mutants"
+	"scripts/own_stop_mutants.py --jobs 4 --out build/own_eco/stop_mutants" \
+	"scripts/own_integration_figures.py --top-config $(ECO_CONFIG) --out build/own_eco/integration"
 signoff:
 	$(MAKE) part
 	$(MAKE) top

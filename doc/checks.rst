@@ -38,6 +38,10 @@ the ECO's, and ``make signoff`` runs it after the sign-off command.
      - the bench's ``full_search`` run: every report word of two 2,048-pass searches equals the model's, and the
        search time is about 2.1 million cycles
      - ``make full-search``
+   * - ``own_integration_figures.py``
+     - the figures that the integration notes mark as measured here (insertion, skew, port slack, the hold between
+       the clocks in scan shift, chain lengths, wires in the margin), each session held to sign-off's figures
+     - ``python3 scripts/own_integration_figures.py``
    * - ``own_eco_equiv.py``
      - the ECO's one register that sign-off's equiv check does not prove, ``rpt_data[28]``: its next state equals the
        resynthesis's wherever ``read_pointer`` is not 15, and the RTL never reaches 15

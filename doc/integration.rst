@@ -7,14 +7,17 @@ straps across the whole block. This page tells you how to place the block, feed 
 and shift its scan chains. The behaviour at the ports is specified in Epsomite-ACQ interface and behaviour, and the
 reasons behind the floorplan are in Epsomite-ACQ implementation plan.
 
-The layout is that of release 1.1, runs part-17 and top-32, a ``make signoff`` from a clean checkout of commit
-67e46e5 in which both levels gave SIGNOFF PASS and all of the project's own checks passed. Most figures on this page
-were taken on release 1.0, runs part-16 and top-29 (commit 0c2daf2). The two releases have the same partition
-layout and the same top layout but for the wires of three clock trunk nets, 4.6 um in all, which release 1.1 puts
-on the trunk rule (run record Clock trunks by ECO on the routed top); their sign-off figures are the same to the
-last digit shown here, and the top's setup slack differs by 0.1 ps. Each table names the run or the check that gave
-its figures. Figures marked as measured here were taken on the layout of top-29 with OpenSTA, as described in
-Measurements at the end, and were not taken again on top-32.
+The layout is that of release 1.2: run eco-03, the search stop ECO on the routed top of release 1.1, with the
+partition of release 1.1 (run part-19). Release 1.2 adds one function, the stop command in ``COMMAND`` bit 1
+(STOP), which ends a running search after the pass whose pulse comes next and a waiting one at once, with a done
+word of type 0xE (Epsomite-ACQ interface and behaviour, section Stopping a search). Software that never sets bit 1
+sees release 1.1's behaviour. The ECO added 72 cells and moved none, so the outline, pins, pin order, supply,
+port budgets and blockages are those of release 1.1; the views are written again from the ECO's database. The
+partition gave SIGNOFF PASS and the ECO's top SIGNOFF OPEN, with one item of the equivalence check open (run record
+Search stop ECO on the routed top). Most figures on this page were taken on release 1.0, runs part-16 and top-29
+(commit 0c2daf2), whose layouts differ from release 1.1's only in the wires of three clock trunk nets. Each table
+names the run or the check that gave its figures. Figures marked as measured here were taken again on the layout of
+eco-03 with ``scripts/own_integration_figures.py``, as described in Measurements at the end.
 
 Outline
 -------
@@ -258,19 +261,19 @@ earlier than your registers by the mean insertion below.
      - Sinks
    * - ``clk_core``
      - slow, 1.08 V, 125 C
-     - 2.141 ns
-     - 2.045 to 2.414 ns
-     - 10,893
+     - 2.142 ns
+     - 2.045 to 2.424 ns
+     - 10,898
    * - ``clk_core``
      - typical, 1.20 V, 25 C
-     - 1.336 ns
-     - 1.275 to 1.490 ns
-     - 10,893
+     - 1.337 ns
+     - 1.276 to 1.496 ns
+     - 10,898
    * - ``clk_core``
      - fast, 1.32 V, -40 C
-     - 0.877 ns
+     - 0.878 ns
      - 0.840 to 0.974 ns
-     - 10,893
+     - 10,898
    * - ``clk_fe``
      - slow
      - 1.979 ns
@@ -287,13 +290,13 @@ earlier than your registers by the mean insertion below.
      - 0.867 to 0.914 ns
      - 166
 
-All figures are from run top-29, with the constraints' derates. The mean is sign-off's figure, which takes each
+All figures are from run eco-03, with the constraints' derates. The mean is sign-off's figure, which takes each
 register's arrival midway between its early and late arrival, over the top's own rising-edge registers without the
 SRAMs. The range is the late arrival at every register and SRAM clock pin of the whole hierarchy, the partitions
-included. The ``clk_core`` sinks are 3,761 pins of the top (3,758 registers and 3 SRAMs) and 7,132 in the partitions
+included. The ``clk_core`` sinks are 3,766 pins of the top (3,763 registers, the ECO's five among them, and 3 SRAMs) and 7,132 in the partitions
 (1,777 registers and 6 SRAM clock pins in each). The port registers stand within 0.152 ns of the mean on
 ``clk_core`` and 0.033 ns on ``clk_fe`` at the slow corner (sign-off's clocks check), so the mean serves for every
-port. The insertion through the hierarchy is at most 2.414 ns at the slow corner, and 1.529 ns inside a partition
+port. The insertion through the hierarchy is at most 2.424 ns at the slow corner, and 1.529 ns inside a partition
 from the buffer that drives its clock pin, against the specification's 5.1 and 3.0 ns (flat timing check). Inside
 the block, buffers at the ``clk_fe`` pin delay that clock so that its registers are clocked close to those of
 ``clk_core``.
@@ -308,22 +311,22 @@ The skew inside the block is given below.
      - Typical
      - Fast
      - Source
-   * - The partition's registers (part-16)
+   * - The partition's registers (part-19)
      - 0.184 ns
      -
      -
      - sign-off clocks check
-   * - The top's own registers (top-29)
-     - 0.294 ns
+   * - The top's own registers (eco-03)
+     - 0.302 ns
      -
      -
      - sign-off clocks check
-   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-29)
-     - 0.369 ns
-     - 0.215 ns
-     - 0.135 ns
+   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (eco-03)
+     - 0.378 ns
+     - 0.220 ns
+     - 0.134 ns
      - flat timing check at the slow and fast corners, measured here at the typical one
-   * - Every ``clk_fe`` register (top-29)
+   * - Every ``clk_fe`` register (eco-03)
      - 0.073 ns
      - 0.057 ns
      - 0.047 ns
@@ -332,7 +335,7 @@ The skew inside the block is given below.
 The skew over the whole hierarchy is within the specification's 0.6 ns at every corner. Inside each partition a
 buffer in front of every SRAM clock pin delays it into the arrival window of the partition's registers, 2.172 to
 2.250 ns against 2.065 to 2.265 ns at the slow corner. The top's three snapshot SRAMs are the earliest sinks of the
-hierarchy, 2.045 to 2.108 ns against 2.100 ns for the top's earliest register (measured here). Setup and hold
+hierarchy, 2.045 to 2.109 ns against 2.101 ns for the top's earliest register (measured here). Setup and hold
 inside the block are met with this skew in both modes at every corner.
 
 Resets
@@ -426,7 +429,7 @@ with 10 fF in the constraints.
 The scan ports carry a budget in functional operation too, since ``scan_en`` only selects each flip-flop's input and
 the chains stay connected. The reasons for each budget are in Constraints, section Top port budgets.
 
-The block meets every budget with the following worst slack, measured here on the layout of run top-29 with the
+The block meets every budget with the following worst slack, measured here on the layout of run eco-03 with the
 partitions timed by their Liberty views, as sign-off times them. Setup is worst at the slow corner and hold at the
 fast one.
 
@@ -447,27 +450,27 @@ fast one.
      - ``fe_ready`` from its register (hold)
    * - ``pt_in`` in
      - 2.78 ns
-     - 0.117 ns
+     - 0.118 ns
      - ``pt_in_data[70]`` into stage 1 (hold)
    * - ``pt_out`` out
      - 3.01 ns
-     - 0.232 ns
+     - 0.231 ns
      - ``pt_out_data[29]`` from stage 2 (hold)
    * - ``rpt_ready`` in
-     - 0.527 ns
-     - 0.233 ns
+     - 0.525 ns
+     - 0.234 ns
      - ``rpt_ready`` into the report valid register (hold)
    * - ``rpt_data``, ``rpt_valid`` out
      - 1.50 ns
-     - 0.324 ns
+     - 0.323 ns
      - ``rpt_data[10]`` (hold)
    * - ``scan_in`` in
      - 1.06 ns
-     - 0.156 ns
+     - 0.157 ns
      - ``scan_in[17]`` into ``u_part_se`` (hold)
    * - ``scan_out`` out
-     - 1.79 ns
-     - 0.399 ns
+     - 1.78 ns
+     - 0.398 ns
      - ``scan_out[19]`` from ``u_part_se`` (hold)
 
 The worst setup path of ``rpt_ready`` ends at the report data register, and that of ``scan_in`` at chain 0's first
@@ -510,19 +513,23 @@ the order ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``. Chain n ru
      - Flip-flops
    * - 0, 1, 2, 3
      - top
-     - 981, 981, 981, 981
+     - 982, 985, 981, 981
    * - 4 to 7, 8 to 11, 12 to 15, 16 to 19
      - ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``
      - 445, 445, 445, 442 in each partition
 
-The lengths are those traced and shifted by the scan shift check of run top-29, in which every chain of both levels
-shifted 4,800 bits with none wrong. The longest chain sets the shift of one pattern, 39.2 us at 25 MHz.
+The lengths are those traced and shifted by the scan shift check of run eco-03, in which every chain of both levels
+shifted 4,800 bits with none wrong. The search stop ECO's five scan flip-flops lengthen chains 0 and 1, which were
+981 long in release 1.1. The longest chain sets the shift of one pattern, 39.4 us at 25 MHz. In functional
+operation ``scan_out`` is not held: each bit is the output of its chain's last flip-flop, and 13 of the 20 chains
+end on a flip-flop without reset, so those bits stay unknown after reset until the first shift or load (four-state
+reset simulation of the final netlists). Leave ``scan_out`` unread outside test mode.
 Chain 0 starts with the ``clk_fe`` flip-flops and passes to ``clk_core`` through a lockup latch.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``clk_core`` and ``clk_fe`` at 25 MHz (40 ns) from one
 source, in phase at the block's pins. In functional operation both controls must be 0. Scan shift times the two
-clocks together. Measured here on run top-29, the hold slack of the paths between them is 0.144 ns from ``clk_fe``
-to ``clk_core`` and 0.153 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.364 and 0.557 ns at the slow
+clocks together. Measured here on run eco-03, the hold slack of the paths between them is 0.144 ns from ``clk_fe``
+to ``clk_core`` and 0.153 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.363 and 0.558 ns at the slow
 one), so ``clk_core`` may reach its pin at most 0.144 ns after ``clk_fe``, and ``clk_fe`` at most 0.153 ns after
 ``clk_core``. Both worst paths run from the stream FIFO's Gray pointers into their synchronizers.
 
@@ -538,13 +545,19 @@ has no TopMetal2, so that your continuations of the straps cross no obstruction.
 The margin between the core and the outline holds no cells. The block's wires enter it only near its pins, beside the
 west and east pins, on the north edge between x = 2,101.0 and 2,161.9 um, and on the south edge between
 x = 1,484.6 and 2,163.8 um, where scan wires run along the edge up to TopMetal1 (wire centre lines in the final DEF
-of top-29). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
+of top-29, the same in eco-03). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
 which the top was built with, obstructs Metal1 to TopMetal1 over the partition in the same way.
 
 Open items
 ----------
 
-These items stand open at commit 67e46e5.
+These items stand open at release 1.2.
+
+- Sign-off's equivalence check of the ECO's top leaves one register item open: ``rpt_data[28]`` differs from the
+  patched RTL's resynthesis only where the report FIFO's read pointer is 15, which it never reaches, and five
+  registers of the matched filter's input stage are undecided. The RTL check proves the layout equal to the
+  patched RTL, and an own check covers ``rpt_data[28]`` (run record Search stop ECO on the routed top).
+- ``scan_out`` is unknown after reset on 13 of the 20 chains until the first shift (see Scan).
 
 - Sign-off did not check metal density at either level, so your chip's density check and fill must cover the
   block. Both levels' design-rule checks ran the kit's main and extra decks (862 rules).
@@ -555,8 +568,8 @@ These items stand open at commit 67e46e5.
 - ``FFT_POINTS`` is built at 16 points only.
 - ``make handoff`` writes the LEF of ``acq_top``, its Liberty at the slow, typical and fast corners, the netlists,
   the SPEF and sign-off's effective SDC of each mode and corner (Hand-off views), and its check of the views passed
-  on the layouts of top-32 (``make handoff RUN=top-32``). The SPEF has one RC corner, which serves all three timing corners, because the kit has a
-  single extraction rule set (Hand-off views, section Parasitics).
+  on the layouts of release 1.2 (``make handoff RUN=eco-03``). The SPEF has one RC corner, which serves all three
+  timing corners, because the kit has a single extraction rule set (Hand-off views, section Parasitics).
 - The LEF obstructs every layer from Metal1 to TopMetal1 over the whole outline, the margin included, and
   TopMetal2 over the box of the block's own TopMetal2 shapes, from (20.16, 42.5) to (3,409.44, 2,074.5) um, so the
   margin is free on TopMetal2 for your strap continuations (see Supply). Release 1.0's LEF obstructed TopMetal2 over
@@ -568,13 +581,17 @@ These items stand open at commit 67e46e5.
 Measurements
 ------------
 
-The figures marked as measured here were taken with OpenSTA on the netlists and the parasitics that sign-off of run
-top-29 extracted for each corner, with the kit's standard-cell Liberty of that corner and the SRAM Liberty that
-sign-off reads with it (the fast corner's SRAM files are characterized at -55 C), and with the top's constraints of
-commit 0c2daf2 read with the clock tree built and clocks propagated. Insertion and skew come from the arrival at
-every register and SRAM clock pin, with the partitions' netlists linked and their parasitics of part-16 read under
-each instance. The mean insertion agreed with sign-off's figures within 1 ps, and the skew and the number of sinks
-with the flat timing check's. Port slack and the hold between the clocks in scan shift come from the top's netlist
-with the partition's Liberty views of part-16, as sign-off times it. The worst input setup, output setup and output
-hold agreed with sign-off's slack check within 3 ps. Pin and strap positions, the TopMetal2 signal wires, the wires
-in the margin and the pass-through repeaters were read from the final DEF.
+The figures marked as measured here come from ``scripts/own_integration_figures.py`` (``python3
+scripts/own_integration_figures.py --top-config signoff/acq_top_eco.toml``, about two minutes after the ECO's
+sign-off). It times the ECO's final netlist in OpenSTA, one corner a session, with the parasitics and the effective
+SDC that sign-off of run eco-03 wrote for each mode and corner, the kit's standard-cell Liberty of that corner and
+the SRAM Liberty that sign-off reads with it (the fast corner's SRAM files are characterized at -55 C), and clocks
+propagated. Insertion and skew come from the arrival at every register and SRAM clock pin, with the partitions'
+netlists linked and their parasitics, which the script extracts from the partition's final layout with sign-off's
+rules, read under each instance. Port slack and the hold between the clocks in scan shift come from the top's
+netlist with the partition's Liberty views, as sign-off times it. The script fails unless the mean insertion agrees
+with sign-off's within 2 ps and each session's worst slack within 1 ps; on eco-03 it passed. The wires in the
+margin, the TopMetal2 box and the chain lengths are read from the final DEF. On release 1.1's top as rebuilt here
+the same script gave every clock, skew, sink, chain and DEF figure that these notes had from top-29, and port slack
+within 2 ps of it; those figures were timed with the committed constraints rather than sign-off's effective SDC. Pin and
+strap positions and the pass-through repeaters were not measured again; the ECO keeps them.
