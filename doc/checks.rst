@@ -40,7 +40,8 @@ the ECO's, and ``make signoff`` runs it after the sign-off command.
      - ``make full-search``
    * - ``own_integration_figures.py``
      - the figures that the integration notes mark as measured here (insertion, skew, port slack, the hold between
-       the clocks in scan shift, chain lengths, wires in the margin), each session held to sign-off's figures
+       the clocks in scan shift, chain lengths, wires in the margin), each session held to sign-off's figures; it
+       prints each figure with its place in the notes instead of PASS lines, and exits with 1 on a mismatch
      - ``python3 scripts/own_integration_figures.py``
    * - ``own_eco_equiv.py``
      - the ECO's one register that sign-off's equiv check does not prove, ``rpt_data[28]``: its next state equals the
@@ -242,6 +243,48 @@ runs part-17 and top-32), on the final layouts and with the sign-off command's p
        0.032% (VSS)
    * - Full search
      - pass, 4 items: 27 report words, 2,097,901 cycles
+
+Results on the ECO
+------------------
+
+``make own-checks-eco`` ran every check on the ECO's layout (run eco-03) after its sign-off, with that sign-off's
+netlist and parasitics, and with the partition's of part-19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan chains
+     - pass, 53 items: 3,929 flip-flops of the top, none on no chain or on two; the new registers in chains 0 and
+       1, now 982 and 985 long
+   * - Scan shift
+     - pass, 126 items: all 20 chains shifted 4,800 bits intact at their traced lengths
+   * - Reset
+     - pass, 8 items on the patched RTL and 8 on the final netlists (``scan_out`` unknown after reset on 13 of
+       the top's 20 bits and the partition's 4)
+   * - Flat timing
+     - pass, 40 items: worst setup +0.431 ns and hold +0.290 ns at the slow corner, +2.599 ns and +0.056 ns at the
+       fast one, in ``func``; insertion at most 2.424 ns through the hierarchy and 1.529 ns in a partition; skew
+       0.378 ns at the slow corner and 0.134 ns at the fast one
+   * - Clock trunks
+     - pass, 10 items: no trunk segment off the rule beyond 830 stubs (374.7 um) and 3 joints at the top; 2,962
+       segments at the rule's width, none nearer than its spacing
+   * - Floorplan figures
+     - pass, 11 items: utilization 56.8% and 84.8%, channels 29.4 um, drop 0.019% + 0.059% (VDD) and 0.032% +
+       0.032% (VSS)
+   * - Full search
+     - pass, 4 items, on the patched RTL: 27 report words, 2,097,901 cycles
+   * - ECO equivalence stand-in
+     - pass, 6 items: the cones of ``rpt_data[28]`` equal wherever ``read_pointer`` is not 15, different without
+       that assumption, and ``read_pointer`` at most 14 from reset
+   * - Stop logic mutants
+     - pass, 31 items: the unmutated copy passes both benches; 28 of 30 mutants caught, 3 of them by the unit
+       bench's exact-cycle stops alone; 2 listed as equivalent (the reset values of ``stop`` and ``stop_pending``);
+       1,239 s with 4 jobs
+   * - Integration figures
+     - exit 0 in 94 s: the figures that the integration notes now give, each port session within 1 ps of sign-off's
+       worst slack and the mean insertion within 2 ps of sign-off's
 
 First results
 -------------

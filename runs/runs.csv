@@ -54,3 +54,4 @@ eco-01,acq_top,patched RTL,ECO and quick sign-off,0.525,0.000,0.086,,0,,search s
 eco-02,acq_top,patched RTL,ECO and quick sign-off,0.525,0.000,0.086,,0,,leaves of at most 6 sinks within 160 um: clocks failed at 241.3 ps (stop_pending on a leaf 100 um away); equiv and rtl failed on 465 registers since the type bit's logic net also feeds other bits' logic
 part-19,acq_part,RTL,sign-off,0.431,0.000,0.050,,0,238751,sign-off of the partition as make part rebuilds it (DEF and views byte for byte those of a build of 67e46e5): SIGNOFF PASS (29 checks); figures equal part-17's
 eco-03,acq_top,patched RTL,ECO and sign-off,0.525,0.000,0.086,,0,469605,release 1.2's top: own leaf buffer for the control registers; only the first buffer of the type bit's tree moves; 72 cells added; 0 moved or removed; 343 nets rerouted; SIGNOFF OPEN (31 passed; equiv open: rpt_data[28] differs from the resynthesis only at the unreachable read_pointer 15)
+top-34,acq_top,RTL,sign-off,0.525,0.000,0.086,,0,468629,release 1.1's top as make top rebuilds it (DEF and netlist byte for byte those of a build of 67e46e5) with the configuration split into acq_top_common.toml: SIGNOFF PASS (31 checks; drc 2;769 s with the extra rules); figures equal top-32's
