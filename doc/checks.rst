@@ -217,7 +217,11 @@ Results of the last sign-off
 ----------------------------
 
 ``make signoff`` ran every script after the sign-off command, from a clean checkout of commit 67e46e5 (release 1.1,
-runs part-17 and top-32), on the final layouts and with the sign-off command's parasitics:
+runs part-17 and top-32), on the final layouts and with the sign-off command's parasitics, with the results below.
+At release 1.2, ``make own-checks-release`` ran every script again on the same layouts as rebuilt (runs part-19 and
+top-34, with their sign-off's parasitics) and gave the same results, with the checks added since: scan chains
+(53 items, 3,924 flip-flops, each on one chain), the reset check on the final netlists (8 items) besides the RTL's
+(now 8 items), and the integration figures, which came out as the notes had them from top-29, in 11 minutes.
 
 .. list-table::
    :header-rows: 1
