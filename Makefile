@@ -239,6 +239,11 @@ own_eco = \
 	"scripts/own_reset_x.py --netlist --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/reset --out build/own_eco/reset" \
 	"scripts/own_full_search.py --design build/eco/src/design.json --out build/own_eco/full_search" \
 	"scripts/own_eco_equiv.py --out build/own_eco/equiv" \
+	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[3] --out build/own_eco/equiv_held" \
+	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[4] --out build/own_eco/equiv_held" \
+	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[5] --out build/own_eco/equiv_held" \
+	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[6] --out build/own_eco/equiv_held" \
+	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_q[4] --out build/own_eco/equiv_held" \
 	"scripts/own_stop_mutants.py --jobs 4 --out build/own_eco/stop_mutants" \
 	"scripts/own_integration_figures.py --top-config $(ECO_CONFIG) --out build/own_eco/integration"
 signoff:

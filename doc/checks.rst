@@ -200,8 +200,10 @@ module from the cells' Liberty functions, and proves the two equal with Yosys's 
 SymbiYosys, on ``top_report.sv`` alone, that ``read_pointer`` never exceeds ``LAST_ENTRY`` (14) from reset. The
 difference is the RTL's X: ``entry[read_pointer]`` at 15 reads an entry that does not exist, which release 1.1's
 synthesis, kept by the ECO, and the resynthesis resolve differently. It compares one cone, with leaves of the same
-name taken as equal, and relies on sign-off's rtl check for the rest. ``tests/test_own_eco_equiv.py`` (CI) runs it
-on hand-written netlists of three and four cells in ``tests/cases``.
+name taken as equal, and relies on sign-off's rtl check for the rest. With ``--no-assumption`` it proves a
+register's two cones equal on every assignment: ``make own-checks-eco`` runs that on the five registers of
+``u_search.u_filter`` that sign-off's check leaves undecided, all equal, and on ``rpt_data[28]`` it fails.
+``tests/test_own_eco_equiv.py`` (CI) runs it on hand-written netlists of three and four cells in ``tests/cases``.
 
 Stop logic mutants
 ------------------

@@ -556,7 +556,7 @@ These items stand open at release 1.2.
 - Sign-off's equivalence check of the ECO's top leaves one register item open: ``rpt_data[28]`` differs from the
   patched RTL's resynthesis only where the report FIFO's read pointer is 15, which it never reaches, and five
   registers of the matched filter's input stage are undecided. The RTL check proves the layout equal to the
-  patched RTL, and an own check covers ``rpt_data[28]`` (run record Search stop ECO on the routed top).
+  patched RTL, and an own check covers ``rpt_data[28]`` and the five (run record Search stop ECO on the routed top).
 - ``scan_out`` is unknown after reset on 13 of the 20 chains until the first shift (see Scan).
 
 - Sign-off did not check metal density at either level, so your chip's density check and fill must cover the

@@ -141,7 +141,8 @@ touches. Sign-off's rtl check, which takes an X of the RTL as either value, prov
 The item stands on the pending list as a row of the tool, and ``scripts/own_eco_equiv.py`` stands in: it proves
 the two cones of ``rpt_data[28]`` equal wherever ``read_pointer`` is not 15, finds them different without that
 assumption, and proves from reset that ``read_pointer`` never exceeds 14. It compares one cone, taking leaves of
-the same name as equal; the five undecided cones came out equal with no assumption in a trial of the same script.
+the same name as equal. With ``--no-assumption`` the same script proves the five undecided registers' cones equal
+on every assignment (``make own-checks-eco``).
 
 Verification of the change
 --------------------------

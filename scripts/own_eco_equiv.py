@@ -629,9 +629,13 @@ def main():
     parser.add_argument("--rtl-clock", default="clk")
     parser.add_argument("--rtl-reset", default="rst_n", help="active-low reset of that module")
     parser.add_argument("--rtl-bound", default="LAST_ENTRY", help="parameter that bounds the buses")
+    parser.add_argument("--no-assumption", action="store_true",
+                        help="prove the cones equal on every assignment, for a register that sign-off leaves undecided")
     parser.add_argument("--out", default=str(ROOT / "build" / "own_eco" / "equiv"))
     options = parser.parse_args()
-    options.assume = options.assume or [ASSUMPTION]
+    if options.no_assumption and options.assume:
+        parser.error("--no-assumption and --assume exclude each other")
+    options.assume = [] if options.no_assumption else (options.assume or [ASSUMPTION])
     checks = Checks("own_eco_equiv")
     main_guard(checks, lambda: compare(options, checks))
 
@@ -676,6 +680,7 @@ def compare(options, checks):
                                             miter(inputs, cones, assumptions, "miter_free", False)]))
     files = [out / "cone_final.v", out / "cone_synth.v", out / "miter.v"]
     stated = " and ".join(f"{assumption['name']} != {assumption['value']}" for assumption in assumptions)
+    where = f"where {stated}" if assumptions else "on every assignment"
 
     # Evaluate both cones on random assignments
     generator = random.Random(1)
@@ -686,14 +691,20 @@ def compare(options, checks):
     for assumption in assumptions:
         allowed &= ~bus_value(values, assumption)
     counted = (f"{bin(differ).count('1')} of {SAMPLES} random assignments differ, "
-               f"{bin(allowed).count('1')} of them where {stated}")
+               f"{bin(allowed).count('1')} of them {where}")
     checks.log(counted)
 
     # Prove the cones equal under the assumptions
     result = prove(out, "proof_assumed", files, "miter_assumed", inputs, len(assumptions))
     checks.check(f"{options.register} equal", result is True and allowed == 0,
-                 f"equal where {stated}" if result is True and allowed == 0 else
-                 f"differ where {stated}: " + (format_model(result, assumptions) if result is not True else counted))
+                 f"equal {where}" if result is True and allowed == 0 else
+                 f"differ {where if assumptions else 'somewhere'}: "
+                 + (format_model(result, assumptions) if result is not True else counted))
+
+    # With no assumption the proof above is the whole check
+    if not assumptions:
+        checks.log(f"run time {time.monotonic() - started:.1f} s, results in {out}")
+        return
 
     # Show that they differ without the assumptions
     result = prove(out, "proof_free", files, "miter_free", inputs, 0)

@@ -144,3 +144,27 @@ def test_kit_cells():
     assert cells["sg13g2_ebufn_2"]["outputs"]["Z"][0] == "tristate"
     assert not cells["sg13g2_dlygate4sd3_1"]["sequential"]
     assert cells["sg13g2_dfrbp_1"]["outputs"]["Q_N"] == ("function", ("var", "IQN"))
+
+
+def run_unassumed(tmp_path, final, synth):
+    """Run the check with --no-assumption on a pair of the committed netlists."""
+    command = [sys.executable, str(CHECK), "--final", str(CASES / f"eco_equiv_{final}"),
+               "--synth", str(CASES / f"eco_equiv_{synth}"), "--register", "u_fifo.out", "--no-assumption",
+               "--out", str(tmp_path / "out")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=600, cwd=ROOT)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def test_no_assumption_passes_on_the_same_cone(tmp_path):
+    result = run_unassumed(tmp_path, "final.v", "final.v")
+    assert result.returncode == 0
+    assert line(result, "u_fifo.out equal") == ("PASS", "equal on every assignment")
+    assert "1 passed, 0 failed" in result.stdout
+
+
+def test_no_assumption_fails_where_only_an_assumption_makes_them_equal(tmp_path):
+    result = run_unassumed(tmp_path, "final.v", "synth_equal.v")
+    assert result.returncode == 1
+    status, detail = line(result, "u_fifo.out equal")
+    assert status == "FAIL" and detail.startswith("differ somewhere: ")
