@@ -10,7 +10,7 @@ four instances of the hardened partition `acq_part`, 15 SRAMs in all.
 
 The search stop ECO's cells in that layout: [doc/images/acq_top_eco_cells.png](doc/images/acq_top_eco_cells.png).
 
-**Release 1.2 is commit 605c07d** (tag `release-1.2`). It adds a stop command, `COMMAND` bit 1 (STOP), made as
+**Release 1.2 is commit 4659e3a** (tag `release-1.2`). It adds a stop command, `COMMAND` bit 1 (STOP), made as
 a functional ECO on the routed top of release 1.1: 72 cells added, none moved or removed, 343 nets rerouted
 (`runs/eco-03-search-stop.rst`, Layout section Search stop ECO). Software can now end a search after the pass whose
 pulse comes next, or end a waiting one at once, and the done word says so (type 0xE). The partition is unchanged.
@@ -26,7 +26,8 @@ a build folder that began empty, on the databases that the release commit builds
   (`read_pointer` at 15 of a 15-entry FIFO, where the RTL reads an entry that does not exist, an X that the two
   syntheses resolve differently). The sign-off's rtl check proves the ECO equal to the patched RTL, and the own
   check `scripts/own_eco_equiv.py` proves the two netlists' cones of that register equal wherever `read_pointer`
-  is not 15, and that it never reaches 15.
+  is not 15, and that it never reaches 15; it also proves equal the five registers that the check leaves
+  undecided.
 - `acq_top`, release 1.1 rebuilt (`signoff/acq_top.toml`): **SIGNOFF PASS**, 31 checks (top-34). `make top` still builds release
   1.1's top, byte for byte the DEF and netlist that commit 67e46e5 builds.
 - Own checks: every one passes on the ECO's layout (`make own-checks-eco`: scan chains, scan shift through all 20
