@@ -43,9 +43,9 @@ release commit; the later commits before it change documents and own checks only
      - eco-03
      - 3 minutes
      - 35 files in the manifest, every view check passes
-   * - CI (``.ci/run`` on a clean clone of commit 3f35f8e, empty ``HOME``)
+   * - CI (``.ci/run`` on a clean clone, empty ``HOME``)
      -
-     - 1,111 s with other runs on the machine
+     - 1,111 s at commit 3f35f8e and 1,265 s at commit d699d37, with other runs on the machine
      - 15 steps pass
 
 The sign-off runs were made one at a time: part-19 first, since the top's LVS check needs the partition's report (a

@@ -43,7 +43,7 @@ of the top (`runs/top-30-trunk-eco.rst`).
 
 ### Closed
 - Specification, plan, review table and integration notes (`doc/`), bit-accurate reference model (`model/`) with
-  64 tests, and the bench cases it generates (`tests/cases/`).
+  64 tests (101 with the ECO's patch), and the bench cases it generates (`tests/cases/`).
 - RTL of both levels (release 1.1). The bench passes all 11 runs on RTL and on both levels' netlists from three random starts and
   all ones, with coverage of 99.9% of lines and 99.1% of branches at the top (100% and 100% in the partition), and
   catches 29 of 30 mutants at the top and 26 of 30 at the partition. Ten random starts and all ones on the
@@ -62,8 +62,8 @@ of the top (`runs/top-30-trunk-eco.rst`).
 - CI: model, benches, mutants and coverage of both levels, the flow of both levels through placement with its
   checks, equivalence of the placed partition with its RTL, early sign-off of both levels, and the floorplan check;
   for the ECO, its patched model's tests and cases and its bench, mutants and coverage; the tests of the scan chain
-  and cone checks. `.ci/run` on a clean clone with an empty `HOME` passed its 15 steps in 1,111 s (commit
-  3f35f8e, with other runs on the machine).
+  and cone checks. `.ci/run` on a clean clone with an empty `HOME` passed its 15 steps in 1,265 s (commit
+  d699d37, with a sign-off run on the machine).
 - Search stop (release 1.2): `COMMAND` bit 1 in the specification (`doc/interface.rst`, section Stopping a
   search), the model with a test of every row of its table, the bench's stop run of eleven scenarios (stops while
   waiting, before and after a pass's pulse, in the last pass, during the despread, at the natural end, with
@@ -89,8 +89,8 @@ of the top (`runs/top-30-trunk-eco.rst`).
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
 - The equivalence check holds `scan_en` and `test_mode` at 0, so shift paths and the test-mode reset bypass are not
-  proved; 308 of the top's 13,103 compare points of sign-off's RTL check rest on random simulation; the full search
-  runs on the RTL only.
+  proved; 308 of the top's 13,103 compare points of sign-off's RTL check rest on random simulation (269 of 13,118
+  in the ECO's); the full search runs on the RTL only.
 - The timing repairs after the clock tree may remove or shrink pass-through repeaters (13 removed and 47 downsized
   of 188); holding them with `dont_touch` (trial top-31) led the router to taper 5 um of a trunk that the ECO
   could not mend, so it was not taken. The worst data transition is 0.658 ns against 0.9 ns.
