@@ -31,7 +31,7 @@ Runs
        sequencer's one; only the first buffer of the type bit's tree moves to the new logic
      - whole sign-off: SIGNOFF OPEN, every check passes but equiv's register item, on the pending list (see below)
 
-eco-01 was built in an earlier session and its database is gone; eco-02 and eco-03 in this one, with 8 threads.
+eco-01's database was not kept; eco-02 and eco-03 were built in the build folder of release 1.2, with 8 threads.
 ``make eco`` takes under a minute on a built top: the ECO stage 14 s, the fill, final report and GDS 25 s.
 
 Change

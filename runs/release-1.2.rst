@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 is commit 4659e3a. It adds the search stop, ``COMMAND`` bit 1, as a functional ECO on the routed
 top of release 1.1 (``runs/eco-03-search-stop.rst``); the partition and the release top's databases are unchanged.
-The build folder was empty at the start of the session that made it: every database and report below was built
+The build folder that made it began empty: every database and report below was built
 there from the project's files, at the commits named, with 8 threads. The flow inputs of each run are those of the
 release commit; the later commits before it change documents and own checks only.
 

@@ -50,7 +50,7 @@ part-17,acq_part,RTL,make signoff from a clean checkout,0.431,0.000,0.050,,0,238
 top-32,acq_top,RTL,make signoff from a clean checkout,0.525,0.000,0.086,,0,468629,release 1.1 (commit 67e46e5) in 88 minutes: DEF identical to top-30; SIGNOFF PASS (31 checks; extra design rules included; drc 3;140 s); own checks all pass: flat timing 40 of 40 (skew 0.369 ns); trunks 10 of 10 (0 segments off the rule; 0 of 2;929 nearer than the rule's spacing); floorplan figures; full search (2;097;901 cycles); reset and scan shift; make handoff RUN=top-32 built 35 files at commit 7db6728
 part-18,acq_part,RTL,GDS,0.431,0.000,0.050,,0,238751,rebuild from the fill stage at commit 85455c9 (the trunk step's rule check moved into tools/): DEF identical to part-17; slack is part-17's sign-off figure
 top-33,acq_top,RTL,GDS,0.525,0.000,0.086,,0,468629,rebuild from the fill stage at commit 85455c9 (the trunk step's rule check moved into tools/): DEF identical to top-32; GDS differs in time stamps alone; slack is top-32's sign-off figure
-eco-01,acq_top,patched RTL,ECO and quick sign-off,0.525,0.000,0.086,,0,,search stop ECO on the release 1.1 top (earlier session; database not kept): 64 cells by the script; frozen and slack pass; clocks failed: 177.6 ps clock-pin slew at stop_held on a sg13g2_buf_1 leaf taken from 4 to 8 sinks
+eco-01,acq_top,patched RTL,ECO and quick sign-off,0.525,0.000,0.086,,0,,search stop ECO on the release 1.1 top (database not kept): 64 cells by the script; frozen and slack pass; clocks failed: 177.6 ps clock-pin slew at stop_held on a sg13g2_buf_1 leaf taken from 4 to 8 sinks
 eco-02,acq_top,patched RTL,ECO and quick sign-off,0.525,0.000,0.086,,0,,leaves of at most 6 sinks within 160 um: clocks failed at 241.3 ps (stop_pending on a leaf 100 um away); equiv and rtl failed on 465 registers since the type bit's logic net also feeds other bits' logic
 part-19,acq_part,RTL,sign-off,0.431,0.000,0.050,,0,238751,sign-off of the partition as make part rebuilds it (DEF and views byte for byte those of a build of 67e46e5): SIGNOFF PASS (29 checks); figures equal part-17's
 eco-03,acq_top,patched RTL,ECO and sign-off,0.525,0.000,0.086,,0,469605,release 1.2's top: own leaf buffer for the control registers; only the first buffer of the type bit's tree moves; 72 cells added; 0 moved or removed; 343 nets rerouted; SIGNOFF OPEN (31 passed; equiv open: rpt_data[28] differs from the resynthesis only at the unreachable read_pointer 15)
