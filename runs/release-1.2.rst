@@ -50,10 +50,13 @@ release commit; the later commits before it change documents and own checks only
 
 The sign-off runs were made one at a time: part-19 first, since the top's LVS check needs the partition's report (a
 first run of the ECO's top, started before it, stopped with an LVS error for that reason and was ended). A clean
-clone's ``make signoff`` of the release commit, as releases 1.0 and 1.1 had, was not run; a clean clone's
-``make part top eco`` was (commit c7c355d, whose flow inputs are the release commit's), and gave the same DEFs of
-both levels and of the ECO, the ECO's netlist, the patched RTL's resynthesis and the partition's views byte for
-byte, in 370 s.
+clone's whole ``make signoff`` of the release commit, as releases 1.0 and 1.1 had, was not run. In a clean clone of
+commit 84bde6d, whose flow inputs are the release commit's, the partition's and the ECO's sign-off were run again
+after ``make part top eco``: SIGNOFF PASS (28 checks) and SIGNOFF OPEN (30 checks passed, equiv open), in 20 and 45
+minutes, with every figure of ``runs/signoff.csv`` the same; the lock check had nothing to compare there, since the
+clone stands outside the project's folder. That clone's ``make part top eco`` was made at commit c7c355d, and gave
+the same DEFs of both levels and of the ECO, the ECO's netlist, the patched RTL's resynthesis and the partition's
+views byte for byte, in 370 s.
 
 Sign-off
 --------

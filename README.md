@@ -17,7 +17,8 @@ pulse comes next, or end a waiting one at once, and the done word says so (type 
 The figures below come from the sign-off runs of the partition (part-19), the ECO's top (eco-03) and the
 release top rebuilt (top-34) unless a row names another (`runs/release-1.2.rst`). They were made one at a time in
 a build folder that began empty, on the databases that the release commit builds: a clean clone's
-`make part top eco` gives the same DEFs byte for byte. A clean clone's whole `make signoff` was not run.
+`make part top eco` gives the same DEFs byte for byte, and that clone's sign-off of the partition and of the
+ECO gave the same verdicts and figures. A clean clone's whole `make signoff` was not run.
 
 - `acq_part`: **SIGNOFF PASS**, 29 checks (part-19), on the same layout as release 1.1.
 - `acq_top`, release 1.2 (the ECO, `signoff/acq_top_eco.toml`): **SIGNOFF OPEN**, so not signed off. Every check
