@@ -22,11 +22,15 @@ REGISTER_MAP = {
     RATE_BASE: ("RATE_BASE", 16, 0),
     RATE_STEP: ("RATE_STEP", 16, 0),
     REQUANT_LEVEL: ("REQUANT_LEVEL", 16, 2048),
-    COMMAND: ("COMMAND", 1, 0),
+    COMMAND: ("COMMAND", 2, 0),
 }
 ADDRESS_OF = {name: address for address, (name, _, _) in REGISTER_MAP.items()}
 
 CUT_PACKETS_MAX = 255
+
+# COMMAND bits
+REQUEST = 0x1
+STOP = 0x2
 
 
 def packet_words(address, value):
@@ -122,7 +126,7 @@ class Registers:
         _, width, _ = REGISTER_MAP[address]
         value &= (1 << width) - 1
         if address == COMMAND:
-            return bool(value & 1)
+            return bool(value & REQUEST)
         self.values[address] = value
         return False
 

@@ -4,6 +4,8 @@ FIFO_DEPTH = 16
 DETECTION_WORDS = 5
 DETECTIONS_DROPPED_MAX = 255
 SAMPLES_DROPPED_MAX = 4095
+DONE = 0xF
+DONE_STOPPED = 0xE
 
 
 def field(value, width):
@@ -20,8 +22,9 @@ def detection_words(delay, rate, bin_signed, lower_missing, upper_missing, delay
     return [first, second, third, fourth, fifth]
 
 
-def done_word(detections_dropped, samples_dropped, cut_packets):
-    word = (0xF << 28) | (min(detections_dropped, DETECTIONS_DROPPED_MAX) << 20)
+# Done word; a search that a stop shortened, or ended while it waited, has its own type
+def done_word(detections_dropped, samples_dropped, cut_packets, stopped=False):
+    word = ((DONE_STOPPED if stopped else DONE) << 28) | (min(detections_dropped, DETECTIONS_DROPPED_MAX) << 20)
     word |= min(samples_dropped, SAMPLES_DROPPED_MAX) << 8
     return word | min(cut_packets, 255)
 

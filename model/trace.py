@@ -8,6 +8,10 @@ def search_lines(number, search):
     lines = [f"search {number}: {search.state}, passes {settings.passes}, threshold {settings.threshold}, "
              f"pilot seed {settings.pilot_seed:#06x}, ID seed {settings.id_seed:#06x}, "
              f"rate base {settings.rate_base}, rate step {settings.rate_step}"]
+    if search.stop == "waiting":
+        lines.append("  stopped while waiting")
+    elif search.stop_pass is not None:
+        lines.append(f"  stopped, pass {search.stop_pass} is the last")
     if search.result is None:
         return lines
     for pass_result in search.result.passes:

@@ -5,6 +5,8 @@ module acq_search (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         search_request,
+  input  logic         search_stop,
+  input  logic         report_has_free,
   input  logic [11:0]  cfg_passes,
   input  logic [20:0]  cfg_threshold,
   input  logic [14:0]  cfg_pilot_seed,
@@ -30,7 +32,8 @@ module acq_search (
   input  logic [3:0]   cand_valid,
   output logic         detection_valid,
   output logic [159:0] detection_words,
-  output logic         search_done
+  output logic         search_done,
+  output logic         search_stopped
 );
 
   logic        search_start;
@@ -54,6 +57,10 @@ module acq_search (
   logic        code_load;
   logic        code_odd;
   logic        pass_parity;
+  logic        stop_pending;
+  logic        pass_cut;
+  logic        sequencer_running;
+  logic [10:0] pass_index;
 
   logic        take;
   logic        merge_pending;
@@ -83,6 +90,8 @@ module acq_search (
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .search_request    (search_request),
+    .search_stop       (search_stop),
+    .report_has_free   (report_has_free),
     .cfg_passes        (cfg_passes),
     .cfg_threshold     (cfg_threshold),
     .cfg_pilot_seed    (cfg_pilot_seed),
@@ -97,6 +106,9 @@ module acq_search (
     .despread_done     (despread_done),
     .interpolator_busy (interpolator_busy),
     .detection_valid   (detection_valid),
+    .pass_cut          (pass_cut),
+    .sequencer_running (sequencer_running),
+    .pass_index        (pass_index),
     .search_waiting    (search_waiting),
     .words_needed      (words_needed),
     .search_start      (search_start),
@@ -109,7 +121,9 @@ module acq_search (
     .rate_base         (part_rate_base),
     .rate_step         (part_rate_step),
     .window_start      (window_start),
-    .search_done       (search_done)
+    .search_done       (search_done),
+    .stop_pending      (stop_pending),
+    .search_stopped    (search_stopped)
   );
 
   // Run the passes and share the ring read port
@@ -118,6 +132,7 @@ module acq_search (
     .rst_n               (rst_n),
     .start               (passes_start),
     .passes              (passes),
+    .stop_pending        (stop_pending),
     .window_start        (window_start),
     .despread_request    (despread_request),
     .despread_addr       (despread_addr),
@@ -133,7 +148,10 @@ module acq_search (
     .pass_parity         (pass_parity),
     .pass_start          (pass_start),
     .pass_first          (pass_first),
-    .pass_last           (pass_last)
+    .pass_last           (pass_last),
+    .pass_cut            (pass_cut),
+    .running             (sequencer_running),
+    .pass_index          (pass_index)
   );
 
   // Register each ring word on entry

@@ -27,6 +27,9 @@ module acq_top (
   logic         stream_live;
   logic         core_live_fe;
   logic         search_request;
+  logic         search_stop;
+  logic         search_stopped;
+  logic         report_has_free;
   logic [11:0]  cfg_passes;
   logic [20:0]  cfg_threshold;
   logic [14:0]  cfg_pilot_seed;
@@ -108,6 +111,7 @@ module acq_top (
     .rpt_valid         (rpt_valid),
     .rpt_ready         (rpt_ready),
     .search_request    (search_request),
+    .search_stop       (search_stop),
     .cfg_passes        (cfg_passes),
     .cfg_threshold     (cfg_threshold),
     .cfg_pilot_seed    (cfg_pilot_seed),
@@ -124,6 +128,8 @@ module acq_top (
     .detection_valid   (detection_valid),
     .detection_words   (detection_words),
     .search_done       (search_done),
+    .search_stopped    (search_stopped),
+    .report_has_free   (report_has_free),
     .snap_enable       (snap_enable),
     .snap_write        (snap_write),
     .snap_row          (snap_row),
@@ -167,6 +173,8 @@ module acq_top (
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .search_request   (search_request),
+    .search_stop      (search_stop),
+    .report_has_free  (report_has_free),
     .cfg_passes       (cfg_passes),
     .cfg_threshold    (cfg_threshold),
     .cfg_pilot_seed   (cfg_pilot_seed),
@@ -192,7 +200,8 @@ module acq_top (
     .cand_valid       (cand_valid),
     .detection_valid  (detection_valid),
     .detection_words  (detection_words),
-    .search_done      (search_done)
+    .search_done      (search_done),
+    .search_stopped   (search_stopped)
   );
 
   // Broadcast repeaters, one for each partition column

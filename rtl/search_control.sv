@@ -5,6 +5,8 @@ module search_control (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        search_request,
+  input  logic        search_stop,
+  input  logic        report_has_free,
   input  logic [11:0] cfg_passes,
   input  logic [20:0] cfg_threshold,
   input  logic [14:0] cfg_pilot_seed,
@@ -19,6 +21,9 @@ module search_control (
   input  logic        despread_done,
   input  logic        interpolator_busy,
   input  logic        detection_valid,
+  input  logic        pass_cut,
+  input  logic        sequencer_running,
+  input  logic [10:0] pass_index,
   output logic        search_waiting,
   output logic [10:0] words_needed,
   output logic        search_start,
@@ -31,7 +36,9 @@ module search_control (
   output logic [15:0] rate_base,
   output logic [15:0] rate_step,
   output logic [10:0] window_start,
-  output logic        search_done
+  output logic        search_done,
+  output logic        stop_pending,
+  output logic        search_stopped
 );
 
   logic        copy_clk;
@@ -42,15 +49,24 @@ module search_control (
   logic [2:0]  quiet;
   logic [11:0] window_words;
   logic        finished;
+  logic        stop;
+  logic        stop_held;
+  logic        waiting_stop;
+  logic        stop_end;
+  logic        stop_ended;
+  logic        settled;
+  logic        records_done;
 
   // Register the request and the freeze
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
       frozen <= 1'b0;
+      stop <= 1'b0;
     end else begin
       request <= search_request;
       frozen <= ring_frozen;
+      stop <= search_stop;
     end
   end
 
@@ -98,8 +114,12 @@ module search_control (
 
   // Wait for the freeze, take the window, then run until every record is merged and the last ID is out
   assign search_start = search_waiting & frozen & reset_age[3];
-  assign finished = running & (records == passes) & !merge_holding & !despread_busy
-                  & !despread_done & !interpolator_busy & !detection_valid & (quiet == 3'd0);
+  // A search that a stop cut ends once the records of the passes that ran are merged
+  // The sequencer has then stopped, and its pass index counts the passes that ran.
+  assign settled = !merge_holding & !despread_busy & !despread_done & !interpolator_busy & !detection_valid
+                 & (quiet == 3'd0);
+  assign records_done = (records == passes) | (pass_cut & !sequencer_running & (records == {1'b0, pass_index}));
+  assign finished = running & records_done & settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,7 +130,7 @@ module search_control (
       window_start <= '0;
     end else begin
       passes_start <= search_start;
-      search_done <= finished;
+      search_done <= finished | stop_end;
       if (accept) begin
         search_waiting <= 1'b1;
       end else if (search_start) begin
@@ -121,9 +141,48 @@ module search_control (
                       : 11'(12'd1536 + {1'b0, ring_write_addr} - window_words);
       end else if (finished) begin
         running <= 1'b0;
+      end else if (stop_end) begin
+        search_waiting <= 1'b0;
       end
     end
   end
+
+  // Hold a stop of a running search for the sequencer's next pass start
+  // A stop in the cycle of search_start finds the search running.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_pending <= 1'b0;
+    end else if (accept) begin
+      stop_pending <= 1'b0;
+    end else if (stop & (running | search_start)) begin
+      stop_pending <= 1'b1;
+    end
+  end
+
+  // End a waiting search on a stop in the first cycle with a free report entry
+  assign waiting_stop = search_waiting & !search_start & (stop | stop_held);
+  assign stop_end = waiting_stop & report_has_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_held <= 1'b0;
+    end else begin
+      stop_held <= waiting_stop & !report_has_free;
+    end
+  end
+
+  // Mark the done word of a stopped search
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_ended <= 1'b0;
+    end else if (accept) begin
+      stop_ended <= 1'b0;
+    end else if (stop_end) begin
+      stop_ended <= 1'b1;
+    end
+  end
+
+  assign search_stopped = stop_ended | pass_cut;
 
   // Keep search_done at least eight cycles after the last detection_valid
   always_ff @(posedge clk or negedge rst_n) begin

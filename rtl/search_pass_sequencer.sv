@@ -5,6 +5,7 @@ module search_pass_sequencer (
   input  logic        rst_n,
   input  logic        start,
   input  logic [11:0] passes,
+  input  logic        stop_pending,
   input  logic [10:0] window_start,
   input  logic        despread_request,
   input  logic [10:0] despread_addr,
@@ -20,7 +21,10 @@ module search_pass_sequencer (
   output logic        pass_parity,
   output logic        pass_start,
   output logic        pass_first,
-  output logic        pass_last
+  output logic        pass_last,
+  output logic        pass_cut,
+  output logic        running,
+  output logic [10:0] pass_index
 );
 
   // Send pass_start two cycles after the last block-0 sum
@@ -31,10 +35,10 @@ module search_pass_sequencer (
   localparam logic [9:0] LAST_READ_CYCLE = 10'd512;
   localparam logic [9:0] LOAD_CYCLE = 10'd1022;
 
-  logic        running;
   logic [9:0]  pass_cycle;
-  logic [10:0] pass_index;
+  logic        natural_last;
   logic        last_pass;
+  logic        start_cycle;
   logic [10:0] base_addr;
   logic [10:0] next_base_addr;
   logic [10:0] filter_addr;
@@ -43,7 +47,22 @@ module search_pass_sequencer (
   logic [2:0]  first_tag;
   logic [2:0]  despread_tag;
 
-  assign last_pass = (pass_index == 11'(passes - 12'd1));
+  // Make a pass the last when its pulse finds a stop pending
+  // The flag holds from the pulse to the end of the search, so pass_last and last_pass agree over the whole pass.
+  assign natural_last = (pass_index == 11'(passes - 12'd1));
+  assign last_pass = natural_last | pass_cut;
+  assign start_cycle = running & (pass_cycle == START_CYCLE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_cut <= 1'b0;
+    end else if (start) begin
+      pass_cut <= 1'b0;
+    end else if (start_cycle & stop_pending & !natural_last) begin
+      pass_cut <= 1'b1;
+    end
+  end
+
   assign pass_parity = pass_index[0];
   assign next_base_addr = !pass_index[0] ? base_addr
                         : (base_addr == 11'd1535) ? 11'd0 : base_addr + 11'd1;
@@ -91,7 +110,7 @@ module search_pass_sequencer (
     end else begin
       pass_start <= running & (pass_cycle == START_CYCLE);
       pass_first <= running & (pass_cycle == START_CYCLE) & (pass_index == 11'd0);
-      pass_last <= running & (pass_cycle == START_CYCLE) & last_pass;
+      pass_last <= running & (pass_cycle == START_CYCLE) & (last_pass | stop_pending);
     end
   end
 

@@ -8,6 +8,7 @@ module top_config (
   input  logic [6:0]  write_addr,
   input  logic [20:0] write_value,
   output logic        search_request,
+  output logic        search_stop,
   output logic [11:0] search_passes,
   output logic [20:0] threshold,
   output logic [14:0] pilot_seed,
@@ -42,6 +43,10 @@ module top_config (
 
   // Request a search on COMMAND bit 0
   assign search_request = write_valid & (write_addr == ADDR_COMMAND) & write_value[0];
+
+  // Stop a search on COMMAND bit 1
+  // It is decoded apart from the request, so that a write of both bits while idle is a plain request.
+  assign search_stop = write_valid & (write_addr == ADDR_COMMAND) & write_value[1];
 
   // SEARCH_PASSES
   acq_clock_gate u_passes_gate (

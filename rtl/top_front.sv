@@ -16,6 +16,7 @@ module top_front (
   output logic         rpt_valid,
   input  logic         rpt_ready,
   output logic         search_request,
+  output logic         search_stop,
   output logic [11:0]  cfg_passes,
   output logic [20:0]  cfg_threshold,
   output logic [14:0]  cfg_pilot_seed,
@@ -32,6 +33,8 @@ module top_front (
   input  logic         detection_valid,
   input  logic [159:0] detection_words,
   input  logic         search_done,
+  input  logic         search_stopped,
+  output logic         report_has_free,
   output logic [2:0]   snap_enable,
   output logic         snap_write,
   output logic [8:0]   snap_row,
@@ -54,7 +57,6 @@ module top_front (
   logic [20:0] write_value;
   logic [7:0]  cut_count;
   logic [15:0] requant_level;
-  logic        report_has_free;
   logic        entry_valid;
   logic        restart;
   logic [11:0] samples_dropped;
@@ -117,6 +119,7 @@ module top_front (
     .write_addr     (write_addr),
     .write_value    (write_value),
     .search_request (search_request),
+    .search_stop    (search_stop),
     .search_passes  (cfg_passes),
     .threshold      (cfg_threshold),
     .pilot_seed     (cfg_pilot_seed),
@@ -201,6 +204,7 @@ module top_front (
     .detection_valid (detection_valid),
     .detection_words (detection_words),
     .search_done     (search_done),
+    .search_stopped  (search_stopped),
     .samples_dropped (samples_dropped),
     .cut_count       (cut_count),
     .rpt_data        (rpt_data),

@@ -7,6 +7,7 @@ module top_report (
   input  logic         detection_valid,
   input  logic [159:0] detection_words,
   input  logic         search_done,
+  input  logic         search_stopped,
   input  logic [11:0]  samples_dropped,
   input  logic [7:0]   cut_count,
   output logic [31:0]  rpt_data,
@@ -71,7 +72,7 @@ module top_report (
 
   always_comb begin
     if (search_done) begin
-      write_word = {4'hF, detections_dropped, samples_dropped, cut_count};
+      write_word = {search_stopped ? 4'hE : 4'hF, detections_dropped, samples_dropped, cut_count};
     end else begin
       case (word_select)
         3'd0:    write_word = detection_words[31:0];

@@ -13,8 +13,8 @@ sys.path.insert(0, str(ROOT))
 
 from model.bursts import Burst, bin_hz, rate_units, sample_words, words_for_samples  # noqa: E402
 from model.codes import pilot_code, state_after  # noqa: E402
-from model.engine import (END, HOLD_READY, IDLE, RELEASE_READY, REPEAT, RESET_CORE, RESET_FRONT_END,  # noqa: E402
-                          SEND, WAIT_DONE, Engine)
+from model.engine import (AIM, CHECKPOINT, END, HOLD_READY, IDLE, LAND, NATURAL_END, RELEASE_READY,  # noqa: E402
+                          REPEAT, RESET_CORE, RESET_FRONT_END, SCENARIO, SEND, WAIT_DONE, WAITING, Engine)
 from model.registers import ADDRESS_OF, REGISTER_MAP, packet_words  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -59,6 +59,7 @@ class CaseBuilder:
         self.actions = []
         self.searches = []
         self.notes = []
+        self.scenario_names = []
 
     def send(self, words):
         self.actions.extend((SEND, word & 0xFFFF) for word in words)
@@ -104,13 +105,44 @@ class CaseBuilder:
     def end(self):
         self.actions.append((END, 0))
 
+    # Send a write whose last word takes effect at a landing
+    def write_landed(self, name, value, landing):
+        words = register_write_words(name, value)
+        self.send(words[:3])
+        self.actions.extend(landing)
+        self.send(words[3:])
+
+    def stop(self, landing=(), value=0x2):
+        self.write_landed("COMMAND", value, landing)
+
+    # Open a scenario, its name two characters an action
+    def scenario(self, name):
+        text = name.encode("ascii")
+        if len(text) % 2:
+            text += b"\0"
+        self.actions.extend((SCENARIO, (text[i] << 8) | text[i + 1]) for i in range(0, len(text), 2))
+        self.scenario_names.append(name)
+
+    # Close a scenario; run_model fills in the report words that the model gives by then
+    def checkpoint(self):
+        self.actions.append((CHECKPOINT, None))
+
+    def fill_checkpoints(self):
+        engine = CountingEngine()
+        engine.run(self.actions)
+        counts = iter(engine.counts)
+        self.actions = [(op, next(counts) if op == CHECKPOINT else data) for op, data in self.actions]
+
     # Describe what a search must give; checked against the model
-    def expect(self, detections, samples_dropped=0, cut_packets=0, detections_dropped=0, state="done"):
+    def expect(self, detections, samples_dropped=0, cut_packets=0, detections_dropped=0, state="done", passes=None,
+               stopped=False):
         self.searches.append(dict(detections=detections, samples_dropped=samples_dropped, cut_packets=cut_packets,
-                                  detections_dropped=detections_dropped, state=state))
+                                  detections_dropped=detections_dropped, state=state, passes=passes, stopped=stopped))
 
     def run_model(self):
         started = time.perf_counter()
+        if self.scenario_names:
+            self.fill_checkpoints()
         engine = Engine()
         reports = engine.run(self.actions)
         self.model_seconds = time.perf_counter() - started
@@ -120,9 +152,34 @@ class CaseBuilder:
         return engine
 
 
+# Landings: a cycle of a pass, a number of cycles before the natural end, or a waiting search
+def in_pass(pass_index, cycle):
+    return [(AIM, cycle), (LAND, pass_index)]
+
+
+def before_end(cycles=0):
+    return [(AIM, cycles), (LAND, NATURAL_END)]
+
+
+def while_waiting():
+    return [(LAND, WAITING)]
+
+
+# Engine that notes the report words at each scenario's end
+class CountingEngine(Engine):
+    def __init__(self):
+        super().__init__()
+        self.counts = []
+
+    def checkpoint(self, count):
+        self.counts.append(len(self.reports))
+
+
 # Expected detection: delay within a range, bin within a range, rate index and ID (None to leave free)
 class Wanted:
-    def __init__(self, delays, bins, rate=None, id_word=None, lane=None, admitted=True, id_errors=0):
+    def __init__(self, delays, bins, rate=None, id_word=None, lane=None, admitted=True, id_errors=0,
+                 upper_missing=None):
+        self.upper_missing = upper_missing
         self.delays = delays
         self.bins = bins
         self.rate = rate
@@ -145,6 +202,8 @@ class Wanted:
             return False
         if self.id_word is not None and self.errors(detection) > self.id_errors:
             return False
+        if self.upper_missing is not None and detection.upper_missing != self.upper_missing:
+            return False
         return self.lane is None or detection.delay % 8 == self.lane
 
 
@@ -158,6 +217,10 @@ def check_expectations(case, engine):
             raise AssertionError(f"{label}: state {search.state}, expected {wanted['state']}")
         if search.state != "done":
             continue
+        if wanted["passes"] is not None and search.passes_run != wanted["passes"]:
+            raise AssertionError(f"{label}: {search.passes_run} passes run, expected {wanted['passes']}")
+        if search.stopped != wanted["stopped"]:
+            raise AssertionError(f"{label}: done word {search.done:08X}, stopped expected {wanted['stopped']}")
         detections = search.result.detections
         if len(detections) != len(wanted["detections"]):
             found = [(d.delay, d.bin_signed, d.rate, f"{d.id_word:012X}") for d in detections]
@@ -676,6 +739,197 @@ def case_full_search():
     return case
 
 
+# Search stop: the rows of the stop table and its special rules, one scenario after another
+STOP_PASSES = 4
+STOP_BURSTS = [(7.0, 1.0, 40), (12.0, -2.0, 130), (23.0, 3.0, 220), (28.0, -4.0, 310)]
+STOP_ONE_PASS_BURST = (5.0, 2.0, 75)
+STOP_FULL_BURSTS = [(3.0, -1.0, 20), (15.0, 4.0, 250)]
+
+
+def stop_bursts(rng, specs, amplitude=14):
+    return [Burst(delay=delay, doppler_hz=bins * bin_hz(), phase_deg=phase, amplitude=amplitude,
+                  id_word=random_id(rng)) for delay, bins, phase in specs]
+
+
+def stop_settings(case, passes=STOP_PASSES):
+    case.write("SEARCH_PASSES", passes)
+    case.write("THRESHOLD", 0x200)
+    write_spread_seeds(case)
+
+
+# Detections of the first passes of the four-pass window; the last pass's lane 7 has no upper neighbour
+def stop_wanted(bursts, passes, admitted=4, id_errors=0):
+    wanted = []
+    for index, burst in enumerate(bursts[:passes]):
+        lane_7 = int(burst.delay) % 8 == 7
+        wanted.append(Wanted((int(burst.delay), int(burst.delay)), bin_range(burst.doppler_hz),
+                             id_word=burst.id_word, admitted=index < admitted, id_errors=id_errors,
+                             upper_missing=lane_7 and index == passes - 1))
+    return wanted
+
+
+def case_stop():
+    case = CaseBuilder("stop", "The search stop (COMMAND bit 1), played as a sequence of scenarios, each named in "
+                       "the stream and closed by a check of the report words received. Every search of four passes "
+                       "takes the same window, with one burst in each pass, on lane 7 in passes 0 and 2, so that the "
+                       "report words show which pass was the last. The bench aims each STOP at a cycle of a pass "
+                       "from the time of the search request (op 8 and op 9).")
+    rng = np.random.default_rng(13013)
+    bursts = stop_bursts(rng, STOP_BURSTS)
+    words = capture_words(bursts, STOP_PASSES, rng, SPREAD_PILOT_SEED, SPREAD_ID_SEED)
+
+    # Full search requested with 0x3, which calibrates the natural end
+    case.scenario("request 0x3 while idle")
+    stop_settings(case)
+    case.send(words)
+    case.write("COMMAND", 0x3)
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(bursts, 4), passes=4)
+
+    # Stop while waiting, which times the stop's done word
+    case.scenario("stop while waiting")
+    case.request()
+    case.stop(while_waiting())
+    case.wait_done()
+    case.checkpoint()
+    case.expect([], passes=0, stopped=True)
+
+    # All ones while idle, and a stop on the natural end
+    case.scenario("all ones while idle, stop at the natural end")
+    case.send(words)
+    case.write("COMMAND", 0x1FFFFF)
+    case.stop(before_end(0))
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(bursts, 4), passes=4)
+
+    # Stop early in pass 0
+    case.scenario("stop in pass 0 before its pulse")
+    case.send(words)
+    case.request()
+    case.stop(in_pass(0, 40))
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(bursts, 1), passes=1, stopped=True)
+
+    # Stop before the last pulse, then a stop while waiting with the report FIFO full
+    case.scenario("stop in the last pass, then stop while waiting with the report FIFO full")
+    case.hold_ready()
+    case.send(words)
+    case.request()
+    case.stop(in_pass(3, 200))
+    case.idle(search_fe_cycles(STOP_PASSES))
+    case.request()
+    case.stop()
+    case.stop()
+    case.request()
+    case.idle(200)
+    case.release_ready()
+    case.wait_done()
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(bursts, 4, admitted=3), passes=4, detections_dropped=1)
+    case.expect([], passes=0, stopped=True)
+
+    # Stop just before a middle pulse, then a second stop and a request
+    case.scenario("stop just before the pulse of pass 1, second stop and request ignored")
+    case.send(words)
+    case.request()
+    case.stop(in_pass(1, 255))
+    case.stop(in_pass(1, 600))
+    case.write_landed("COMMAND", 0x1, in_pass(1, 800))
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(bursts, 2), passes=2, stopped=True)
+
+    # Stop just after a middle pulse
+    case.scenario("stop just after the pulse of pass 1")
+    case.send(words)
+    case.request()
+    case.stop(in_pass(1, 285))
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(bursts, 3), passes=3, stopped=True)
+
+    # One pass, stopped after its pulse while its detection is despread
+    case.scenario("one pass, stop during the despread after its pulse")
+    one_pass = stop_bursts(rng, [STOP_ONE_PASS_BURST])
+    case.write("SEARCH_PASSES", 1)
+    case.send(capture_words(one_pass, 1, rng, SPREAD_PILOT_SEED, SPREAD_ID_SEED))
+    case.request()
+    case.stop(in_pass(1, 450))
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(one_pass, 1), passes=1)
+
+    # Settings written during a search, a front-end reset, and 0x3 in the first cycle after it
+    case.scenario("settings during a search, front-end reset, 0x3 in the first cycle after it")
+    case.write("SEARCH_PASSES", STOP_PASSES)
+    case.send(words)
+    case.request()
+    case.write("THRESHOLD", 0x1FFFFF)
+    case.write("PILOT_SEED", 0x1234)
+    case.write("ID_SEED", 0x5A5A)
+    case.write("RATE_BASE", 0x8000)
+    case.write("RATE_STEP", 0x7FFF)
+    case.write("SEARCH_PASSES", 1)
+    cut = register_write_words("REQUANT_LEVEL", 100)
+    case.send(cut[:2])
+    case.actions.extend(in_pass(1, 400))
+    case.reset_front_end()
+    case.stop(value=0x3)
+
+    # Front-end reset while the stopped search runs its last pass
+    case.send(cut[:2])
+    case.actions.extend(in_pass(2, 400))
+    case.reset_front_end()
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(bursts, 3), passes=3, stopped=True, cut_packets=2)
+
+    # Core reset while a stopped search runs, and a stop in the first cycle after it
+    case.scenario("core reset in a stopped search, stop in the first cycle after it")
+    stop_settings(case)
+    case.write("RATE_BASE", 0)
+    case.write("RATE_STEP", 0)
+    case.send(words)
+    case.request()
+    case.stop(in_pass(0, 600))
+    case.actions.extend(in_pass(1, 400))
+    case.reset_core()
+    case.stop()
+    case.checkpoint()
+    case.expect([], state="abandoned")
+
+    # Longest search, stopped after the pulse of pass 0
+    case.scenario("2048 passes after the core reset, stop after the pulse of pass 0")
+    full = stop_bursts(rng, STOP_FULL_BURSTS, amplitude=20)
+    stop_settings(case, 2048)
+    case.send_runs(capture_words(full, 2048, rng, SPREAD_PILOT_SEED, SPREAD_ID_SEED, sigma=0.0))
+    case.request()
+    case.stop(in_pass(0, 600))
+    case.wait_done()
+    case.checkpoint()
+    case.expect(stop_wanted(full, 2, id_errors=2), passes=2, stopped=True)
+    case.end()
+
+    for burst in bursts:
+        case.notes.append(f"Four-pass window: burst at delay {burst.delay}, {doppler_bins(burst.doppler_hz):+.1f} "
+                          f"bins, phase {burst.phase_deg:.0f} degrees, amplitude {burst.amplitude:.0f}, ID "
+                          f"{burst.id_word:012X}.")
+    for burst in one_pass:
+        case.notes.append(f"One-pass window: burst at delay {burst.delay}, {doppler_bins(burst.doppler_hz):+.1f} "
+                          f"bins, ID {burst.id_word:012X}.")
+    for burst in full:
+        case.notes.append(f"Window of 2,048 passes, without noise: burst at delay {burst.delay}, "
+                          f"{doppler_bins(burst.doppler_hz):+.1f} bins, amplitude {burst.amplitude:.0f}, ID "
+                          f"{burst.id_word:012X}.")
+    case.settings_note = (f"THRESHOLD 0x200, {SEEDS_NOTE}, SEARCH_PASSES 4 unless a scenario says otherwise, noise "
+                          "sigma 24 except in the last window")
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "boundary": case_boundary,
@@ -687,6 +941,7 @@ CASE_BUILDERS = {
     "reset_core": case_reset_core,
     "fe_reset_capture": case_fe_reset_capture,
     "full_search": case_full_search,
+    "stop": case_stop,
 }
 
 
@@ -728,12 +983,22 @@ def readme_section(case):
     for note in case.notes:
         lines.append(f"- {note}")
     lines.append("")
+    if case.scenario_names:
+        lines.append("The scenarios, in order, with the report words that each ends at:")
+        lines.append("")
+        for name, count in case.engine.scenarios:
+            lines.append(f"- {name}: {count} words.")
+        lines.append("")
     for number, (search, wanted) in enumerate(zip(case.engine.searches, case.searches)):
         if search.state != "done":
             lines.append(f"Search {number} is {search.state} by a core reset and gives no report word.")
             lines.append("")
             continue
         passes = f"{search.settings.passes} pass" + ("es" if search.settings.passes > 1 else "")
+        if search.stop == "waiting":
+            passes += ", stopped while waiting"
+        elif search.stopped:
+            passes += f", stopped after pass {search.passes_run - 1}"
         lines.append(f"Search {number} ({passes}) gives done word ``{search.done:08X}`` "
                      f"({len(search.dropped)} detections dropped, {search.samples_dropped} sample words dropped, "
                      f"{search.done & 0xFF} cut packets).")
@@ -805,6 +1070,11 @@ Action    Meaning
 5xxxx     Hold rpt_ready low until the next op 6.
 60000     Release rpt_ready.
 7xxxx     Send the previous stream word again, xxxx times.
+8xxxx     Aim the next landing at cycle xxxx of a pass, or xxxx cycles before the natural end.
+9xxxx     Land the next write in the running search (see "Stop landings"): in pass xxxx (up to 07FF),
+          before its natural end (FFFF), or at once while it waits (FFFE).
+Axxxx     Append the two characters xxxx (ASCII, 00 for none) to the name of the next scenario.
+Bxxxx     End the scenario: xxxx report words in all have been received by now.
 Fxxxx     End.
 ========  ==========================================================================================
 
@@ -819,8 +1089,37 @@ The model takes the stream in order and keeps these rules, which the cases are b
   times the search's length.
 - Each op 1 takes one done word, so two done words that wait in the report FIFO need two op-1 actions.
 - The report FIFO drains nothing while rpt_ready is held low and everything as soon as it rises. Only the
-  ``backpressure`` case holds it low, from before its first search request until well after the second
-  search's done word is written.
+  ``backpressure`` case and one scenario of the ``stop`` case hold it low, from before a search request until
+  well after the done word of the last search that they wait for is written.
+
+Stop landings
+-------------
+
+The model is not cycle accurate, so a case says where each STOP takes effect. Op 8 gives a cycle c, and the op 9
+after it a target. The bench then sends the next stream word, the last word of a packet, so that the write takes
+effect at that target:
+
+- ``9kkkk`` (k up to 2,047): cycle c of pass k of the running search. The bench counts from the transfer of the
+  search request's last word, and transfers the write's last word 1,024 k + c cycles of ``clk_core`` plus its
+  measured fill (``STOP_FILL`` in the bench) after it. The search must have started at its request, with enough
+  words held. The cases keep c at least 14 cycles away from the ``pass_start`` decision, so that clock-crossing
+  jitter cannot move a write to the other side.
+- ``9FFFF``: c cycles before the natural end. The bench takes the natural end from the last search that ended
+  unchanged (done word 0xF) with ``rpt_ready`` high, less the time from a STOP's last word to the done word of the
+  waiting search that it ended (timed by ``9FFFE``). The case repeats that search's window and settings.
+- ``9FFFE``: the next write stops the waiting search at once, and the bench times its done word.
+
+The model takes every write completed after op 9, up to the next op other than 0, 2 and 7, as landing there. A
+front-end reset (op 2) after op 9 starts at the landing, and a write sent in the first cycle after its release lands
+about 100 cycles later, on the same side of the pulse. The model judges a STOP as the interface specification does.
+Up to cycle 269 it makes pass k the last, from cycle 270 on pass k + 1, and after the last pass's pulse, at the
+natural end or beyond the last pass it is ignored. A STOP without op 9 ends a waiting search, and one that finds the
+report FIFO full writes its done word at the release of ``rpt_ready``, with no sample word in between. A STOP in a
+running search without op 9, and a search request that lands where the search may have ended, are errors of the
+case.
+
+Ops A and B frame named scenarios within one case. The bench prints each scenario's name and result, and the model
+checks at every op B that it has given the same number of report words.
 
 Bursts are made by ``model/bursts.py``: chips at 40 kchip/s, pilot plus (-1)^v times the ID code over the first
 6,144 chips with ID bit 47 first, two input samples a chip at 80 ksps, a delay that puts the centre of chip c on

@@ -18,7 +18,8 @@ from model.capture import (HALFBAND_TAPS, RING_WORDS, HalfbandDecimator, Snapsho
 from model.codes import code_chips, lfsr_step, pilot_code, state_after  # noqa: E402
 from model.dechirp import COSINE, SINE, dechirp, table_entry  # noqa: E402
 from model.despreader import despread  # noqa: E402
-from model.engine import (END, REPEAT, RESET_CORE, RESET_FRONT_END, SEND, WAIT_DONE, CaseError, Engine,  # noqa: E402
+from model.engine import (AIM, CHECKPOINT, END, HOLD_READY, IDLE, LAND, NATURAL_END, RELEASE_READY,  # noqa: E402
+                          REPEAT, RESET_CORE, RESET_FRONT_END, SCENARIO, SEND, WAIT_DONE, WAITING, CaseError, Engine,
                           read_actions, read_expect)
 from model.fft16 import fft16  # noqa: E402
 from model.matched_filter import segment_sums  # noqa: E402
@@ -31,7 +32,7 @@ from model.search import screen_and_merge  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 CASE_NAMES = ["workload", "boundary", "phases", "early_start", "config_during_search", "backpressure", "reset_fe",
-              "reset_core", "fe_reset_capture", "full_search"]
+              "reset_core", "fe_reset_capture", "full_search", "stop"]
 
 
 # Helpers that the checks use, each also run on a bad input below
@@ -268,6 +269,7 @@ def test_registers_widths_and_clamps():
     registers.write(0x00, 5)
     assert registers.write(ADDRESS_OF["COMMAND"], 2) is False
     assert registers.write(ADDRESS_OF["COMMAND"], 3) is True
+    assert registers.write(ADDRESS_OF["COMMAND"], 4) is False
 
 
 # Matched filter
@@ -455,6 +457,7 @@ def test_report_word_fields():
     assert words[4] == 0x50789ABC
     assert done_word(300, 5000, 256) == 0xFFFFFFFF
     assert done_word(2, 30, 3) == 0xF0201E03
+    assert done_word(2, 30, 3, stopped=True) == 0xE0201E03
 
 
 def test_fifo_admission_rule():
@@ -632,6 +635,238 @@ def test_exact_samples_through_the_decimator():
         engine.send(word)
     y_i, y_q = unpack_words(engine.capture.ring.window(4))
     assert y_i.tolist() == values and y_q.tolist() == values
+
+
+# Search stop: one four-pass window with a burst in each pass, on lane 7 in passes 0 and 2
+STOP_BURSTS = [(7.0, 1.0), (12.0, -2.0), (23.0, 3.0), (28.0, -4.0)]
+
+
+def packet(name, value):
+    return [(SEND, word) for word in packet_words(ADDRESS_OF[name], value)]
+
+
+# Write whose last word takes effect at a landing
+def landed(name, value, landing):
+    words = packet(name, value)
+    return words[:3] + landing + words[3:]
+
+
+def in_pass(pass_index, cycle):
+    return [(AIM, cycle), (LAND, pass_index)]
+
+
+def stop_at(pass_index, cycle, value=0x2):
+    return landed("COMMAND", value, in_pass(pass_index, cycle))
+
+
+@pytest.fixture(scope="module")
+def stop_window():
+    rng = np.random.default_rng(70)
+    bursts = [Burst(delay=delay, doppler_hz=bins * bin_hz(), amplitude=14, id_word=0x1111 * (index + 1))
+              for index, (delay, bins) in enumerate(STOP_BURSTS)]
+    return [(SEND, word) for word in sample_words(bursts, 32 * 514, 8.0, rng, 0x33DB, 0x02DE)]
+
+
+def stop_search(window, *steps, request=0x1, passes=4, finish=True):
+    actions = packet("SEARCH_PASSES", passes) + packet("THRESHOLD", 0x200) + window + packet("COMMAND", request)
+    for step in steps:
+        actions += step
+    if finish:
+        actions += [(WAIT_DONE, 0), (END, 0)]
+    engine = Engine()
+    reports = engine.run(actions) if finish else None
+    return engine, reports
+
+
+@pytest.fixture(scope="module")
+def full_search(stop_window):
+    engine, reports = stop_search(stop_window)
+    detections = engine.searches[0].result.detections
+    assert [detection.delay for detection in detections] == [7, 12, 23, 28]
+    assert not any(detection.upper_missing for detection in detections)
+    assert reports[-1] == 0xF0000000
+    return reports
+
+
+# The first passes as the full search gives them, the last pass's lane 7 without its upper neighbour
+def check_shortened(engine, reports, full, passes):
+    search = engine.searches[0]
+    assert search.passes_run == passes
+    detections = search.result.detections
+    assert [detection.delay for detection in detections] == [7, 12, 23, 28][:passes]
+    assert reports[:5 * (passes - 1)] == full[:5 * (passes - 1)]
+    assert detections[-1].upper_missing == (detections[-1].delay % 8 == 7)
+    assert reports[-1] == (0xE0000000 if passes < 4 else 0xF0000000)
+
+
+def test_stop_while_idle_is_ignored(stop_window, full_search):
+    actions = packet("COMMAND", 0x2) + packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + stop_window
+    actions += packet("COMMAND", 0x1) + [(WAIT_DONE, 0), (END, 0)]
+    assert Engine().run(actions) == full_search
+
+
+@pytest.mark.parametrize("value", [0x3, 0x1FFFFF])
+def test_request_with_stop_while_idle_is_a_full_search(stop_window, full_search, value):
+    engine, reports = stop_search(stop_window, request=value)
+    assert reports == full_search
+    assert engine.searches[0].stop is None
+
+
+# Engine that notes its state at each op B
+class ProbeEngine(Engine):
+    def __init__(self):
+        super().__init__()
+        self.probes = []
+
+    def checkpoint(self, count):
+        state = None if self.search is None else self.search.state
+        self.probes.append(dict(state=state, free=self.fifo.free(), reports=list(self.reports),
+                                held=self.capture.ring.held))
+
+
+PROBE = [(CHECKPOINT, 0)]
+
+
+def test_stop_while_waiting_ends_without_a_pass(stop_window, full_search):
+    engine = ProbeEngine()
+    reports = engine.run(packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + stop_window[:32 * 100]
+                         + packet("COMMAND", 0x1) + packet("COMMAND", 0x2) + [(WAIT_DONE, 0)] + PROBE
+                         + stop_window + packet("COMMAND", 0x1) + [(WAIT_DONE, 0), (END, 0)])
+    probe = engine.probes[0]
+    assert probe["reports"] == [0xE0000000]
+    assert probe["state"] is None and probe["held"] == 0
+    assert engine.searches[0].passes_run == 0
+
+    # A new search after it runs alone
+    assert reports[1:] == full_search
+
+
+def test_stop_while_waiting_holds_its_done_word_for_a_free_entry(stop_window, full_search):
+    engine = ProbeEngine()
+    actions = packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + [(HOLD_READY, 0)] + stop_window
+    actions += packet("COMMAND", 0x1) + [(IDLE, 3000)] + packet("COMMAND", 0x1) + packet("COMMAND", 0x2) + PROBE
+
+    # A second stop and a request change nothing
+    actions += packet("COMMAND", 0x3) + packet("COMMAND", 0x2) + PROBE
+    actions += [(RELEASE_READY, 0), (WAIT_DONE, 0), (WAIT_DONE, 0), (END, 0)]
+    reports = engine.run(actions)
+    for probe in engine.probes:
+        assert probe["state"] == "stopping" and probe["free"] == 0
+        assert probe["reports"] == full_search[:15] + [0xF0100000]
+    assert reports == full_search[:15] + [0xF0100000, 0xE0000000]
+    assert len(engine.searches) == 2
+
+
+def test_sample_word_while_a_stopped_search_waits_for_an_entry_is_refused(stop_window):
+    actions = packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + [(HOLD_READY, 0)] + stop_window
+    actions += packet("COMMAND", 0x1) + [(IDLE, 3000)] + packet("COMMAND", 0x1) + packet("COMMAND", 0x2)
+    with pytest.raises(CaseError):
+        Engine().run(actions + [(SEND, 0x0101), (RELEASE_READY, 0), (WAIT_DONE, 0), (WAIT_DONE, 0), (END, 0)])
+
+
+@pytest.mark.parametrize("pass_index, cycle, passes", [(0, 0, 1), (0, 269, 1), (1, 0, 2), (1, 269, 2), (2, 100, 3)])
+def test_stop_up_to_cycle_269_makes_its_pass_the_last(stop_window, full_search, pass_index, cycle, passes):
+    engine, reports = stop_search(stop_window, stop_at(pass_index, cycle))
+    check_shortened(engine, reports, full_search, passes)
+
+
+@pytest.mark.parametrize("pass_index, cycle, passes", [(0, 270, 2), (0, 1023, 2), (1, 285, 3), (1, 1023, 3)])
+def test_stop_from_cycle_270_makes_the_next_pass_the_last(stop_window, full_search, pass_index, cycle, passes):
+    engine, reports = stop_search(stop_window, stop_at(pass_index, cycle))
+    check_shortened(engine, reports, full_search, passes)
+
+
+@pytest.mark.parametrize("pass_index, cycle", [(3, 0), (3, 269), (2, 270), (2, 1023)])
+def test_stop_that_shortens_nothing_gives_0xf(stop_window, full_search, pass_index, cycle):
+    engine, reports = stop_search(stop_window, stop_at(pass_index, cycle))
+    assert reports == full_search
+    assert engine.searches[0].stop_pass == 3
+
+
+@pytest.mark.parametrize("landing", [in_pass(3, 270), in_pass(3, 1023), in_pass(7, 0), [(AIM, 0), (LAND, NATURAL_END)]])
+def test_stop_after_the_last_pulse_is_ignored(stop_window, full_search, landing):
+    engine, reports = stop_search(stop_window, landed("COMMAND", 0x2, landing))
+    assert reports == full_search
+    assert engine.searches[0].stop is None
+
+
+def test_0x3_while_running_stops_and_its_request_is_ignored(stop_window, full_search):
+    engine, reports = stop_search(stop_window, stop_at(1, 100, value=0x3))
+    check_shortened(engine, reports, full_search, 2)
+    assert len(engine.searches) == 1
+
+
+def test_second_stop_and_request_are_ignored(stop_window, full_search):
+    engine, reports = stop_search(stop_window, stop_at(1, 100), stop_at(1, 600), stop_at(1, 700, value=0x1),
+                                  stop_at(1, 800, value=0x3))
+    check_shortened(engine, reports, full_search, 2)
+    assert len(engine.searches) == 1
+
+
+def test_stop_keeps_search_passes(stop_window, full_search):
+    engine = Engine()
+    reports = engine.run(packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + stop_window
+                         + packet("COMMAND", 0x1) + stop_at(0, 100) + [(WAIT_DONE, 0)] + stop_window
+                         + packet("COMMAND", 0x1) + [(WAIT_DONE, 0), (END, 0)])
+    assert engine.registers["SEARCH_PASSES"] == 4
+    assert [search.passes_run for search in engine.searches] == [1, 4]
+    assert reports[6:] == full_search
+
+
+def test_settings_during_a_search_then_a_stop_keep_the_old_settings(stop_window, full_search):
+    writes = packet("THRESHOLD", 0x1FFFFF) + packet("PILOT_SEED", 0x1234) + packet("ID_SEED", 0x5A5A)
+    writes += packet("RATE_BASE", 0x8000) + packet("RATE_STEP", 0x7FFF) + packet("SEARCH_PASSES", 1)
+    engine, reports = stop_search(stop_window, writes, stop_at(1, 300))
+    reference, expected = stop_search(stop_window, stop_at(1, 300))
+    assert reports == expected
+    check_shortened(engine, reports, full_search, 3)
+    assert engine.registers["THRESHOLD"] == 0x1FFFFF and engine.registers["SEARCH_PASSES"] == 1
+    assert engine.registers.search_settings().passes == 1
+
+
+def test_resets_in_a_stopped_search(stop_window, full_search):
+    cut = packet("REQUANT_LEVEL", 100)[:2]
+    engine, reports = stop_search(stop_window, stop_at(0, 600), cut, in_pass(1, 400), [(RESET_FRONT_END, 4)],
+                                  packet("COMMAND", 0x2))
+    check_shortened(engine, reports[:-1] + [reports[-1] & ~0xFF], full_search, 2)
+    assert reports[-1] == 0xE0000001
+
+    # A core reset abandons the stopped search, and a stop right after it finds no search
+    actions = packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + stop_window + packet("COMMAND", 0x1)
+    actions += stop_at(0, 600) + in_pass(1, 400) + [(RESET_CORE, 16)] + packet("COMMAND", 0x2)
+    actions += packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + stop_window + packet("COMMAND", 0x1)
+    actions += [(WAIT_DONE, 0), (END, 0)]
+    engine = Engine()
+    assert engine.run(actions) == full_search
+    assert [search.state for search in engine.searches] == ["abandoned", "done"]
+
+
+@pytest.mark.parametrize("steps", [
+    [packet("COMMAND", 0x2)],
+    [landed("COMMAND", 0x1, [(AIM, 0), (LAND, NATURAL_END)])],
+    [landed("COMMAND", 0x3, in_pass(0, 600)), stop_at(2, 0, value=0x1)],
+    [[(LAND, WAITING)]],
+    [[(AIM, 1024)]],
+    [[(AIM, 0), (LAND, 0x800)]],
+])
+def test_stop_landing_errors(stop_window, steps):
+    with pytest.raises(CaseError):
+        stop_search(stop_window, *steps)
+
+
+def test_landing_needs_a_search_that_started_at_its_request(stop_window):
+    actions = packet("SEARCH_PASSES", 4) + packet("COMMAND", 0x1) + stop_window + stop_at(0, 100)
+    with pytest.raises(CaseError):
+        Engine().run(actions + [(WAIT_DONE, 0), (END, 0)])
+
+
+def test_scenarios_and_checkpoints(stop_window):
+    names = [(SCENARIO, 0x7374), (SCENARIO, 0x6F70), (SCENARIO, 0x2100)]
+    engine = Engine()
+    engine.run(names + packet("COMMAND", 0x1) + packet("COMMAND", 0x2) + [(WAIT_DONE, 0), (CHECKPOINT, 1), (END, 0)])
+    assert engine.scenarios == [("stop!", 1)]
+    with pytest.raises(CaseError):
+        Engine().run(names + [(CHECKPOINT, 1), (END, 0)])
 
 
 # Committed cases

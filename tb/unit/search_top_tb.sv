@@ -33,6 +33,9 @@ module search_top_tb;
   logic         detection_valid;
   logic [159:0] detection_words;
   logic         search_done;
+  logic         search_stop;
+  logic         report_has_free;
+  logic         search_stopped;
 
   // Two register stages to the partitions, then their boundary registers
   logic [31:0]  spine_data;
@@ -68,6 +71,8 @@ module search_top_tb;
     .rst_n           (rst_n),
     .scan_en         (1'b0),
     .search_request  (search_request),
+    .search_stop     (search_stop),
+    .report_has_free (report_has_free),
     .cfg_passes      (cfg_passes),
     .cfg_threshold   (cfg_threshold),
     .cfg_pilot_seed  (cfg_pilot_seed),
@@ -93,7 +98,8 @@ module search_top_tb;
     .cand_valid      (cand_valid),
     .detection_valid (detection_valid),
     .detection_words (detection_words),
-    .search_done     (search_done)
+    .search_done     (search_done),
+    .search_stopped  (search_stopped)
   );
 
   acq_broadcast u_spine (
@@ -188,6 +194,11 @@ module search_top_tb;
   int           detections_seen;
   int           next_record;
   bit           searching;
+  bit           stopped_expected;
+
+  // Where run_search stops a search: nowhere, in a cycle of a pass, or a cycle away from the freeze
+  localparam int NO_STOP = -1;
+  localparam int STOP_AT_FREEZE = -2;
 
   // Check every sum at the partitions against the specification's segment sum
   // Block 0 of pass k must be complete before its pass_start, block 1 within 512 cycles after it,
@@ -319,6 +330,11 @@ module search_top_tb;
     end
     if (rst_n && search_done) begin
       done_cycle = cycle;
+      if (searching && search_stopped !== stopped_expected) begin
+        $display("cycle %0d: search_stopped %b with search_done, expected %b", cycle, search_stopped,
+                 stopped_expected);
+        errors++;
+      end
       if (last_detection_cycle >= 0 && cycle - last_detection_cycle < 8) begin
         $display("search_done %0d cycles after a detection", cycle - last_detection_cycle);
         errors++;
@@ -424,13 +440,32 @@ module search_top_tb;
     end
   endtask
 
+  // Assert search_stop for one cycle
+  task automatic pulse_stop();
+    search_stop = 1'b1;
+    @(posedge clk);
+    #1;
+    search_stop = 1'b0;
+  endtask
+
   // Request a search, freeze the ring and wait for search_done
-  task automatic run_search(input int pass_count, input int detect_style, input string name);
+  // A stop in cycle 269 of pass k or earlier makes pass k the last, a later one pass k + 1. With STOP_AT_FREEZE,
+  // stop_cycle counts from the freeze: a stop before it ends the waiting search without a pass, and one from the
+  // freeze on makes pass 0 the last.
+  task automatic run_search(input int pass_count, input int detect_style, input string name,
+                            input int stop_pass = NO_STOP, input int stop_cycle = 0);
     int write_addr;
     int start_cycle;
     int timeout;
     passes = pass_count;
-    window_words = (passes + 1) / 2 + 512;
+    if (stop_pass == STOP_AT_FREEZE) begin
+      passes = (stop_cycle < 0) ? 0 : 1;
+    end else if (stop_pass >= 0) begin
+      passes = (stop_cycle <= 269) ? stop_pass + 1 : stop_pass + 2;
+    end
+    passes = (passes < pass_count) ? passes : pass_count;
+    stopped_expected = (passes < pass_count);
+    window_words = (pass_count + 1) / 2 + 512;
     threshold = 21'($urandom_range(0, 3) == 0 ? 1001 : $urandom_range(0, 3));
     pilot_seed = 15'($urandom_range(1, 32767));
     id_seed = 15'($urandom_range(1, 32767));
@@ -471,7 +506,7 @@ module search_top_tb;
     detections_seen = 0;
 
     // Request with the settings, then change them: the search keeps its copies
-    cfg_passes = 12'(passes);
+    cfg_passes = 12'(pass_count);
     cfg_threshold = threshold;
     cfg_pilot_seed = pilot_seed;
     cfg_id_seed = id_seed;
@@ -502,9 +537,21 @@ module search_top_tb;
     search_request = 1'b0;
     repeat ($urandom_range(0, 30)) @(posedge clk);
     #1;
+    if (stop_pass == STOP_AT_FREEZE && stop_cycle < 0) begin
+      pulse_stop();
+    end
     ring_write_addr = 11'(write_addr);
     ring_frozen = 1'b1;
     frozen_cycle = cycle;
+
+    // A waiting search starts one cycle after the freeze, in the cycle that registers a stop of the freeze cycle
+    if (stop_pass == STOP_AT_FREEZE && stop_cycle >= 0) begin
+      repeat (stop_cycle) begin
+        @(posedge clk);
+        #1;
+      end
+      pulse_stop();
+    end
     repeat (3) @(posedge clk);
     #1;
     if (search_waiting) begin
@@ -515,10 +562,32 @@ module search_top_tb;
     // A request while running is ignored too
     repeat (100) @(posedge clk);
     #1;
-    search_request = 1'b1;
-    @(posedge clk);
-    #1;
-    search_request = 1'b0;
+    if (passes > 0) begin
+      search_request = 1'b1;
+      @(posedge clk);
+      #1;
+      search_request = 1'b0;
+    end
+
+    // Count the stop's cycle from the pulse of pass 0, which leaves the search in cycle 272 of the pass
+    if (stop_pass >= 0) begin
+      timeout = 0;
+      while (!pass_start && timeout < 1000) begin
+        @(posedge clk);
+        #1;
+        timeout++;
+      end
+      if (!pass_start) begin
+        $display("%s: no pass_start to count the stop from", name);
+        errors++;
+      end else begin
+        repeat (1024 * stop_pass + stop_cycle - 272) begin
+          @(posedge clk);
+          #1;
+        end
+        pulse_stop();
+      end
+    end
 
     timeout = 0;
     while (done_cycle < 0 && timeout < 1100 * passes + 3000) begin
@@ -538,8 +607,8 @@ module search_top_tb;
       $display("%s: %0d passes seen", name, pass_seen + 1);
       errors++;
     end
-    $display("search_top_tb: %s: P %0d, %0d detections, %0d cycles from the freeze to search_done, %0d errors",
-             name, passes, detections_seen, done_cycle - frozen_cycle, errors);
+    $display("search_top_tb: %s: %0d of %0d passes, %0d detections, %0d cycles from freeze to search_done, %0d errors",
+             name, passes, pass_count, detections_seen, done_cycle - frozen_cycle, errors);
 
     // Release the ring a few cycles after the done word
     repeat ($urandom_range(2, 6)) @(posedge clk);
@@ -649,6 +718,9 @@ module search_top_tb;
     searching = 1'b0;
     rst_n = 1'b0;
     search_request = 1'b0;
+    search_stop = 1'b0;
+    report_has_free = 1'b1;
+    stopped_expected = 1'b0;
     ring_frozen = 1'b0;
     ring_write_addr = '0;
     cfg_passes = 12'd16;
@@ -673,6 +745,16 @@ module search_top_tb;
     run_search(2, 1, "after a reset in mid-search");
     check_clamps();
     run_search(4, 1, "after the clamped settings");
+
+    // Stop on either side of the pass_start decision and of the start
+    run_search(4, 1, "stop in cycle 269 of pass 1", 1, 269);
+    run_search(4, 1, "stop in cycle 270 of pass 1", 1, 270);
+    run_search(4, 1, "stop in pass 0 after its pulse", 0, 300);
+    run_search(3, 1, "stop in cycle 269 of the last pass", 2, 269);
+    run_search(3, 1, "stop in cycle 270 of the pass before the last", 1, 270);
+    run_search(4, 1, "stop in the cycle before the freeze", STOP_AT_FREEZE, -1);
+    run_search(4, 1, "stop in the freeze cycle", STOP_AT_FREEZE, 0);
+    run_search(4, 1, "stop in the cycle after the freeze", STOP_AT_FREEZE, 1);
 
     $display("search_top_tb: %0d errors", errors);
     if (errors == 0) begin
