@@ -27,7 +27,7 @@ export MIN_ROUTING_LAYER = Metal2
 # Flip-flops become scan flip-flops before the power grid, and are stitched by location after the first
 # global placement.
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/global_place.tcl
 export SCAN_MAX_FLOPS = 1200
 export SCAN_STRIP_HEIGHT = 40
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1

@@ -1,0 +1,4 @@
+# After global placement
+
+# Stitch the scan chains
+source $::env(PROJECT_FLOW_DIR)/scan_stitch.tcl
