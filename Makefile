@@ -13,7 +13,7 @@ export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 export BENCH_SIM_COMMAND := $(bench_sim_command)
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan full-search signoff own-checks own-checks-release own-checks-eco doc-images clean-part clean-top pin-order handoff handoff-run
+	top-cts top-grt top-route check-floorplan full-search signoff own-checks doc-images clean-part clean-top pin-order handoff handoff-run
 all: part top
 
 # Stock flow of one level
@@ -139,87 +139,12 @@ top-grt: acq_top-grt
 top-route: acq_top-route
 top: top-route
 
-# Search stop ECO
-# The ECO's RTL, bench, model and cases are the release's with eco/*.patch applied, in build/eco/src. Its layout
-# starts from the release top's final database and is the variant eco of the top's work folder; the release's own
-# databases stay as they are. The new logic is synthesized alone and placed by flow/search_stop_eco.tcl.
-ECO := $(PROJECT_ROOT)/build/eco
-eco_results = $(BUILD)/acq_top/orfs/results/ihp-sg13g2/acq_top/eco
-eco_orfs = $(call orfs,acq_top) FLOW_VARIANT=eco
-eco_stage = $(PYTHON) $(PROJECT_ROOT)/flow/stage.py --stamps $(BUILD)/acq_top/stamps
-eco_logic_env = SYNTH_TOP=search_stop_logic SYNTH_FILES=$(PROJECT_ROOT)/eco/search_stop_logic.sv \
-	SYNTH_LIBERTY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_slgcp_1" \
-	SYNTH_NETLIST=$(ECO)/logic/search_stop_logic.v
-.PHONY: eco-sources eco-synth eco-logic eco-route eco eco-pin-order eco-abstract eco-handoff-views
-
-eco-sources:
-	$(PYTHON) $(PROJECT_ROOT)/flow/eco_sources.py --out build/eco/src
-
-# Synthesis of the patched RTL, the netlist that equivalence takes as the ECO's reference
-eco-synth: eco-sources acq_part-abstract
-	@mkdir -p $(ECO)/synth
-	$(eco_stage) --step eco_synth --files $(PROJECT_ROOT)/eco/rtl.patch $(PROJECT_ROOT)/flow/eco_sources.py \
-		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(call constraint_files,acq_top) $(synth_views_acq_top) \
-		--outputs $(ECO)/synth/acq_top.v \
-		-- env LEVEL_DESCRIPTION=build/eco/src/design.json $(PYTHON) $(PROJECT_ROOT)/flow/synthesize.py acq_top $(ECO)/synth
-
-# The new logic alone, as a list of cells for the ECO script
-eco-logic:
-	@mkdir -p $(ECO)/logic
-	$(eco_stage) --step eco_logic --files $(PROJECT_ROOT)/eco/search_stop_logic.sv $(PROJECT_ROOT)/flow/eco_cells.py \
-		$(PROJECT_ROOT)/tools/eco_logic.tcl $(PROJECT_ROOT)/tools/tools.mk \
-		--outputs $(ECO)/logic/search_stop_logic.tcl \
-		-- sh -c 'cd $(ECO)/logic && $(eco_logic_env) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-		$(eco_logic_command) >eco_logic.log 2>&1 && $(PYTHON) $(PROJECT_ROOT)/flow/eco_cells.py search_stop_logic.v search_stop_logic.tcl'
-
-# The ECO on the release top's final database, then the stock flow's last steps on its result
-eco-route: top eco-logic
-	$(eco_stage) --step eco_route --after gds --vars $(call vars_file,acq_top) --group route \
-		--own PRE_FILLCELL_TCL ECO_DELAY_PORTS ECO_DELAY_PINS SLEW_MARGIN CAP_MARGIN ROUTE_CHECK_TCL \
-		--files $(PROJECT_ROOT)/flow/search_stop_eco.tcl $(PROJECT_ROOT)/flow/eco.tcl $(PROJECT_ROOT)/flow/trunk_eco.tcl \
-		$(PROJECT_ROOT)/flow/fence_buffers.tcl $(PROJECT_ROOT)/flow/fence_diodes.tcl $(PROJECT_ROOT)/flow/cut_resistances.tcl \
-		$(PROJECT_ROOT)/flow/port_buffers.tcl $(ECO)/logic/search_stop_logic.tcl \
-		--outputs $(eco_results)/6_final.odb $(eco_results)/6_final.def $(eco_results)/6_final.v $(eco_results)/6_final.gds \
-		-- sh -c 'mkdir -p $(eco_results) && cp $(call results,acq_top)/6_final.odb $(eco_results)/5_eco_start.odb \
-		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/5_eco_start.sdc \
-		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/5_route.sdc \
-		&& $(eco_orfs) ECO_LOGIC_TCL=$(ECO)/logic/search_stop_logic.tcl RUN_SCRIPT=$(PROJECT_ROOT)/flow/search_stop_eco.tcl \
-		RUN_LOG_NAME_STEM=5_eco_stop run \
-		&& test -f $(eco_results)/5_route.odb \
-		&& $(eco_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds'
-	$(eco_stage) --step eco_views --after eco_route \
-		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/views.py $(PROJECT_ROOT)/flow/place_checks.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(call constraint_files,acq_top) \
-		--outputs $(BUILD)/acq_top_eco/6_final.def $(BUILD)/acq_top_eco/6_final.png \
-		-- sh -c 'mkdir -p $(BUILD)/acq_top_eco && $(PYTHON) $(PROJECT_ROOT)/flow/views.py acq_top 6_final $(eco_results) $(BUILD)/acq_top_eco'
-
-eco-pin-order: eco-route
-	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py $(eco_results)/6_final.def $(BUILD)/acq_top_eco/pin_order.rst
-
-eco: eco-synth eco-route eco-pin-order
-
-# Views of the ECO's top for the hand-off, as the release top's are made
-eco-abstract: eco-route
-	$(eco_stage) --step eco_abstract --after eco_route \
-		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(PROJECT_ROOT)/flow/cut_resistances.tcl $(call constraint_files,acq_top) \
-		--outputs $(BUILD)/acq_top_eco/abstract/acq_top.lef $(BUILD)/acq_top_eco/abstract/acq_top_slow.lib \
-		$(BUILD)/acq_top_eco/abstract/acq_top_typ.lib $(BUILD)/acq_top_eco/abstract/acq_top_fast.lib \
-		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py acq_top 6_final $(eco_results) $(BUILD)/acq_top_eco/abstract
-
-eco-handoff-views: eco-route
-	$(eco_stage) --step eco_handoff_views --after eco_route \
-		--files $(PROJECT_ROOT)/flow/handoff.tcl $(PROJECT_ROOT)/flow/handoff.py $(PROJECT_ROOT)/flow/cut_resistances.tcl $(PROJECT_ROOT)/flow/views.py \
-		--outputs $(BUILD)/acq_top_eco/handoff/acq_top.v $(BUILD)/acq_top_eco/handoff/acq_top_pg.v $(BUILD)/acq_top_eco/handoff/acq_top.spef \
-		-- $(PYTHON) $(PROJECT_ROOT)/flow/handoff.py views --level acq_top --variant eco --build $(BUILD)
-
-# Sign-off of both levels and of the ECO
-# Build both levels and the ECO to GDS, run the sign-off command on the partition, the release top and the ECO, one
-# whole run at a time, and then the own checks on the release's layouts and again on the ECO's. Each runs even when
-# an earlier one fails, and the target fails at the end if any did. A clean build folder gives a clean rebuild.
+# Sign-off of both levels
+# Build both levels to GDS, run the sign-off command on the partition and then on the top, one whole run at a
+# time, and then the own checks. Each runs even when an earlier one fails, and the target fails at the end if any
+# did. A clean build folder gives a clean rebuild.
 SIGNOFF_CORES ?= 8
-ECO_CONFIG := signoff/acq_top_eco.toml
-own_release = \
+own_checks = \
 	scripts/own_scan_chains.py \
 	scripts/own_scan_shift.py \
 	scripts/own_flat_timing.py \
@@ -228,31 +153,14 @@ own_release = \
 	scripts/own_reset_x.py \
 	"scripts/own_reset_x.py --netlist --out build/checks/reset_netlist" \
 	scripts/own_full_search.py \
+	"scripts/own_stop_mutants.py --jobs 4" \
 	"scripts/own_integration_figures.py --top-config signoff/acq_top.toml --out build/checks/integration"
-own_eco = \
-	"scripts/own_scan_chains.py --top-config $(ECO_CONFIG) --out build/own_eco/chains" \
-	"scripts/own_scan_shift.py --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/scan --out build/own_eco/scan" \
-	"scripts/own_flat_timing.py --top-config $(ECO_CONFIG) --out build/own_eco/flat" \
-	"scripts/own_clock_trunks.py --top-config $(ECO_CONFIG) --out build/own_eco/trunks" \
-	"scripts/own_floorplan_figures.py --top-config $(ECO_CONFIG) --out build/own_eco/floorplan" \
-	"scripts/own_reset_x.py --top-design build/eco/src/design.json --bench-dir build/eco/src/tb/reset --out build/own_eco/reset_rtl" \
-	"scripts/own_reset_x.py --netlist --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/reset --out build/own_eco/reset" \
-	"scripts/own_full_search.py --design build/eco/src/design.json --out build/own_eco/full_search" \
-	"scripts/own_eco_equiv.py --out build/own_eco/equiv" \
-	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[3] --out build/own_eco/equiv_held" \
-	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[4] --out build/own_eco/equiv_held" \
-	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[5] --out build/own_eco/equiv_held" \
-	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_i[6] --out build/own_eco/equiv_held" \
-	"scripts/own_eco_equiv.py --no-assumption --register u_search.u_filter.held_part_q[4] --out build/own_eco/equiv_held" \
-	"scripts/own_stop_mutants.py --jobs 4 --out build/own_eco/stop_mutants" \
-	"scripts/own_integration_figures.py --top-config $(ECO_CONFIG) --out build/own_eco/integration"
 signoff:
 	$(MAKE) part
 	$(MAKE) top
 	$(MAKE) pin-order
-	$(MAKE) eco
 	@status=0; \
-	for config in acq_part acq_top acq_top_eco; do \
+	for config in acq_part acq_top; do \
 		echo "signoff: $$config"; \
 		signoff run -j $(SIGNOFF_CORES) --record signoff/$$config.toml || status=1; \
 	done; \
@@ -260,19 +168,13 @@ signoff:
 	exit $$status
 
 # The own checks alone, on the layouts as built and with the sign-off reports that judged them
-# own-checks-release and own-checks-eco take one top each.
-own_checks_run = @status=0; \
-	for command in $(1); do \
+own-checks:
+	@status=0; \
+	for command in $(own_checks); do \
 		echo "own check: $$command"; \
 		$(PYTHON) $$command || status=1; \
 	done; \
 	exit $$status
-own-checks-release:
-	$(call own_checks_run,$(own_release))
-own-checks-eco:
-	$(call own_checks_run,$(own_eco))
-own-checks:
-	@status=0; $(MAKE) own-checks-release || status=1; $(MAKE) own-checks-eco || status=1; exit $$status
 
 # Pass-through pin order
 # doc/pin_order.rst is a committed copy of this file, which sign-off holds equal to it ([[rebuilt]]).
@@ -299,19 +201,11 @@ $(foreach level,acq_part acq_top,$(eval $(call handoff_rules,$(level))))
 handoff-run:
 	@test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=top-25"; exit 1; }
 
-# The top's views come from the search-stop ECO's database (release 1.2); TOP_VARIANT=base gives release 1.1's.
-TOP_VARIANT ?= eco
-handoff_top_eco = eco eco-abstract eco-handoff-views
-handoff_top_base = top acq_top-abstract acq_top-handoff-views pin-order
-handoff_pin_order_eco = $(BUILD)/acq_top_eco/pin_order.rst
-handoff_pin_order_base = $(pin_order)
-handoff_def_eco = $(eco_results)/6_final.def
-handoff_def_base = $(call results,acq_top)/6_final.def
-handoff: handoff-run part acq_part-handoff-views $(handoff_top_$(TOP_VARIANT))
+handoff: handoff-run part acq_part-handoff-views top acq_top-abstract acq_top-handoff-views pin-order
 	$(PYTHON) $(PROJECT_ROOT)/flow/handoff.py collect --build $(BUILD) --out $(HANDOFF) --run $(RUN) \
-		--variant $(TOP_VARIANT) --pin-order $(handoff_pin_order_$(TOP_VARIANT))
+		--pin-order $(pin_order)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_views.py $(HANDOFF) --def acq_part=$(call results,acq_part)/6_final.def \
-		--def acq_top=$(handoff_def_$(TOP_VARIANT))
+		--def acq_top=$(call results,acq_top)/6_final.def
 
 # Layout pictures of the documents
 # Small pictures of the final layouts with cells and macros alone, which doc/images holds as committed files.
@@ -320,14 +214,9 @@ doc_image = mkdir -p $(PROJECT_ROOT)/doc/images && VIEW_CELLS_ONLY=1 QT_QPA_PLAT
 	VIEW_LEFS="$(3)" VIEW_DEF=$(call results,$(1))/6_final.def VIEW_RESOLUTION=$(2) \
 	VIEW_PNG=$(PROJECT_ROOT)/doc/images/$(1)_layout.png $(VIEW_EXE) -exit -no_init $(PROJECT_ROOT)/flow/image.tcl
 sram_lef = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-doc-images: part top eco
+doc-images: part top
 	$(call doc_image,acq_part,2.5,$(sram_lef)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef)
 	$(call doc_image,acq_top,3.5,$(sram_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/acq_part/abstract/acq_part.lef)
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-		SC_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-		VIEW_LEFS="$(sram_lef)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(BUILD)/acq_part/abstract/acq_part.lef" \
-		VIEW_DEF=$(eco_results)/6_final.def VIEW_RESOLUTION=0.6 VIEW_PNG=$(PROJECT_ROOT)/doc/images/acq_top_eco_cells.png \
-		$(VIEW_EXE) -exit -no_init $(PROJECT_ROOT)/flow/eco_image.tcl
 
 # Full search of the bench
 # The bench's full_search run in the simulator. It takes minutes, so the sign-off bench leaves it out.

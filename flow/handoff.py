@@ -31,7 +31,7 @@ def results_of(build, level, variant="base"):
 
 
 def folder_of(build, level, variant="base"):
-    """The level's own folder of views: build/flow/LEVEL, or build/flow/LEVEL_VARIANT for a variant such as the ECO."""
+    """The level's own folder of views: build/flow/LEVEL, or build/flow/LEVEL_VARIANT for another flow variant."""
     return build / (level if variant == "base" else f"{level}_{variant}")
 
 
@@ -104,7 +104,7 @@ def git(*arguments):
 
 
 def collect(build, out_dir, run_name, pin_order, top_variant="base"):
-    """Copy every view into one folder and write its manifest; the top's come from its variant (base or eco)."""
+    """Copy every view into one folder and write its manifest; the top's come from its flow variant."""
     variants = {"acq_part": "base", "acq_top": top_variant}
     if not run_name:
         sys.exit("handoff: name the run, as in make handoff RUN=top-25")
@@ -209,8 +209,8 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--run", default="")
     parser.add_argument("--pin-order")
-    parser.add_argument("--variant", default="base", choices=("base", "eco"),
-                        help="the flow variant of the level (views) or of the top (collect): base or eco")
+    parser.add_argument("--variant", default="base",
+                        help="the flow variant of the level (views) or of the top (collect), base unless given")
     options = parser.parse_args()
     if options.action == "views":
         write_views(options.level, Path(options.build), options.variant)

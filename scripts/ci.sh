@@ -58,20 +58,12 @@ mkdir -p "$OUT"
 # Check the reference model
 step "model tests" "$PYTHON" -m pytest -q tests/test_model.py
 step "model cases" "$PYTHON" -m model tests/cases/*/
-step "tests of the scan chain and cone checks" "$PYTHON" -m pytest -q tests/test_scan_chains.py tests/test_own_eco_equiv.py
+step "tests of the scan chain check" "$PYTHON" -m pytest -q tests/test_scan_chains.py
 
 # Check the benches and mutants of both levels
 step "sign-off function of acq_part" signoff_run function signoff/acq_part.toml "$OUT/function_part" \
     --only lock,design,bench,mutants,coverage
 step "sign-off function of acq_top" signoff_run function signoff/acq_top.toml "$OUT/function_top" \
-    --only lock,design,bench,mutants,coverage
-
-# Check the search stop ECO's patched model, bench and mutants
-# make eco-sources applies eco/*.patch to a copy of the release's sources in build/eco/src.
-step "sources of the search stop ECO" make --no-print-directory eco-sources
-step "model tests of the ECO" sh -c "cd build/eco/src && $PYTHON -m pytest -q tests/test_model.py"
-step "model cases of the ECO" sh -c "cd build/eco/src && $PYTHON -m model tests/cases/*/"
-step "sign-off function of the ECO" signoff_run function signoff/acq_top_eco.toml "$OUT/function_eco" \
     --only lock,design,bench,mutants,coverage
 
 # Place both levels

@@ -103,7 +103,7 @@ def drop_from_report(checks, level, report, path):
 def drop_from_flow(level, def_path):
     """Per-rail drop in percent from the flow's final report, or None when it did not analyse this layout."""
     base = ROOT / "build" / "flow" / level / "orfs"
-    # A DEF among the flow's results names its variant (base, or eco for the search stop ECO); any other is
+    # A DEF among the flow's results names its variant (base, or another flow variant); any other is
     # compared with the release's
     results = base / "results" / "ihp-sg13g2" / level
     parent = Path(def_path).resolve().parent

@@ -99,8 +99,7 @@ def judge(checks, code, output, expected):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json",
-                        help="design description, with paths from the project's root (default: design.json; "
-                        "build/eco/src/design.json for the search stop ECO's RTL and bench)")
+                        help="design description, with paths from the project's root (default: design.json)")
     parser.add_argument("--cases", help="folder that holds the case (default: the bench's data folder in the design "
                         "description, tests/cases for the release)")
     parser.add_argument("--out", default=str(BUILD / "full_search"), help="output folder")

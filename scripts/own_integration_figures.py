@@ -660,15 +660,14 @@ def sink_figures(flat, corner):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-config", default="signoff/acq_top_eco.toml",
-                        help="the top's sign-off configuration (signoff/acq_top.toml or signoff/acq_top_eco.toml)")
+    parser.add_argument("--top-config", default="signoff/acq_top.toml",
+                        help="the top's sign-off configuration")
     parser.add_argument("--top-def", help="top DEF in place of the configuration's")
     parser.add_argument("--top-netlist", help="top netlist in place of the one that sign-off wrote from the DEF "
                         "(its names must be those of sign-off's parasitics)")
     parser.add_argument("--signoff-dir", help="sign-off folder with the parasitics and effective constraints "
                         "(default build/signoff/NAME, NAME that of the configuration)")
-    parser.add_argument("--out", help="output folder (default build/own_eco/integration for an ECO configuration, "
-                        "build/own/integration otherwise)")
+    parser.add_argument("--out", help="output folder (default build/checks/integration)")
     parser.add_argument("--threads", type=int, default=4, help="timing sessions at once, one thread each (at most 4)")
     arguments = parser.parse_args()
     started = time.time()
@@ -689,7 +688,7 @@ def measure(arguments, threads):
     name = config.get("name") or Path(arguments.top_config).stem
     signoff_dir = Path(arguments.signoff_dir) if arguments.signoff_dir else ROOT / "build" / "signoff" / name
     signoff_dir = signoff_dir if signoff_dir.is_absolute() else ROOT / signoff_dir
-    out_dir = Path(arguments.out or ROOT / "build" / ("own_eco" if "frozen" in config else "own") / "integration")
+    out_dir = Path(arguments.out or ROOT / "build" / "checks" / "integration")
     out_dir = out_dir if out_dir.is_absolute() else ROOT / out_dir
     out_dir.mkdir(parents=True, exist_ok=True)
 

@@ -88,7 +88,7 @@ def main():
     parser.add_argument("--source", default=str(ROOT),
                         help="folder that holds the design descriptions and rtl/ (default: this checkout)")
     parser.add_argument("--top-design", help="the top's design description, whose files are named from the project's "
-                        "root, in place of the one in --source (build/eco/src/design.json for the ECO's RTL)")
+                        "root, in place of the one in --source")
     parser.add_argument("--netlist", action="store_true",
                         help="simulate the netlists of the final layouts in place of the RTL, with scan_out reported apart")
     parser.add_argument("--part-def", help="with --netlist, partition DEF in place of the one that signoff/ names")

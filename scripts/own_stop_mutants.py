@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stop logic mutants of the search stop ECO."""
+"""Targeted mutants of the search stop logic."""
 
 import argparse
 import json
@@ -12,7 +12,7 @@ from pathlib import Path
 
 from own_common import KIT, ROOT, Checks, Missing, main_guard, need, run, run_status
 
-# Mutants of the ECO's new and changed lines: name, file and line of the patched copy, text, replacement, change
+# Mutants of the stop's lines: name, file and line, text, replacement, change
 MUTANTS = [
     ("config_stop_bit", "rtl/top_config.sv", 49, "write_value[1]", "write_value[0]",
      "STOP decoded from bit 0, the request bit"),
@@ -173,7 +173,7 @@ def judge(code, output, stop_run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=4, help="mutants built and run at once (at most 4)")
-    parser.add_argument("--out", default="build/own_eco/stop_mutants", help="output folder")
+    parser.add_argument("--out", default="build/checks/stop_mutants", help="output folder")
     arguments = parser.parse_args()
     out_dir = ROOT / arguments.out
     checks = Checks("stop_mutants")
@@ -182,11 +182,17 @@ def main():
         started = time.perf_counter()
         jobs = max(1, min(arguments.jobs, 4))
 
-        # Patch a fresh copy of the released sources, as make eco-sources does
+        # Copy the sources that the benches read
         source = out_dir / "src"
-        run(["python3", ROOT / "flow" / "eco_sources.py", "--out", os.path.relpath(source, ROOT)],
-            out_dir / "eco_sources.log")
-        setup = bench_setup(need(source, "patched copy"))
+        shutil.rmtree(source, ignore_errors=True)
+        source.mkdir(parents=True)
+        for name in ("rtl", "tb", "model", "tests", "design.json"):
+            origin = need(ROOT / name, "project source")
+            if origin.is_dir():
+                shutil.copytree(origin, source / name, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+            else:
+                shutil.copy2(origin, source / name)
+        setup = bench_setup(source)
 
         # Check every substitution before any build
         for mutant in MUTANTS:
@@ -223,7 +229,7 @@ def main():
 
         # Run the unmutated copy first
         verdict, detail = attempt("unmutated", None)
-        if not checks.check("unmutated", verdict == "survived", f"the patched copy: {detail}"):
+        if not checks.check("unmutated", verdict == "survived", f"the unmutated copy: {detail}"):
             return
 
         # Run every mutant, a few at a time
