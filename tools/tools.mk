@@ -7,9 +7,6 @@ SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 synth_command = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
-# Synthesis of an ECO's logic alone
-eco_logic_command = $(SYNTH_EXE) $(PROJECT_ROOT)/tools/eco_logic.tcl
-
 # Place and route
 # The stock flow runs on laypnr, which takes OpenROAD's commands.
 PNR_EXE ?= /usr/local/bin/laypnr
