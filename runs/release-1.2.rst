@@ -75,3 +75,15 @@ Sign-off
 
 The partition's and the release top's figures in ``runs/signoff.csv`` are those of release 1.1 (part-17, top-32)
 to the last digit; the ECO's are new rows (``acq_top_eco``).
+
+Open item
+---------
+
+The ECO's top is not signed off, and its open item has two causes. The first is an out-of-range read in the RTL:
+``top_report`` reads ``entry[read_pointer]`` from an array of 15 entries with a 4-bit pointer, so the RTL holds an
+X where the pointer is 15. The pointer never reaches 15 in operation, since it wraps at 14, but equivalence compares
+next states over all states, and release 1.1's synthesis, which the ECO keeps, and the patched RTL's resynthesis
+resolve that X differently (``rpt_data[28]``). The second is that comparing release 1.1's gates with another
+synthesis leaves points undecided: five ``u_search.u_filter.held_part`` registers, whose cones the stand-in then
+proved equal on every assignment. An ECO can remove neither, and release 2.0, a respin of the base layers, removes
+the read at its source (``runs/release-2.0.rst``).
