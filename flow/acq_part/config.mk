@@ -29,6 +29,18 @@ export PLACE_DENSITY = 0.60
 # Scan
 export SCAN_CHAIN_PORTS = 0 1 2 3
 
+# Core reset tree
+# After global placement the core reset gets a buffer tree of its own, at most 8 loads a net (the fanout limit),
+# each buffer the weakest of the list that meets the slew aim at its loads. The aim is a third of the data
+# transition limit, because repair leaves the tree alone and the routed wires read slower than the estimate.
+# The trunk from the synchronizer to the tree's root runs in spans of at most 350 um, each driven by a
+# strength-8 buffer, so that no neighbour can couple a pulse onto it.
+export RESET_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export RESET_TREE_MAX_FANOUT = 8
+export RESET_TREE_MAX_SLEW = 0.3
+export RESET_TREE_SPAN = 350
+export RESET_TREE_TRUNK_BUFFER = sg13g2_buf_8
+
 # Clock trunks
 # The router holds the trunk nets to Metal4 and Metal5 by net; without that one trunk into a clock gate took
 # 1,128 um of TopMetal1 across the SRAM column (run part-12).
