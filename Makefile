@@ -221,6 +221,7 @@ SIGNOFF_CORES ?= 8
 ECO_CONFIG := signoff/acq_top_eco.toml
 own_release = \
 	scripts/own_scan_chains.py \
+	scripts/own_reset_tree.py \
 	scripts/own_scan_shift.py \
 	scripts/own_flat_timing.py \
 	scripts/own_clock_trunks.py \
