@@ -2,7 +2,7 @@
 """Core reset tree of the partition."""
 
 import argparse
-import os
+import math
 from collections import Counter
 from pathlib import Path
 
@@ -237,9 +237,15 @@ def timing(layout, tree, spef, out_dir):
                     raise Missing(f"unparsed line in {result_path}: {line}")
             if slew is None or len(sinks) != len(tree["sinks"]):
                 raise Missing(f"{result_path} gives {len(sinks)} sinks for {len(tree['sinks'])}")
+            # Insertion counts in the functional mode, where the synchronizer starts the release; in shift
+            # mode the root's rising arrival can be absent at one corner, and the tree is the same.
+            values = [slew] + [value for sink in sinks for value in sink[1:3]]
+            insertion = [sink[3] for sink in sinks] if mode == "func" else []
+            if not all(math.isfinite(value) for value in values + insertion):
+                raise Missing(f"{result_path} holds a slack, slew or arrival that is not a number")
             results[name] = {"slew": slew, "recovery": min(sink[1] for sink in sinks),
                              "removal": min(sink[2] for sink in sinks),
-                             "insertion": (min(sink[3] for sink in sinks), max(sink[3] for sink in sinks))}
+                             "insertion": (min(insertion), max(insertion)) if insertion else None}
     return results
 
 
@@ -286,11 +292,12 @@ def main():
         checks.log(f"timing on {spef_path}")
         results = timing(layout, tree, spef, out_dir)
         for name, result in results.items():
-            low, high = result["insertion"]
             print(f"FIGURE reset_recovery_{name}_ns {result['recovery']:.3f}")
             print(f"FIGURE reset_removal_{name}_ns {result['removal']:.3f}")
             print(f"FIGURE reset_tree_slew_{name}_ns {result['slew']:.3f}")
-            print(f"FIGURE reset_insertion_{name}_ns {low:.3f} to {high:.3f} (spread {high - low:.3f})")
+            if result["insertion"]:
+                low, high = result["insertion"]
+                print(f"FIGURE reset_insertion_{name}_ns {low:.3f} to {high:.3f} (spread {high - low:.3f})")
             checks.check(f"recovery and removal {name}", result["recovery"] >= 0.0 and result["removal"] >= 0.0,
                          f"worst recovery {result['recovery']:.3f} ns, removal {result['removal']:.3f} ns")
         worst = max(result["slew"] for result in results.values())
