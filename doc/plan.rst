@@ -109,6 +109,43 @@ clock pin are drawn on Metal5 at 0.4 um, so that each trunk leaves its pin on it
 router still leaves trunk wire off the rule beside a supply via stack, an ECO step on the routed database widens it,
 lifts it or moves its jog by whole tracks, where the rule's spacing allows.
 
+Core reset
+----------
+
+The partition's core reset leaves the test-mode bypass multiplexer behind ``acq_reset_sync`` and reaches the
+``RESET_B`` pins of 103 flip-flops: the boundary registers and the control registers of the pass control, the
+accumulator and the screen. The datapath registers have no reset, and neither the SRAMs nor the clock gates have a
+reset pin, so these 103 pins are every load of the reset. The two synchronizer flip-flops take ``rst_core_n``
+itself. In scan test the multiplexer drives the same net from ``rst_core_n``, so the tree below serves both modes.
+
+The reset gets a buffer tree of its own after global placement (``flow/reset_tree.tcl``). The script finds the
+root as the net that the most ``RESET_B`` pins reach through buffers, removes the buffers that placement's timing
+repair put on it, and clusters the sinks by recursive bisection across the longer side of their bounding box.
+Sign-off's fanout limit of 8 sets the depth. The 103 sinks need ceil(103/8) = 13 leaf buffers, those need
+ceil(13/8) = 2 branch buffers, and one root buffer drives both branches. Every buffer of these three levels
+stands at the centroid of its cluster.
+
+The multiplexer sits by the pins on the east edge, about 620 um (Manhattan) from the root buffer, and an
+``sg13g2_mux2_1`` cannot drive that wire within the slew limit. A trunk of ``sg13g2_buf_8`` buffers therefore
+carries the reset to the root, the first beside the multiplexer and the others on the straight line between them,
+in spans of at most 350 um (two spans here). A single buffer driving the whole trunk met the slew aim, but the
+design repair then estimated that switching neighbours could move the trunk by two thirds of the supply, enough
+to pulse the reset. Strength-8 buffers on spans of 350 um clear that estimate. Every sink lies exactly five
+buffers below the root net (two trunk buffers, the root, a branch and a leaf), through 18 buffers.
+
+Each cluster buffer is the weakest of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` whose slew at its loads, estimated
+at placement, is at most 0.3 ns, and a trunk buffer starts from ``sg13g2_buf_8``. The aim is a third of the
+specification's 0.9 ns data transition limit, because the tree is kept from every later repair
+(``set_dont_touch`` on its buffers and nets), routed wires read slower than the placement estimate, and sign-off
+reads up to 12% more slew than the flow on long wires. Sized leaves first, the leaves come out as
+``sg13g2_buf_2`` or ``sg13g2_buf_4``.
+
+The buffers and their output nets are named ``reset_tree_buf_LEVEL_INDEX`` and ``reset_tree_net_LEVEL_INDEX``,
+level 1 being the first trunk buffer. The flow writes the tree as built to ``reset_tree.txt`` among its results, and
+``scripts/own_reset_tree.py`` checks the final DEF against it (every buffer with its cell, nets and load count, no
+other buffer on the tree, at most 8 loads a net, every sink at the same depth) and times the tree's recovery,
+removal, slew and insertion delay in both modes at the slow and fast corners.
+
 Floorplan
 ---------
 
