@@ -538,6 +538,11 @@ search goes on. Detections dropped and sample words dropped count from the start
 and 4,095. Cut packets count from the release of ``rst_core_n`` and saturate at 255. Reports leave in the order of
 their passes. The done word is written after the last detection of the search has been written or dropped.
 
+The FIFO is an output register in front of 15 entries. Its read and write pointers are 4 bits wide and step from entry
+14 back to entry 0. Only a scan load can set a pointer to 15, which names no entry. A read at read pointer 15 gives the
+report word 0x00000000. A write at write pointer 15 is dropped, but the word still counts as held. Either pointer then
+goes to entry 0.
+
 Search time
 ~~~~~~~~~~~
 

@@ -37,6 +37,7 @@ module top_report (
   logic        bypass;
   logic        array_write;
   logic        array_read;
+  logic [31:0] read_word;
 
   // Admit a detection whole, keeping one entry for the done word
   assign admit = detection_valid & (count <= ADMIT_LIMIT);
@@ -102,10 +103,10 @@ module top_report (
     end else begin
       count <= count + {4'd0, write_now} - {4'd0, pop};
       if (array_write) begin
-        write_pointer <= (write_pointer == LAST_ENTRY) ? 4'd0 : write_pointer + 4'd1;
+        write_pointer <= (write_pointer >= LAST_ENTRY) ? 4'd0 : write_pointer + 4'd1;
       end
       if (array_read) begin
-        read_pointer <= (read_pointer == LAST_ENTRY) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= (read_pointer >= LAST_ENTRY) ? 4'd0 : read_pointer + 4'd1;
       end
     end
   end
@@ -132,6 +133,29 @@ module top_report (
     assign entry[slot] = stored;
   end
 
+  // Select the entry to read
+  // A pointer of 15 (only a scan load sets it) names no entry and reads as 0, leaving synthesis no X to resolve.
+  always_comb begin
+    case (read_pointer)
+      4'd0:    read_word = entry[0];
+      4'd1:    read_word = entry[1];
+      4'd2:    read_word = entry[2];
+      4'd3:    read_word = entry[3];
+      4'd4:    read_word = entry[4];
+      4'd5:    read_word = entry[5];
+      4'd6:    read_word = entry[6];
+      4'd7:    read_word = entry[7];
+      4'd8:    read_word = entry[8];
+      4'd9:    read_word = entry[9];
+      4'd10:   read_word = entry[10];
+      4'd11:   read_word = entry[11];
+      4'd12:   read_word = entry[12];
+      4'd13:   read_word = entry[13];
+      4'd14:   read_word = entry[14];
+      default: read_word = 32'd0;
+    endcase
+  end
+
   // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,7 +164,7 @@ module top_report (
     end else if (load_output) begin
       rpt_valid <= array_holds | write_now;
       if (array_read) begin
-        rpt_data <= entry[read_pointer];
+        rpt_data <= read_word;
       end else if (bypass) begin
         rpt_data <= write_word;
       end
