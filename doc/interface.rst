@@ -246,6 +246,8 @@ Sixteen consecutive decimated samples form one 64-bit ring word. Sample i of the
 Counting from each capture restart, samples 16w to 16w+15 form
 word w. Words are written to ring addresses 0 to 1,535 in turn and the address wraps; the write address is not reset
 by a capture restart. Ring address a is row a mod 512 of snapshot memory a / 512 (three memories of 512 words).
+Ring addresses are 11 bits wide, and addresses 1,536 to 2,047 name no word. Only a scan load can set one. A read there
+gives the word 0 and a write there is dropped. The address then steps on as from any other and wraps from 2,047 to 0.
 
 The held-word count counts words written since the last capture restart and saturates at 1,536. A capture restart
 happens at the release of ``rst_core_n``, at the end of every search, and at a ``rst_fe_n`` reset seen in

@@ -41,11 +41,13 @@ module top_snapshot (
   end
 
   // Select the bank after the wrappers' registers
+  // Addresses 1,536 to 2,047 (only a scan load sets one) name no word and read as 0.
   always_comb begin
     case (read_bank_2)
       2'd0:    read_data = bank0_read_data;
       2'd1:    read_data = bank1_read_data;
-      default: read_data = bank2_read_data;
+      2'd2:    read_data = bank2_read_data;
+      default: read_data = 64'd0;
     endcase
   end
 
