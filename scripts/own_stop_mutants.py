@@ -70,7 +70,7 @@ MUTANTS = [
      "running & stop_pending", "pass_cut set in any cycle, after the pulse too"),
     ("sequencer_flag_stop", "rtl/search_pass_sequencer.sv", 113, "(last_pass | stop_pending)", "(last_pass)",
      "the cut pass's pulse carries no pass_last"),
-    ("report_type_inverted", "rtl/top_report.sv", 75, "search_stopped ?", "!search_stopped ?",
+    ("report_type_inverted", "rtl/top_report.sv", 76, "search_stopped ?", "!search_stopped ?",
      "done word type select inverted"),
     ("wiring_sequencer_stop", "rtl/acq_search.sv", 135, "(stop_pending)", "(1'b0)",
      "the sequencer's stop_pending input tied to 0"),
