@@ -13,30 +13,37 @@ from own_common import BUILD, CORNERS, PLATFORM_DIR, ROOT, Checks, Missing, main
 MAX_LENGTH = 1200
 PORT = re.compile(r"^scan_(in|out)\[(\d+)\]$")
 SCAN_ENABLE_PORT = "scan_en"
+RESET_PORT = "rst_core_n"
 PARTITION = "acq_part"
 SHOWN = 40
 
 
 def read_cells(path):
-    """Kit cells from Liberty: sequential kind, pin directions, one-input functions and the scan pins."""
+    """Kit cells from Liberty: sequential kind, pin directions, functions, scan pins and asynchronous pins."""
     cells = {}
     cell = pin = None
     test_cell = False
+    in_register = False
     depth = 0
     for line in need(path, "standard-cell Liberty").read_text().splitlines():
         text = line.strip()
         found = re.match(r"cell\s*\(\s*\"?(\w+)\"?\s*\)", text)
         if found and depth == 1:
             cell = cells.setdefault(found.group(1), {"kind": None, "gate": False, "pins": {}, "functions": {},
-                                                     "scan": {}})
+                                                     "scan": {}, "asynchronous": set()})
         elif cell is not None:
             if depth == 2 and re.match(r"(ff|latch)\s*\(", text) and not cell["gate"]:
                 cell["kind"] = "flop" if text.startswith("ff") else "latch"
+                in_register = True
             elif depth == 2 and text.startswith("clock_gating_integrated_cell"):
                 cell["gate"] = True
                 cell["kind"] = None
             elif depth == 2 and text.startswith("test_cell"):
                 test_cell = True
+            # The register's clear and preset name its asynchronous pins, such as RESET_B in "RESET_B'"
+            control = re.match(r"(clear|preset)\s*:\s*\"([^\"]*)\"", text)
+            if control and in_register and depth == 3:
+                cell["asynchronous"].update(re.findall(r"[A-Za-z_]\w*", control.group(2)))
             found = re.match(r"pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", text)
             if found and depth == (3 if test_cell else 2):
                 pin = found.group(1)
@@ -57,6 +64,7 @@ def read_cells(path):
             pin = None
         if depth <= 2:
             test_cell = False
+            in_register = False
         if depth <= 1:
             cell = None
     if not any(entry["kind"] == "flop" and entry["scan"].get("test_scan_in") for entry in cells.values()):
@@ -131,14 +139,20 @@ class Level:
         self.latch_names = latch_names
         self.net_of = {}
         self.loads = {}
+        self.drivers = {}
+        self.sources = {}
         for net, connections in nets.items():
             for cell, pin in connections:
                 self.net_of[(cell, pin)] = net
                 if cell == "PIN":
                     if self.ports.get(pin) != "INPUT":
                         self.loads.setdefault(net, []).append((cell, pin))
+                    else:
+                        self.drivers.setdefault(net, []).append((cell, pin))
                 elif self.direction(cell, pin) != "output":
                     self.loads.setdefault(net, []).append((cell, pin))
+                else:
+                    self.drivers.setdefault(net, []).append((cell, pin))
         unknown = sorted({master for master in self.components.values() if master not in cells
                           and master.startswith("sg13g2_")})
         if unknown:
@@ -173,6 +187,32 @@ class Level:
     def outputs(self, cell):
         entry = self.entry(cell)
         return [pin for pin, direction in entry["pins"].items() if direction == "output"]
+
+    def source(self, net, depth=0):
+        """What drives a net: logic, constant (a tie cell, or gates whose every input is constant) or open."""
+        if net is None or not self.drivers.get(net):
+            return "open"
+        if net in self.sources:
+            return self.sources[net]
+        if depth > 64:
+            raise Missing(f"net {net} lies over 64 gates behind its source")
+        cell, _ = self.drivers[net][0]
+        entry = self.entry(cell) if cell != "PIN" else None
+        if entry is None or entry["kind"] or entry["gate"]:
+            found = "logic"
+        else:
+            inputs = [pin for pin, direction in entry["pins"].items() if direction == "input"]
+            found = "constant"
+            if any(self.source(self.net_of.get((cell, pin)), depth + 1) == "logic" for pin in inputs):
+                found = "logic"
+        self.sources[net] = found
+        return found
+
+    def reset_of(self, cell):
+        """A flip-flop's asynchronous pins with their nets and sources."""
+        entry = self.entry(cell)
+        pins = sorted(entry["asynchronous"]) if entry else []
+        return [(pin, self.net_of.get((cell, pin)), self.source(self.net_of.get((cell, pin)))) for pin in pins]
 
     def reach(self, net):
         """Every load behind a net through buffers and inverters, each with the inversions before it."""
@@ -252,8 +292,31 @@ class Level:
         return elements, inversions, f"broken after {elements[-1][1] if elements else 'the port'}, no net"
 
 
-def check_level(checks, level, level_data, partition_lengths, out_dir):
-    """Trace every chain of a level and judge its length and membership; return the lengths."""
+def judge_end(level_data, elements, partition_ends):
+    """Whether a chain's last flip-flop has a reset driven by logic, its line's detail and the flip-flop's name."""
+    if not elements:
+        return False, "no element on the chain", None
+    kind, name, detail = elements[-1]
+    if kind == "partition":
+        inner = partition_ends.get(detail)
+        if inner is None:
+            return False, f"ends in {name} chain {detail}, whose end is unknown", None
+        reset = level_data.source(level_data.net_of.get((name, RESET_PORT)))
+        return (inner[0] and reset == "logic",
+                f"ends in {name} chain {detail} on {inner[2]}, {'passed' if inner[0] else 'failed'} in {PARTITION}; "
+                f"its {RESET_PORT} pin is driven by {reset}", f"{name}/{inner[2]}")
+    if kind != "flop":
+        return False, f"ends on {kind} {name} ({detail}), not on a flip-flop", name
+    resets = level_data.reset_of(name)
+    if not resets:
+        return False, f"ends on {name} ({detail}), which has no asynchronous pin", name
+    sources = [source for _, _, source in resets]
+    pins = ", ".join(f"{pin} on {net or 'no net'} ({source})" for pin, net, source in resets)
+    return "logic" in sources and "open" not in sources, f"ends on {name} ({detail}), {pins}", name
+
+
+def check_level(checks, level, level_data, partition_lengths, out_dir, partition_ends=None):
+    """Trace every chain of a level and judge its length, end and membership; return the lengths and ends."""
     chains = sorted(int(PORT.match(name).group(2)) for name, direction in level_data.ports.items()
                     if PORT.match(name) and PORT.match(name).group(1) == "in" and direction == "INPUT")
     outputs = sorted(int(PORT.match(name).group(2)) for name in level_data.ports
@@ -261,6 +324,7 @@ def check_level(checks, level, level_data, partition_lengths, out_dir):
     if not chains or chains != outputs:
         raise Missing(f"{level}: scan inputs {chains} and outputs {outputs} do not pair up")
     lengths = {}
+    ends = {}
     members = Counter()
     partitions = Counter()
     table = out_dir / f"{level}_chains.tsv"
@@ -290,6 +354,10 @@ def check_level(checks, level, level_data, partition_lengths, out_dir):
                          f"{inversions} inversions{through}")
             checks.check(f"{level} chain {chain} length", 0 < length <= MAX_LENGTH,
                          f"{length} flip-flops, limit {MAX_LENGTH}")
+
+            # Judge the last flip-flop, whose reset makes scan_out known after reset
+            ends[chain] = judge_end(level_data, elements, partition_ends or {})
+            checks.check(f"{level} chain {chain} end", *ends[chain][:2])
     checks.log(f"{level}: chain elements in order in {table}")
 
     # Each chain of each partition lies on exactly one chain of the top
@@ -341,7 +409,7 @@ def check_level(checks, level, level_data, partition_lengths, out_dir):
                  f"{SCAN_ENABLE_PORT} on their scan enable, {len(cut_off)} do not {cut_off[:8]}"
                  + (f"; {len(blocks) - len(blocks_cut_off)} of {len(blocks)} partitions take it on their "
                     f"{SCAN_ENABLE_PORT} pin {blocks_cut_off}" if blocks else ""))
-    return lengths
+    return lengths, ends
 
 
 def def_of(level, stage, override, config_path):
@@ -375,6 +443,7 @@ def main():
         cells = read_cells(PLATFORM_DIR / "lib" / f"sg13g2_stdcell_{CORNERS['typ']['cells']}.lib")
         setups = {"acq_part": (arguments.part_def, None), "acq_top": (arguments.top_def, arguments.top_config)}
         partition_lengths = {}
+        partition_ends = {}
         for level in ("acq_part", "acq_top"):
             if level not in arguments.levels:
                 continue
@@ -386,10 +455,11 @@ def main():
                            if entry.get("what") == "latch" for name in entry.get("names", [])]
             checks.log(f"{level}: reading {def_path}; listed latches {latch_names}, chain limit {MAX_LENGTH}")
             level_data = Level(def_path, cells, latch_names)
-            lengths = check_level(checks, level, level_data, partition_lengths, out_dir)
+            lengths, ends = check_level(checks, level, level_data, partition_lengths, out_dir, partition_ends)
             checks.log(f"{level}: chain lengths {lengths}")
             if level == "acq_part":
                 partition_lengths = lengths
+                partition_ends = ends
 
     main_guard(checks, body)
 

@@ -14,20 +14,24 @@ PARTITION = ROOT / "tests" / "cases" / "scan_chains_part.def"
 LIMIT = 1200
 
 
-def run_check(text, tmp_path, name="case"):
+def run_check(text, tmp_path, name="case", partition=None):
     """Write a top DEF and run the check on it, with the small partition that one of its chains passes through."""
     path = tmp_path / f"{name}.def"
     path.write_text(text)
-    command = [sys.executable, str(CHECK), "--part-def", str(PARTITION), "--top-def", str(path),
+    partition_path = PARTITION
+    if partition is not None:
+        partition_path = tmp_path / f"{name}_part.def"
+        partition_path.write_text(partition)
+    command = [sys.executable, str(CHECK), "--part-def", str(partition_path), "--top-def", str(path),
                "--out", str(tmp_path / name)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300, cwd=ROOT)
     print(result.stdout, result.stderr)
     return result
 
 
-def line(result, name):
+def line(result, name, level="acq_top"):
     """The PASS or FAIL line of one item."""
-    found = re.search(rf"^(PASS|FAIL) acq_top {re.escape(name)}: (.*)$", result.stdout, re.M)
+    found = re.search(rf"^(PASS|FAIL) {level} {re.escape(name)}: (.*)$", result.stdout, re.M)
     assert found, f"no line for {name}"
     return found.group(1), found.group(2)
 
@@ -65,7 +69,14 @@ def test_case_passes(case, tmp_path):
     status, detail = line(result, "sequential cells on a chain")
     assert status == "PASS" and "6 flip-flops (0 without a scan input)" in detail and "0 on none" in detail
     assert line(result, "scan enables")[0] == "PASS"
-    assert "13 passed, 0 failed" in result.stdout
+    assert line(result, "chain 0 end") == ("PASS", "ends on core_stage_1 (sg13g2_sdfrbpq_2), RESET_B on core_reset "
+                                           "(logic)")
+    assert line(result, "chain 1 end")[0] == "PASS"
+    assert line(result, "chain 2 end") == ("PASS", "ends in u_part_nw chain 0 on part_stage_1, passed in acq_part; "
+                                           "its rst_core_n pin is driven by logic")
+    assert line(result, "chain 0 end", "acq_part") == ("PASS", "ends on part_stage_1 (sg13g2_sdfrbpq_1), RESET_B on "
+                                                       "core_reset (logic)")
+    assert "17 passed, 0 failed" in result.stdout
 
 
 def test_plain_flop_on_no_chain(case, tmp_path):
@@ -173,3 +184,62 @@ def test_missing_def_fails(tmp_path):
     result = subprocess.run(command, capture_output=True, text=True, timeout=300, cwd=ROOT)
     assert result.returncode == 1
     assert "FAIL inputs: acq_top DEF not found" in result.stdout
+
+
+def test_chain_ends_on_a_tied_reset(case, tmp_path):
+    # core_stage_3, the last flip-flop of chain 1, has its reset tied high, so scan_out[1] is unknown after reset
+    text = edit(case, " ( core_stage_3 RESET_B ) + USE SIGNAL", " + USE SIGNAL")
+    text = edit(text, "( core_stage_2 RESET_B ) + USE SIGNAL",
+                "( core_stage_2 RESET_B ) ( core_stage_3 RESET_B ) + USE SIGNAL")
+    result = run_check(text, tmp_path)
+    assert result.returncode == 1
+    assert line(result, "chain 1 end") == ("FAIL", "ends on core_stage_3 (sg13g2_sdfrbpq_1), RESET_B on reset_high "
+                                           "(constant)")
+    assert line(result, "chain 0 end")[0] == "PASS"
+    assert line(result, "chain 1 traced")[0] == "PASS"
+    assert line(result, "sequential cells on a chain")[0] == "PASS"
+    assert "16 passed, 1 failed" in result.stdout
+
+
+def test_reset_tied_through_a_buffer(case, tmp_path):
+    # The reset buffer takes the tie cell's output, so that both top chains end on a constant reset
+    text = edit(case, "( PIN rst_core_n ) ( reset_buffer_0 A )", "( PIN rst_core_n )")
+    text = edit(text, "( core_stage_2 RESET_B ) + USE SIGNAL",
+                "( core_stage_2 RESET_B ) ( reset_buffer_0 A ) + USE SIGNAL")
+    result = run_check(text, tmp_path)
+    assert result.returncode == 1
+    assert line(result, "chain 0 end") == ("FAIL", "ends on core_stage_1 (sg13g2_sdfrbpq_2), RESET_B on core_reset "
+                                           "(constant)")
+    assert line(result, "chain 1 end")[0] == "FAIL"
+    assert line(result, "chain 2 end")[0] == "PASS"
+
+
+def test_reset_pin_open(case, tmp_path):
+    text = edit(case, " ( core_stage_1 RESET_B )", "")
+    result = run_check(text, tmp_path)
+    assert result.returncode == 1
+    assert line(result, "chain 0 end") == ("FAIL", "ends on core_stage_1 (sg13g2_sdfrbpq_2), RESET_B on no net (open)")
+
+
+def test_partition_chain_ends_on_a_tied_reset(case, tmp_path):
+    # The partition's last flip-flop goes back to the tie cell, and the top's chain through it fails with it
+    partition = edit(PARTITION.read_text(), " ( part_stage_1 RESET_B ) + USE SIGNAL", " + USE SIGNAL")
+    partition = edit(partition, "( part_stage_0 RESET_B ) + USE SIGNAL",
+                     "( part_stage_0 RESET_B ) ( part_stage_1 RESET_B ) + USE SIGNAL")
+    result = run_check(case, tmp_path, partition=partition)
+    assert result.returncode == 1
+    assert line(result, "chain 0 end", "acq_part") == ("FAIL", "ends on part_stage_1 (sg13g2_sdfrbpq_1), RESET_B on "
+                                                       "reset_high (constant)")
+    assert line(result, "chain 2 end") == ("FAIL", "ends in u_part_nw chain 0 on part_stage_1, failed in acq_part; "
+                                           "its rst_core_n pin is driven by logic")
+    assert line(result, "chain 0 end")[0] == "PASS"
+
+
+def test_partition_reset_pin_tied(case, tmp_path):
+    text = edit(case, " ( u_part_nw rst_core_n )", "")
+    text = edit(text, "( core_stage_2 RESET_B ) + USE SIGNAL",
+                "( core_stage_2 RESET_B ) ( u_part_nw rst_core_n ) + USE SIGNAL")
+    result = run_check(text, tmp_path)
+    assert result.returncode == 1
+    assert line(result, "chain 2 end") == ("FAIL", "ends in u_part_nw chain 0 on part_stage_1, passed in acq_part; "
+                                           "its rst_core_n pin is driven by constant")

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN acq_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60000 40000 ) ;
-COMPONENTS 20 ;
+COMPONENTS 21 ;
     - fe_stage_0 sg13g2_sdfrbpq_1 + PLACED ( 5280 11340 ) N ;
     - fe_stage_1 sg13g2_sdfrbpq_1 + PLACED ( 16800 11340 ) N ;
     - scan_lockup_0 sg13g2_dllrq_1 + PLACED ( 28320 11340 ) N ;
@@ -21,14 +21,16 @@ COMPONENTS 20 ;
     - enable_buffer_0 sg13g2_buf_4 + PLACED ( 40320 15120 ) FS ;
     - logic_and_0 sg13g2_and2_1 + PLACED ( 36000 15120 ) FS ;
     - reset_tie sg13g2_tiehi + PLACED ( 44160 15120 ) FS ;
+    - reset_buffer_0 sg13g2_buf_2 + PLACED ( 44160 18900 ) N ;
     - FILLER_0_0 sg13g2_fill_2 + SOURCE DIST + PLACED ( 38880 11340 ) N ;
     - sram_stand_in RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 50000 30000 ) N ;
     - u_part_nw acq_part + FIXED ( 5280 26460 ) N ;
     - scan_out_buffer_2 sg13g2_buf_2 + PLACED ( 30240 22680 ) FS ;
 END COMPONENTS
-PINS 12 ;
+PINS 13 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL ;
     - clk_fe + NET clk_fe + DIRECTION INPUT + USE SIGNAL ;
+    - rst_core_n + NET rst_core_n + DIRECTION INPUT + USE SIGNAL ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL ;
@@ -40,12 +42,14 @@ PINS 12 ;
     - data_out + NET data_out + DIRECTION OUTPUT + USE SIGNAL ;
     - sram_clock + NET sram_clock + DIRECTION INPUT + USE SIGNAL ;
 END PINS
-NETS 26 ;
+NETS 28 ;
     - clk_core ( PIN clk_core ) ( core_stage_0 CLK ) ( core_stage_1 CLK ) ( core_stage_2 CLK ) ( core_stage_3 CLK )
       ( u_part_nw clk_core ) + USE CLOCK ;
     - clk_fe ( PIN clk_fe ) ( fe_stage_0 CLK ) ( fe_stage_1 CLK ) ( scan_lockup_0 GATE_N ) + USE CLOCK ;
     - reset_high ( reset_tie L_HI ) ( fe_stage_0 RESET_B ) ( fe_stage_1 RESET_B ) ( core_stage_0 RESET_B )
-      ( core_stage_1 RESET_B ) ( core_stage_2 RESET_B ) ( core_stage_3 RESET_B ) + USE SIGNAL ;
+      ( core_stage_2 RESET_B ) + USE SIGNAL ;
+    - rst_core_n ( PIN rst_core_n ) ( reset_buffer_0 A ) ( u_part_nw rst_core_n ) + USE SIGNAL ;
+    - core_reset ( reset_buffer_0 X ) ( core_stage_1 RESET_B ) ( core_stage_3 RESET_B ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( enable_buffer_0 A ) + USE SIGNAL ;
     - scan_enable_0 ( enable_buffer_0 X ) ( fe_stage_0 SCE ) ( fe_stage_1 SCE ) ( core_stage_0 SCE ) ( core_stage_1 SCE )
       ( core_stage_2 SCE ) ( core_stage_3 SCE ) ( u_part_nw scan_en ) + USE SIGNAL ;
