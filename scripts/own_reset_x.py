@@ -16,9 +16,10 @@ SCAN_WIDTHS = {"acq_top": 20, "acq_part": 4}
 # Memory models of the kit, each with the behavioural core that it instantiates
 MEMORY_CORES = {"1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
 
-# Bench variant for netlists, which judges scan_out apart
+# Bench variant for netlists, in which scan_out comes from the chains' last flip-flops and not from the RTL's tie
 NETLIST_DEFINE = "RESET_NETLIST"
-SCAN_LINE = re.compile(r"^reset: scan_out unknown after reset: (\d+) of (\d+) bits \(([^)]*)\) at ([\d.]+) ns$", re.M)
+SCAN_LINE = re.compile(r"^reset: scan_out unknown after reset: (\d+) of (\d+) bits \(([^)]*)\) in (\d+) samples$", re.M)
+TIE_LINE = re.compile(r"^reset: scan_out away from its tie value 0 in (\d+) samples$", re.M)
 
 
 def file_list(level, description, design_files, bench_dir, out_dir, defines=()):
@@ -43,26 +44,33 @@ def file_list(level, description, design_files, bench_dir, out_dir, defines=()):
 
 
 def judge_scan_out(checks, level, netlist, output):
-    """The netlist variant's line on scan_out, which only that variant prints; its figure, or None."""
+    """The bench's closing lines on scan_out: every bit known after reset, and at the tie value in the RTL."""
     found = SCAN_LINE.findall(output)
-    if not netlist:
-        checks.check(f"{level} bench variant", not found and "scan_out unknown" not in output,
-                     "RTL bench, scan_out judged with every output" if not found
-                     else "the RTL run printed the netlist variant's scan_out line")
+    ties = TIE_LINE.findall(output)
+    if (netlist and ties) or (not netlist and len(ties) != 1):
+        checks.check(f"{level} bench variant", False,
+                     f"{len(ties)} lines on the tie value of scan_out, which only the RTL variant prints once")
         return None
     if len(found) != 1:
         checks.check(f"{level} scan_out after reset", False,
-                     f"{len(found)} lines on scan_out after reset, one expected: the bench ran without "
-                     f"{NETLIST_DEFINE} or stopped early")
+                     f"{len(found)} lines on scan_out after reset, one expected: the bench stopped early")
         return None
-    unknown, width, listed, time_ns = found[0]
+    unknown, width, listed, samples = found[0]
     bits = [] if listed == "none" else [int(word) for word in listed.split()]
     consistent = (int(width) == SCAN_WIDTHS[level] and len(bits) == int(unknown)
-                  and all(0 <= bit < int(width) for bit in bits))
-    checks.check(f"{level} scan_out after reset", consistent,
-                 f"{unknown} of {width} bits unknown at {time_ns} ns, judged apart (bits {listed})"
-                 if consistent else f"unparsed scan_out line for {SCAN_WIDTHS[level]} bits: {found[0]}")
-    return {"unknown": int(unknown), "width": int(width), "bits": bits, "time_ns": float(time_ns)} if consistent else None
+                  and all(0 <= bit < int(width) for bit in bits) and (int(unknown) == 0) == (int(samples) == 0))
+    if not consistent:
+        checks.check(f"{level} scan_out after reset", False,
+                     f"unparsed scan_out line for {SCAN_WIDTHS[level]} bits: {found[0]}")
+        return None
+    source = "the chains' last flip-flops" if netlist else "the RTL's tie"
+    checks.check(f"{level} scan_out after reset", int(unknown) == 0,
+                 f"{unknown} of {width} bits unknown from the reset's assertion on, in {samples} samples "
+                 f"(bits {listed}); scan_out comes from {source}")
+    if not netlist:
+        checks.check(f"{level} scan_out tie", int(ties[0]) == 0,
+                     f"scan_out away from the RTL's tie value 0 in {ties[0]} samples")
+    return {"unknown": int(unknown), "width": int(width), "bits": bits, "samples": int(samples)}
 
 
 def judge(checks, level, code, output):
@@ -90,7 +98,8 @@ def main():
     parser.add_argument("--top-design", help="the top's design description, whose files are named from the project's "
                         "root, in place of the one in --source (build/eco/src/design.json for the ECO's RTL)")
     parser.add_argument("--netlist", action="store_true",
-                        help="simulate the netlists of the final layouts in place of the RTL, with scan_out reported apart")
+                        help="simulate the netlists of the final layouts in place of the RTL, with scan_out from "
+                        "the chains' last flip-flops")
     parser.add_argument("--part-def", help="with --netlist, partition DEF in place of the one that signoff/ names")
     parser.add_argument("--top-def", help="with --netlist, top DEF in place of the one that signoff/ names")
     parser.add_argument("--top-config", help="with --netlist, the top's sign-off configuration, which names its DEF "
@@ -140,17 +149,16 @@ def main():
             judge(checks, level, code, output)
             figures[level] = judge_scan_out(checks, level, arguments.netlist, output)
 
-        # Record the scan_out figures of a netlist run
-        if arguments.netlist:
-            lines = ["level     unknown  of  bits"]
-            for level, figure in figures.items():
-                if figure:
-                    listed = " ".join(str(bit) for bit in figure["bits"]) or "none"
-                    lines.append(f"{level:9} {figure['unknown']:7} {figure['width']:3}  {listed}")
-                else:
-                    lines.append(f"{level:9} no figure")
-            (out_dir / "scan_out.txt").write_text("\n".join(lines) + "\n")
-            checks.log(f"scan_out unknown after reset, by level, in {out_dir / 'scan_out.txt'}")
+        # Record the scan_out figures of the run
+        lines = ["level     unknown  of  bits"]
+        for level, figure in figures.items():
+            if figure:
+                listed = " ".join(str(bit) for bit in figure["bits"]) or "none"
+                lines.append(f"{level:9} {figure['unknown']:7} {figure['width']:3}  {listed}")
+            else:
+                lines.append(f"{level:9} no figure")
+        (out_dir / "scan_out.txt").write_text("\n".join(lines) + "\n")
+        checks.log(f"scan_out unknown after reset, by level, in {out_dir / 'scan_out.txt'}")
 
     main_guard(checks, body)
 

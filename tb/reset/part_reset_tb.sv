@@ -57,26 +57,20 @@ module part_reset_tb;
   assign every_output = {scan_out, cand_data, cand_valid};
 
   // Outputs that must be known after reset
-  // In a netlist each scan_out bit is the last flop of its chain, which may have no reset, so RESET_NETLIST
-  // leaves scan_out out here and reports its unknown bits apart.
-`ifdef RESET_NETLIST
+  // scan_out is judged apart, from the reset's first nanosecond on like the control outputs. In a netlist each bit
+  // is the last flip-flop of its chain; the RTL ties scan_out low, so there it is also held to 0.
   logic [32:0] known_output;
 
   assign known_output = {cand_data, cand_valid};
-`else
-  logic [36:0] known_output;
-
-  assign known_output = every_output;
-`endif
 
   logic control_armed = 1'b0;
   logic every_armed = 1'b0;
   int   samples = 0;
   int   violations = 0;
   int   unknown_before = 0;
-`ifdef RESET_NETLIST
-  logic scan_out_reported = 1'b0;
-`endif
+  logic [3:0] scan_out_unknown = '0;
+  int   scan_out_unknown_samples = 0;
+  int   scan_out_untied_samples = 0;
 
   // Report one violation
   task automatic violation(string what);
@@ -87,21 +81,22 @@ module part_reset_tb;
     end
   endtask
 
-`ifdef RESET_NETLIST
-  // Report the unknown scan_out bits
-  task automatic report_scan_out(string when);
+  // Report the scan_out bits that were unknown while watched
+  task automatic report_scan_out();
     int    unknown = 0;
     string bits = "";
     for (int bit_index = 0; bit_index < $bits(scan_out); bit_index++) begin
-      if ($isunknown(scan_out[bit_index])) begin
+      if (scan_out_unknown[bit_index]) begin
         unknown++;
         bits = {bits, $sformatf(" %0d", bit_index)};
       end
     end
-    $display("reset: scan_out unknown %s: %0d of %0d bits (%s) at %0.3f ns", when, unknown, $bits(scan_out),
-             unknown == 0 ? "none" : bits.substr(1, bits.len() - 1), $realtime);
-  endtask
+    $display("reset: scan_out unknown after reset: %0d of %0d bits (%s) in %0d samples", unknown, $bits(scan_out),
+             unknown == 0 ? "none" : bits.substr(1, bits.len() - 1), scan_out_unknown_samples);
+`ifndef RESET_NETLIST
+    $display("reset: scan_out away from its tie value 0 in %0d samples", scan_out_untied_samples);
 `endif
+  endtask
 
   // Judge the outputs once
   task automatic sample();
@@ -115,10 +110,21 @@ module part_reset_tb;
     if (every_armed && $isunknown(known_output)) begin
       violation($sformatf("output unknown: cand_data %h scan_out %b", cand_data, scan_out));
     end
-`ifdef RESET_NETLIST
-    if (every_armed && !scan_out_reported) begin
-      report_scan_out("after reset");
-      scan_out_reported = 1'b1;
+
+    // Judge scan_out with the control outputs
+    if (control_armed && $isunknown(scan_out)) begin
+      scan_out_unknown_samples++;
+      for (int bit_index = 0; bit_index < $bits(scan_out); bit_index++) begin
+        if ($isunknown(scan_out[bit_index])) begin
+          scan_out_unknown[bit_index] = 1'b1;
+        end
+      end
+      violation($sformatf("scan_out unknown: %b", scan_out));
+    end
+`ifndef RESET_NETLIST
+    if (control_armed && !$isunknown(scan_out) && scan_out !== '0) begin
+      scan_out_untied_samples++;
+      violation($sformatf("scan_out %b, which the RTL ties low", scan_out));
     end
 `endif
   endtask
@@ -172,9 +178,7 @@ module part_reset_tb;
     cycles(300);
 
     // Close
-`ifdef RESET_NETLIST
-    report_scan_out("at the end");
-`endif
+    report_scan_out();
     $display("reset: %0d samples, %0d violations", samples, violations);
     if (violations != 0 || unknown_before == 0) begin
       $error("reset: RESET FAIL");

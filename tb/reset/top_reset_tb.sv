@@ -69,26 +69,20 @@ module top_reset_tb;
   assign every_output = {cand_data, scan_out, pt_out_data, rpt_data, control};
 
   // Outputs that must be known after reset
-  // In a netlist each scan_out bit is the last flop of its chain, which may have no reset, so RESET_NETLIST
-  // leaves scan_out out here and reports its unknown bits apart.
-`ifdef RESET_NETLIST
+  // scan_out is judged apart, from the reset's first nanosecond on like the control outputs. In a netlist each bit
+  // is the last flip-flop of its chain; the RTL ties scan_out low, so there it is also held to 0.
   logic [262:0] known_output;
 
   assign known_output = {cand_data, pt_out_data, rpt_data, control};
-`else
-  logic [282:0] known_output;
-
-  assign known_output = every_output;
-`endif
 
   logic control_armed = 1'b0;
   logic every_armed = 1'b0;
   int   samples = 0;
   int   violations = 0;
   int   unknown_before = 0;
-`ifdef RESET_NETLIST
-  logic scan_out_reported = 1'b0;
-`endif
+  logic [19:0] scan_out_unknown = '0;
+  int   scan_out_unknown_samples = 0;
+  int   scan_out_untied_samples = 0;
 
   // Report one violation
   task automatic violation(string what);
@@ -99,21 +93,22 @@ module top_reset_tb;
     end
   endtask
 
-`ifdef RESET_NETLIST
-  // Report the unknown scan_out bits
-  task automatic report_scan_out(string when);
+  // Report the scan_out bits that were unknown while watched
+  task automatic report_scan_out();
     int    unknown = 0;
     string bits = "";
     for (int bit_index = 0; bit_index < $bits(scan_out); bit_index++) begin
-      if ($isunknown(scan_out[bit_index])) begin
+      if (scan_out_unknown[bit_index]) begin
         unknown++;
         bits = {bits, $sformatf(" %0d", bit_index)};
       end
     end
-    $display("reset: scan_out unknown %s: %0d of %0d bits (%s) at %0.3f ns", when, unknown, $bits(scan_out),
-             unknown == 0 ? "none" : bits.substr(1, bits.len() - 1), $realtime);
-  endtask
+    $display("reset: scan_out unknown after reset: %0d of %0d bits (%s) in %0d samples", unknown, $bits(scan_out),
+             unknown == 0 ? "none" : bits.substr(1, bits.len() - 1), scan_out_unknown_samples);
+`ifndef RESET_NETLIST
+    $display("reset: scan_out away from its tie value 0 in %0d samples", scan_out_untied_samples);
 `endif
+  endtask
 
   // Judge the outputs once
   // While a reset is asserted, the ports behind it must refuse transfers: every valid and fe_ready low.
@@ -134,10 +129,21 @@ module top_reset_tb;
       violation($sformatf("output unknown: rpt_data %h pt_out_data %h scan_out %h cand_data %h",
                           rpt_data, pt_out_data, scan_out, cand_data));
     end
-`ifdef RESET_NETLIST
-    if (every_armed && !scan_out_reported) begin
-      report_scan_out("after reset");
-      scan_out_reported = 1'b1;
+
+    // Judge scan_out with the control outputs
+    if (control_armed && $isunknown(scan_out)) begin
+      scan_out_unknown_samples++;
+      for (int bit_index = 0; bit_index < $bits(scan_out); bit_index++) begin
+        if ($isunknown(scan_out[bit_index])) begin
+          scan_out_unknown[bit_index] = 1'b1;
+        end
+      end
+      violation($sformatf("scan_out unknown: %b", scan_out));
+    end
+`ifndef RESET_NETLIST
+    if (control_armed && !$isunknown(scan_out) && scan_out !== '0) begin
+      scan_out_untied_samples++;
+      violation($sformatf("scan_out %b, which the RTL ties low", scan_out));
     end
 `endif
   endtask
@@ -216,9 +222,7 @@ module top_reset_tb;
     core_cycles(300);
 
     // Close
-`ifdef RESET_NETLIST
-    report_scan_out("at the end");
-`endif
+    report_scan_out();
     $display("reset: %0d samples, %0d violations", samples, violations);
     if (violations != 0 || unknown_before == 0) begin
       $error("reset: RESET FAIL");
