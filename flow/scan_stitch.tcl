@@ -154,19 +154,115 @@ set total [llength [concat {*}$head_units {*}$body_units]]
 set chain_count [llength $chain_ports]
 set target [expr {int(ceil(double($total) / $chain_count))}]
 set chains {}
-set current [concat {*}$head_units]
-set head_length [llength $current]
+set current $head_units
+set current_length [llength [concat {*}$head_units]]
+set head_length $current_length
 foreach unit $body_units {
-  if {[llength $current] + [llength $unit] > $target && [llength $chains] < $chain_count - 1} {
+  if {$current_length + [llength $unit] > $target && [llength $chains] < $chain_count - 1} {
     lappend chains $current
     set current {}
+    set current_length 0
   }
-  set current [concat $current $unit]
+  lappend current $unit
+  incr current_length [llength $unit]
 }
 lappend chains $current
 while {[llength $chains] < $chain_count} {
   lappend chains {}
 }
+
+# Source of a net: logic, constant or open
+# A net is constant when its driver has no inputs (a tie cell) or is combinational with every input constant.
+proc net_source {net {depth 0}} {
+  if {$net eq "NULL"} {
+    return open
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    return constant
+  }
+  set name [$net getName]
+  if {[dict exists $::scan_net_sources $name]} {
+    return [dict get $::scan_net_sources $name]
+  }
+  lassign [driver_of $net] kind driver
+  if {$kind eq "bterm"} {
+    set source logic
+  } elseif {$kind eq "none"} {
+    set source open
+  } else {
+    set master [[$driver getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      set source logic
+    } elseif {$depth > 64} {
+      error "scan stitch: net $name lies over 64 gates behind its source"
+    } else {
+      set source constant
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [net_source [$iterm getNet] [expr {$depth + 1}]] eq "logic"} {
+          set source logic
+          break
+        }
+      }
+    }
+  }
+  dict set ::scan_net_sources $name $source
+  return $source
+}
+
+# Reset net of a flip-flop, or "" where every reset pin is open, tied or constant
+proc reset_net {inst} {
+  foreach pin $::scan_reset_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [net_source [$iterm getNet]] eq "logic"} {
+      return [[$iterm getNet] getName]
+    }
+  }
+  return ""
+}
+
+# End each chain on a flip-flop with a reset
+# Searching back from the end, the nearest unit whose last flip-flop has a reset moves to the end whole, so that a
+# shift pair stays a pair. The search stays among the units on the last unit's clock, so that chain 0 still opens
+# with the head clock's flip-flops and no second lockup latch is needed.
+set ::scan_reset_pins {RESET_B SET_B}
+set ::scan_net_sources {}
+set ordered_chains {}
+set chain_ends {}
+foreach port_index $chain_ports units $chains {
+  if {![llength $units]} {
+    lappend ordered_chains {}
+    lappend chain_ends {}
+    continue
+  }
+  set end_root [clock_root [[lindex $units end end] findITerm CLK]]
+  set found -1
+  set passed 0
+  for {set position [expr {[llength $units] - 1}]} {$position >= 0} {incr position -1} {
+    set unit [lindex $units $position]
+    if {[clock_root [[lindex $unit end] findITerm CLK]] ne $end_root} {
+      break
+    }
+    set net [reset_net [lindex $unit end]]
+    if {$net ne ""} {
+      set found $position
+      break
+    }
+    incr passed [llength $unit]
+  }
+  if {$found < 0} {
+    error "scan stitch: chain $port_index holds no flip-flop on $end_root with a reset driven by logic"
+  }
+  set last [lindex $unit end]
+  if {$passed} {
+    set units [concat [lreplace $units $found $found] [list $unit]]
+    puts "scan stitch: chain $port_index ends on [$last getName] (reset $net), moved past $passed flip-flops"
+  } else {
+    puts "scan stitch: chain $port_index ends on [$last getName] (reset $net), no move"
+  }
+  lappend ordered_chains [concat {*}$units]
+  lappend chain_ends [list [$last getName] $net $passed]
+}
+set chains $ordered_chains
 
 proc output_net {inst} {
   set block [ord::get_db_block]
@@ -202,7 +298,7 @@ proc port_net {name} {
 # Stitch each chain
 set report [open $chain_file w]
 set lockups 0
-foreach port_index $chain_ports cells $chains {
+foreach port_index $chain_ports cells $chains chain_end $chain_ends {
   set length [llength $cells]
   if {$length == 0} {
     error "scan stitch: chain $port_index is empty"
@@ -266,6 +362,8 @@ foreach port_index $chain_ports cells $chains {
   [$buffer findITerm A] connect [output_net $previous]
   [$buffer findITerm X] connect $out_net
   place_near $buffer $previous
+  lassign $chain_end end_name end_net end_passed
+  puts $report "end $end_name reset $end_net passed $end_passed"
   puts $report "scan_out\[$port_index\] $length"
   puts "scan stitch: chain $port_index, $length flip-flops"
 }
