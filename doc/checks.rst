@@ -19,11 +19,12 @@ the ECO's, and ``make signoff`` runs it after the sign-off command.
      - every scan chain of both levels shifts a pattern intact, at its traced length
      - ``python3 scripts/own_scan_shift.py``
    * - ``own_scan_chains.py``
-     - every flip-flop of both levels lies on exactly one scan chain, and no chain holds more than 1,200
+     - every flip-flop of both levels lies on exactly one scan chain, no chain holds more than 1,200, and every
+       chain ends on a flip-flop whose reset is driven by logic
      - ``python3 scripts/own_scan_chains.py``
    * - ``own_reset_x.py``
-     - no control output of the top or the partition is unknown after reset, and no output once reset has acted,
-       on the RTL and, with ``--netlist``, on the final netlists (``scan_out`` reported apart)
+     - no control output or ``scan_out`` bit of the top or the partition is unknown after reset, and no output once
+       reset has acted, on the RTL and, with ``--netlist``, on the final netlists
      - ``python3 scripts/own_reset_x.py``
    * - ``own_flat_timing.py``
      - setup and hold across the hierarchy in both modes at the slow and fast corners, insertion delay and skew
@@ -79,6 +80,10 @@ number of inverters, that every scan flip-flop lies on exactly one chain, that t
 lockup latch and every partition chain is used once, and that the measured length equals the traced one with
 every pattern bit intact.
 
+On a build of commit 6da006c plus the change, in which the stitch moves a flip-flop with a reset to each chain's end,
+it passed all 126 items in 2 minutes: the top's chains of 983, 983, 983 and 980 flip-flops and the partition's of
+445, 445, 445 and 442, sixteen of them through the partitions, shifted 4,800 bits each with none wrong.
+
 Scan chains
 -----------
 
@@ -86,10 +91,70 @@ Scan chains
 ``scan_in[i]`` through scan inputs, buffers, inverters, the listed lockup latch and, at the top, the partitions'
 chains to ``scan_out[i]``. It fails on a flip-flop or listed latch on no chain or on two, a chain of more than
 1,200 flip-flops (the requirements' limit), a partition chain left out, and a scan enable that ``scan_en`` does not
-drive. Its tests (``tests/test_scan_chains.py``, run by CI) use two small DEFs in ``tests/cases``: a plain flop on
-no chain, a scan flop swapped for a plain one, chains of 1,200 and 1,201, a broken chain, a partition chain passed
-by and a scan enable tied low each fail it. On a copy of the ECO's DEF with the new ``stop`` register made a plain
-flop it failed with that register on no chain.
+drive.
+
+It also judges the end of every chain, because ``scan_out[i]`` is the output of chain i's last flip-flop in
+functional operation. That flip-flop must have an asynchronous pin (the clear or preset of its Liberty, ``RESET_B``
+on the kit's scan flip-flops) whose net is driven by logic. A net is constant when its driver is a tie cell or a
+gate whose inputs are all constant, and open when nothing drives it; either fails the chain. At the top, a chain
+that ends in a partition takes the partition's verdict on that chain, and the partition's ``rst_core_n`` pin must
+be driven by logic too.
+
+Its tests (``tests/test_scan_chains.py``, run by CI) use two small DEFs in ``tests/cases``, whose chains end on
+flip-flops reset through a buffer from ``rst_core_n``. A plain flop on no chain, a scan flop swapped for a plain
+one, chains of 1,200 and 1,201, a broken chain, a partition chain passed by and a scan enable tied low each fail
+it. So do a chain that ends on a flip-flop with its reset tied high, a reset buffer fed from the tie cell, an open
+reset pin, a partition chain that ends on a tied reset and a partition whose ``rst_core_n`` is tied. On a copy of
+the ECO's DEF with the new ``stop`` register made a plain flop it failed with that register on no chain.
+
+A build of commit 6da006c itself failed the check on 22 items: all 4 partition chains and
+top chains 0 and 1 end on flip-flops whose reset is tied, and so the top's chains 4 to 19 fail with the
+partitions'. A build of commit 6da006c plus the change passed all 77 items, with these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Last flip-flop
+     - Moved to the end past
+   * - top 0
+     - 983
+     - ``u_front.u_ring_writer.write_addr[5]``
+     - 2 flip-flops
+   * - top 1
+     - 983
+     - ``u_front.u_halfband.g_component[1].odd2[3]``
+     - none
+   * - top 2
+     - 983
+     - ``u_front.u_config.id_seed[1]``
+     - none
+   * - top 3
+     - 980
+     - ``u_passthrough.stage1_data[93]``
+     - 1 flip-flop
+   * - partition 0 (top 4, 8, 12, 16)
+     - 445
+     - ``cand_data[2]``
+     - 32 flip-flops
+   * - partition 1 (top 5, 9, 13, 17)
+     - 445
+     - ``u_pass_control.point[7]``
+     - 263 flip-flops
+   * - partition 2 (top 6, 10, 14, 18)
+     - 445
+     - ``u_pass_control.drain[1]``
+     - 115 flip-flops
+   * - partition 3 (top 7, 11, 15, 19)
+     - 442
+     - ``u_reset_sync.stage2``
+     - 7 flip-flops
+
+The last column comes from the stitch's log and the ``end`` lines of ``scan_chains.txt`` in the level's results
+folder. The stitch moves the nearest unit that ends on such a flip-flop, searching back from the chain's end
+among the units on the last unit's clock, so that a synchronizer pair, the ``clk_fe`` head of chain 0 and its one
+lockup latch stay as they were, and it stops with an error when a chain holds none.
 
 Reset
 -----
@@ -109,13 +174,20 @@ its own outputs, and a second reset while running. Each bench also counts the ou
 the first reset, and fails if there are none, because the run would then prove nothing. ``--source DIR`` takes the
 RTL from another copy of the project.
 
-``--netlist`` runs the same benches on the netlists of both levels' final layouts, with ``RESET_NETLIST`` defined.
-In functional mode ``scan_out[i]`` is the output of the last flip-flop of chain i, where the RTL ties it low, and a
-chain may end on a flip-flop without reset, so the benches then leave ``scan_out`` out of the outputs that must be
-known and print how many of its bits are unknown after reset; a missing line fails the check, and so does the line
-in an RTL run. On the release's and the ECO's layouts 13 of the top's 20 bits and all 4 of the partition's are
-unknown after reset, each at a chain that ends on a flip-flop without reset (traced by hand, not by the script).
-A netlist with the input of the ``pt_out_valid`` buffer left open failed the check with 2,253 violations.
+Both benches hold ``scan_en`` and ``test_mode`` at 0, so ``scan_out`` shows each chain's last flip-flop in
+functional operation, and ``scan_in`` stays unknown. From 1 ns after the first assertion, as for the control
+outputs, every ``scan_out`` bit must be 0 or 1 in every sample, and each bench prints which bits were ever unknown;
+the check fails on any, and on a missing line. The RTL ties ``scan_out`` low, so the RTL run checks only that tie:
+every bit must stay 0, and the bench prints the samples in which it did not. A copy of the RTL with the top's
+``scan_out[3:0]`` tied to 5 failed that item, and one with two bits tied to X failed the known item.
+
+``--netlist`` runs the same benches on the netlists of both levels' final layouts, with ``RESET_NETLIST`` defined,
+which drops the tie check. There each bit is known after reset only when its chain ends on a flip-flop with a
+reset, which the stitch provides and the chain check verifies. A build of commit 6da006c itself failed the check,
+with 14 of the top's 20 bits (0, 1, 4 to 6, 8 to 10, 12 to 14 and 16 to 18) unknown in all 1,106 samples from the
+first assertion on, and all 4 of the partition's in all 738; the release's and the ECO's layouts had 13 of the top's
+bits unknown. A build of commit 6da006c plus the change passed all 8 items, with no ``scan_out`` bit unknown in
+1,108 samples of the top and 740 of the partition, and no violation. A netlist with the input of the ``pt_out_valid`` buffer left open failed the check with 2,253 violations.
 
 Flat timing
 -----------

@@ -520,11 +520,17 @@ the order ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``. Chain n ru
 
 The lengths are those traced and shifted by the scan shift check of run eco-03, in which every chain of both levels
 shifted 4,800 bits with none wrong. The search stop ECO's five scan flip-flops lengthen chains 0 and 1, which were
-981 long in release 1.1. The longest chain sets the shift of one pattern, 39.4 us at 25 MHz. In functional
-operation ``scan_out`` is not held: each bit is the output of its chain's last flip-flop, and 13 of the 20 chains
-end on a flip-flop without reset, so those bits stay unknown after reset until the first shift or load (four-state
-reset simulation of the final netlists). Leave ``scan_out`` unread outside test mode.
+981 long in release 1.1. The longest chain sets the shift of one pattern, 39.4 us at 25 MHz.
 Chain 0 starts with the ``clk_fe`` flip-flops and passes to ``clk_core`` through a lockup latch.
+
+In functional operation each ``scan_out`` bit is the output of its chain's last flip-flop. Every chain ends on a
+flip-flop whose asynchronous reset comes from ``rst_core_n`` through its level's reset synchronizer, so while
+``scan_en`` and ``test_mode`` are 0, ``scan_out`` is known (0 or 1) from the assertion of ``rst_core_n`` on.
+The four-state reset simulation of the final netlists of a build of commit 6da006c plus the change found no unknown
+``scan_out`` bit in 1,108 samples from the first assertion on, and the chain check found the reset of every chain's
+last flip-flop driven by logic. The value is that flip-flop's functional state and means nothing outside test
+mode, so leave ``scan_out`` unread there. Earlier layouts, release 1.2's and its ECO's among them, left 13 of the
+20 bits unknown after reset until the first shift.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``clk_core`` and ``clk_fe`` at 25 MHz (40 ns) from one
 source, in phase at the block's pins. In functional operation both controls must be 0. Scan shift times the two
@@ -557,8 +563,6 @@ These items stand open at release 1.2.
   patched RTL's resynthesis only where the report FIFO's read pointer is 15, which it never reaches, and five
   registers of the matched filter's input stage are undecided. The RTL check proves the layout equal to the
   patched RTL, and an own check covers ``rpt_data[28]`` and the five (run record Search stop ECO on the routed top).
-- ``scan_out`` is unknown after reset on 13 of the 20 chains until the first shift (see Scan).
-
 - Sign-off did not check metal density at either level, so your chip's density check and fill must cover the
   block. Both levels' design-rule checks ran the kit's main and extra decks (862 rules).
 - The equivalence check holds ``scan_en`` and ``test_mode`` at 0, so the shift paths and the test-mode reset bypass
