@@ -183,6 +183,12 @@ pin_order = $(BUILD)/acq_top/pin_order.rst
 pin-order: top
 	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py $(call results,acq_top)/6_final.def $(pin_order)
 
+# Drop-in check against release 1.1
+# Both levels' LEFs and final DEFs and the pin order must match the release 1.1 tables in tests/cases/drop_in.
+.PHONY: drop-in
+drop-in: pin-order acq_top-abstract
+	$(PYTHON) $(PROJECT_ROOT)/scripts/own_drop_in.py --pin-order $(pin_order)
+
 # Hand-off views
 # build/handoff gets both levels' GDS, LEF, Liberty at each corner, netlists with and without supplies, SPEF and
 # constraints, the pass-through pin order and a manifest with each file's run, commit and checksum. RUN names the
