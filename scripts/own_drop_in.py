@@ -75,7 +75,7 @@ def compare_level(checks, level, lef_path, def_path, table_path, out_dir):
     except (OSError, Unreadable, ValueError, IndexError) as fault:
         for item in ITEMS:
             checks.check(f"{level} {item}", False, f"not compared: {fault}")
-        return []
+        return [f"{level} {item}: not compared: {fault}" for item in ITEMS]
     label = source.rsplit(",", 1)[0]
     write_table(built, f"this build ({lef_path}, {def_path}), {level}", out_dir / f"{level}.csv")
 
@@ -106,7 +106,7 @@ def compare_pin_order(checks, committed, built):
         texts = [Path(path).read_text().splitlines() for path in (committed, built)]
     except OSError as fault:
         checks.check("pin order", False, f"not compared: {fault}")
-        return []
+        return [f"pin order: not compared: {fault}"]
     kept = [[line for line in text if not COMMENT.match(line)] for text in texts]
     rows = [line for line in kept[0] if line.startswith('   "')]
     listed = [line for line in difflib.unified_diff(kept[0], kept[1], str(committed), str(built), lineterm="", n=0)
@@ -151,7 +151,7 @@ def main():
 
     # Write the differences beside the built tables
     (out_dir / "differences.txt").write_text("".join(f"{line}\n" for line in found))
-    checks.log(f"{len(found)} differences, listed in {out_dir / 'differences.txt'}")
+    checks.log(f"{len(found)} differences or inputs not compared, listed in {out_dir / 'differences.txt'}")
     raise SystemExit(checks.finish())
 
 

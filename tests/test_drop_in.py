@@ -124,7 +124,8 @@ def test_moved_pin_fails(views, tmp_path):
 
 
 def test_changed_layer_fails(views, tmp_path):
-    edit(views / "acq_top.lef", "LAYER Metal2 ;\n        RECT  200.1 249.28", "LAYER Metal4 ;\n        RECT  200.1 249.28")
+    edit(views / "acq_top.lef", "LAYER Metal2 ;\n        RECT  200.1 249.28",
+         "LAYER Metal4 ;\n        RECT  200.1 249.28")
     result = run_check(views, tmp_path)
     assert result.returncode == 1
     assert failing(result) == ["acq_top pins"]
@@ -219,6 +220,7 @@ def test_missing_file_fails(views, tmp_path):
     assert result.returncode == 1
     assert failing(result) == ["acq_top grid", "acq_top macros", "acq_top outline", "acq_top pins", "pin order"]
     assert "absent.def not found" in result.stdout
+    assert len((tmp_path / "out" / "differences.txt").read_text().splitlines()) == 5
 
 
 def test_missing_reference_fails(views, tmp_path):
