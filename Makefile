@@ -36,7 +36,7 @@ floorplan_steps = \
 place_steps = \
 	3_1_place_gp_skip_io:2_4_floorplan_pdn:place:-:- \
 	3_2_place_iop:3_1_place_gp_skip_io:place:-:- \
-	3_3_place_gp:3_2_place_iop:place:POST_GLOBAL_PLACE_TCL,SCAN_CHAIN_PORTS,SCAN_MAX_FLOPS,SCAN_HEAD_CLOCK,SCAN_STRIP_HEIGHT,SCAN_LOCKUP_CELL:flow/global_place.tcl,flow/scan_stitch.tcl \
+	3_3_place_gp:3_2_place_iop:place:POST_GLOBAL_PLACE_TCL,SCAN_CHAIN_PORTS,SCAN_MAX_FLOPS,SCAN_HEAD_CLOCK,SCAN_STRIP_HEIGHT,SCAN_LOCKUP_CELL,SPARE_CELLS,SPARE_FLOP,SPARE_TIE,SPARE_PITCH:flow/global_place.tcl,flow/scan_stitch.tcl,flow/spare_cells.tcl \
 	3_4_place_resized:3_3_place_gp:place:-:- \
 	3_5_place_dp:3_4_place_resized:place:-:-
 cts_steps = \

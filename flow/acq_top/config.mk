@@ -52,6 +52,16 @@ export PASS_THROUGH_SPAN_UM = 400
 # the whole hierarchy at 0.709 ns (run top-22); 0.15 ns brought it to 0.591 ns against the 0.6 ns limit.
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.20 -apply_ndr none
 
+# Spare cells
+# Groups of spares for metal-only fixes, added after global placement (flow/spare_cells.tcl): the level's most used
+# cells of each kind a fix needs, and its scan flip-flop. Tiles of at most 200 um keep every cell within 150 um of
+# a group (doc/plan.rst, Spare cells).
+export SPARE_CELLS = sg13g2_inv_1:2 sg13g2_buf_2:1 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 sg13g2_a22oi_1:1 \
+	sg13g2_o21ai_1:2 sg13g2_mux2_1:1 sg13g2_xnor2_1:1
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_PITCH = 200
+
 # Scan
 # The top's own chains are 0 to 3; clk_fe flip-flops head chain 0.
 export SCAN_CHAIN_PORTS = 0 1 2 3
