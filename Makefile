@@ -13,7 +13,7 @@ export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 export BENCH_SIM_COMMAND := $(bench_sim_command)
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan full-search signoff own-checks own-checks-release own-checks-eco doc-images clean-part clean-top pin-order handoff handoff-run
+	top-cts top-grt top-route check-floorplan spare-maps full-search signoff own-checks own-checks-release own-checks-eco doc-images clean-part clean-top pin-order handoff handoff-run
 all: part top
 
 # Stock flow of one level
@@ -279,6 +279,13 @@ own-checks:
 pin_order = $(BUILD)/acq_top/pin_order.rst
 pin-order: top
 	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py $(call results,acq_top)/6_final.def $(pin_order)
+
+# Spare cell maps
+# build/flow/LEVEL/spare_map.csv lists every spare cell of the level's final layout with its group, and
+# spare_map.txt beside it the groups, the cells by type and the largest distance from a cell to a group.
+spare-maps: part top
+	$(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py $(call results,acq_part)/6_final.def --out $(BUILD)/acq_part/spare_map.csv
+	$(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py $(call results,acq_top)/6_final.def --out $(BUILD)/acq_top/spare_map.csv
 
 # Hand-off views
 # build/handoff gets both levels' GDS, LEF, Liberty at each corner, netlists with and without supplies, SPEF and
