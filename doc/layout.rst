@@ -317,6 +317,55 @@ release's placement, pins, pin order, outline and ports under ``[frozen]``, and 
 the nets rerouted (400) from the change's estimate. The run record ``runs/eco-03-search-stop.rst`` gives the
 figures of the run.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry groups of spare cells in their base layers (the plan's section Spare cells gives their count,
+pitch and mix). ``flow/spare_cells.tcl`` adds them right after global placement, ahead of the scan stitch, and the
+flow's detailed placement legalizes them with the rest. Every spare is named ``spare_g<row>_<column>_<cell>_<n>``
+after its tile, for example ``spare_g3_5_nand2_1_1``, and its group's tie cells are ``spare_g3_5_tie_<n>`` on the
+nets ``spare_g3_5_low_<n>``. ``make spare-maps`` writes ``build/flow/LEVEL/spare_map.csv`` from each level's final
+DEF, one row a spare with its cell, its placement origin in um and its group, and ``spare_map.txt`` beside it with
+the groups, the cells by type and the largest distance from a standard cell to the nearest group's centre. The map
+fails when the DEF holds no spare or when a standard cell lies more than 150 um (``--limit``) from every group.
+Two kinds of cell are listed apart and judged only with ``--all-cells``: cells under a placement blockage, which at
+the top are the channels' repeaters, trunk buffers and port buffers, since the channels take no group, and cells
+that drive spares alone, such as a spare flip-flop's leaf clock buffer, which serve no logic that a fix changes.
+
+The logic spares and their tie nets are marked ``dont_touch``, so that no repair sizes, buffers or removes them.
+Their inputs are tied low and their outputs are open. The spare flip-flop of each group is not marked, because the
+tree builder stops on a flip-flop that is (ODB-0370). It takes the level's clock, reset and scan enable, has its D
+tied low and is stitched into a scan chain like every other flip-flop, so it holds 0 after reset in functional
+mode. Repair may size it up (``sg13g2_sdfrbpq_2``).
+
+A metal-only ECO changes the metal and via layers alone, Metal1 to the level's top routing layer and the vias
+between them. The base layers (Activ, GatPoly, Cont and the implants) stay as they are, so every cell, fill cell
+included, keeps its master, place and orientation. Such an ECO is a script on a copy of the release's
+``6_final.odb``, run as a flow variant of its own, in this order:
+
+1. Pick the spares from ``spare_map.csv``, in the group nearest to the logic that the fix changes. Any spare input
+   that the fix leaves unused stays on its tie net.
+2. Open the incremental session with ``global_route -start_incremental``.
+3. Untie each input that the fix uses: disconnect it from its tie net (``$iterm disconnect``) and connect it to the
+   fix's net. A tie cell that drives no pin afterwards stays in place, since removing it would change the base
+   layers.
+4. Join each spare's output to its loads: disconnect the load pins from their old net and connect them to a new net
+   that the spare's output drives. A spare flip-flop's Q keeps its scan load as well, so the chain stays whole.
+5. Call ``odb::dbWire_destroy`` on every net whose pins changed: the tie nets, the old nets of the loads, the fix's
+   nets and the new output nets.
+6. Close the session with ``global_route -end_incremental`` and route the changed nets with ``detailed_route``.
+   No repair step may run, because sizing, buffering and legalization change the base layers.
+7. Write the result as ``6_1_fill.odb`` with its SDC in the new variant and run the stock flow's ``do-6_report``
+   and ``do-gds`` on it.
+
+The ECO gets a sign-off configuration of its own, as the search stop ECO has: it includes the level's locked
+limits (``signoff/LEVEL.limits.toml``), sets its own goals, and holds the release under ``[frozen]``, with
+``start`` at the release's final DEF and ``keep`` naming ``base_layers`` (the same cells in the same places, fill
+too), with ``pins``, ``outline`` and ``ports``, and at the top also ``pin_order``. ``layers`` may name metal layers
+that the fix must leave untouched, such as the supply straps' TopMetal1, and ``reason`` states the fix. The router
+reroutes neighbouring nets as it needs, so the ECO's run record gives the nets rerouted (the check's
+``nets_rerouted``) against the fix's estimate. No metal-only ECO has been made on release 2.0.
+
 Partition views
 ---------------
 

@@ -191,6 +191,105 @@ Four chains a partition and four at the top, each of at most 1,200 flip-flops, s
 global placement. The ``clk_fe`` flip-flops head chain 0 of the top, with a lockup latch before the first
 ``clk_core`` flip-flop. No chain ends on a synchronizer's first stage.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix can be made in the metal and via layers alone. So
+that a fix joins its spares with short wires, every standard cell has a group within 150 um of its centre.
+
+The groups stand one a tile on a grid laid over the extent of the level's free standard-cell rows, where free
+means outside the macros, the placement blockages (the top's channels among them) and every exclusive fence but
+the SRAM pin channels. A group at the middle of a tile of width w and height h reaches the tile's corners at
+sqrt(w^2 + h^2) / 2, so tiles of at most 200 um a side reach 141 um and leave some room for the legalizer and for
+a group pulled off the middle by an SRAM's edge. Each group takes the free point nearest the centroid of its tile's
+free rows that has the fewest placed cells around it, within 30 um. A tile gets no group when it holds no placed
+cell or when less than 5% of it is free (over an SRAM). In a tile that crosses an SRAM pin channel, the group goes
+into the channel if most of the tile's cells are there, and joins the channel's fence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Free rows
+     - Tiles
+     - Groups
+     - Spare cells
+   * - ``acq_part``
+     - 1,214.9 x 1,001.7 um
+     - 7 x 6 of 173.6 x 166.9 um (120 um to a corner)
+     - 33 (nine tiles over the SRAM column)
+     - 594, 3.7% of the level's 15,887 cells
+   * - ``acq_top``
+     - 919 x 2,083 um (the spine)
+     - 5 x 11 of 183.8 x 189.3 um (132 um to a corner)
+     - 46 (nine tiles over the snapshot SRAMs or without placed cells)
+     - 828, 3.0% of the level's 28,048 cells
+
+A group holds the cells that a fix in the metal layers needs most, each the level's most used cell of its kind in
+the synthesized netlist (``build/flow/LEVEL/synth/LEVEL.v``), and the level's scan flip-flop. Both levels use the
+same kinds most, so both take the same group: the 14 cells below and four tie cells, 18 cells and 212 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - A group
+     - Instances in the ``acq_part`` netlist
+     - Instances in the ``acq_top`` netlist
+   * - ``sg13g2_inv_1``
+     - 2
+     - 808
+     - 1,664
+   * - ``sg13g2_buf_2``
+     - 1
+     - 505
+     - 463
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1,048
+     - 1,610
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 795
+     - 1,600
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 715
+     - 1,135
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 1,484
+     - 2,126
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - 1,563
+     - 1,553
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - 8
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 928
+     - 1,593
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 1,776 (``sg13g2_dfrbpq_1``, swapped for scan)
+     - 3,925 (``sg13g2_dfrbpq_1``, swapped for scan)
+
+The netlists hold few 2:1 multiplexers (1 and 8), all ``sg13g2_mux2_1``, which is therefore the group's mux. The
+exclusive-OR kind is ``sg13g2_xnor2_1``, used about twice as often as ``sg13g2_xor2_1`` (928 against 418, and 1,593
+against 847). The AND-OR-invert kind gets both its most used cells, ``sg13g2_a22oi_1`` and ``sg13g2_a21oi_1``. A
+group's 29 logic inputs and its flip-flop's D are tied low by four ``sg13g2_tielo``, each driving at most 8 pins,
+sign-off's fanout limit. A group has no ``sg13g2_tiehi``: a spare NAND, NOR or inverter with its inputs low gives a
+constant 1 where a fix needs one.
+
+The spare flip-flop takes the level's clock at the net that feeds the ungated registers' tree (``clk_core``), its
+reset from the net that reaches most reset pins through buffers (the reset synchronizer's output behind the test
+mode bypass), its scan enable from the net behind the ``scan_en`` port buffer, and its D from a tie cell. With D low
+and ``scan_en`` at 0 it holds 0 after reset. It joins a scan chain like every other flip-flop, which keeps the
+partition's chains at 451 to 453 flip-flops and the top's own at 993 and 994, under the 1,200 limit.
+
 Pass and search time
 --------------------
 
