@@ -13,7 +13,7 @@ export SYNTH_THREADS SYNTH_EFFORT VIEW_EXE
 export BENCH_SIM_COMMAND := $(bench_sim_command)
 
 .PHONY: all part top part-synth part-floorplan part-place part-cts part-grt part-route top-synth top-floorplan top-place \
-	top-cts top-grt top-route check-floorplan full-search signoff own-checks doc-images clean-part clean-top pin-order handoff handoff-run
+	top-cts top-grt top-route check-floorplan spare-maps full-search signoff own-checks doc-images clean-part clean-top pin-order handoff handoff-run
 all: part top
 
 # Stock flow of one level
@@ -36,7 +36,7 @@ floorplan_steps = \
 place_steps = \
 	3_1_place_gp_skip_io:2_4_floorplan_pdn:place:-:- \
 	3_2_place_iop:3_1_place_gp_skip_io:place:-:- \
-	3_3_place_gp:3_2_place_iop:place:POST_GLOBAL_PLACE_TCL,SCAN_CHAIN_PORTS,SCAN_MAX_FLOPS,SCAN_HEAD_CLOCK,SCAN_STRIP_HEIGHT,SCAN_LOCKUP_CELL,RESET_TREE_BUFFERS,RESET_TREE_MAX_FANOUT,RESET_TREE_MAX_SLEW,RESET_TREE_SPAN,RESET_TREE_TRUNK_BUFFER:flow/global_place.tcl,flow/scan_stitch.tcl,flow/reset_tree.tcl \
+	3_3_place_gp:3_2_place_iop:place:POST_GLOBAL_PLACE_TCL,SCAN_CHAIN_PORTS,SCAN_MAX_FLOPS,SCAN_HEAD_CLOCK,SCAN_STRIP_HEIGHT,SCAN_LOCKUP_CELL,RESET_TREE_BUFFERS,RESET_TREE_MAX_FANOUT,RESET_TREE_MAX_SLEW,RESET_TREE_SPAN,RESET_TREE_TRUNK_BUFFER,SPARE_CELLS,SPARE_FLOP,SPARE_TIE,SPARE_PITCH:flow/global_place.tcl,flow/scan_stitch.tcl,flow/reset_tree.tcl,flow/spare_cells.tcl \
 	3_4_place_resized:3_3_place_gp:place:-:- \
 	3_5_place_dp:3_4_place_resized:place:-:-
 cts_steps = \
@@ -188,6 +188,13 @@ pin-order: top
 .PHONY: drop-in
 drop-in: pin-order acq_top-abstract
 	$(PYTHON) $(PROJECT_ROOT)/scripts/own_drop_in.py --pin-order $(pin_order)
+
+# Spare cell maps
+# build/flow/LEVEL/spare_map.csv lists every spare cell of the level's final layout with its group, and
+# spare_map.txt beside it the groups, the cells by type and the largest distance from a cell to a group.
+spare-maps: part top
+	$(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py $(call results,acq_part)/6_final.def --out $(BUILD)/acq_part/spare_map.csv
+	$(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py $(call results,acq_top)/6_final.def --out $(BUILD)/acq_top/spare_map.csv
 
 # Hand-off views
 # build/handoff gets both levels' GDS, LEF, Liberty at each corner, netlists with and without supplies, SPEF and
