@@ -19,13 +19,17 @@ proc load_point {iterm} {
   return [$inst getLocation]
 }
 
+# Tie cells count too
+# Repair at global route makes new tie cells for an SRAM's tied pins outside the fence, and a tie cell at the
+# core's edge puts hundreds of microns of wire, and later a repair buffer, in front of the pin. The spare cells'
+# ties stay with their groups.
 proc movable_buffer {inst} {
   set name [[$inst getMaster] getName]
-  if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
+  if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [string match spare_* [$inst getName]]} {
     return 0
   }
   return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]
-                || [string match sg13g2_dlygate* $name]}]
+                || [string match sg13g2_dlygate* $name] || [string match sg13g2_tie* $name]}]
 }
 
 # Strengthen the driver of a moved clock buffer
@@ -119,5 +123,5 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
 }
-puts "fence buffers: $moved buffers moved into the fences of their loads"
+puts "fence buffers: $moved buffers and tie cells moved into the fences of their loads"
 detailed_placement
