@@ -3,11 +3,11 @@ Own checks
 
 The sign-off command judges most of the requirements, but not scan shift and chain membership, the state of the
 outputs after reset, timing across the hierarchy, the clock trunks, the floorplan figures or the time of a full
-search. Short scripts in ``scripts/`` cover them, and two more probe the search stop ECO. Each prints its progress,
-one ``PASS`` or ``FAIL`` line for every item and a closing line ``N passed, M failed``, and exits with 1 when an
-item fails or when an input, a tool or a report section is missing. Their output goes to ``build/checks/``, and for
-the ECO's layout to ``build/own_eco/``. ``make own-checks`` runs every one on the release's layouts and again on
-the ECO's, and ``make signoff`` runs it after the sign-off command.
+search. Short scripts in ``scripts/`` cover them, and others hold the layout to release 1.1's pins, the core reset
+to its tree and the search stop to targeted mutants. Each prints its progress, one ``PASS`` or ``FAIL`` line for
+every item and a closing line ``N passed, M failed``, and exits with 1 when an item fails or when an input, a tool
+or a report section is missing. Their output goes to ``build/checks/``. ``make own-checks`` runs every one on the
+final layouts, and ``make signoff`` runs it after the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -44,19 +44,27 @@ the ECO's, and ``make signoff`` runs it after the sign-off command.
        the clocks in scan shift, chain lengths, wires in the margin), each session held to sign-off's figures; it
        prints each figure with its place in the notes instead of PASS lines, and exits with 1 on a mismatch
      - ``python3 scripts/own_integration_figures.py``
-   * - ``own_eco_equiv.py``
-     - the ECO's one register that sign-off's equiv check does not prove, ``rpt_data[28]``: its next state equals the
-       resynthesis's wherever ``read_pointer`` is not 15, and the RTL never reaches 15
-     - ``python3 scripts/own_eco_equiv.py``
    * - ``own_stop_mutants.py``
-     - 30 mutants of the ECO's new logic, each caught by the bench's stop run or the search unit bench, or listed as
-       equivalent with its reason
+     - 30 mutants of the search stop's logic, each caught by the bench's stop run or the search unit bench, or
+       listed as equivalent with its reason
      - ``python3 scripts/own_stop_mutants.py``
+   * - ``own_reset_tree.py``
+     - the partition's core reset is the tree that ``flow/reset_tree.tcl`` built, with at most 8 loads a net and
+       every sink at one depth, and its recovery, removal, slew and insertion in both modes at both corners
+     - ``python3 scripts/own_reset_tree.py``
+   * - ``own_drop_in.py``
+     - both levels' outline, pins, macro placement and power grid equal release 1.1's tables in
+       ``tests/cases/drop_in``, and the built pin order equals ``doc/pin_order.rst``
+     - ``make drop-in``
+   * - ``spare_map.py``
+     - both levels hold spare cell groups, and every standard cell lies within 150 um of a group's centre; it writes
+       the spare cell maps of the hand-off
+     - ``make spare-maps``
 
 The layout checks read the final layout that ``signoff/acq_part.toml`` and ``signoff/acq_top.toml`` name under
-``[files]``, and they fail if it holds no routed wires. ``--top-config signoff/acq_top_eco.toml`` takes the ECO's
-top instead, and the checks that simulate take the ECO's patched bench parts with ``--bench-dir`` and its design
-description with ``--top-design`` or ``--design`` (``build/eco/src``, made by ``make eco-sources``). With ``--stage place`` they read the placed DEFs in
+``[files]``, and they fail if it holds no routed wires. ``--top-config`` takes another top configuration, and the
+checks that simulate take other bench parts with ``--bench-dir`` and another design description with
+``--top-design`` or ``--design``. With ``--stage place`` they read the placed DEFs in
 ``build/flow/LEVEL/3_place.def`` instead. ``--part-def`` and ``--top-def`` take another DEF of either level.
 Every script needs ``openroad``, ``sta``, ``yosys`` or ``verilator`` on the path, as the machine provides them.
 The full search takes its simulator command from ``tools/tools.mk``, so you run it through make, which exports
@@ -261,29 +269,13 @@ the case of another folder, and ``make full-search FULL_SEARCH_ARGS=...`` passes
 Run full-search measured 2,097,901 cycles for each of the two searches, 1,773 cycles more than 2,047 passes of
 1,024, and took 138 to 169 s on a loaded machine.
 
-ECO equivalence stand-in
-------------------------
-
-Sign-off's equiv check proves the ECO's final netlist equal to the patched RTL's resynthesis for every register
-but ``rpt_data[28]``, which stands on the pending list (``signoff/pending``). ``own_eco_equiv.py`` takes that
-register's next-state cone from both netlists back to register outputs and ports, writes each as a combinational
-module from the cells' Liberty functions, and proves the two equal with Yosys's SAT solver wherever
-``read_pointer`` is not 15; without that assumption it must find a difference, or it fails. It then proves with
-SymbiYosys, on ``top_report.sv`` alone, that ``read_pointer`` never exceeds ``LAST_ENTRY`` (14) from reset. The
-difference is the RTL's X: ``entry[read_pointer]`` at 15 reads an entry that does not exist, which release 1.1's
-synthesis, kept by the ECO, and the resynthesis resolve differently. It compares one cone, with leaves of the same
-name taken as equal, and relies on sign-off's rtl check for the rest. With ``--no-assumption`` it proves a
-register's two cones equal on every assignment: ``make own-checks-eco`` runs that on the five registers of
-``u_search.u_filter`` that sign-off's check leaves undecided, all equal, and on ``rpt_data[28]`` it fails.
-``tests/test_own_eco_equiv.py`` (CI) runs it on hand-written netlists of three and four cells in ``tests/cases``.
-
 Stop logic mutants
 ------------------
 
-Sign-off's mutant draw put one of its 50 mutants into the ECO's new logic. ``own_stop_mutants.py`` applies 30 fixed
-mutants of the new and changed lines (conditions stuck, operands inverted, a compare moved by one, a register's
-reset, hold or clear dropped) to its own patched copy, one at a time, and runs the bench's stop run and the search
-unit bench (``tb/unit/search_top_tb.sv`` of the ECO, which stops in exact cycles) in Verilator on each. The
+Sign-off's mutant draw puts few of its 50 mutants into the search stop's logic. ``own_stop_mutants.py`` applies 30
+fixed mutants of the stop's lines (conditions stuck, operands inverted, a compare moved by one, a register's reset,
+hold or clear dropped) to its own copy of the sources, one at a time, and runs the bench's stop run and the search
+unit bench (``tb/unit/search_top_tb.sv``, which stops in exact cycles) in Verilator on each. The
 unmutated copy must pass both, a substitution must match its line exactly once, and a build error or time-out
 fails the script. A mutant that survives must be listed as equivalent with its reason.
 
