@@ -21,6 +21,7 @@ module top_front_tb;
   logic         rpt_valid;
   logic         rpt_ready = 1'b1;
   logic         search_request;
+  logic         search_stop;
   logic [11:0]  cfg_passes;
   logic [20:0]  cfg_threshold;
   logic [14:0]  cfg_pilot_seed;
@@ -37,6 +38,8 @@ module top_front_tb;
   logic         detection_valid = 1'b0;
   logic [159:0] detection_words = '0;
   logic         search_done = 1'b0;
+  logic         search_stopped;
+  logic         report_has_free;
   logic [2:0]   snap_enable;
   logic         snap_write;
   logic [8:0]   snap_row;
@@ -74,6 +77,7 @@ module top_front_tb;
     .rpt_valid         (rpt_valid),
     .rpt_ready         (rpt_ready),
     .search_request    (search_request),
+    .search_stop       (search_stop),
     .cfg_passes        (cfg_passes),
     .cfg_threshold     (cfg_threshold),
     .cfg_pilot_seed    (cfg_pilot_seed),
@@ -90,6 +94,8 @@ module top_front_tb;
     .detection_valid   (detection_valid),
     .detection_words   (detection_words),
     .search_done       (search_done),
+    .search_stopped    (search_stopped),
+    .report_has_free   (report_has_free),
     .snap_enable       (snap_enable),
     .snap_write        (snap_write),
     .snap_row          (snap_row),
@@ -133,6 +139,10 @@ module top_front_tb;
   int searches_checked = 0;
   int window_words_checked = 0;
   int report_words_checked = 0;
+  int command_events = 0;
+  int stop_only_events = 0;
+  int both_bit_events = 0;
+  int stopped_searches = 0;
 
   // ---------------------------------------------------------------- reference model, in stream order
 
@@ -145,6 +155,7 @@ module top_front_tb;
   int          model_dropped;
   int          model_cuts;
   int          model_state;
+  bit          model_stopped;
   logic [6:0]  model_addr;
   logic [20:0] model_value;
   int          model_write_addr;
@@ -153,6 +164,9 @@ module top_front_tb;
   int          history_q [$];
   logic [63:0] assembling;
   int          assembled;
+
+  // COMMAND writes with bit 0 or bit 1 set, in stream order: {stop, request} as search_stop and search_request
+  logic [1:0]  command_expected [$];
 
   function automatic int tap(input int k);
     case (k)
@@ -206,6 +220,8 @@ module top_front_tb;
     model_cuts = 0;
     model_state = 0;
     model_write_addr = 0;
+    model_stopped = 1'b0;
+    command_expected.delete();
   endtask
 
   task automatic model_sample(input logic [15:0] word);
@@ -253,6 +269,13 @@ module top_front_tb;
           7'h01: model_passes = model_value[11:0];
           7'h07: model_level = model_value[15:0];
           7'h08: begin
+            // A stop while idle is ignored, and with both bits set the request then starts a search
+            if (model_value[1:0] != 2'b00) begin
+              command_expected.push_back(model_value[1:0]);
+            end
+            if (model_value[1] && (model_waiting || model_closed)) begin
+              model_stopped = 1'b1;
+            end
             if (model_value[0] && !model_waiting && !model_closed) begin
               model_waiting = 1'b1;
               model_needed = words_for(model_passes);
@@ -340,17 +363,39 @@ module top_front_tb;
   int          request_countdown = 0;
   bit          bench_running = 1'b0;
   int          accepted_requests = 0;
+  bit          stop_waiting = 1'b0;
+  bit          stop_ended = 1'b0;
+  bit          stand_in_stopped = 1'b0;
+
+  // A stop ends a waiting search in the first cycle with a free report entry, and marks a running one as stopped
+  // search_stopped then stays high until the next request is accepted, through the detections still written.
+  assign search_stopped = stand_in_stopped;
 
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       search_waiting <= 1'b0;
       bench_running <= 1'b0;
       request_countdown = 0;
+      stop_waiting = 1'b0;
+      stop_ended = 1'b0;
+      stand_in_stopped <= 1'b0;
     end else begin
+      if (search_stop && (search_waiting || bench_running)) begin
+        stand_in_stopped <= 1'b1;
+        if (!bench_running) begin
+          stop_waiting = 1'b1;
+        end
+      end
+      if (stop_waiting && report_has_free) begin
+        stop_waiting = 1'b0;
+        stop_ended = 1'b1;
+        search_waiting <= 1'b0;
+      end
       if (search_request && !search_waiting && !bench_running && request_countdown == 0) begin
         request_countdown = answer_latency;
         words_needed <= 11'(words_for(cfg_passes));
         accepted_requests++;
+        stand_in_stopped <= 1'b0;
       end
       if (request_countdown > 0) begin
         request_countdown--;
@@ -358,7 +403,7 @@ module top_front_tb;
           search_waiting <= 1'b1;
         end
       end
-      if (ring_frozen && search_waiting) begin
+      if (ring_frozen && search_waiting && !stop_ended) begin
         search_waiting <= 1'b0;
         bench_running <= 1'b1;
       end
@@ -443,7 +488,8 @@ module top_front_tb;
   endtask
 
   // Run a frozen search: check the window, send detections, end it and check the done word
-  task automatic run_search(input int detections);
+  // A nonzero stop_command is written to COMMAND once the window is read, and stops the running search.
+  task automatic run_search(input int detections, input logic [20:0] stop_command = '0);
     int cycles;
     cycles = 0;
     while (!(ring_frozen && bench_running) && cycles < 400000) begin
@@ -461,16 +507,29 @@ module top_front_tb;
     end
     wait_stream_idle();
     read_window(model_needed);
+    if (stop_command != '0) begin
+      send_packet(7'h08, stop_command, 0);
+      send_packet(7'h08, 21'd2, 1);
+      wait_stream_idle();
+      if (search_stopped !== 1'b1) begin
+        $display("FAIL the running search was not stopped");
+        errors++;
+      end
+    end
     repeat (detections) begin
       pulse_detection();
     end
     @(negedge clk_core);
     search_done = 1'b1;
-    report_expected.push_back({4'hF, 8'd0, 12'(model_dropped), 8'(model_cuts)});
+    report_expected.push_back({model_stopped ? 4'hE : 4'hF, 8'd0, 12'(model_dropped), 8'(model_cuts)});
+    if (model_stopped) begin
+      stopped_searches++;
+    end
     @(negedge clk_core);
     search_done = 1'b0;
     model_closed = 1'b0;
     model_waiting = 1'b0;
+    model_stopped = 1'b0;
     model_restart();
     repeat (3) @(posedge clk_core);
     #0.1;
@@ -481,10 +540,147 @@ module top_front_tb;
     searches_checked++;
   endtask
 
+  // End a search that a stop found waiting, once the stand-in has seen a free report entry
+  task automatic end_stopped_waiting();
+    int cycles;
+    cycles = 0;
+    while (!stop_ended && cycles < 2000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (!stop_ended) begin
+      $display("FAIL the stopped waiting search never found a free report entry");
+      errors++;
+      return;
+    end
+    if (!model_stopped) begin
+      $display("FAIL the stand-in ended a search that the model did not stop");
+      errors++;
+    end
+    @(negedge clk_core);
+    search_done = 1'b1;
+    report_expected.push_back({4'hE, 8'd0, 12'(model_dropped), 8'(model_cuts)});
+    @(negedge clk_core);
+    search_done = 1'b0;
+    stop_ended = 1'b0;
+    model_closed = 1'b0;
+    model_waiting = 1'b0;
+    model_stopped = 1'b0;
+    model_restart();
+
+    // Check that capture restarted, as at the end of any search
+    repeat (3) @(posedge clk_core);
+    #0.1;
+    if (ring_frozen || dut.u_capture.capture_closed || dut.u_capture.held_words != 11'd0) begin
+      $display("FAIL capture did not restart at the end of the stopped search: frozen %b, closed %b, %0d words held",
+               ring_frozen, dut.u_capture.capture_closed, dut.u_capture.held_words);
+      errors++;
+    end
+    stopped_searches++;
+    searches_checked++;
+  endtask
+
+  // Transfer one report word, so that one entry frees
+  task automatic free_one_entry();
+    @(negedge clk_core);
+    rpt_ready = 1'b1;
+    @(negedge clk_core);
+    rpt_ready = 1'b0;
+  endtask
+
+  // Check capture and the stand-in after a stop of a waiting search that a full report FIFO holds back
+  task automatic check_stop_held(input bit closed);
+    if (report_has_free !== 1'b0 || !search_waiting || stop_ended || ring_frozen
+        || dut.u_capture.capture_closed !== closed || int'(dut.u_capture.held_words) != model_held) begin
+      $display("FAIL the stopped search did not wait for a report entry with capture as it was: has_free %b, waiting %b, ended %b, frozen %b, closed %b, %0d words held (model %0d)",
+               report_has_free, search_waiting, stop_ended, ring_frozen, dut.u_capture.capture_closed,
+               dut.u_capture.held_words, model_held);
+      errors++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- STOP decode and report_has_free
+
+  // Checks start once both resets are first asserted
+  bit reset_seen = 1'b0;
+
+  // Each cycle of search_request or search_stop is the next expected COMMAND write, both bits in one cycle
+  logic [1:0] command_next;
+
+  always @(posedge clk_core) begin
+    if (reset_seen && core_rst_n) begin
+      if ($isunknown(search_request) || $isunknown(search_stop)) begin
+        $display("FAIL search_request %b, search_stop %b at %0t", search_request, search_stop, $time);
+        errors++;
+      end else if (search_request || search_stop) begin
+        if (command_expected.size() == 0) begin
+          $display("FAIL search_stop %b, search_request %b with no COMMAND write expected at %0t", search_stop,
+                   search_request, $time);
+          errors++;
+        end else begin
+          command_next = command_expected.pop_front();
+          if ({search_stop, search_request} !== command_next) begin
+            $display("FAIL search_stop %b, search_request %b, expected %b and %b at %0t", search_stop, search_request,
+                     command_next[1], command_next[0], $time);
+            errors++;
+          end
+        end
+        command_events++;
+        stop_only_events += (search_stop && !search_request);
+        both_bit_events += (search_stop && search_request);
+      end
+    end
+  end
+
+  // Words in the report FIFO after each edge: five per admitted detection, one per done word, less each transfer
+  // A detection is admitted only with six entries free, so report_has_free stays high while its words are written.
+  int words_held = 0;
+  int has_free_checked = 0;
+  int cycles_full = 0;
+
+  always @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      words_held = 0;
+    end else begin
+      if (search_done) begin
+        words_held += 1;
+      end else if (detection_valid && words_held <= 10) begin
+        words_held += 5;
+      end
+      if (rpt_valid && rpt_ready) begin
+        words_held -= 1;
+      end
+    end
+  end
+
+  // report_has_free is high exactly while the FIFO holds fewer than 16 words
+  always @(negedge clk_core) begin
+    #0.3;
+    if (reset_seen) begin
+      if (report_has_free !== (words_held < 16)) begin
+        $display("FAIL report_has_free %b with %0d words held at %0t", report_has_free, words_held, $time);
+        errors++;
+      end
+      has_free_checked++;
+      cycles_full += (words_held == 16);
+    end
+  end
+
+  // Check the settings against the values written, after writes that set bit 1 elsewhere
+  task automatic check_settings(input logic [11:0] passes, input logic [20:0] threshold);
+    if (cfg_passes !== passes || cfg_threshold !== threshold || cfg_pilot_seed !== 15'h33DB
+        || cfg_id_seed !== 15'h02DE || cfg_rate_base !== 16'd0 || cfg_rate_step !== 16'd0
+        || dut.requant_level !== 16'd2048) begin
+      $display("FAIL settings changed by a COMMAND write or a write elsewhere: passes %0d, threshold %h", cfg_passes,
+               cfg_threshold);
+      errors++;
+    end
+  endtask
+
   // Four-state check of every control output
   task automatic check_known(input string when);
     $display("top_front: control outputs known %s", when);
-    if ($isunknown({fe_ready, rpt_valid, rpt_data, search_request, cfg_passes, cfg_threshold, cfg_pilot_seed,
+    if ($isunknown({fe_ready, rpt_valid, rpt_data, search_request, search_stop, report_has_free, cfg_passes, cfg_threshold, cfg_pilot_seed,
                     cfg_id_seed, cfg_rate_base, cfg_rate_step, ring_frozen, ring_write_addr, snap_enable,
                     snap_write, snap_row})) begin
       $display("FAIL a control output is unknown %s", when);
@@ -508,12 +704,36 @@ module top_front_tb;
     rst_core_n = 1'b0;
     rst_fe_n = 1'b0;
     #100;
+    reset_seen = 1'b1;
     check_known("in reset");
     rst_core_n = 1'b1;
     rst_fe_n = 1'b1;
     repeat (10) @(posedge clk_core);
     check_known("after reset");
     check_reset_values();
+
+    $display("top_front: STOP is COMMAND bit 1 alone: bit 1 elsewhere, bits above the width and a stop while idle");
+    send_packet(7'h08, 21'h000002, 0);
+    send_packet(7'h08, 21'h1FFFFE, 1);
+    send_packet(7'h08, 21'h1FFFFC, 0);
+    send_packet(7'h08, 21'h000000, 0);
+    send_packet(7'h00, 21'h000003, 0);
+    send_packet(7'h09, 21'h000003, 0);
+    send_packet(7'h48, 21'h000003, 0);
+    send_packet(7'h0A, 21'h000002, 0);
+    send_packet(7'h7F, 21'h1FFFFF, 0);
+    send_packet(7'h01, 21'h000002, 0);
+    send_packet(7'h02, 21'h000102, 0);
+    send_samples(64 + 9);
+    wait_stream_idle();
+    if (accepted_requests != 0 || search_waiting || ring_frozen || stop_only_events != 2 || command_events != 2
+        || command_expected.size() != 0 || int'(dut.u_capture.held_words) != model_held || model_held != 2) begin
+      $display("FAIL after the writes with bit 1: %0d requests, %0d stops of %0d COMMAND events, %0d expected left, %0d words held (model %0d)",
+               accepted_requests, stop_only_events, command_events, command_expected.size(),
+               dut.u_capture.held_words, model_held);
+      errors++;
+    end
+    check_settings(12'd2, 21'h000102);
 
     $display("top_front: a search with enough words held freezes after its request word");
     send_packet(7'h01, 21'd1, 0);
@@ -522,7 +742,7 @@ module top_front_tb;
     send_samples(60 * 32 + 7);
     send_packet(7'h08, 21'd1, 0);
     send_samples(150);
-    run_search(2);
+    run_search(2, 21'd3);
 
     $display("top_front: a search that waits freezes after the sample that completes word W");
     answer_latency = 5;
@@ -533,6 +753,10 @@ module top_front_tb;
     send_packet(7'h02, 21'h1234, 4);
     send_samples(520 * 32 + 333);
     run_search(1);
+    if (both_bit_events != 2) begin
+      $display("FAIL %0d COMMAND writes with both bits seen, expected 2", both_bit_events);
+      errors++;
+    end
 
     // The sample after the request completes a word if it is let in, and it waits at the FIFO head
     // until search_waiting rises, so it meets the freeze in the same cycle.
@@ -601,10 +825,42 @@ module top_front_tb;
     send_packet(7'h08, 21'd1, 0);
     send_samples(513 * 32 + 3);
     run_search(3);
-    if (dut.report_has_free) begin
+    if (report_has_free) begin
       $display("FAIL report FIFO not full");
       errors++;
     end
+
+    $display("top_front: a stop of a search waiting for words, with the report FIFO full, ends it once an entry frees");
+    send_packet(7'h01, 21'd16, 0);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(100 * 32 + 5);
+    wait_stream_idle();
+    send_packet(7'h08, 21'd2, 0);
+    wait_stream_idle();
+    repeat (50) @(posedge clk_core);
+    #0.1;
+    check_stop_held(1'b0);
+    free_one_entry();
+    end_stopped_waiting();
+    if (report_has_free !== 1'b0) begin
+      $display("FAIL the stopped search's done word did not take the entry that freed");
+      errors++;
+    end
+
+    $display("top_front: a stop of a search held by a full report FIFO with capture closed keeps the ring until an entry frees");
+    send_packet(7'h01, 21'd1, 0);
+    send_packet(7'h08, 21'd1, 0);
+    send_samples(514 * 32 + 9);
+    wait_stream_idle();
+    send_packet(7'h08, 21'd2, 0);
+    wait_stream_idle();
+    repeat (100) @(posedge clk_core);
+    #0.1;
+    check_stop_held(1'b1);
+    free_one_entry();
+    end_stopped_waiting();
+
+    $display("top_front: a full report FIFO holds the next search back, not the freeze");
     send_packet(7'h08, 21'd1, 0);
     send_samples(514 * 32 + 9);
     wait_stream_idle();
@@ -613,6 +869,8 @@ module top_front_tb;
       $display("FAIL capture should be closed and the ring not yet handed over");
       errors++;
     end
+    // Change rpt_ready away from the clock edge, where the FIFO and the bench's count would race
+    @(negedge clk_core);
     rpt_ready = 1'b1;
     run_search(0);
     send_samples(40);
@@ -624,6 +882,7 @@ module top_front_tb;
     while (!(ring_frozen && bench_running)) begin
       @(posedge clk_core);
     end
+    @(negedge clk_core);
     rpt_ready = 1'b0;
     pulse_detection();
     #7;
@@ -663,7 +922,14 @@ module top_front_tb;
   final begin
     $display("top_front: %0d searches, %0d window words and %0d report words checked, %0d stream words sent",
              searches_checked, window_words_checked, report_words_checked, sent_words);
-    if (errors == 0 && searches_checked == 8) begin
+    $display("top_front: %0d COMMAND events (%0d STOP alone, %0d both bits), %0d stopped searches, report_has_free checked in %0d cycles (%0d full)",
+             command_events, stop_only_events, both_bit_events, stopped_searches, has_free_checked, cycles_full);
+    if (command_expected.size() != 0) begin
+      $display("FAIL %0d COMMAND writes not seen at search_request or search_stop", command_expected.size());
+      errors++;
+    end
+    if (errors == 0 && searches_checked == 10 && stopped_searches == 3 && stop_only_events >= 5 && both_bit_events == 2
+        && cycles_full > 0) begin
       $display("TEST PASS top_front");
     end else begin
       $display("TEST FAIL top_front (%0d errors)", errors);

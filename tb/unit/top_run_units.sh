@@ -1,73 +1,138 @@
 #!/bin/bash
 # Unit tests of the top's front end, report sender and pass-through
+# Usage: tb/unit/top_run_units.sh [test ...]   (from anywhere; default: every test of the default list)
+# TOP_RTL names another folder of the design files, such as a copy with a fault put in.
+# UNIT_JOBS sets how many simulations run at once (4 unless given).
 
 set -u
 cd "$(dirname "$0")/../.."
+root=$(pwd)
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 memory="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
         $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-work=build/front/unit
+rtl_dir=${TOP_RTL:-$root/rtl}
+work=${TOP_UNIT_OUT:-$root/build/front/unit}
+jobs=${UNIT_JOBS:-4}
 mkdir -p "$work"
 
-# Test name and its design files
+# Test name, bench, plusargs, options of the two-state build and design files
+# The longest runs come first, so that they start first.
 tests=(
-  "top_passthrough_tb|top_passthrough acq_clock_gate"
-  "top_report_tb|top_report acq_clock_gate"
-  "fe_parser_tb|fe_parser top_config acq_clock_gate"
-  "fe_halfband_tb|fe_halfband fe_ring_writer acq_clock_gate"
-  "fe_stream_tb|top_resets fe_receiver fe_fifo acq_reset_sync acq_sync2 acq_clock_gate"
-  "top_front_tb|top_front top_resets fe_receiver fe_fifo fe_parser top_config fe_capture fe_halfband fe_ring_writer
-                top_snapshot top_report acq_reset_sync acq_sync2 acq_clock_gate acq_sp_mem"
+  "top_front|top_front_tb|||top_front top_resets fe_receiver fe_fifo fe_parser top_config fe_capture fe_halfband
+                fe_ring_writer top_snapshot top_report acq_reset_sync acq_sync2 acq_clock_gate acq_sp_mem"
+  "top_passthrough|top_passthrough_tb|||top_passthrough acq_clock_gate"
+  "top_report|top_report_tb|||top_report acq_clock_gate"
+  "fe_parser|fe_parser_tb|||fe_parser top_config acq_clock_gate"
+  "fe_halfband|fe_halfband_tb|||fe_halfband fe_ring_writer acq_clock_gate"
+  "fe_stream|fe_stream_tb|||top_resets fe_receiver fe_fifo acq_reset_sync acq_sync2 acq_clock_gate"
 )
 
-# Run one test binary and judge its closing lines
-judge() {
-  local name=$1
-  local log=$2
-  grep -E "^(FAIL|TEST)" "$log" | head -20
-  if tail -n 8 "$log" | grep -q "^TEST PASS ${name%_tb}\$"; then
-    passed=$((passed + 1))
+# Tests run only when named: the report FIFO's pointers put out of range, which fails on the RTL until its fix lands
+# The two-state build gives an out-of-range read a random value, not 0, so that only an explicit 0 passes.
+on_request=(
+  "top_report_out_of_range|top_report_tb|+test=out_of_range|--x-assign unique|top_report acq_clock_gate"
+)
+
+# Pick the named tests, or the default list
+selected=()
+if [ $# -eq 0 ]; then
+  selected=("${tests[@]}")
+else
+  for wanted in "$@"; do
+    found=0
+    for entry in "${tests[@]}" "${on_request[@]}"; do
+      if [ "${entry%%|*}" = "$wanted" ]; then
+        selected+=("$entry")
+        found=1
+      fi
+    done
+    if [ "$found" -eq 0 ]; then
+      echo "FAIL unknown test $wanted"
+      exit 1
+    fi
+  done
+fi
+
+# Build and run one test in one simulator, leaving its verdict in a file
+run_one() {
+  local label=$1 bench=$2 plusargs=$3 options=$4 mode=$5 files=$6
+  local base="$work/$label.$mode"
+  local verdict="$base.verdict"
+  local code
+  rm -rf "$base" "$base.log" "$verdict"
+  if [ "$mode" = four_state ]; then
+    # Four-state run with the kit's cell and memory models
+    if ! iverilog -g2012 -DFUNCTIONAL -o "$base.vvp" "tb/unit/$bench.sv" $files $cells $memory -s "$bench" \
+         > "$base.compile.log" 2>&1; then
+      echo "FAIL $label, $mode: compile error, see $base.compile.log" > "$verdict"
+      return
+    fi
+    timeout 600 vvp -n "$base.vvp" $plusargs > "$base.log" 2>&1
+    code=$?
   else
-    echo "FAIL $name: no TEST PASS line, see $log"
-    failed=$((failed + 1))
+    # Two-state run from zeros, as the top-level bench runs
+    # A register whose reset has no falling edge in this run keeps its start value, which the four-state run hides.
+    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $options --top-module "$bench" \
+         -Mdir "$base" "tb/unit/$bench.sv" $files $cells $memory > "$base.compile.log" 2>&1; then
+      echo "FAIL $label, $mode: compile error, see $base.compile.log" > "$verdict"
+      return
+    fi
+    timeout 600 "$base/V$bench" $plusargs > "$base.log" 2>&1
+    code=$?
+  fi
+
+  # Judge the closing lines
+  if [ "$code" -ne 0 ]; then
+    echo "FAIL $label, $mode: exit $code, see $base.log" > "$verdict"
+  elif tail -n 8 "$base.log" | grep -q "^TEST PASS $label\$"; then
+    echo "PASS $label, $mode" > "$verdict"
+  else
+    echo "FAIL $label, $mode: no TEST PASS line, see $base.log" > "$verdict"
   fi
 }
 
+# Start every run, at most $jobs at once
+echo "top unit tests: ${#selected[@]} tests, two simulators each, $jobs at once, design files from $rtl_dir"
+started=$(date +%s)
+for entry in "${selected[@]}"; do
+  IFS='|' read -r label bench plusargs options modules <<< "${entry//$'\n'/ }"
+  files=""
+  for module in $modules; do
+    files="$files $rtl_dir/$module.sv"
+  done
+  for mode in four_state two_state; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
+    echo "running $label, ${mode/_/-}"
+    run_one "$label" "$bench" "$plusargs" "$options" "$mode" "$files" &
+  done
+done
+wait
+
+# Report in the order of the list
 passed=0
 failed=0
-for entry in "${tests[@]}"; do
-  name=${entry%%|*}
-  files=""
-  for module in ${entry#*|}; do
-    files="$files rtl/$module.sv"
+for entry in "${selected[@]}"; do
+  label=${entry%%|*}
+  for mode in four_state two_state; do
+    log="$work/$label.$mode.log"
+    [ -f "$log" ] && grep -E "^(FAIL|TEST)" "$log" | head -20
+    verdict="$work/$label.$mode.verdict"
+    if [ -f "$verdict" ]; then
+      cat "$verdict"
+    else
+      echo "FAIL $label, $mode: no verdict"
+    fi
+    if [ -f "$verdict" ] && grep -q "^PASS" "$verdict"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
   done
-
-  # Four-state run with the kit's cell and memory models
-  echo "running $name, four-state"
-  if iverilog -g2012 -DFUNCTIONAL -o "$work/$name" "tb/unit/$name.sv" $files $cells $memory -s "$name" \
-       > "$work/$name.compile.log" 2>&1; then
-    timeout 600 vvp -n "$work/$name" > "$work/$name.log" 2>&1
-    judge "$name" "$work/$name.log"
-  else
-    echo "FAIL $name: compile error, see $work/$name.compile.log"
-    failed=$((failed + 1))
-  fi
-
-  # Two-state run from zeros, as the top-level bench runs
-  # A register whose reset has no falling edge in this run keeps its start value, which the four-state run hides.
-  echo "running $name, two-state"
-  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module "$name" \
-       -Mdir "$work/$name.two_state" "tb/unit/$name.sv" $files $cells $memory \
-       > "$work/$name.two_state.compile.log" 2>&1; then
-    timeout 600 "$work/$name.two_state/V$name" > "$work/$name.two_state.log" 2>&1
-    judge "$name" "$work/$name.two_state.log"
-  else
-    echo "FAIL $name: two-state compile error, see $work/$name.two_state.compile.log"
-    failed=$((failed + 1))
-  fi
 done
 
-echo "$passed passed, $failed failed"
+echo "top unit tests: $passed passed, $failed failed in $(( $(date +%s) - started )) s"
 [ "$failed" -eq 0 ]
