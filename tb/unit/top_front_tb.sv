@@ -698,6 +698,15 @@ module top_front_tb;
 
   // ---------------------------------------------------------------- cases
 
+  // Writes while idle, {address, value}: COMMAND with bit 1 alone, above the width and without bits 0 and 1, then
+  // bits 0 and 1 at unlisted addresses (0x48 differs from COMMAND in address bit 6 only) and at two registers
+  logic [27:0] idle_writes [] = '{{7'h08, 21'h000002}, {7'h08, 21'h1FFFFE}, {7'h08, 21'h1FFFFC}, {7'h08, 21'h000000},
+                                   {7'h00, 21'h000003}, {7'h09, 21'h000003}, {7'h48, 21'h000003},
+                                   {7'h0A, 21'h000002}, {7'h7F, 21'h1FFFFF}, {7'h01, 21'h000002},
+                                   {7'h02, 21'h000102}};
+  logic [27:0] idle_write;
+  int          events_before;
+
   initial begin
     model_reset();
     #1;
@@ -713,24 +722,26 @@ module top_front_tb;
     check_reset_values();
 
     $display("top_front: STOP is COMMAND bit 1 alone: bit 1 elsewhere, bits above the width and a stop while idle");
-    send_packet(7'h08, 21'h000002, 0);
-    send_packet(7'h08, 21'h1FFFFE, 1);
-    send_packet(7'h08, 21'h1FFFFC, 0);
-    send_packet(7'h08, 21'h000000, 0);
-    send_packet(7'h00, 21'h000003, 0);
-    send_packet(7'h09, 21'h000003, 0);
-    send_packet(7'h48, 21'h000003, 0);
-    send_packet(7'h0A, 21'h000002, 0);
-    send_packet(7'h7F, 21'h1FFFFF, 0);
-    send_packet(7'h01, 21'h000002, 0);
-    send_packet(7'h02, 21'h000102, 0);
+    // Send one write at a time, so that each search_stop or search_request belongs to the write just sent
+    foreach (idle_writes[index]) begin
+      idle_write = idle_writes[index];
+      events_before = command_events;
+      send_packet(idle_write[27:21], idle_write[20:0], index % 2);
+      wait_stream_idle();
+      if (command_expected.size() != 0
+          || command_events - events_before != int'(idle_write[27:21] == 7'h08 && idle_write[1:0] != 2'b00)) begin
+        $display("FAIL write of %h to address %h: %0d COMMAND events, %0d expected left", idle_write[20:0],
+                 idle_write[27:21], command_events - events_before, command_expected.size());
+        errors++;
+        command_expected.delete();
+      end
+    end
     send_samples(64 + 9);
     wait_stream_idle();
     if (accepted_requests != 0 || search_waiting || ring_frozen || stop_only_events != 2 || command_events != 2
-        || command_expected.size() != 0 || int'(dut.u_capture.held_words) != model_held || model_held != 2) begin
-      $display("FAIL after the writes with bit 1: %0d requests, %0d stops of %0d COMMAND events, %0d expected left, %0d words held (model %0d)",
-               accepted_requests, stop_only_events, command_events, command_expected.size(),
-               dut.u_capture.held_words, model_held);
+        || int'(dut.u_capture.held_words) != model_held || model_held != 2) begin
+      $display("FAIL after the writes with bit 1: %0d requests, %0d stops of %0d COMMAND events, %0d words held (model %0d)",
+               accepted_requests, stop_only_events, command_events, dut.u_capture.held_words, model_held);
       errors++;
     end
     check_settings(12'd2, 21'h000102);
