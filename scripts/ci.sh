@@ -12,9 +12,11 @@ PYTHON="${PYTHON:-python3}"
 passed=0
 started=$(date +%s)
 
-# Report and stop at the first failure
+# Report and stop at the first failure, once a bench still running in the background has ended
+search_bench=""
 finish() {
     local failed=$1
+    [ -z "$search_bench" ] || wait "$search_bench"
     echo "ci: total $(( $(date +%s) - started )) s"
     echo "ci: ${passed} passed, ${failed} failed"
     exit "$failed"
@@ -33,6 +35,17 @@ step() {
         echo "ci: ${name}: FAIL in $(( $(date +%s) - begin )) s"
         finish 1
     fi
+}
+
+# Wait for a bench started in the background, show its output and return its exit code
+wait_bench() {
+    local pid=$1 log=$2 begin=$3
+    wait "$pid"
+    local code=$?
+    search_bench=""
+    cat "$log"
+    echo "ci: the bench ended $(( $(date +%s) - begin )) s after its start, exit ${code}"
+    return "$code"
 }
 
 # Run the sign-off command and read its verdict line
@@ -59,6 +72,14 @@ mkdir -p "$OUT"
 step "model tests" "$PYTHON" -m pytest -q tests/test_model.py
 step "model cases" "$PYTHON" -m model tests/cases/*/
 step "tests of the scan chain and cone checks" "$PYTHON" -m pytest -q tests/test_scan_chains.py tests/test_own_eco_equiv.py
+
+# Run the unit benches of the top, and the search unit bench, whose stops land in exact clk_core cycles
+# The search bench builds and runs beside the top's benches, and its step waits for it and reads its exit code.
+env SEARCH_OUT="$OUT/search_units" tb/unit/search_run.sh search_top_tb > "$OUT/search_units.log" 2>&1 &
+search_bench=$!
+search_begin=$(date +%s)
+step "unit benches of the top" env TOP_UNIT_OUT="$OUT/top_units" UNIT_JOBS=4 tb/unit/top_run_units.sh
+step "search unit bench" wait_bench "$search_bench" "$OUT/search_units.log" "$search_begin"
 
 # Check the benches and mutants of both levels
 step "sign-off function of acq_part" signoff_run function signoff/acq_part.toml "$OUT/function_part" \
