@@ -71,7 +71,7 @@ mkdir -p "$OUT"
 # Check the reference model
 step "model tests" "$PYTHON" -m pytest -q tests/test_model.py
 step "model cases" "$PYTHON" -m model tests/cases/*/
-step "tests of the scan chain check" "$PYTHON" -m pytest -q tests/test_scan_chains.py
+step "tests of the own checks" "$PYTHON" -m pytest -q tests/test_scan_chains.py tests/test_reset_tree.py tests/test_spare_map.py tests/test_drop_in.py
 
 # Run the unit benches of the top, and the search unit bench, whose stops land in exact clk_core cycles
 # The search bench builds and runs beside the top's benches, and its step waits for it and reads its exit code.

@@ -18,7 +18,8 @@ jobs=${UNIT_JOBS:-4}
 mkdir -p "$work"
 
 # Test name, bench, plusargs, options of the two-state build and design files
-# The longest runs come first, so that they start first.
+# The longest runs come first, so that they start first. The out-of-range test puts the report FIFO's pointers at
+# 15; its two-state build gives an out-of-range read a random value, not 0, so that only an explicit 0 passes.
 tests=(
   "top_front|top_front_tb|||top_front top_resets fe_receiver fe_fifo fe_parser top_config fe_capture fe_halfband
                 fe_ring_writer top_snapshot top_report acq_reset_sync acq_sync2 acq_clock_gate acq_sp_mem"
@@ -27,11 +28,6 @@ tests=(
   "fe_parser|fe_parser_tb|||fe_parser top_config acq_clock_gate"
   "fe_halfband|fe_halfband_tb|||fe_halfband fe_ring_writer acq_clock_gate"
   "fe_stream|fe_stream_tb|||top_resets fe_receiver fe_fifo acq_reset_sync acq_sync2 acq_clock_gate"
-)
-
-# Tests run only when named: the report FIFO's pointers put out of range, which fails on the RTL until its fix lands
-# The two-state build gives an out-of-range read a random value, not 0, so that only an explicit 0 passes.
-on_request=(
   "top_report_out_of_range|top_report_tb|+test=out_of_range|--x-assign unique|top_report acq_clock_gate"
 )
 
@@ -42,7 +38,7 @@ if [ $# -eq 0 ]; then
 else
   for wanted in "$@"; do
     found=0
-    for entry in "${tests[@]}" "${on_request[@]}"; do
+    for entry in "${tests[@]}"; do
       if [ "${entry%%|*}" = "$wanted" ]; then
         selected+=("$entry")
         found=1
