@@ -155,11 +155,14 @@ own_checks = \
 	"scripts/own_reset_x.py --netlist --out build/checks/reset_netlist" \
 	scripts/own_full_search.py \
 	"scripts/own_stop_mutants.py --jobs 4" \
-	"scripts/own_integration_figures.py --top-config signoff/acq_top.toml --out build/checks/integration"
+	"scripts/own_integration_figures.py --top-config signoff/acq_top.toml --out build/checks/integration" \
+	"scripts/own_drop_in.py --pin-order $(pin_order)" \
+	"scripts/spare_map.py $(call results,acq_part)/6_final.def --out $(BUILD)/acq_part/spare_map.csv" \
+	"scripts/spare_map.py $(call results,acq_top)/6_final.def --out $(BUILD)/acq_top/spare_map.csv"
 signoff:
 	$(MAKE) part
 	$(MAKE) top
-	$(MAKE) pin-order
+	$(MAKE) pin-order acq_top-abstract
 	@status=0; \
 	for config in acq_part acq_top; do \
 		echo "signoff: $$config"; \
@@ -215,7 +218,7 @@ $(foreach level,acq_part acq_top,$(eval $(call handoff_rules,$(level))))
 handoff-run:
 	@test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=top-25"; exit 1; }
 
-handoff: handoff-run part acq_part-handoff-views top acq_top-abstract acq_top-handoff-views pin-order
+handoff: handoff-run part acq_part-handoff-views top acq_top-abstract acq_top-handoff-views pin-order spare-maps
 	$(PYTHON) $(PROJECT_ROOT)/flow/handoff.py collect --build $(BUILD) --out $(HANDOFF) --run $(RUN) \
 		--pin-order $(pin_order)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_views.py $(HANDOFF) --def acq_part=$(call results,acq_part)/6_final.def \

@@ -182,6 +182,9 @@ def collect(build, out_dir, run_name, pin_order, top_variant="base"):
         take(views / f"{level}.v", f"{level}.v", level, "netlist", note="without supply pins")
         take(views / f"{level}_pg.v", f"{level}_pg.v", level, "netlist", note="with supply pins")
         take(views / f"{level}.spef", f"{level}.spef", level, "SPEF", "slow typ fast", SINGLE_RC)
+        take(folder_of(build, level, variant) / "spare_map.csv", f"{level}_spare_map.csv", level, "spare cell map",
+             note="written by scripts/spare_map.py from the final DEF: instance, cell, location and group of every "
+                  "spare cell")
         for mode in ("func", "shift"):
             take(ROOT / "constraints" / f"{level}_{mode}.sdc", f"{level}_{mode}.sdc", level, "SDC", mode,
                  "sources derate.tcl and limits.tcl beside it, and /opt/signoff/sdc.tcl of the sign-off command "
