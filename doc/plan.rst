@@ -239,8 +239,9 @@ means outside the macros, the placement blockages (the top's channels among them
 the SRAM pin channels. A group at the middle of a tile of width w and height h reaches the tile's corners at
 sqrt(w^2 + h^2) / 2, so tiles of at most 200 um a side reach 141 um and leave some room for the legalizer and for
 a group pulled off the middle by an SRAM's edge. Each group takes the free point nearest the centroid of its tile's
-free rows that has the fewest placed cells around it, within 30 um. A tile gets no group when it holds no placed
-cell or when less than 5% of it is free (over an SRAM). In a tile that crosses an SRAM pin channel, the group goes
+free rows that has the fewest placed cells around it, within 30 um. A tile that holds no placed cell yet still gets
+a group, since repair and tree buffers are placed in empty rows later. A tile gets no group when less than 5% of it
+is free (over an SRAM). In a tile that crosses an SRAM pin channel, the group goes
 into the channel if most of the tile's cells are there, and joins the channel's fence.
 
 .. list-table::

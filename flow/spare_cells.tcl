@@ -308,8 +308,9 @@ foreach inst [$block getInsts] {
 
 # Choose each tile's area and the point of its group
 # The group goes into the tile's area (core or one pin channel) that holds the most placed cells, at the least
-# crowded free point within 30 um of that area's centroid. A tile without placed cells, or whose area has less
-# than 5% of the tile free, gets no group.
+# crowded free point within 30 um of that area's centroid. A tile without placed cells takes its largest free
+# area instead, since repair and tree buffers land in empty rows after this step. An area with less than 5% of the
+# tile free gets no group.
 set search [expr {30 * $dbu}]
 set step [expr {5 * $dbu}]
 set anchors {}
@@ -341,15 +342,24 @@ for {set row 0} {$row < $rows} {incr row} {
     }
     set chosen ""
     set chosen_count 0
+    set largest ""
+    set largest_free 0
     dict for {area values} $areas {
       set key $row,$column,$area
-      if {[lindex $values 0] < 0.05 * $tile_width * $tile_height || ![dict exists $placed $key]} {
+      if {[lindex $values 0] < 0.05 * $tile_width * $tile_height} {
         continue
       }
-      if {[lindex [dict get $placed $key] 0] > $chosen_count} {
+      if {[lindex $values 0] > $largest_free} {
+        set largest $area
+        set largest_free [lindex $values 0]
+      }
+      if {[dict exists $placed $key] && [lindex [dict get $placed $key] 0] > $chosen_count} {
         set chosen $area
         set chosen_count [lindex [dict get $placed $key] 0]
       }
+    }
+    if {$chosen eq ""} {
+      set chosen $largest
     }
     if {$chosen eq ""} {
       continue
