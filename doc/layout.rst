@@ -150,7 +150,10 @@ buffer or repair buffer made for an SRAM's own pins would land outside the chann
 ``fence_buffers.tcl`` moves each buffer, inverter or delay cell whose loads all lie in or beside one channel into
 that channel, next to its loads, and makes it a member of the channel's group; it runs after the tree, after each
 repair before global routing, and once at global route, which then repairs slew and timing again and moves nothing
-more. ``fence_diodes.tcl`` does the same for the diodes of SRAM pins. At the top, whose pin channels run 784 um
+more. It moves tie cells too: the repair at global route makes new tie cells for an SRAM's tied pins, which the
+legalizer put at the core's edge, 300 um from the pins, and the routed ECO then drove the long wire through a repair
+buffer at 1.04 ns of slew against the pin's 0.595 ns (sign-off, ``B_BM[4]`` of ``u_accumulator.g_grid[0]``, on a
+build with the spare cells). ``fence_diodes.tcl`` does the same for the diodes of SRAM pins. At the top, whose pin channels run 784 um
 along the upright SRAMs, the driver of a moved clock buffer becomes a strength-8 cell (``FENCE_CLOCK_DRIVER``).
 Rows keep 5 um from an upright SRAM's sides: with cells and fill 2.1 um away, the p-well between their n-wells and
 the SRAM's broke rule NW.b1 (run top-21).
@@ -272,50 +275,16 @@ that data wires crowd: with the pass-through repeaters held by ``dont_touch`` (t
 5.04 um of trunk between two data nets, and the step left it. The record ``runs/top-30-trunk-eco.rst`` has the steps
 and ``runs/top-28-skew-and-trunks.rst`` the earlier ones.
 
-Search stop ECO
----------------
+Search stop
+-----------
 
-Release 1.2 adds the search stop (Epsomite-ACQ interface and behaviour, section Stopping a search) to the routed
-top of release 1.1 as a functional ECO, and leaves the release's databases as they are: ``make top`` still builds
-release 1.1, and ``make eco`` builds the ECO beside it, as the flow variant ``eco`` of the top's work folder.
-
-``make eco-sources`` copies the released RTL, bench, model and cases into ``build/eco/src`` and applies
-``eco/*.patch`` to the copy; the ECO's sign-off configuration (``signoff/acq_top_eco.toml``) names that copy's
-description. ``make eco-synth`` synthesizes the patched RTL as the release top was synthesized; that netlist is the
-reference of the ECO's equivalence check and gives the new registers' names. The new logic is written apart as
-``eco/search_stop_logic.sv``, whose ports are the registers that it reads and the next states that it changes, and
-``make eco-logic`` maps it alone to the kit's cells (59 cells).
-
-``flow/search_stop_eco.tcl`` then runs on a copy of the release top's final database:
-
-- it takes the fill out and locks every cell of the release, so that legalization and repair can place and size
-  only the new cells;
-- it maps each port of the new logic to a net of the release: a register's output, the net at its D pin (which
-  the new logic takes over), or, for the done word's type bit, the input of the first buffer of the tree that
-  carries the bit to the report FIFO's entries and its output register. Only that buffer moves to the new logic,
-  since synthesis shares the logic's own net with the logic of other bits;
-- it adds the five new registers as ``sg13g2_sdfrbpq_1`` scan flip-flops, each stitched into the scan chain just
-  ahead of the register that it joins, with reset and scan enable from the nets of nearby registers. The four
-  registers of the search control get a leaf clock buffer of their own (``sg13g2_buf_2``) on the net that feeds
-  their neighbours' leaf buffer; the first tries hung them on the neighbouring leaves, whose ``sg13g2_buf_1``
-  drivers then gave 178 ps and 241 ps of clock-pin slew against 150 ps. The sequencer's one new register joins the
-  nearest leaf with room (five sinks);
-- it places each new cell at the mean of the pins that it joins, legalizes them, destroys the wires of the nets
-  whose pins changed (142) and routes them again, incrementally;
-- it then runs the level's routed ECO step (``eco.tcl``, with its hold, slew and antenna repair and the trunk
-  step) with the release's cells marked do-not-touch, fills the rows and unlocks the release's cells.
-
-.. figure:: images/acq_top_eco_cells.png
-   :width: 60%
-
-   The ECO's cells in the top's final layout (``make doc-images``): the new logic in green, the five scan
-   flip-flops in yellow, the leaf clock buffer in cyan. Each logic cell stands at the mean of the pins that it
-   joins, so the decode of the command address lies near the packet parser's registers, at the bottom.
-
-The stock flow's last steps (fill check, final report, GDS) follow on the result. The ECO's sign-off holds the
-release's placement, pins, pin order, outline and ports under ``[frozen]``, and bounds the cells added (120) and
-the nets rerouted (400) from the change's estimate. The run record ``runs/eco-03-search-stop.rst`` gives the
-figures of the run.
+Release 1.2 added the search stop (Epsomite-ACQ interface and behaviour, section Stopping a search) as a functional
+ECO on the routed top of release 1.1: 72 cells were added and 343 nets rerouted, with every release cell locked
+(``runs/eco-03-search-stop.rst``). Release 2.0 is a respin of the base layers, with the stop in the RTL, so both
+levels are laid out again from synthesis, and the ECO's patches, script and sign-off configuration are kept by
+release 1.2's commit (4659e3a) alone. The respin keeps release 1.1's outline, pins, pass-through pin order, macro
+placement and power grid at both levels; ``make drop-in`` holds the built LEFs and DEFs to tables of release 1.1
+(``tests/cases/drop_in``) and fails on any difference.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -358,7 +327,7 @@ included, keeps its master, place and orientation. Such an ECO is a script on a 
 7. Write the result as ``6_1_fill.odb`` with its SDC in the new variant and run the stock flow's ``do-6_report``
    and ``do-gds`` on it.
 
-The ECO gets a sign-off configuration of its own, as the search stop ECO has: it includes the level's locked
+The ECO gets a sign-off configuration of its own, as release 1.2's search stop ECO had: it includes the level's locked
 limits (``signoff/LEVEL.limits.toml``), sets its own goals, and holds the release under ``[frozen]``, with
 ``start`` at the release's final DEF and ``keep`` naming ``base_layers`` (the same cells in the same places, fill
 too), with ``pins``, ``outline`` and ``ports``, and at the top also ``pin_order``. ``layers`` may name metal layers
