@@ -5,9 +5,7 @@ Chip integration takes ``acq_top`` as a hard block. ``make handoff RUN=NAME`` wr
 from their final databases into ``build/handoff``, one folder, with a manifest that gives each file's run, commit
 and checksum. You name the run yourself (``make handoff RUN=top-25``), and the target stops without a name.
 
-The top's views come from the search stop ECO's database (release 1.2), and ``TOP_VARIANT=base`` takes them from
-release 1.1's top instead (``make handoff RUN=top-32 TOP_VARIANT=base``); the partition's are the same for both.
-The target depends on ``make part`` and ``make eco`` (or ``make top``), whose steps are redone only when the content
+The target depends on ``make part`` and ``make top``, whose steps are redone only when the content
 of their inputs changed, so on an unchanged checkout it writes the views alone. The top's LEF and Liberty, and each level's
 netlists and SPEF, are steps under the same rule. Copying, the manifest and the check of the views run every time.
 Once the layouts exist, the target takes about 2 minutes, and under a minute when nothing changed.
@@ -46,6 +44,10 @@ Once the layouts exist, the target takes about 2 minutes, and under a minute whe
    * - ``pin_order.rst``
      - pass-through pin order
      - ``scripts/pin_order.py``
+   * - ``acq_top_spare_map.csv``, ``acq_part_spare_map.csv``
+     - every spare cell of the level's final layout: instance, cell, placement origin in um and group (Layout,
+       section Spare cells and metal-only ECOs)
+     - ``scripts/spare_map.py`` (``make spare-maps``)
    * - ``MANIFEST.csv``
      - file, level, view, corner, run, ``git describe``, commit, source, note and SHA-256 of every other file
      - ``flow/handoff.py``
