@@ -134,13 +134,13 @@ row, and says so where that test or run does not exist yet.
 Search stop
 -----------
 
-The plan of the search stop, an ECO on release 1.1, was reviewed in the same way before the change was made, with
-the RTL that it touches. Four faults were shown with failing cases and the plan was fixed; the fifth row is a risk
-of the layout step, which the ECO's run covers. The change is described in Epsomite-ACQ interface and behaviour,
-section Stopping a search, and in Layout, section Search stop ECO. The bench's ``stop`` run plays eleven scenarios
-and passes on the patched RTL and, in sign-off's gatesim check, on the patched RTL's synthesized netlist and the
-ECO's final netlist; the model's tests named below are in the patched ``tests/test_model.py``. The runs are
-recorded in ``runs/eco-03-search-stop.rst``.
+The plan of the search stop, first made as an ECO on release 1.1, was reviewed in the same way before the change
+was made, with the RTL that it touches. Four faults were shown with failing cases and the plan was fixed; the fifth
+row was a risk of the ECO's layout step. The change is described in Epsomite-ACQ interface and behaviour, section
+Stopping a search. Release 2.0 has the stop in the RTL, and the rows name the tests that cover them there: the
+bench's ``stop`` run plays eleven scenarios on the RTL and, in sign-off's gatesim check, on the synthesized and the
+final netlist; the model's tests are in ``tests/test_model.py``; the unit benches are in ``tb/unit``. The runs are
+recorded in ``runs/release-2.0.rst``, and the ECO's in ``runs/eco-03-search-stop.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +169,8 @@ recorded in ``runs/eco-03-search-stop.rst``.
        sequencer's pass count. The copies and their gate are unchanged.
      - bench run ``stop``, scenario "settings during a search, front-end reset, 0x3 in the first cycle after it"
        (results equal the model's search of the shortened count with the old settings); model test
-       ``test_settings_during_a_search_then_a_stop_keep_the_old_settings``; sign-off's rtl check of the ECO's
-       netlist against the patched RTL (pass)
+       ``test_settings_during_a_search_then_a_stop_keep_the_old_settings``; sign-off's equiv and rtl checks of the
+       final netlist against the RTL (pass)
    * - S3
      - A write of 0x3 while idle starts nothing in the search control, but capture holds the stream for the request,
        so ``fe_ready`` stays low until ``rst_core_n``. A host that writes all ones gets no done word.
@@ -180,20 +180,33 @@ recorded in ``runs/eco-03-search-stop.rst``.
      - bench run ``stop``, scenarios "request 0x3 while idle", "all ones while idle, stop at the natural end" (full
        searches, 0xF done words) and 0x3 written while running; model tests
        ``test_request_with_stop_while_idle_is_a_full_search`` and
-       ``test_0x3_while_running_stops_and_its_request_is_ignored`` (pass)
+       ``test_0x3_while_running_stops_and_its_request_is_ignored``; ``tb/unit/top_front_tb.sv``, a write of both
+       bits gives the request and the stop in one cycle, bit 1 alone the stop alone (pass)
    * - S4
      - New flip-flops copied from the patched RTL's synthesis are plain flops, since scan comes later in the flow. A
        stuck-at fault on the stop register, which ends every search at once, would ship untestable.
      - medium
-     - The ECO adds its five registers as scan flip-flops and stitches each into the top chain of the register that
-       it joins, just ahead of it (chains 0 and 1, now 982 and 985 flip-flops), and a check of the ECO's database
-       fails on any flip-flop on no chain.
-     - ``scripts/own_scan_chains.py`` on the ECO's layout (3,929 flip-flops, none on no chain) and its test with one
-       plain flop (``tests/test_scan_chains.py``); scan shift through all twenty chains of the ECO's layout (pass)
+     - In release 1.2 the ECO added its five registers as scan flip-flops stitched into the top's chains. In release
+       2.0 they are RTL registers, which the flow swaps to scan flip-flops and stitches like every other.
+     - ``scripts/own_scan_chains.py`` on release 2.0's layouts (every flip-flop on one chain) and its test with one
+       plain flop (``tests/test_scan_chains.py``); scan shift through all twenty chains (pass)
    * - S5
      - risk: the level's routed ECO step legalizes the whole design, and its setup repair once removed a start cell
        (run top-26), which would break the frozen placement.
      - risk
-     - Every cell of the release is locked before the new cells are placed and marked do-not-touch before any repair.
-     - sign-off's frozen check of the ECO (placement, pins, pin order, outline and ports kept) and its goals of no
-       cell moved or removed (pass)
+     - In release 1.2 every cell of the release was locked before the new cells were placed. Release 2.0 is laid out
+       again, so the placement is new, and what the chip sees is held instead: outline, pins, pin order, macro
+       placement and power grid equal release 1.1's.
+     - release 1.2: sign-off's frozen check of the ECO (pass); release 2.0: ``make drop-in``
+       (``scripts/own_drop_in.py``) against release 1.1's tables (pass)
+   * - S6
+     - ``top_report`` reads ``entry[read_pointer]`` from 15 entries with a 4-bit pointer, so at pointer 15 the RTL
+       holds an X. The pointer wraps at 14 in operation, but equivalence compares next states over all states, and
+       release 1.1's synthesis and the patched RTL's resynthesis resolved the X differently (``rpt_data[28]``, the
+       open item of release 1.2's sign-off).
+     - medium
+     - The read is a written-out case over the 15 entries with a default of 0, and the specification states the
+       outcome: a read at pointer 15 gives 0x00000000, a write there is dropped, and either pointer then goes to
+       entry 0. The snapshot ring's read at addresses 1,536 to 2,047 gives 0 in the same way.
+     - ``tb/unit/top_report_tb.sv`` test ``top_report_out_of_range`` (fails on release 1.2's RTL, passes on 2.0's);
+       sign-off's equiv check of release 2.0 (pass)
