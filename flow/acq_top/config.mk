@@ -40,8 +40,11 @@ export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/detail_route.tcl
 export CLOCK_TRUNKS_FIRST = 1
 
-# One buffer in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
-export PARTITION_CLOCK_DELAY = sg13g2_buf_4
+# Buffers in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
+# With one, the top's own registers arrived 0.39 ns after the partitions' on average at the slow corner once the
+# search stop and the spare flip-flops were in the top's tree, and the flat skew read 0.604 ns; each buffer moves a
+# partition about 0.12 ns later.
+export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4
 
 # Pass-through spans
 # Repeaters split each span of the pass-through into pieces of 400 um or less.
