@@ -24,8 +24,10 @@ foreach inst [$block getInsts] {
 if {![llength $sram_pins]} {
   error "sram clock delay: no SRAM clock pin found"
 }
+# Only the registers of clk_core count, the SRAMs' clock; at the top, a register of another clock otherwise stood
+# earliest at 1.32 ns and hid the SRAMs' lead.
 set register_pins {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
   if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend register_pins $pin
   }
@@ -36,9 +38,15 @@ set added 0
 set clocked {}
 for {set round 0} {$round < 4} {incr round} {
   set earliest 1e9
+  set earliest_pin ""
   foreach pin $register_pins {
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
   }
+  puts [format "sram clock delay: round %d, earliest register %s at %.3f ns" $round $earliest_pin $earliest]
   set leading {}
   foreach name $sram_pins {
     set arrival [get_property [get_pins $name] arrival_max_rise]
