@@ -24,11 +24,17 @@ foreach inst [$block getInsts] {
 if {![llength $sram_pins]} {
   error "sram clock delay: no SRAM clock pin found"
 }
-# Only the registers of clk_core count, the SRAMs' clock; at the top, a register of another clock otherwise stood
-# earliest at 1.32 ns and hid the SRAMs' lead.
+# Only the level's own registers count, not the clock pins of macros. At the top a partition's clock pin otherwise
+# stood earliest at 1.32 ns, since its view keeps the partition's own insertion inside, and hid the SRAMs' lead.
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
 set register_pins {}
 foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
-  if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  if {![dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend register_pins $pin
   }
 }
