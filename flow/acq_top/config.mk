@@ -47,11 +47,12 @@ export CLOCK_TRUNKS_FIRST = 1
 export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4
 
 # SRAM clocks
-# One sg13g2_buf_4 a round in front of each snapshot SRAM clock pin until it leads the top's earliest register by
-# 0.05 ns or less. Without it u_snap2's clock led by 0.21 ns and stood earliest of the hierarchy, 0.613 ns before the
-# report FIFO's latest entry register.
+# One sg13g2_buf_4 a round in front of each snapshot SRAM clock pin until it trails the top's earliest register by
+# 0.05 ns or more. Routed, u_snap2's clock led that register by 0.21 ns and stood earliest of the hierarchy, 0.613 ns
+# before the report FIFO's latest entry register; at the tree step, on estimated wires, the same clock read only
+# 0.044 ns ahead, so a lead of 0.05 ns left it alone.
 export SRAM_CLOCK_DELAY = sg13g2_buf_4
-export SRAM_CLOCK_LEAD = 0.05
+export SRAM_CLOCK_LEAD = -0.05
 
 # Pass-through spans
 # Repeaters split each span of the pass-through into pieces of 400 um or less.
