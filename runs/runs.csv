@@ -55,3 +55,15 @@ eco-02,acq_top,patched RTL,ECO and quick sign-off,0.525,0.000,0.086,,0,,leaves o
 part-19,acq_part,RTL,sign-off,0.431,0.000,0.050,,0,238751,sign-off of the partition as make part rebuilds it (DEF and views byte for byte those of a build of 67e46e5): SIGNOFF PASS (29 checks); figures equal part-17's
 eco-03,acq_top,patched RTL,ECO and sign-off,0.525,0.000,0.086,,0,469605,release 1.2's top: own leaf buffer for the control registers; only the first buffer of the type bit's tree moves; 72 cells added; 0 moved or removed; 343 nets rerouted; SIGNOFF OPEN (31 passed; equiv open: rpt_data[28] differs from the resynthesis only at the unreachable read_pointer 15)
 top-34,acq_top,RTL,sign-off,0.525,0.000,0.086,,0,468629,release 1.1's top as make top rebuilds it (DEF and netlist byte for byte those of a build of 67e46e5) with the configuration split into acq_top_common.toml: SIGNOFF PASS (31 checks; drc 2;769 s with the extra rules); figures equal top-32's
+top-35,acq_top,RTL with the search stop,GDS,0.53,0.000,0.11,,0,,flow's final report at commit 6da006c: the search stop in the RTL; built pin order equals doc/pin_order.rst
+part-20,acq_part,RTL,GDS and quick sign-off,0.440,0.000,0.069,,0,,commit 30142af (reset tree; chain ends; out-of-range fixes): sign-off electrical FAIL on six SRAM tie pins (B_BM[4] 1.041 ns against 0.5952) behind repair buffers of tie cells legalized 300 um away
+part-21,acq_part,RTL,GDS and quick sign-off,0.387,0.000,0.047,,0,,commit 028e7c2 (spare cells; tie cells moved into the SRAM pin channels): electrical and slack pass
+top-37,acq_top,RTL,GDS and quick sign-off,0.114,0.000,0.076,,0,,commit 028e7c2: slack and electrical pass; spare map FAIL (repair buffers 252 to 419 um from a group in tiles that got none)
+part-22,acq_part,RTL,sign-off,0.374,0.000,0.038,,0,245870,commit 135255f (every tile with free rows gets a group): whole sign-off without --record: 29 checks pass and record fails on the figures of release 1.1 (cell area and power); the partition's DEF is release 2.0's (unchanged through 6cef841)
+top-38,acq_top,RTL,GDS and quick sign-off,0.205,0.000,-0.016,,0,,commit 135255f: spare maps pass (148.8 um); slack FAIL: hold in scan shift at the slow corner from clk_fe into clk_core (u_front.u_fifo.read_data[7])
+top-39,acq_top,RTL,GDS and quick sign-off,0.201,0.000,0.092,,0,,commit e24174b (clk_fe balanced to within 0.05 ns): slack and electrical pass; flat skew FAIL 0.604 ns (partitions 0.39 ns ahead of the top's registers)
+top-40,acq_top,RTL,GDS and quick sign-off,0.175,0.000,0.087,,0,,commit be19910 (three delay buffers at each partition clock pin): slack; electrical and clocks pass; flat skew FAIL 0.613 ns (u_snap2's clock 0.21 ns ahead)
+top-41,acq_top,RTL,tree,,,,,,,commit 9d8c6ae (SRAM clock delay at the top): stopped; the step took a register at 1.320 ns for the earliest and delayed nothing
+top-42,acq_top,RTL,tree,,,,,,,commit 2197090 (clk_core registers alone): stopped; the earliest was a partition's clock pin at 1.320 ns
+top-43,acq_top,RTL,GDS,,,,,,,commit 90ec1d0 (macro pins left out): on estimated wires u_snap2 led by 0.044 ns only and the step delayed nothing; not judged
+top-44,acq_top,RTL,GDS and quick sign-off,0.325,0.000,0.081,,0,,commit 6cef841 (SRAM clocks trail the earliest register by 0.05 ns): slack; electrical and clocks pass; flat skew 0.410 ns; spare maps; drop-in and chain checks pass; release 2.0's databases
