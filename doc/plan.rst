@@ -113,16 +113,16 @@ Core reset
 ----------
 
 The partition's core reset leaves the test-mode bypass multiplexer behind ``acq_reset_sync`` and reaches the
-``RESET_B`` pins of 103 flip-flops: the boundary registers and the control registers of the pass control, the
-accumulator and the screen. The datapath registers have no reset, and neither the SRAMs nor the clock gates have a
-reset pin, so these 103 pins are every load of the reset. The two synchronizer flip-flops take ``rst_core_n``
+``RESET_B`` pins of 137 flip-flops: 103 of the logic, which are the boundary registers and the control registers
+of the pass control, the accumulator and the screen, and the 34 spare flip-flops. The datapath registers have no
+reset, and neither the SRAMs nor the clock gates have a reset pin, so these 137 pins are every load of the reset. The two synchronizer flip-flops take ``rst_core_n``
 itself. In scan test the multiplexer drives the same net from ``rst_core_n``, so the tree below serves both modes.
 
 The reset gets a buffer tree of its own after global placement (``flow/reset_tree.tcl``). The script finds the
 root as the net that the most ``RESET_B`` pins reach through buffers, removes the buffers that placement's timing
 repair put on it, and clusters the sinks by recursive bisection across the longer side of their bounding box.
-Sign-off's fanout limit of 8 sets the depth. The 103 sinks need ceil(103/8) = 13 leaf buffers, those need
-ceil(13/8) = 2 branch buffers, and one root buffer drives both branches. Every buffer of these three levels
+Sign-off's fanout limit of 8 sets the depth. The 137 sinks need ceil(137/8) = 18 leaf buffers, those need
+ceil(18/8) = 3 branch buffers, and one root buffer drives the branches. Every buffer of these three levels
 stands at the centroid of its cluster.
 
 The multiplexer sits by the pins on the east edge, about 620 um (Manhattan) from the root buffer, and an
@@ -131,7 +131,7 @@ carries the reset to the root, the first beside the multiplexer and the others o
 in spans of at most 350 um (two spans here). A single buffer driving the whole trunk met the slew aim, but the
 design repair then estimated that switching neighbours could move the trunk by two thirds of the supply, enough
 to pulse the reset. Strength-8 buffers on spans of 350 um clear that estimate. Every sink lies exactly five
-buffers below the root net (two trunk buffers, the root, a branch and a leaf), through 18 buffers.
+buffers below the root net (two trunk buffers, the root, a branch and a leaf), through 24 buffers.
 
 Each cluster buffer is the weakest of ``sg13g2_buf_1`` to ``sg13g2_buf_16`` whose slew at its loads, estimated
 at placement, is at most 0.3 ns, and a trunk buffer starts from ``sg13g2_buf_8``. The aim is a third of the
@@ -255,13 +255,13 @@ into the channel if most of the tile's cells are there, and joins the channel's 
    * - ``acq_part``
      - 1,214.9 x 1,001.7 um
      - 7 x 6 of 173.6 x 166.9 um (120 um to a corner)
-     - 33 (nine tiles over the SRAM column)
-     - 594, 3.7% of the level's 15,887 cells
+     - 34 (eight tiles over the SRAM column)
+     - 612, 3.9% of the level's 15,841 cells in release 2.0
    * - ``acq_top``
      - 919 x 2,083 um (the spine)
      - 5 x 11 of 183.8 x 189.3 um (132 um to a corner)
-     - 46 (nine tiles over the snapshot SRAMs or without placed cells)
-     - 828, 3.0% of the level's 28,048 cells
+     - 51 (four tiles over the snapshot SRAMs)
+     - 918, 3.2% of the level's 28,583 cells in release 2.0
 
 A group holds the cells that a fix in the metal layers needs most, each the level's most used cell of its kind in
 the synthesized netlist (``build/flow/LEVEL/synth/LEVEL.v``), and the level's scan flip-flop. Both levels use the
