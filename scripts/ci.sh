@@ -70,7 +70,10 @@ mkdir -p "$OUT"
 
 # Check the reference model
 step "model tests" "$PYTHON" -m pytest -q tests/test_model.py
-step "model cases" "$PYTHON" -m model tests/cases/*/
+
+# Take every case folder, by its stream; other folders in tests/cases hold other checks' inputs
+case_streams=(tests/cases/*/stream.hex)
+step "model cases" "$PYTHON" -m model "${case_streams[@]%/stream.hex}"
 step "tests of the own checks" "$PYTHON" -m pytest -q tests/test_scan_chains.py tests/test_reset_tree.py tests/test_spare_map.py tests/test_drop_in.py
 
 # Run the unit benches of the top, and the search unit bench, whose stops land in exact clk_core cycles

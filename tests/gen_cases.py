@@ -1054,7 +1054,8 @@ Each folder holds one case for the top-level testbench: ``stream.hex`` lists the
 ``expect.hex`` the report words that the reference model gives for them, ending with ``00000000``. Both files are
 written by ``tests/gen_cases.py``, which builds the stream, runs the model on it, and stops with an error when a
 search does not give the detections that the case is meant to have. You regenerate every case with
-``python3 tests/gen_cases.py`` and check them against the model with ``python3 -m model tests/cases/*/``.
+``python3 tests/gen_cases.py`` and check them against the model with
+``python3 -m model $(dirname tests/cases/*/stream.hex)``, since other folders here hold other checks' inputs.
 
 An action is five hex digits, the op and 16 bits of data:
 
