@@ -8,18 +8,6 @@
 # 0.016 ns at sign-off, while the paths the other way kept more than 1.1 ns.
 lassign $::env(BALANCE_CLOCKS) late_clock leader
 set target [mean_clock_arrival $leader slow]
-
-# Stand the buffers in a column beside the late clock's pin, stepping away from the leader's pin
-# Placed by the legalizer alone, 13 of them crowded round the clk_core pin, and the router tapered 18 um of that
-# clock's port net (run top-46).
-set block [ord::get_db_block]
-lassign [[$block findBTerm $late_clock] getFirstPinLocation] found late_x late_y
-lassign [[$block findBTerm $leader] getFirstPinLocation] found leader_x leader_y
-set direction [expr {$late_y >= $leader_y ? 1 : -1}]
-set step_y [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set core [$block getCoreArea]
-set place_x [expr {max($late_x, [$core xMin]) + 10 * [$block getDbUnitsPerMicron]}]
-set place_y [expr {$late_y + $direction * $step_y}]
 set added 0
 for {set count 0} {$count < 16} {incr count} {
   set mean [mean_clock_arrival $late_clock slow]
@@ -28,10 +16,8 @@ for {set count 0} {$count < 16} {incr count} {
     break
   }
   set port_net [[[ord::get_db_block] findBTerm $late_clock] getNet]
-  set dbu [$block getDbUnitsPerMicron]
   insert_buffer -net [$port_net getName] -buffer_cell sg13g2_buf_4 -buffer_name clock_delay \
-    -net_name clock_delay_net -location [list [expr {double($place_x) / $dbu}] [expr {double($place_y) / $dbu}]]
-  set place_y [expr {$place_y + $direction * $step_y}]
+    -net_name clock_delay_net
   estimate_parasitics -placement
   incr added
 }
