@@ -67,3 +67,5 @@ top-41,acq_top,RTL,tree,,,,,,,commit 9d8c6ae (SRAM clock delay at the top): stop
 top-42,acq_top,RTL,tree,,,,,,,commit 2197090 (clk_core registers alone): stopped; the earliest was a partition's clock pin at 1.320 ns
 top-43,acq_top,RTL,GDS,,,,,,,commit 90ec1d0 (macro pins left out): on estimated wires u_snap2 led by 0.044 ns only and the step delayed nothing; not judged
 top-44,acq_top,RTL,GDS and quick sign-off,0.325,0.000,0.081,,0,,commit 6cef841 (SRAM clocks trail the earliest register by 0.05 ns): slack; electrical and clocks pass; flat skew 0.410 ns; spare maps; drop-in and chain checks pass; release 2.0's databases
+top-46,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit 3f29092: the partition clock delay buffers in a column beside each pin; the taper beside the east partitions went; trunk check FAIL on 18.5 um (18.06 um of narrow Metal4 on the clk_core port net)
+top-47,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit 8dd32e6: also the clk_fe balance buffers in a column away from the clk_core pin; trunk check FAIL on 29.1 um (the clk_core port net and 11 um of clknet_leaf_0_clk_core); both trials reverted at 276bb30
