@@ -7,17 +7,45 @@ straps across the whole block. This page tells you how to place the block, feed 
 and shift its scan chains. The behaviour at the ports is specified in Epsomite-ACQ interface and behaviour, and the
 reasons behind the floorplan are in Epsomite-ACQ implementation plan.
 
-The layout is that of release 1.2: run eco-03, the search stop ECO on the routed top of release 1.1, with the
-partition of release 1.1 (run part-19). Release 1.2 adds one function, the stop command in ``COMMAND`` bit 1
-(STOP), which ends a running search after the pass whose pulse comes next and a waiting one at once, with a done
-word of type 0xE (Epsomite-ACQ interface and behaviour, section Stopping a search). Software that never sets bit 1
-sees release 1.1's behaviour. The ECO added 72 cells and moved none, so the outline, pins, pin order, supply,
-port budgets and blockages are those of release 1.1; the views are written again from the ECO's database. The
-partition gave SIGNOFF PASS and the ECO's top SIGNOFF OPEN, with one item of the equivalence check open (run record
-Search stop ECO on the routed top). Most figures on this page were taken on release 1.0, runs part-16 and top-29
-(commit 0c2daf2), whose layouts differ from release 1.1's only in the wires of three clock trunk nets. Each table
-names the run or the check that gave its figures. Figures marked as measured here were taken again on the layout of
-eco-03 with ``scripts/own_integration_figures.py``, as described in Measurements at the end.
+The layout is that of release 2.0: runs part-23 and top-45, a respin of both levels' base layers. Release 2.0 has
+the search stop of release 1.2 in ``COMMAND`` bit 1 (STOP), which ends a running search after the pass whose pulse
+comes next and a waiting one at once, with a done word of type 0xE (Epsomite-ACQ interface and behaviour, section
+Stopping a search). Software that never sets bit 1 sees release 1.1's behaviour. Both levels keep release 1.1's
+outline, pins, pass-through pin order, macro placement and power grid, so your floorplan needs no change (section
+Changes from release 1.1). Most figures on this page were taken on release 1.0, runs part-16 and top-29 (commit
+0c2daf2), and hold for release 2.0 where it keeps them. Each table names the run or the check that gave its figures.
+Figures marked as measured here were taken on release 2.0's layout with ``scripts/own_integration_figures.py``, as
+described in Measurements at the end.
+
+Changes from release 1.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 against release 1.1
+     - Check
+   * - Outline, pins, pass-through pin order, macro placement, power grid
+     - unchanged
+     - ``make drop-in``: both levels' LEFs and final DEFs against tables of release 1.1, 9 items pass
+   * - Ports
+     - unchanged; ``COMMAND`` bit 1 is a new function behind the existing configuration packets
+     - sign-off's design check
+   * - Spare cells
+     - 34 groups (612 cells) in each partition and 51 groups (918 cells) in the top, for metal-only fixes; their
+       leakage is in the power figures
+     - ``make spare-maps``, whose maps come with the hand-off views
+   * - ``scan_out`` after reset
+     - known (0 or 1) from the assertion of ``rst_core_n`` on, where 13 of the 20 bits were unknown until the first
+       shift
+     - four-state reset check of the final netlists
+   * - ``clk_core`` insertion at the slow corner
+     - mean 3.028 ns at the top's registers, against 2.142 ns; the Liberty views carry it
+     - sign-off's clocks check
+   * - Port slack
+     - see Port budgets; every budget is met
+     - sign-off's slack check
 
 Outline
 -------
@@ -261,45 +289,48 @@ earlier than your registers by the mean insertion below.
      - Sinks
    * - ``clk_core``
      - slow, 1.08 V, 125 C
-     - 2.142 ns
-     - 2.045 to 2.424 ns
-     - 10,898
+     - 3.028 ns
+     - 2.950 to 3.387 ns
+     - 11,085
    * - ``clk_core``
      - typical, 1.20 V, 25 C
-     - 1.337 ns
-     - 1.276 to 1.496 ns
-     - 10,898
+     - 1.857 ns
+     - 1.808 to 2.059 ns
+     - 11,085
    * - ``clk_core``
      - fast, 1.32 V, -40 C
-     - 0.878 ns
-     - 0.840 to 0.974 ns
-     - 10,898
+     - 1.200 ns
+     - 1.171 to 1.348 ns
+     - 11,085
    * - ``clk_fe``
      - slow
-     - 1.979 ns
-     - 2.078 to 2.151 ns
+     - 2.645 ns
+     - 2.802 to 2.852 ns
      - 166
    * - ``clk_fe``
      - typical
-     - 1.244 ns
-     - 1.296 to 1.353 ns
+     - 1.656 ns
+     - 1.744 to 1.779 ns
      - 166
    * - ``clk_fe``
      - fast
-     - 0.839 ns
-     - 0.867 to 0.914 ns
+     - 1.128 ns
+     - 1.181 to 1.216 ns
      - 166
 
-All figures are from run eco-03, with the constraints' derates. The mean is sign-off's figure, which takes each
+All figures are from run top-45, with the constraints' derates. The mean is sign-off's figure, which takes each
 register's arrival midway between its early and late arrival, over the top's own rising-edge registers without the
 SRAMs. The range is the late arrival at every register and SRAM clock pin of the whole hierarchy, the partitions
-included. The ``clk_core`` sinks are 3,766 pins of the top (3,763 registers, the ECO's five among them, and 3 SRAMs) and 7,132 in the partitions
-(1,777 registers and 6 SRAM clock pins in each). The port registers stand within 0.152 ns of the mean on
-``clk_core`` and 0.033 ns on ``clk_fe`` at the slow corner (sign-off's clocks check), so the mean serves for every
-port. The insertion through the hierarchy is at most 2.424 ns at the slow corner, and 1.529 ns inside a partition
-from the buffer that drives its clock pin, against the specification's 5.1 and 3.0 ns (flat timing check). Inside
-the block, buffers at the ``clk_fe`` pin delay that clock so that its registers are clocked close to those of
-``clk_core``.
+included. The ``clk_core`` sinks are 3,817 pins of the top (3,814 registers, 51 spare flip-flops among them, and
+3 SRAMs) and 7,268 in the partitions (1,811 registers and 6 SRAM clock pins in each). The port registers stand
+within 0.196 ns of the mean on ``clk_core`` and 0.009 ns on ``clk_fe`` at the slow corner (sign-off's clocks
+check), so the mean serves for every port. The insertion through the hierarchy is at most 3.387 ns at the slow
+corner, and @@PARTINS@@ ns inside a partition from the buffer that drives its clock pin, against the specification's
+5.1 and 3.0 ns (flat timing check). Inside the block, buffers at the ``clk_fe`` pin delay that clock so that its
+registers are clocked close to those of ``clk_core``, and three buffers in front of each partition's clock pin and
+a buffer or two in front of each snapshot SRAM's do the same for the partitions and the SRAMs. The insertion is
+0.89 ns more than release 1.1's at the slow corner, since the top's tree now reaches the search stop's registers
+and the spare flip-flops.
 
 The skew inside the block is given below.
 
@@ -311,32 +342,32 @@ The skew inside the block is given below.
      - Typical
      - Fast
      - Source
-   * - The partition's registers (part-19)
-     - 0.184 ns
+   * - The partition's registers (part-23)
+     - @@PARTSKEW@@ ns
      -
      -
      - sign-off clocks check
-   * - The top's own registers (eco-03)
-     - 0.302 ns
+   * - The top's own registers (top-45)
+     - @@TOPSKEW@@ ns
      -
      -
      - sign-off clocks check
-   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (eco-03)
-     - 0.378 ns
-     - 0.220 ns
-     - 0.134 ns
+   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-45)
+     - 0.437 ns
+     - 0.251 ns
+     - 0.177 ns
      - flat timing check at the slow and fast corners, measured here at the typical one
-   * - Every ``clk_fe`` register (eco-03)
-     - 0.073 ns
-     - 0.057 ns
-     - 0.047 ns
+   * - Every ``clk_fe`` register (top-45)
+     - 0.050 ns
+     - 0.034 ns
+     - 0.035 ns
      - measured here
 
 The skew over the whole hierarchy is within the specification's 0.6 ns at every corner. Inside each partition a
-buffer in front of every SRAM clock pin delays it into the arrival window of the partition's registers, 2.172 to
-2.250 ns against 2.065 to 2.265 ns at the slow corner. The top's three snapshot SRAMs are the earliest sinks of the
-hierarchy, 2.045 to 2.109 ns against 2.101 ns for the top's earliest register (measured here). Setup and hold
-inside the block are met with this skew in both modes at every corner.
+buffer in front of every SRAM clock pin delays it into the arrival window of the partition's registers, 3.124 to
+3.252 ns against 3.033 to 3.219 ns at the slow corner. The top's three snapshot SRAMs now trail the top's earliest
+register, 3.043 to 3.187 ns against 2.950 ns (measured here). Setup and hold inside the block are met with this
+skew in both modes at every corner.
 
 Resets
 ------
@@ -429,7 +460,7 @@ with 10 fF in the constraints.
 The scan ports carry a budget in functional operation too, since ``scan_en`` only selects each flip-flop's input and
 the chains stay connected. The reasons for each budget are in Constraints, section Top port budgets.
 
-The block meets every budget with the following worst slack, measured here on the layout of run eco-03 with the
+The block meets every budget with the following worst slack, measured here on the layout of run top-45 with the
 partitions timed by their Liberty views, as sign-off times them. Setup is worst at the slow corner and hold at the
 fast one.
 
@@ -441,37 +472,37 @@ fast one.
      - Functional hold
      - Path of the smaller slack
    * - ``fe_data``, ``fe_valid`` in
-     - 13.95 ns
-     - 0.139 ns
-     - ``fe_data[9]`` into the receiver (hold)
+     - 13.86 ns
+     - 0.165 ns
+     - ``fe_data[14]`` into the receiver (hold)
    * - ``fe_ready`` out
-     - 14.75 ns
-     - 0.510 ns
+     - 15.20 ns
+     - 0.403 ns
      - ``fe_ready`` from its register (hold)
    * - ``pt_in`` in
-     - 2.78 ns
-     - 0.118 ns
-     - ``pt_in_data[70]`` into stage 1 (hold)
+     - 2.75 ns
+     - 0.093 ns
+     - ``pt_in_data[40]`` into stage 1 (hold)
    * - ``pt_out`` out
-     - 3.01 ns
-     - 0.231 ns
-     - ``pt_out_data[29]`` from stage 2 (hold)
+     - 2.82 ns
+     - 0.214 ns
+     - ``pt_out_data[67]`` from stage 2 (hold)
    * - ``rpt_ready`` in
-     - 0.525 ns
-     - 0.234 ns
+     - 0.544 ns
+     - 0.220 ns
      - ``rpt_ready`` into the report valid register (hold)
    * - ``rpt_data``, ``rpt_valid`` out
-     - 1.50 ns
-     - 0.323 ns
-     - ``rpt_data[10]`` (hold)
+     - 1.68 ns
+     - 0.338 ns
+     - ``rpt_data[8]`` (hold)
    * - ``scan_in`` in
-     - 1.06 ns
-     - 0.157 ns
-     - ``scan_in[17]`` into ``u_part_se`` (hold)
+     - 0.797 ns
+     - 0.113 ns
+     - ``scan_in[2]`` into the top's chain 2 (hold)
    * - ``scan_out`` out
-     - 1.78 ns
-     - 0.398 ns
-     - ``scan_out[19]`` from ``u_part_se`` (hold)
+     - 1.69 ns
+     - 0.267 ns
+     - ``scan_out[3]`` from the top's chain 3 (hold)
 
 The worst setup path of ``rpt_ready`` ends at the report data register, and that of ``scan_in`` at chain 0's first
 flip-flop through ``scan_in[0]``. In scan shift every port of the table has more than 26 ns of setup slack and the
@@ -513,30 +544,29 @@ the order ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``. Chain n ru
      - Flip-flops
    * - 0, 1, 2, 3
      - top
-     - 982, 985, 981, 981
+     - 995, 989, 995, 1,001
    * - 4 to 7, 8 to 11, 12 to 15, 16 to 19
      - ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``
-     - 445, 445, 445, 442 in each partition
+     - 453, 453, 453, 452 in each partition
 
-The lengths are those traced and shifted by the scan shift check of run eco-03, in which every chain of both levels
-shifted 4,800 bits with none wrong. The search stop ECO's five scan flip-flops lengthen chains 0 and 1, which were
-981 long in release 1.1. The longest chain sets the shift of one pattern, 39.4 us at 25 MHz.
-Chain 0 starts with the ``clk_fe`` flip-flops and passes to ``clk_core`` through a lockup latch.
+The lengths are those traced and shifted by the scan shift check of release 2.0, in which every chain of both levels
+shifted 4,800 bits with none wrong. The spare flip-flops lie on the chains too, one a group. The longest chain sets
+the shift of one pattern, 40.0 us at 25 MHz. Chain 0 starts with the ``clk_fe`` flip-flops and passes to
+``clk_core`` through a lockup latch.
 
 In functional operation each ``scan_out`` bit is the output of its chain's last flip-flop. Every chain ends on a
 flip-flop whose asynchronous reset comes from ``rst_core_n`` through its level's reset synchronizer, so while
 ``scan_en`` and ``test_mode`` are 0, ``scan_out`` is known (0 or 1) from the assertion of ``rst_core_n`` on.
-The four-state reset simulation of the final netlists of a build of commit 6da006c plus the change found no unknown
-``scan_out`` bit in 1,108 samples from the first assertion on, and the chain check found the reset of every chain's
-last flip-flop driven by logic. The value is that flip-flop's functional state and means nothing outside test
-mode, so leave ``scan_out`` unread there. Earlier layouts, release 1.2's and its ECO's among them, left 13 of the
-20 bits unknown after reset until the first shift.
+The four-state reset simulation of release 2.0's final netlists found no unknown ``scan_out`` bit from the first
+assertion on, and the chain check found the reset of every chain's last flip-flop driven by logic. The value is that flip-flop's functional state and means nothing outside test
+mode, so leave ``scan_out`` unread there. Releases 1.1 and 1.2 left 13 of the 20 bits unknown after reset until the
+first shift.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``clk_core`` and ``clk_fe`` at 25 MHz (40 ns) from one
 source, in phase at the block's pins. In functional operation both controls must be 0. Scan shift times the two
-clocks together. Measured here on run eco-03, the hold slack of the paths between them is 0.144 ns from ``clk_fe``
-to ``clk_core`` and 0.153 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.363 and 0.558 ns at the slow
-one), so ``clk_core`` may reach its pin at most 0.144 ns after ``clk_fe``, and ``clk_fe`` at most 0.153 ns after
+clocks together. Measured here on run top-45, the hold slack of the paths between them is 0.084 ns from ``clk_fe``
+to ``clk_core`` and 0.124 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.112 and 0.550 ns at the slow
+one), so ``clk_core`` may reach its pin at most 0.084 ns after ``clk_fe``, and ``clk_fe`` at most 0.124 ns after
 ``clk_core``. Both worst paths run from the stream FIFO's Gray pointers into their synchronizers.
 
 Blockages and keep-outs
@@ -551,18 +581,15 @@ has no TopMetal2, so that your continuations of the straps cross no obstruction.
 The margin between the core and the outline holds no cells. The block's wires enter it only near its pins, beside the
 west and east pins, on the north edge between x = 2,101.0 and 2,161.9 um, and on the south edge between
 x = 1,484.6 and 2,163.8 um, where scan wires run along the edge up to TopMetal1 (wire centre lines in the final DEF
-of top-29, the same in eco-03). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
+of top-29; in top-45 the west and east ones lie between y = 1,047.9 and 1,072.3 um, the south ones between
+x = 1,328.6 and 2,167.2 um and the north ones between x = 2,101.4 and 2,159.5 um). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
 which the top was built with, obstructs Metal1 to TopMetal1 over the partition in the same way.
 
 Open items
 ----------
 
-These items stand open at release 1.2.
+These items stand open at release 2.0.
 
-- Sign-off's equivalence check of the ECO's top leaves one register item open: ``rpt_data[28]`` differs from the
-  patched RTL's resynthesis only where the report FIFO's read pointer is 15, which it never reaches, and five
-  registers of the matched filter's input stage are undecided. The RTL check proves the layout equal to the
-  patched RTL, and an own check covers ``rpt_data[28]`` and the five (run record Search stop ECO on the routed top).
 - Sign-off did not check metal density at either level, so your chip's density check and fill must cover the
   block. Both levels' design-rule checks ran the kit's main and extra decks (862 rules).
 - The equivalence check holds ``scan_en`` and ``test_mode`` at 0, so the shift paths and the test-mode reset bypass
@@ -572,7 +599,7 @@ These items stand open at release 1.2.
 - ``FFT_POINTS`` is built at 16 points only.
 - ``make handoff`` writes the LEF of ``acq_top``, its Liberty at the slow, typical and fast corners, the netlists,
   the SPEF and sign-off's effective SDC of each mode and corner (Hand-off views), and its check of the views passed
-  on the layouts of release 1.2 (``make handoff RUN=eco-03``). The SPEF has one RC corner, which serves all three
+  on the layouts of release 2.0 (``make handoff RUN=top-45``). The SPEF has one RC corner, which serves all three
   timing corners, because the kit has a single extraction rule set (Hand-off views, section Parasitics).
 - The LEF obstructs every layer from Metal1 to TopMetal1 over the whole outline, the margin included, and
   TopMetal2 over the box of the block's own TopMetal2 shapes, from (20.16, 42.5) to (3,409.44, 2,074.5) um, so the
@@ -586,16 +613,14 @@ Measurements
 ------------
 
 The figures marked as measured here come from ``scripts/own_integration_figures.py`` (``python3
-scripts/own_integration_figures.py --top-config signoff/acq_top_eco.toml``, about two minutes after the ECO's
-sign-off). It times the ECO's final netlist in OpenSTA, one corner a session, with the parasitics and the effective
-SDC that sign-off of run eco-03 wrote for each mode and corner, the kit's standard-cell Liberty of that corner and
-the SRAM Liberty that sign-off reads with it (the fast corner's SRAM files are characterized at -55 C), and clocks
+scripts/own_integration_figures.py``, about two minutes after the top's sign-off, and part of ``make own-checks``).
+It times the top's final netlist in OpenSTA, one corner a session, with the parasitics and the effective SDC that
+the top's sign-off wrote for each mode and corner, the kit's standard-cell Liberty of that corner and the SRAM
+Liberty that sign-off reads with it (the fast corner's SRAM files are characterized at -55 C), and clocks
 propagated. Insertion and skew come from the arrival at every register and SRAM clock pin, with the partitions'
 netlists linked and their parasitics, which the script extracts from the partition's final layout with sign-off's
 rules, read under each instance. Port slack and the hold between the clocks in scan shift come from the top's
 netlist with the partition's Liberty views, as sign-off times it. The script fails unless the mean insertion agrees
-with sign-off's within 2 ps and each session's worst slack within 1 ps; on eco-03 it passed. The wires in the
-margin, the TopMetal2 box and the chain lengths are read from the final DEF. On release 1.1's top as rebuilt here
-the same script gave every clock, skew, sink, chain and DEF figure that these notes had from top-29, and port slack
-within 2 ps of it; those figures were timed with the committed constraints rather than sign-off's effective SDC. Pin and
-strap positions and the pass-through repeaters were not measured again; the ECO keeps them.
+with sign-off's within 2 ps and each session's worst slack within 1 ps. The wires in the margin, the TopMetal2 box
+and the chain lengths are read from the final DEF. @@MEASURED@@ Pin and strap positions, which ``make drop-in``
+holds to release 1.1's, and the pass-through repeaters were not measured again.
