@@ -46,7 +46,24 @@ part-23 and top-45 (`runs/release-2.0.rst`), unless a row names another source.
   checks. @@CI@@
 
 ### Open
-@@OPEN@@
+- **Release 2.0 is not signed off**: the own clock trunk check fails at the top on 13.8 um of trunk wire at single
+  width in 6 segments beside the east partitions' clock pins, where each pin's three delay buffers stand next to
+  the trunk's last buffers, and the trunk ECO cannot widen them within the rule's spacing (`signoff/pending`). Two
+  trials of the delay buffers' placement moved the tapers to other trunk nets (runs top-46 and top-47) and a
+  third, two delay buffers a pin, @@TRIAL3@@ (`runs/respin-2.0-builds.rst`).
+- The top's spare cell map passes at 149.1 um against 150 um, so a small placement change can fail it. The SRAM
+  clock delay at the top rests on the tree step's estimate, which read `u_snap2`'s clock 0.17 ns later than the
+  routed layout.
+- The stop run's measured fill is 6 cycles where a probe found 7; its margins absorb it.
+- `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
+  synthesized.
+- The equivalence check holds `scan_en` and `test_mode` at 0, so shift paths and the test-mode reset bypass are not
+  proved; the full search runs on the RTL only.
+- The reset tree's trunk buffers were sized against the router's own crosstalk estimate, which neither sign-off nor
+  an own check reads. A chain end can move a flip-flop a long way back in its chain (up to 71 flip-flops in the
+  partition).
+- The SPEF has one RC corner, as the kit has one extraction rule set. Partition hold slack is +0.038 ns at the fast
+  corner, and the top's setup slack +0.325 ns.
 
 ## Targets and results
 
