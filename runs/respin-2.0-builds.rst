@@ -60,7 +60,27 @@ failure below decided the next change.
      - 6cef841
      - each snapshot SRAM clock trails the earliest register by 0.05 ns at the tree step (five buffers)
      - slack, electrical and clocks pass (setup +0.325 ns, hold +0.081 ns); flat skew 0.410 ns; both spare maps,
-       the drop-in check (9 items) and the chain check (77 items) pass. Release 2.0's databases
+       the drop-in check (9 items) and the chain check (77 items) pass
+   * - part-23, top-45
+     - 3e1831f
+     - ``make signoff`` on a clean checkout, the DEFs byte for byte those of part-22 and top-44
+     - SIGNOFF PASS at both levels (see ``runs/release-2.0.rst``); the own trunk check FAIL at the top: 13.8 um of
+       trunk at single width in 6 segments of ``clknet_3_0_0_clk_core`` and ``clknet_5_0_0_clk_core``
+   * - top-46
+     - 3f29092
+     - trial: the partition clock delay buffers in a column beside each pin, away from the block's middle height
+     - the taper beside the east partitions went; trunk check FAIL on 18.5 um, 18.06 um of it narrow Metal4 on the
+       ``clk_core`` port net
+   * - top-47
+     - 8dd32e6
+     - trial: the ``clk_fe`` balance buffers in a column too, stepping away from the ``clk_core`` pin
+     - trunk check FAIL on 29.1 um (the ``clk_core`` port net again, and 11 um of ``clknet_leaf_0_clk_core``); both
+       trials were reverted (276bb30)
+   * - top-48
+     - d35eebc
+     - two delay buffers in front of each partition's clock pin instead of three
+     - trunk check FAIL on one 0.40 um piece of ``clknet_2_0__f__00352_``; slack, electrical and clocks pass (setup
+       +0.087 ns, hold +0.079 ns), flat skew 0.381 ns, spare maps and drop-in pass. Release 2.0's databases
 
 SRAM tie pins (part-20)
 -----------------------
@@ -141,3 +161,55 @@ in top-44. Flat timing on top-44, with parasitics extracted by the flow:
 The insertion through the hierarchy is 3.187 ns at most, against 5.1 ns, and the fast corner's skew 0.188 ns.
 The estimate at the tree step and the routed layout disagree on the SRAM clocks by up to 0.17 ns, so the step's
 margin rests on this layout; the sign-off run of release 2.0 measures it again.
+
+Clock trunks (top-45 to top-48)
+-------------------------------
+
+The own trunk check of the clean run found 13.8 um of trunk wire at single width beside the east partitions'
+clock pins, where ``clkbuf_4_0_0_clk_core`` (2,165.8, 1,031.9 um) and ``clkbuf_6_4_0_clk_core`` (2,168.2, 1,043.3 um)
+stand next to the three delay buffers of each pin (2,164 to 2,168 um, 1,020 to 1,028 um). The trunk ECO found no
+room for the rule's width there:
+
+.. code-block:: text
+
+    trunk eco: clknet_3_0_0_clk_core: 7.08 um widened to the rule, 0.00 um lifted onto Metal4 would not keep the
+        rule's spacing; wire kept as routed
+    trunk eco: clknet_5_0_0_clk_core: 6.72 um widened to the rule, 0.00 um lifted onto Metal4 would not keep the
+        rule's spacing; wire kept as routed
+
+Three trials followed, each on the cause that the last one showed. Standing the delay buffers in a column beside
+each pin (top-46) cleared that corner, but the router then left 18.06 um of the ``clk_core`` port net on narrow
+Metal4, beside the 13 ``clk_fe`` balance buffers that the legalizer had stacked round the ``clk_core`` pin. Standing
+those in a column too (top-47) did not clear it and tapered 11 um of a leaf trunk. Two delay buffers a pin instead
+of three (top-48), which the flat skew allows (0.381 ns), leave one piece of 0.40 um on Metal5, longer than the
+0.29 um joint that the check allows. The miss stands in ``signoff/pending`` with that figure, and release 2.0 takes
+top-48's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Off the rule
+     - Setup, sign-off
+     - Hold, sign-off
+     - Flat skew, slow
+   * - top-45 (3e1831f)
+     - 13.8 um in 6 segments
+     - +0.325 ns
+     - +0.081 ns
+     - 0.437 ns
+   * - top-46
+     - 18.5 um
+     - not run
+     - not run
+     - not run
+   * - top-47
+     - 29.1 um
+     - not run
+     - not run
+     - not run
+   * - top-48 (d35eebc)
+     - 0.40 um in 1 segment
+     - +0.087 ns
+     - +0.079 ns
+     - 0.381 ns
