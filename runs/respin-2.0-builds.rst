@@ -192,12 +192,12 @@ top-48's database.
      - Off the rule
      - Setup, sign-off
      - Hold, sign-off
-     - Flat skew, slow
+     - Flat skew, slow, flow's extraction
    * - top-45 (3e1831f)
      - 13.8 um in 6 segments
      - +0.325 ns
      - +0.081 ns
-     - 0.437 ns
+     - 0.410 ns
    * - top-46
      - 18.5 um
      - not run
