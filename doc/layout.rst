@@ -133,13 +133,16 @@ non-default rules are off, so the trunk rule is the only one.
 At the top the partitions' clock pins are sinks whose own insertion comes from the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of their Liberty view, so the tree reaches a partition pin that much earlier than the
 top's own registers. Sign-off's skew and insertion figures count only the top's own registers, so
-``scripts/own_flat_timing.py`` judges both levels together. ``partition_clock_delay.tcl`` puts one
+``scripts/own_flat_timing.py`` judges both levels together. ``partition_clock_delay.tcl`` puts two
 ``sg13g2_buf_4`` in front of each partition's clock pin, so that the partitions' window lies inside the top's. In
-the release run (top-29) the insertion is at most 2.41 ns from the ``clk_core`` port and 1.53 ns inside a
-partition, within 5.1 and 3.0 ns, and the skew over every register and SRAM clock pin of the hierarchy is 0.369 ns
-at the slow corner and 0.135 ns at the fast one, against 0.6 ns. At the top, clk_fe is delayed at its port by
-buffers (``balance_clocks.tcl``), so that its registers arrive with clk_core's; scan shift times the two clocks
-together.
+release 1.1 one was enough; with the search stop's registers and the spare flip-flops, the top's tree reached its
+registers 0.58 ns later, and the flat skew read 0.604 ns with one (run top-39). Three met it but crowded the
+trunk's last buffers beside the east partitions' pins, where the router tapered 13.8 um of trunk (top-44). The
+snapshot SRAMs' clocks get the SRAM clock delay at the top too, which waits until each trails the top's earliest
+register by 0.05 ns on the tree step's estimate, since the estimate read ``u_snap2``'s clock 0.17 ns later than the
+routed layout did (``runs/respin-2.0-builds.rst``). At the top, clk_fe is delayed at its port by buffers
+(``balance_clocks.tcl``) until its registers' mean arrival comes within 0.05 ns of clk_core's; scan shift times the
+two clocks together. The table above and the flat figures of release 2.0 are in ``runs/release-2.0.rst``.
 
 SRAM pin channels
 -----------------
