@@ -209,4 +209,4 @@ recorded in ``runs/release-2.0.rst``, and the ECO's in ``runs/eco-03-search-stop
        outcome: a read at pointer 15 gives 0x00000000, a write there is dropped, and either pointer then goes to
        entry 0. The snapshot ring's read at addresses 1,536 to 2,047 gives 0 in the same way.
      - ``tb/unit/top_report_tb.sv`` test ``top_report_out_of_range`` (fails on release 1.2's RTL, passes on 2.0's);
-       sign-off's equiv check of release 2.0 (pass)
+       sign-off's equiv check, every one of the top's 3,929 registers proved (run top-45, pass)
