@@ -279,82 +279,21 @@ unit bench (``tb/unit/search_top_tb.sv``, which stops in exact cycles) in Verila
 unmutated copy must pass both, a substitution must match its line exactly once, and a build error or time-out
 fails the script. A mutant that survives must be listed as equivalent with its reason.
 
-Results of the last sign-off
-----------------------------
+Results of release 2.0
+----------------------
 
-``make signoff`` ran every script after the sign-off command, from a clean checkout of commit 67e46e5 (release 1.1,
-runs part-17 and top-32), on the final layouts and with the sign-off command's parasitics, with the results below.
-At release 1.2, ``make own-checks-release`` ran every script again on the same layouts as rebuilt (runs part-19 and
-top-34, with their sign-off's parasitics) and gave the same results, with the checks added since: scan chains
-(53 items, 3,924 flip-flops, each on one chain), the reset check on the final netlists (8 items) besides the RTL's
-(now 8 items), and the integration figures, which came out as the notes had them from top-29, in 11 minutes.
+``make signoff`` ran every script after the sign-off command on a clean checkout of commit 3e1831f (runs part-23
+and top-45). Release 2.0 (commit d35eebc, run top-48) changes the top's layout alone, so the scripts that read the
+top's layout ran again on it in the developers' build after the top's sign-off there; the partition's layout, the
+RTL and the bench are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
-   * - Scan shift
-     - pass, 126 items: the partition's 4 chains (445, 445, 445 and 442 flip-flops) and the top's 20 shifted 4,800
-       bits intact; the top's own chains hold 981 flip-flops each, with the lockup latch in chain 0
-   * - Reset
-     - pass, 6 items
-   * - Flat timing
-     - pass, 40 items: setup and hold met in both modes at both corners (worst hold +0.056 ns, fast); insertion at
-       most 2.41 ns through the hierarchy and 1.53 ns in a partition; skew 0.369 ns at the slow corner and
-       0.135 ns at the fast one
-   * - Clock trunks
-     - pass, 10 items: no trunk segment off the rule beyond 254 stubs (143.9 um) in the partition and 826 stubs
-       (373.2 um) and 3 joints at the top; every trunk net of both levels carries the rule; 874 and 2,929 segments
-       at the rule's width, none nearer than 0.42 um to another net or cell. Release 1.0 (top-29) failed on 4.6 um
-       of the top's trunk wire in 3 segments
-   * - Floorplan figures
-     - pass, 11 items: utilization 56.8% and 84.8%, channels 29.4 um, drop 0.019% + 0.059% (VDD) and 0.032% +
-       0.032% (VSS)
-   * - Full search
-     - pass, 4 items: 27 report words, 2,097,901 cycles
-
-Results on the ECO
-------------------
-
-``make own-checks-eco`` ran every check on the ECO's layout (run eco-03) after its sign-off, with that sign-off's
-netlist and parasitics, and with the partition's of part-19:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Scan chains
-     - pass, 53 items: 3,929 flip-flops of the top, none on no chain or on two; the new registers in chains 0 and
-       1, now 982 and 985 long
-   * - Scan shift
-     - pass, 126 items: all 20 chains shifted 4,800 bits intact at their traced lengths
-   * - Reset
-     - pass, 8 items on the patched RTL and 8 on the final netlists (``scan_out`` unknown after reset on 13 of
-       the top's 20 bits and the partition's 4)
-   * - Flat timing
-     - pass, 40 items: worst setup +0.431 ns and hold +0.290 ns at the slow corner, +2.599 ns and +0.056 ns at the
-       fast one, in ``func``; insertion at most 2.424 ns through the hierarchy and 1.529 ns in a partition; skew
-       0.378 ns at the slow corner and 0.134 ns at the fast one
-   * - Clock trunks
-     - pass, 10 items: no trunk segment off the rule beyond 830 stubs (374.7 um) and 3 joints at the top; 2,962
-       segments at the rule's width, none nearer than its spacing
-   * - Floorplan figures
-     - pass, 11 items: utilization 56.8% and 84.8%, channels 29.4 um, drop 0.019% + 0.059% (VDD) and 0.032% +
-       0.032% (VSS)
-   * - Full search
-     - pass, 4 items, on the patched RTL: 27 report words, 2,097,901 cycles
-   * - ECO equivalence stand-in
-     - pass, 6 items: the cones of ``rpt_data[28]`` equal wherever ``read_pointer`` is not 15, different without
-       that assumption, and ``read_pointer`` at most 14 from reset
-   * - Stop logic mutants
-     - pass, 31 items: the unmutated copy passes both benches; 28 of 30 mutants caught, 3 of them by the unit
-       bench's exact-cycle stops alone; 2 listed as equivalent (the reset values of ``stop`` and ``stop_pending``);
-       1,239 s with 4 jobs
-   * - Integration figures
-     - exit 0 in 94 s: the figures that the integration notes now give, each port session within 1 ps of sign-off's
-       worst slack and the mean insertion within 2 ps of sign-off's
+     - 3e1831f (part-23, top-45)
+     - d35eebc (top-48)
+@@ROWS@@
 
 First results
 -------------

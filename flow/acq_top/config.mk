@@ -43,9 +43,8 @@ export CLOCK_TRUNKS_FIRST = 1
 # Buffers in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
 # With one, the top's own registers arrived 0.39 ns after the partitions' on average at the slow corner once the
 # search stop and the spare flip-flops were in the top's tree, and the flat skew read 0.604 ns; each buffer moves a
-# partition about 0.12 ns later. Three crowded the trunk's last buffers beside the east partitions' pins, where the
-# router tapered 13.8 um of trunk (run top-44); two leave 0.4 um (run top-48).
-export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4
+# partition about 0.12 ns later.
+export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4
 
 # SRAM clocks
 # One sg13g2_buf_4 a round in front of each snapshot SRAM clock pin until it trails the top's earliest register by
