@@ -88,9 +88,9 @@ number of inverters, that every scan flip-flop lies on exactly one chain, that t
 lockup latch and every partition chain is used once, and that the measured length equals the traced one with
 every pattern bit intact.
 
-On a build of commit 6da006c plus the change, in which the stitch moves a flip-flop with a reset to each chain's end,
-it passed all 126 items in 2 minutes: the top's chains of 983, 983, 983 and 980 flip-flops and the partition's of
-445, 445, 445 and 442, sixteen of them through the partitions, shifted 4,800 bits each with none wrong.
+On release 2.0's layouts (runs part-23 and top-45) it passed all 126 items: the top's chains of 995, 989, 995 and
+1,001 flip-flops and the partition's of 453, 453, 453 and 452, sixteen of them through the partitions, shifted
+4,800 bits each with none wrong.
 
 Scan chains
 -----------
@@ -282,18 +282,53 @@ fails the script. A mutant that survives must be listed as equivalent with its r
 Results of release 2.0
 ----------------------
 
-``make signoff`` ran every script after the sign-off command on a clean checkout of commit 3e1831f (runs part-23
-and top-45). Release 2.0 (commit d35eebc, run top-48) changes the top's layout alone, so the scripts that read the
-top's layout ran again on it in the developers' build after the top's sign-off there; the partition's layout, the
-RTL and the bench are the same in both.
+``make signoff`` ran every script after the sign-off command on a clean checkout of commit 3e1831f, release 2.0
+(runs part-23 and top-45), on the final layouts and with the sign-off command's parasitics:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - 3e1831f (part-23, top-45)
-     - d35eebc (top-48)
-@@ROWS@@
+     - Result
+   * - Scan chains
+     - pass, 77 items: every flip-flop of both levels on one chain, each chain ending on a flip-flop whose reset is
+       driven by logic; the top's chains of 995, 989, 995 and 1,001 flip-flops, the partition's of 453, 453, 453 and
+       452
+   * - Reset tree
+     - pass, 14 items: 24 buffers as built, 137 sinks five buffers deep, at most 8 loads a net; recovery +5.913 and
+       +7.191 ns, removal +1.336 and +0.527 ns at the slow and fast corners, worst slew 0.286 ns
+   * - Scan shift
+     - pass, 126 items: all 20 chains shifted 4,800 bits intact at their traced lengths
+   * - Flat timing
+     - pass, 40 items: setup +0.325 ns and hold +0.112 ns at the slow corner (shift), hold +0.077 ns at the fast
+       one; insertion at most 3.387 ns through the hierarchy and 1.723 ns in a partition; skew 0.437 ns at the slow
+       corner and 0.177 ns at the fast one
+   * - Clock trunks
+     - **fail**, 9 of 10 items: at the top 13.8 um of trunk on Metal4 and Metal5 at single width in 6 segments of
+       ``clknet_3_0_0_clk_core`` and ``clknet_5_0_0_clk_core`` (``signoff/pending``); the partition and the rest
+       of the top pass, and no segment at the rule's width comes nearer than its spacing
+   * - Floorplan figures
+     - pass, 11 items: utilization 57.3% and 85.1%, channels 29.4 um, drop 0.018% + 0.083% (VDD) and 0.036% +
+       0.053% (VSS)
+   * - Reset
+     - pass, 10 items on the RTL and 8 on the final netlists, no ``scan_out`` bit unknown after reset
+   * - Full search
+     - pass, 4 items: 27 report words, 2,097,901 cycles
+   * - Stop logic mutants
+     - pass, 31 items: the unmutated copy passes both benches; 28 of 30 mutants caught, 2 listed as equivalent
+       (the reset values of ``stop`` and ``stop_pending``); 1,422 s with 4 jobs
+   * - Integration figures
+     - exit 0 in 123 s: the figures that the integration notes give, each port session within 1 ps of sign-off's
+       worst slack and the mean insertion within 2 ps of sign-off's
+   * - Drop-in
+     - pass, 9 items: outline, pins, macros and grid of both levels equal release 1.1's tables, and the built pin
+       order equals ``doc/pin_order.rst``
+   * - Spare cell maps
+     - pass at both levels: 34 groups and 612 spares in the partition, 137.9 um at most from a group; 51 groups and
+       918 spares at the top, 149.1 um at most
+
+The three trials that followed (``runs/respin-2.0-builds.rst``) ran the trunk check, and the last also the other
+checks of the top's layout, in the developers' build; they are not the release.
 
 First results
 -------------

@@ -325,7 +325,7 @@ included. The ``clk_core`` sinks are 3,817 pins of the top (3,814 registers, 51 
 3 SRAMs) and 7,268 in the partitions (1,811 registers and 6 SRAM clock pins in each). The port registers stand
 within 0.196 ns of the mean on ``clk_core`` and 0.009 ns on ``clk_fe`` at the slow corner (sign-off's clocks
 check), so the mean serves for every port. The insertion through the hierarchy is at most 3.387 ns at the slow
-corner, and @@PARTINS@@ ns inside a partition from the buffer that drives its clock pin, against the specification's
+corner, and 1.723 ns inside a partition from the buffer that drives its clock pin, against the specification's
 5.1 and 3.0 ns (flat timing check). Inside the block, buffers at the ``clk_fe`` pin delay that clock so that its
 registers are clocked close to those of ``clk_core``, and three buffers in front of each partition's clock pin and
 a buffer or two in front of each snapshot SRAM's do the same for the partitions and the SRAMs. The insertion is
@@ -343,12 +343,12 @@ The skew inside the block is given below.
      - Fast
      - Source
    * - The partition's registers (part-23)
-     - @@PARTSKEW@@ ns
+     - 0.164 ns
      -
      -
      - sign-off clocks check
    * - The top's own registers (top-45)
-     - @@TOPSKEW@@ ns
+     - 0.408 ns
      -
      -
      - sign-off clocks check
@@ -622,5 +622,6 @@ netlists linked and their parasitics, which the script extracts from the partiti
 rules, read under each instance. Port slack and the hold between the clocks in scan shift come from the top's
 netlist with the partition's Liberty views, as sign-off times it. The script fails unless the mean insertion agrees
 with sign-off's within 2 ps and each session's worst slack within 1 ps. The wires in the margin, the TopMetal2 box
-and the chain lengths are read from the final DEF. @@MEASURED@@ Pin and strap positions, which ``make drop-in``
+and the chain lengths are read from the final DEF. On release 2.0 it passed in the clean run's own checks (top-45), and gave the figures on this page, which a
+run on the developers' build of the same commit (top-44, whose DEFs are byte for byte top-45's) gave too. Pin and strap positions, which ``make drop-in``
 holds to release 1.1's, and the pass-through repeaters were not measured again.

@@ -122,22 +122,23 @@ non-default rules are off, so the trunk rule is the only one.
      - Skew (sign-off)
      - Clock-pin slew, typical
    * - ``acq_part``
-     - 1.32 ns mean
-     - 0.184 ns
-     - 113 ps
+     - 1.47 ns mean
+     - 0.164 ns
+     - 108 ps
    * - ``acq_top``
-     - 2.14 ns mean
-     - 0.294 ns
-     - 139 ps
+     - 3.03 ns mean
+     - 0.408 ns
+     - 130 ps
 
 At the top the partitions' clock pins are sinks whose own insertion comes from the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of their Liberty view, so the tree reaches a partition pin that much earlier than the
 top's own registers. Sign-off's skew and insertion figures count only the top's own registers, so
-``scripts/own_flat_timing.py`` judges both levels together. ``partition_clock_delay.tcl`` puts two
+``scripts/own_flat_timing.py`` judges both levels together. ``partition_clock_delay.tcl`` puts three
 ``sg13g2_buf_4`` in front of each partition's clock pin, so that the partitions' window lies inside the top's. In
 release 1.1 one was enough; with the search stop's registers and the spare flip-flops, the top's tree reached its
-registers 0.58 ns later, and the flat skew read 0.604 ns with one (run top-39). Three met it but crowded the
-trunk's last buffers beside the east partitions' pins, where the router tapered 13.8 um of trunk (top-44). The
+registers 0.58 ns later, and the flat skew read 0.604 ns with one (run top-39). Three meet it (0.437 ns in
+release 2.0) but crowd the trunk's last buffers beside the east partitions' pins, where the router tapered
+13.8 um of trunk that the trunk ECO could not widen (top-45, ``signoff/pending``). The
 snapshot SRAMs' clocks get the SRAM clock delay at the top too, which waits until each trails the top's earliest
 register by 0.05 ns on the tree step's estimate, since the estimate read ``u_snap2``'s clock 0.17 ns later than the
 routed layout did (``runs/respin-2.0-builds.rst``). At the top, clk_fe is delayed at its port by buffers

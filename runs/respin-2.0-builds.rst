@@ -80,7 +80,9 @@ failure below decided the next change.
      - d35eebc
      - two delay buffers in front of each partition's clock pin instead of three
      - trunk check FAIL on one 0.40 um piece of ``clknet_2_0__f__00352_``; slack, electrical and clocks pass (setup
-       +0.087 ns, hold +0.079 ns), flat skew 0.381 ns, spare maps and drop-in pass. Release 2.0's databases
+       +0.087 ns, hold +0.079 ns), flat skew 0.381 ns, spare maps, drop-in, chains, scan shift and the netlist
+       reset check pass; a clean clone of d35eebc rebuilt the same DEFs. Its top's whole sign-off in the
+       developers' build stopped at LVS (below), and the trial was reverted (6275e99)
 
 SRAM tie pins (part-20)
 -----------------------
@@ -182,8 +184,19 @@ each pin (top-46) cleared that corner, but the router then left 18.06 um of the 
 Metal4, beside the 13 ``clk_fe`` balance buffers that the legalizer had stacked round the ``clk_core`` pin. Standing
 those in a column too (top-47) did not clear it and tapered 11 um of a leaf trunk. Two delay buffers a pin instead
 of three (top-48), which the flat skew allows (0.381 ns), leave one piece of 0.40 um on Metal5, longer than the
-0.29 um joint that the check allows. The miss stands in ``signoff/pending`` with that figure, and release 2.0 takes
-top-48's database.
+0.29 um joint that the check allows. Its top's whole sign-off in the developers' build passed every check but LVS,
+which found no passed sign-off of the partition there:
+
+.. code-block:: text
+
+    ERROR lvs          11 of 12 items passed, 1341 s
+        error inside/acq_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds
+        and sign that off first
+
+The partition's sign-off in that build (part-22) had run without ``--record`` and failed its record check on the
+figures of release 1.1, so it did not count as clean. There was no time left to sign the partition off there and
+run the top again, so the release keeps the clean run's database (3e1831f), whose miss of 13.8 um stands in
+``signoff/pending``; top-48's change is the next step against it.
 
 .. list-table::
    :header-rows: 1

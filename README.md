@@ -8,18 +8,24 @@ four instances of the hardened partition `acq_part`, 15 SRAMs in all.
 
 ![Routed top level](doc/images/acq_top_layout.png)
 
-**Release 2.0 is a respin of the base layers, at commit d35eebc** (tag `release-2.0`). It has the search stop
+**Release 2.0 is a respin of the base layers, at commit 3e1831f** (tag `release-2.0`). It has the search stop
 (`COMMAND` bit 1, STOP) in the RTL where release 1.2 added it by a functional ECO, removes the two reads of array
 entries that do not exist (the report FIFO at read pointer 15, the snapshot ring at addresses 1,536 and above),
 puts spare cells into the base layers of both levels, builds the partition's core reset as a designed buffer tree
 and ends every scan chain on a flip-flop with reset, so that `scan_out` is known after reset. Both levels keep
 release 1.1's outline, pins, pass-through pin order, macro placement and power grid, which `make drop-in` checks
-against tables of release 1.1. `make signoff` on a clean checkout of commit 3e1831f (runs part-23 and top-45) gave
-SIGNOFF PASS at both levels, and its own trunk check failed at the top; the third trial against that miss, commit
-d35eebc (run top-48), changes the top's layout alone and is the release (`runs/release-2.0.rst`,
-`runs/respin-2.0-builds.rst`).
+against tables of release 1.1. The figures below come from `make signoff` on a clean checkout of that commit, runs
+part-23 and top-45 (`runs/release-2.0.rst`), unless a row names another source. The commits after it change
+documents, records and the pending list, and add three trials of the top's clock delays that were reverted; the
+flow, constraints and RTL of the current commit are those of the release.
 
-@@VERDICTS@@
+- `acq_part`: **SIGNOFF PASS**, 29 checks (part-23).
+- `acq_top`: **SIGNOFF PASS**, 31 checks (top-45), DRC with the kit's extra decks and LVS clean.
+- Own checks: every one passes but the clock trunk check at the top, which finds 13.8 um of trunk wire at single
+  width (`signoff/pending`), so **release 2.0 is not signed off**. Scan chains and scan shift through all 20
+  chains, the four-state reset with `scan_out` known, flat timing (skew 0.437 ns, insertion 3.387 ns through the
+  hierarchy and 1.723 ns in a partition), floorplan figures, the reset tree, the full search, 30 stop mutants,
+  the integration figures, the drop-in check and both spare cell maps pass.
 
 ### Closed
 - Specification, plan, review table and integration notes (`doc/`), bit-accurate reference model (`model/`) with
@@ -31,7 +37,8 @@ d35eebc (run top-48), changes the top's layout alone and is the release (`runs/r
   and final netlists in sign-off. The unit benches of `top_front` and `top_report` take the new ports and check the
   STOP bit, `report_has_free`, the 0xE done word and the FIFO's pointers at 15; they and the search unit bench's
   exact-cycle stops run in CI. 30 targeted mutants of the stop logic: 28 caught, 2 argued equivalent.
-- `acq_part` and `acq_top` from RTL to GDS, with @@SIGNOFF_SUMMARY@@.
+- `acq_part` and `acq_top` from RTL to GDS with SIGNOFF PASS in both modes at every corner, DRC (main and extra
+  decks) and LVS clean without waivers, from a clean checkout.
 - Spare cells: 34 groups (612 cells, 3.9%) in the partition and 51 (918 cells, 3.2%) at the top, each within
   150 um of every standard cell, with a spare cell map of each level in the hand-off (`make spare-maps`,
   doc/layout.rst, section Spare cells and metal-only ECOs).
@@ -49,14 +56,17 @@ d35eebc (run top-48), changes the top's layout alone and is the release (`runs/r
   sign-off run on the machine.
 
 ### Open
-- **Release 2.0 is not signed off**: the own clock trunk check fails at the top. In the clean run of 3e1831f it
-  found 13.8 um of trunk wire at single width in 6 segments beside the east partitions' clock pins, where each
-  pin's three delay buffers stood next to the trunk's last buffers, and the trunk ECO could not widen them within
-  the rule's spacing (`signoff/pending`). Two trials of the delay buffers' placement moved the tapers to other trunk
-  nets (runs top-46 and top-47) and a
-  third, two delay buffers a pin (top-48), left one piece of 0.40 um on Metal5 and is the release
-  (`runs/respin-2.0-builds.rst`). The top of top-48 was signed off in the developers' build, not in a clean
-  checkout's whole `make signoff`; a clean clone rebuilt its DEFs byte for byte.
+- **Release 2.0 is not signed off**: the own clock trunk check fails at the top on 13.8 um of trunk wire at single
+  width in 6 segments beside the east partitions' clock pins, where each pin's three delay buffers stand next to
+  the trunk's last buffers, and the trunk ECO cannot widen them within the rule's spacing (`signoff/pending`).
+  Three trials followed (`runs/respin-2.0-builds.rst`): the delay buffers in a column beside each pin (top-46) and
+  the `clk_fe` balance buffers in a column too (top-47) moved the tapers to other trunk nets (18.5 and 29.1 um);
+  two delay buffers a pin instead of three (top-48) left one piece of 0.40 um, with setup +0.087 ns and hold
+  +0.079 ns, but its top's sign-off in the developers' build stopped at LVS for want of a passed partition report
+  there and was not repeated. The trials are reverted, and the release keeps 3e1831f's layout.
+- Sign-off's mutants at the partition stay at 26 of 30, with the survivors of release 1.1 (a clock gate's clock
+  inverted, the reset synchronizer's bypass stuck, an SRAM read bit stuck at 0, the screen's `best_last`
+  inverted); they want better tests.
 - The top's spare cell map passes at 149.1 um against 150 um, so a small placement change can fail it. The SRAM
   clock delay at the top rests on the tree step's estimate, which read `u_snap2`'s clock 0.17 ns later than the
   routed layout.
@@ -73,33 +83,32 @@ d35eebc (run top-48), changes the top's layout alone and is the release (`runs/r
 
 ## Targets and results
 
-Release 2.0: the partition from the clean run part-23 and the top from run top-48 (its sign-off in the developers'
-build; a clean clone rebuilds its DEFs byte for byte), unless a cell names another source. Release 1.1's figures
-are those of runs part-17 and top-32.
+Release 2.0: the clean run's partition (part-23) and top (top-45), unless a cell names another source. Release 1.1's
+figures are those of runs part-17 and top-32.
 
 | Target | Limit | `acq_part` | `acq_top` | Release 1.1 (part, top) | Source |
 |---|---|---|---|---|---|
 | Clock `clk_core` | 8.333 ns (120 MHz) | 8.333 ns | 8.333 ns | same | SDC, sign-off sdc |
-| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.374 ns | @@TSETUP@@ | +0.431 ns, +0.525 ns | sign-off slack |
-| Hold slack, worst corner | >= 0 | +0.038 ns | @@THOLD@@ | +0.050 ns, +0.086 ns | sign-off slack |
+| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.374 ns | +0.325 ns | +0.431 ns, +0.525 ns | sign-off slack |
+| Hold slack, worst corner | >= 0 | +0.038 ns | +0.081 ns | +0.050 ns, +0.086 ns | sign-off slack |
 | Maximum transition, data | 0.9 ns | met | met | met | sign-off electrical |
-| Clock-pin slew, typical | 150 ps | 108 ps | @@TSLEW@@ | 113 ps, 139 ps | sign-off clocks |
-| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.47 ns mean | @@TINS@@ | 1.32 ns, 2.14 ns mean | sign-off clocks; `own_flat_timing` |
-| Clock skew | 0.6 ns | 0.164 ns | @@TSKEW@@ | 0.18 ns; 0.369 ns over the hierarchy | sign-off clocks; `own_flat_timing` |
-| Static IR drop per rail | 1.0% a level, 2% in sum | 0.037% | @@TIR@@ | 0.032%, 0.059% | sign-off ir; `own_floorplan_figures` |
-| Starting utilization | 52% | 52.4% (57.3% final) | @@TUTIL@@ | 56.8%, 84.8% final | floorplan check, sign-off |
+| Clock-pin slew, typical | 150 ps | 108 ps | 130 ps | 113 ps, 139 ps | sign-off clocks |
+| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.47 ns mean | 3.03 ns mean at the top's registers; at most 3.387 ns through the hierarchy and 1.723 ns in a partition | 1.32 ns, 2.14 ns mean | sign-off clocks; `own_flat_timing` |
+| Clock skew | 0.6 ns | 0.164 ns | 0.408 ns at the top's registers; 0.437 ns over the hierarchy | 0.18 ns; 0.369 ns over the hierarchy | sign-off clocks; `own_flat_timing` |
+| Static IR drop per rail | 1.0% a level, 2% in sum | 0.037% | 0.083% | 0.032%, 0.059% | sign-off ir; `own_floorplan_figures` |
+| Starting utilization | 52% | 52.4% (57.3% final) | 85.1% final, macros included | 56.8%, 84.8% final | floorplan check, sign-off |
 | Outline | 1,267,300 and 7,274,200 um2 | 1,235.04 x 1,026.06 um | 3,429.6 x 2,121.0 um | same | sign-off goals; `make drop-in` |
 | Pins, pin order, macros, power grid | as release 1.1 | equal | equal | | `make drop-in` |
 | Channels between partitions | 30 um | | 29.4 um | 29.4 um | `own_floorplan_figures` |
-| DRC and LVS | clean, no waiver | clean, extra decks included | @@TDRC@@ | clean | sign-off drc, lvs |
-| Cells | 13,000 and 15,000 planned (limits 26,000 and 30,000) | 12,121 synthesized | @@TCELLS@@ | 12,121, 19,584 | sign-off size |
-| Spare cells | a group within about 150 um of every cell | 34 groups, 612 cells, 137.9 um at most | 51 groups, 918 cells, 148.9 um at most | none | `make spare-maps` |
+| DRC and LVS | clean, no waiver | clean, extra decks included | clean, extra decks included | clean | sign-off drc, lvs |
+| Cells | 13,000 and 15,000 planned (limits 26,000 and 30,000) | 12,121 synthesized | 19,657 synthesized, own logic | 12,121, 19,584 | sign-off size |
+| Spare cells | a group within about 150 um of every cell | 34 groups, 612 cells, 137.9 um at most | 51 groups, 918 cells, 149.1 um at most | none | `make spare-maps` |
 | 128-delay search | about 16,400; goal 17,400 | | 17,133 cycles | 17,133 | bench workload |
 | 16,384-delay search | about 2.1 million cycles | | 2,097,901 cycles | 2,097,901 | `make full-search`, `own_full_search` |
-| Power, workload at the typical corner | | 7.37 mW | @@TPOWER@@ | 7.10 mW, 41.3 mW | sign-off power |
+| Power, workload at the typical corner | | 7.37 mW | 43.3 mW | 7.10 mW, 41.3 mW | sign-off power |
 | Scan chains | 4 a level, at most 1,200 flops | 4 of 452 to 453 | 4 of 989 to 1,001, and 16 partition chains | 442 to 445; 981 | `own_scan_chains`, `own_scan_shift` |
-| Clock trunks | Metal4 and Metal5, double width and spacing | met | **0.40 um off the rule** (pending) | met | `own_clock_trunks` |
-| Bench, mutants, coverage | | 14 runs pass; 26 of 30 and 20 of 20; 100% lines and branches | @@TBENCH@@ | | sign-off bench, mutants, coverage |
+| Clock trunks | Metal4 and Metal5, double width and spacing | met | **13.8 um off the rule** (pending) | met | `own_clock_trunks` |
+| Bench, mutants, coverage | | 14 runs pass; 26 of 30 and 20 of 20; 100% lines and branches | 16 runs pass; mutants 29 of 30 and 18 of 20; 99.8% lines, 98.9% branches | | sign-off bench, mutants, coverage |
 
 ## Documents
 
