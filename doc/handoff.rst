@@ -8,7 +8,9 @@ and checksum. You name the run yourself (``make handoff RUN=top-25``), and the t
 The target depends on ``make part`` and ``make top``, whose steps are redone only when the content
 of their inputs changed, so on an unchanged checkout it writes the views alone. The top's LEF and Liberty, and each level's
 netlists and SPEF, are steps under the same rule. Copying, the manifest and the check of the views run every time.
-Once the layouts exist, the target takes about 2 minutes, and under a minute when nothing changed.
+Once the layouts exist, the target takes about 2 minutes, and under a minute when nothing changed. Give it the
+thread count that built the layouts (``THREADS``, 8 unless given), since each step's key holds it: with another
+count the target builds both levels again.
 
 .. list-table::
    :header-rows: 1

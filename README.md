@@ -108,7 +108,7 @@ figures are those of runs part-17 and top-32.
 | Power, workload at the typical corner | | 7.37 mW | 43.3 mW | 7.10 mW, 41.3 mW | sign-off power |
 | Scan chains | 4 a level, at most 1,200 flops | 4 of 452 to 453 | 4 of 989 to 1,001, and 16 partition chains | 442 to 445; 981 | `own_scan_chains`, `own_scan_shift` |
 | Clock trunks | Metal4 and Metal5, double width and spacing | met | **13.8 um off the rule** (pending) | met | `own_clock_trunks` |
-| Bench, mutants, coverage | | 14 runs pass; 26 of 30 and 20 of 20; 100% lines and branches | 16 runs pass; mutants 29 of 30 and 18 of 20; 99.8% lines, 98.9% branches | | sign-off bench, mutants, coverage |
+| Bench, mutants, coverage | | 11 runs pass; 26 of 30 and 20 of 20; 100% lines and branches | 12 runs pass; mutants 29 of 30 and 18 of 20; 99.8% lines, 98.9% branches | | sign-off bench, mutants, coverage |
 
 ## Documents
 
