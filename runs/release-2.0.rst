@@ -88,6 +88,10 @@ Sign-off
      - part-23, top-45
      - 34 minutes, 24 of them the stop logic mutants; ``make signoff`` took 118 minutes in all
      - all pass but the clock trunk check at the top (9 of 10 items: 13.8 um off the rule); ``make signoff`` exits 2
+   * - ``make handoff RUN=top-45`` in the clean checkout
+     - part-23, top-45
+     - 2 minutes
+     - 37 files in the manifest, the two spare cell maps among them; every view check passes (29 items)
    * - Trial top-48 (commit d35eebc): the top's sign-off in the developers' build
      - top-48
      - 48 minutes

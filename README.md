@@ -47,8 +47,9 @@ flow, constraints and RTL of the current commit are those of the release.
   reset check holds `scan_out` known after reset.
 - Drop-in: outline, pins, macro placement, power grid and pass-through pin order equal release 1.1's at both levels
   (`make drop-in`, 9 items).
-- Hand-off views of both levels (`make handoff`, doc/handoff.rst) and the integration notes
-  (doc/integration.rst), with the pass-through pin order generated from the final DEF (doc/pin_order.rst).
+- Hand-off views of both levels with the spare cell maps (`make handoff RUN=top-45`: 37 files, every view check
+  passes; doc/handoff.rst) and the integration notes, measured again on release 2.0 with the changes that the chip
+  sees (doc/integration.rst), with the pass-through pin order generated from the final DEF (doc/pin_order.rst).
 - CI: model, the top's unit benches and the search unit bench, benches, mutants and coverage of both levels, the
   flow of both levels through placement with its checks, equivalence of the placed partition with its RTL, early
   sign-off of both levels, the floorplan check, and the tests of the chain, reset tree, spare map and drop-in
