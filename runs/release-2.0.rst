@@ -94,9 +94,10 @@ Sign-off
      - 37 files in the manifest, the two spare cell maps among them; every view check passes (29 items)
    * - Trial top-48 (commit d35eebc): the top's sign-off in the developers' build
      - top-48
-     - 48 minutes
-     - every check passed but LVS, which found no passed sign-off of the partition in that build (its sign-off
-       there, part-22, ran without ``--record`` and failed its record check); not repeated
+     - stopped after 85 minutes, in DRC's extra decks
+     - every check that ended passed but LVS, which found no passed sign-off of the partition in that build (its
+       sign-off there, part-22, ran without ``--record`` and failed its record check); DRC did not end; not
+       repeated
 
 .. code-block:: text
 

@@ -184,8 +184,9 @@ each pin (top-46) cleared that corner, but the router then left 18.06 um of the 
 Metal4, beside the 13 ``clk_fe`` balance buffers that the legalizer had stacked round the ``clk_core`` pin. Standing
 those in a column too (top-47) did not clear it and tapered 11 um of a leaf trunk. Two delay buffers a pin instead
 of three (top-48), which the flat skew allows (0.381 ns), leave one piece of 0.40 um on Metal5, longer than the
-0.29 um joint that the check allows. Its top's whole sign-off in the developers' build passed every check but LVS,
-which found no passed sign-off of the partition there:
+0.29 um joint that the check allows. Its top's whole sign-off in the developers' build passed every check that
+ended but LVS, which found no passed sign-off of the partition there, and was stopped after 85 minutes in DRC's
+extra decks:
 
 .. code-block:: text
 

@@ -71,4 +71,4 @@ top-46,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit 3f29092: the parti
 top-47,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit 8dd32e6: also the clk_fe balance buffers in a column away from the clk_core pin; trunk check FAIL on 29.1 um (the clk_core port net and 11 um of clknet_leaf_0_clk_core); both trials reverted at 276bb30
 part-23,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245870,release 2.0 (commit 3e1831f): DEF identical to part-22; SIGNOFF PASS (29 checks; extra design rules included); reset tree 14 of 14; spare map 34 groups
 top-45,acq_top,RTL,make signoff from a clean checkout,0.325,0.000,0.081,,0,489315,release 2.0 (commit 3e1831f) in 118 minutes: DEF identical to top-44; SIGNOFF PASS (31 checks; drc 3;067 s with the extra rules); own checks all pass but clock trunks (13.8 um off the rule in 6 segments); flat skew 0.437 ns; spare map 51 groups
-top-48,acq_top,RTL,sign-off in the developers' build,0.087,0.000,0.079,,0,,trial at commit d35eebc (two delay buffers a partition pin): trunk check 0.40 um off the rule; every sign-off check passed but lvs (ERROR: no passed partition report in that build); reverted at 6275e99
+top-48,acq_top,RTL,sign-off in the developers' build,0.087,0.000,0.079,,,,trial at commit d35eebc (two delay buffers a partition pin): trunk check 0.40 um off the rule; every sign-off check that ended passed but lvs (ERROR: no passed partition report in that build); drc stopped unfinished; reverted at 6275e99

@@ -1,43 +1,29 @@
 name,figure,value
 acq_part,bench_search_cycles,17133
-acq_part,cell_area_um2,238751
+acq_part,cell_area_um2,245866
 acq_part,core_area_um2,1.21695e+06
 acq_part,die_area_um2,1.26723e+06
 acq_part,excepted_endpoints,6
 acq_part,exceptions,4
-acq_part,hold_slack_ns,0.050398
+acq_part,hold_slack_ns,0.038239
 acq_part,max_delays_ns,4
 acq_part,period_ns,8.333
-acq_part,power_mw,7.10481
-acq_part,setup_slack_ns,0.430751
+acq_part,power_mw,7.37367
+acq_part,setup_slack_ns,0.37434
 acq_part,synth_cells,12121
-acq_part,timed_endpoints,7695
-acq_part,wire_length_um,965552
+acq_part,timed_endpoints,7831
+acq_part,wire_length_um,971728
 acq_top,bench_search_cycles,17133
-acq_top,cell_area_um2,468629
+acq_top,cell_area_um2,489315
 acq_top,core_area_um2,7.05912e+06
 acq_top,die_area_um2,7.27418e+06
 acq_top,excepted_endpoints,96
 acq_top,exceptions,10
-acq_top,hold_slack_ns,0.085534
+acq_top,hold_slack_ns,0.080513
 acq_top,max_delays_ns,32
 acq_top,period_ns,8.333
-acq_top,power_mw,41.335
-acq_top,setup_slack_ns,0.524915
-acq_top,synth_cells,19584
-acq_top,timed_endpoints,19567
-acq_top,wire_length_um,2.98331e+06
-acq_top_eco,bench_search_cycles,17133
-acq_top_eco,cell_area_um2,469605
-acq_top_eco,core_area_um2,7.05912e+06
-acq_top_eco,die_area_um2,7.27418e+06
-acq_top_eco,excepted_endpoints,96
-acq_top_eco,exceptions,10
-acq_top_eco,hold_slack_ns,0.085529
-acq_top_eco,max_delays_ns,32
-acq_top_eco,period_ns,8.333
-acq_top_eco,power_mw,41.3727
-acq_top_eco,setup_slack_ns,0.525368
-acq_top_eco,synth_cells,19747
-acq_top_eco,timed_endpoints,19597
-acq_top_eco,wire_length_um,2.9873e+06
+acq_top,power_mw,43.2962
+acq_top,setup_slack_ns,0.325371
+acq_top,synth_cells,19657
+acq_top,timed_endpoints,19801
+acq_top,wire_length_um,3.04477e+06
