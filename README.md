@@ -63,8 +63,8 @@ flow, constraints and RTL of the current commit are those of the release.
   Three trials followed (`runs/respin-2.0-builds.rst`): the delay buffers in a column beside each pin (top-46) and
   the `clk_fe` balance buffers in a column too (top-47) moved the tapers to other trunk nets (18.5 and 29.1 um);
   two delay buffers a pin instead of three (top-48) left one piece of 0.40 um, with setup +0.087 ns and hold
-  +0.079 ns, but its top's sign-off in the developers' build stopped at LVS for want of a passed partition report
-  there and was not repeated. The trials are reverted, and the release keeps 3e1831f's layout.
+  +0.079 ns, but its top's sign-off in the developers' build failed LVS for want of a passed partition report
+  there, was stopped in DRC's extra decks and was not repeated. The trials are reverted, and the release keeps 3e1831f's layout.
 - Sign-off's mutants at the partition stay at 26 of 30, with the survivors of release 1.1 (a clock gate's clock
   inverted, the reset synchronizer's bypass stuck, an SRAM read bit stuck at 0, the screen's `best_last`
   inverted); they want better tests.
