@@ -7,6 +7,11 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Join the spare flip-flops to the built tree
+if {[info exists ::spare_clock_pins] && [llength $::spare_clock_pins]} {
+  source $::env(PROJECT_FLOW_DIR)/spare_clocks.tcl
+}
+
 # Report the tree as built
 puts "post cts: tree as built"
 report_clock_skew -setup
@@ -45,6 +50,28 @@ estimate_parasitics -placement
 # Buffer the inputs that meet logic
 # Scan stitching can leave a scan input wired straight to its first flip-flop.
 source $::env(PROJECT_FLOW_DIR)/port_buffers.tcl
+
+# Give the trunk wires room at their cells
+# Each cell with a pin on a trunk net keeps free sites on both sides, where the trunk's wide via stacks and the
+# neighbours' pins would otherwise crowd, and where the router narrowed trunks beside the partitions (run top-45).
+if {[info exists ::env(TRUNK_PADDING_SITES)]} {
+  source $::env(PROJECT_FLOW_DIR)/clock_trunks.tcl
+  set padded {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        lappend padded [$inst getName]
+      }
+    }
+  }
+  set padded [lsort -unique $padded]
+  set_placement_padding -instances [get_cells $padded] -left $::env(TRUNK_PADDING_SITES) \
+    -right $::env(TRUNK_PADDING_SITES)
+  puts "post cts: [llength $padded] cells on trunk nets padded by $::env(TRUNK_PADDING_SITES) sites a side"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Repair setup and hold
 # Hold delay goes mainly onto the SRAM inputs, which ask up to 1.4 ns of hold at the slow corner. Its buffers for

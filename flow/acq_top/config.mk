@@ -40,11 +40,17 @@ export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/detail_route.tcl
 export CLOCK_TRUNKS_FIRST = 1
 
-# Buffers in front of each partition's clock pin, so that its SRAM clocks are not the earliest of the hierarchy
-# With one, the top's own registers arrived 0.39 ns after the partitions' on average at the slow corner once the
-# search stop and the spare flip-flops were in the top's tree, and the flat skew read 0.604 ns; each buffer moves a
-# partition about 0.12 ns later.
-export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4
+# Clock delay in front of the partitions
+# One chain for the four partition clock pins, at their centroid in the spine: the top's own registers arrive about
+# 1.75 ns after the pins on the tree as built, and a partition's registers about 1.47 ns after its pin.
+export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_16
+
+# Spare flip-flops and the clock tree
+# The spares join the nearest leaf nets once the tree is built, so that their tiles out to the core's edges do not
+# lengthen it; cells on trunk nets keep two free sites a side for the trunks' wide wires.
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pre_cts.tcl
+export SPARE_CLOCK_AFTER_TREE = 1
+export TRUNK_PADDING_SITES = 2
 
 # SRAM clocks
 # One sg13g2_buf_4 a round in front of each snapshot SRAM clock pin until it trails the top's earliest register by
@@ -65,13 +71,14 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.20 -apply_n
 
 # Spare cells
 # Groups of spares for metal-only fixes, added after global placement (flow/spare_cells.tcl): the level's most used
-# cells of each kind a fix needs, and its scan flip-flop. Tiles of at most 200 um keep every cell within 150 um of
-# a group (doc/plan.rst, Spare cells).
+# cells of each kind a fix needs, and its scan flip-flop. Tiles of at most 165 um keep every cell within 150 um of
+# a group, with room for a group set off the tile's middle and for the buffers placed after it (doc/plan.rst, Spare
+# cells); with 200 um tiles the farthest cell lay 149.1 um from its group (run top-45).
 export SPARE_CELLS = sg13g2_inv_1:2 sg13g2_buf_2:1 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a21oi_1:1 sg13g2_a22oi_1:1 \
 	sg13g2_o21ai_1:2 sg13g2_mux2_1:1 sg13g2_xnor2_1:1
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_TIE = sg13g2_tielo
-export SPARE_PITCH = 200
+export SPARE_PITCH = 165
 
 # Scan
 # The top's own chains are 0 to 3; clk_fe flip-flops head chain 0.
