@@ -7,16 +7,19 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Join the spare flip-flops to the built tree
-if {[info exists ::spare_clock_pins] && [llength $::spare_clock_pins]} {
-  source $::env(PROJECT_FLOW_DIR)/spare_clocks.tcl
-}
-
 # Report the tree as built
 puts "post cts: tree as built"
 report_clock_skew -setup
 report_clock_skew -hold
 report_clock_latency
+
+# Size the root of each tree
+# The cells from a clock port to the tree's first branch drive the longest wires of the tree, and every sink waits
+# on them; the builder sized them for balance alone (at the top, sg13g2_inv_4, inv_4 and inv_2 over 861, 935 and
+# 261 um, run top-45). Each takes the strongest cell of its kind.
+if {[info exists ::env(CLOCK_ROOT_CELLS)]} {
+  source $::env(PROJECT_FLOW_DIR)/clock_root.tcl
+}
 
 # Balance the clocks that scan shift times together
 if {[info exists ::env(BALANCE_CLOCKS)]} {

@@ -45,11 +45,10 @@ export CLOCK_TRUNKS_FIRST = 1
 # 1.75 ns after the pins on the tree as built, and a partition's registers about 1.47 ns after its pin.
 export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_16
 
-# Spare flip-flops and the clock tree
-# The spares join the nearest leaf nets once the tree is built, so that their tiles out to the core's edges do not
-# lengthen it; cells on trunk nets keep two free sites a side for the trunks' wide wires.
-export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pre_cts.tcl
-export SPARE_CLOCK_AFTER_TREE = 1
+# Clock tree root and trunk room
+# The cells from each clock port to its tree's first branch take the strongest inverter or buffer, and cells on
+# trunk nets keep two free sites a side for the trunks' wide wires.
+export CLOCK_ROOT_CELLS = sg13g2_inv_16 sg13g2_buf_16
 export TRUNK_PADDING_SITES = 2
 
 # SRAM clocks
