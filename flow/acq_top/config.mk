@@ -51,6 +51,11 @@ export PARTITION_CLOCK_DELAY = sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_16
 export CLOCK_ROOT_CELLS = sg13g2_inv_16 sg13g2_buf_16
 export TRUNK_PADDING_SITES = 2
 
+# Clock buffers at the clock pins
+# The router ran clk_core from its pin 18 um up the die's edge on narrow Metal4 to the tree's root cell, which stood
+# that far above the pin (run top-52). A buffer beside each pin keeps the pin's own net short and level.
+export CLOCK_PORT_BUFFER = sg13g2_buf_8
+
 # SRAM clocks
 # One sg13g2_buf_4 a round in front of each snapshot SRAM clock pin until it trails the top's earliest register by
 # 0.05 ns or more. Routed, u_snap2's clock led that register by 0.21 ns and stood earliest of the hierarchy, 0.613 ns
