@@ -40,11 +40,11 @@ place_steps = \
 	3_4_place_resized:3_3_place_gp:place:-:- \
 	3_5_place_dp:3_4_place_resized:place:-:-
 cts_steps = \
-	4_1_cts:3_5_place_dp:cts:CLOCK_ROOT_CELLS,TRUNK_PADDING_SITES,POST_CTS_TCL,LEVEL_SDC,FENCE_CLOCK_DRIVER,BALANCE_CLOCKS,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL,PARTITION_CLOCK_DELAY,SRAM_CLOCK_DELAY,SRAM_CLOCK_LEAD,PASS_THROUGH_SPAN_UM,CLOCK_PORT_BUFFER:flow/clock_root.tcl,flow/post_cts.tcl,flow/sram_clock_delay.tcl,flow/pass_through_repeaters.tcl,flow/clock_port_buffer.tcl,flow/partition_clock_delay.tcl,flow/clock_trunks.tcl,flow/fence_buffers.tcl,flow/port_buffers.tcl,flow/balance_clocks.tcl
+	4_1_cts:3_5_place_dp:cts:CLOCK_ROOT_CELLS,TRUNK_PADDING_SITES,POST_CTS_TCL,LEVEL_SDC,FENCE_CLOCK_DRIVER,BALANCE_CLOCKS,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL,PARTITION_CLOCK_DELAY,SRAM_CLOCK_DELAY,SRAM_CLOCK_LEAD,PASS_THROUGH_SPAN_UM,CLOCK_PORT_BUFFER:flow/clock_root.tcl,flow/trunk_room.tcl,flow/post_cts.tcl,flow/sram_clock_delay.tcl,flow/pass_through_repeaters.tcl,flow/clock_port_buffer.tcl,flow/partition_clock_delay.tcl,flow/clock_trunks.tcl,flow/fence_buffers.tcl,flow/port_buffers.tcl,flow/balance_clocks.tcl
 route_steps = \
 	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	5_2_route:5_1_grt:route:PRE_DETAIL_ROUTE_TCL,CLOCK_TRUNKS_FIRST,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL:flow/clock_trunks.tcl \
-	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_DELAY_PORTS,ECO_DELAY_PINS,SLEW_MARGIN,CAP_MARGIN,ROUTE_CHECK_TCL:flow/fence_buffers.tcl,flow/fence_diodes.tcl,flow/cut_resistances.tcl,flow/port_buffers.tcl,flow/trunk_eco.tcl \
+	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_REROUTE_DETOURS,ECO_DELAY_PORTS,ECO_DELAY_PINS,SLEW_MARGIN,CAP_MARGIN,ROUTE_CHECK_TCL:flow/fence_buffers.tcl,flow/fence_diodes.tcl,flow/cut_resistances.tcl,flow/port_buffers.tcl,flow/trunk_eco.tcl \
 	6_1_fill:5_3_fillcell:final:-:- \
 	6_report:6_1_fill:final:-:- \
 	gds:6_report:final:-:-

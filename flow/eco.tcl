@@ -127,6 +127,86 @@ for {set round 1} {$round <= 3 && $misses > 0} {incr round} {
   }
 }
 
+# Route again the nets that the router led far round
+# In the incremental sessions the global router leads some new nets far round congested places: a 182 um hop from
+# a repair buffer to a scan input ran 2,165 um up to the TopMetal layers, and sign-off, which reads ten times this
+# extraction's resistance on such a wire, found 1.18 ns of slew there (run top-53). A net routed more than three
+# times its pins' extent and 300 um beyond is routed again once every other net stands; one that still goes round
+# is split by a buffer halfway between its pins, and both halves are routed.
+proc eco_detours {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set table $::env(REPORTS_DIR)/5_eco_wire_length.csv
+  report_wire_length -net * -detailed_route -file $table
+  set detours {}
+  set file [open $table]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [regexp -all -inline {\S+} $line] tool name length
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2 || [llength $xs] > 3} {
+      continue
+    }
+    set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$length > 3.0 * $extent + 300.0} {
+      lappend detours $net
+      puts [format "eco: %s routed %.0f um for pins %.0f um apart" $name $length $extent]
+    }
+  }
+  close $file
+  return $detours
+}
+set detours [expr {[info exists ::env(ECO_REROUTE_DETOURS)] ? [eco_detours] : {}}]
+if {[llength $detours]} {
+  puts "eco: [llength $detours] nets routed again"
+  global_route -start_incremental
+  foreach net $detours {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  eco_antennas
+  set detours [eco_detours]
+}
+if {[llength $detours]} {
+  puts "eco: [llength $detours] nets split halfway"
+  global_route -start_incremental
+  foreach net $detours {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set middle_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0 / $dbu}]
+    set middle_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0 / $dbu}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name detour_buffer \
+      -net_name detour_net -location [list $middle_x $middle_y]
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  eco_antennas
+  set detours [eco_detours]
+  puts "eco: [llength $detours] nets still routed far round"
+}
+
 # Put the last clock trunk wire off the rule back on it
 # Every repair round reroutes nets in detail, so this comes after the last of them.
 source $::env(PROJECT_FLOW_DIR)/trunk_eco.tcl

@@ -57,21 +57,15 @@ source $::env(PROJECT_FLOW_DIR)/port_buffers.tcl
 # Give the trunk wires room at their cells
 # Each cell with a pin on a trunk net keeps free sites on both sides, where the trunk's wide via stacks and the
 # neighbours' pins would otherwise crowd, and where the router narrowed trunks beside the partitions (run top-45).
+# A cell whose trunk pin lies under a column of supply vias steps aside.
 if {[info exists ::env(TRUNK_PADDING_SITES)]} {
   source $::env(PROJECT_FLOW_DIR)/clock_trunks.tcl
-  set padded {}
-  foreach net $trunks {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-        lappend padded [$inst getName]
-      }
-    }
-  }
-  set padded [lsort -unique $padded]
+  source $::env(PROJECT_FLOW_DIR)/trunk_room.tcl
+  set padded [lsort -unique [lmap entry [trunk_room_pins $trunks] {[lindex $entry 0] getName}]]
   set_placement_padding -instances [get_cells $padded] -left $::env(TRUNK_PADDING_SITES) \
     -right $::env(TRUNK_PADDING_SITES)
   puts "post cts: [llength $padded] cells on trunk nets padded by $::env(TRUNK_PADDING_SITES) sites a side"
+  puts "post cts: [trunk_room_clear [ord::get_db_block] $trunks] trunk cells moved off supply via columns"
   detailed_placement
   estimate_parasitics -placement
 }
@@ -87,6 +81,10 @@ estimate_parasitics -placement
 # Repair again what the moves changed
 repair_timing_helper
 detailed_placement
+if {[info exists ::env(TRUNK_PADDING_SITES)]} {
+  puts "post cts: [trunk_room_clear [ord::get_db_block] [clock_trunk_nets [ord::get_db_block]]] trunk cells moved off supply via columns after repair"
+  detailed_placement
+}
 source $::env(PROJECT_FLOW_DIR)/fence_buffers.tcl
 check_placement -verbose
 estimate_parasitics -placement

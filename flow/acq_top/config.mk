@@ -103,6 +103,10 @@ export FENCE_CLOCK_DRIVER = 8
 # and hold are repaired once more on extracted wires before the fill.
 export PRE_FILLCELL_TCL = $(PROJECT_FLOW_DIR)/eco.tcl
 
+# Nets that the router led far round congestion are routed again once every other net stands, and split halfway
+# by a buffer where they still go round (run top-53).
+export ECO_REROUTE_DETOURS = 1
+
 # rst_fe_n missed its removal check in scan shift by 0.1 ns; its functional bound of 4.0 ns has 2.4 ns to spare.
 # scan_in[0], which enters chain 0 at a clk_fe flip-flop, missed hold in scan shift at the fast corner by 0.009 ns
 # in flat timing (run top-21); its shift paths have over 17 ns of setup slack.
