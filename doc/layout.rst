@@ -57,8 +57,9 @@ the steps from the first one that reads it.
    * - ``make part-cts``, ``make top-cts``
      - clock tree, constraints read again, clock balance and partition clock delay (top), port buffers, setup and
        hold repair, trunk rule
-     - ``post_cts.tcl``, ``balance_clocks.tcl``, ``partition_clock_delay.tcl``, ``fence_buffers.tcl``,
-       ``port_buffers.tcl``, ``clock_trunks.tcl``
+     - ``post_cts.tcl``, ``clock_root.tcl``, ``balance_clocks.tcl``, ``partition_clock_delay.tcl``,
+       ``clock_port_buffer.tcl``, ``fence_buffers.tcl``, ``port_buffers.tcl``, ``trunk_room.tcl``,
+       ``clock_trunks.tcl``
    * - ``make part-grt``, ``make top-grt``
      - diodes at the partitions (top), global route, repair on global routes, antenna repair
      - ``global_route.tcl``, ``antennas.tcl``, ``fence_diodes.tcl``, ``acq_top/global_route.tcl``,
@@ -133,12 +134,18 @@ non-default rules are off, so the trunk rule is the only one.
 At the top the partitions' clock pins are sinks whose own insertion comes from the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of their Liberty view, so the tree reaches a partition pin that much earlier than the
 top's own registers. Sign-off's skew and insertion figures count only the top's own registers, so
-``scripts/own_flat_timing.py`` judges both levels together. ``partition_clock_delay.tcl`` puts three
-``sg13g2_buf_4`` in front of each partition's clock pin, so that the partitions' window lies inside the top's. In
-release 1.1 one was enough; with the search stop's registers and the spare flip-flops, the top's tree reached its
-registers 0.58 ns later, and the flat skew read 0.604 ns with one (run top-39). Three meet it (0.437 ns in
-release 2.0) but crowd the trunk's last buffers beside the east partitions' pins, where the router tapered
-13.8 um of trunk that the trunk ECO could not widen (top-45, ``signoff/pending``). The
+``scripts/own_flat_timing.py`` judges both levels together. The builder taps the partitions from the tree's first
+branch and balances the top's registers against a partition's latest register, so the partitions' registers lead
+the top's. ``partition_clock_delay.tcl`` puts one chain (``sg13g2_buf_4``, ``sg13g2_buf_4``, ``sg13g2_buf_16``)
+in front of the four partition clock pins together, at their centroid in the spine, so that the partitions' window
+lies inside the top's. Release 2.0 put three ``sg13g2_buf_4`` in front of each pin instead, and those cells crowded
+the trunk's last buffers beside the east partitions' pins, where the router tapered 13.8 um of trunk (top-45).
+``clock_root.tcl`` gives the cells from each clock port to its tree's first branch the strongest inverter or buffer:
+the builder had sized them for balance alone, and they held every sink 0.43 ns later than release 1.1's
+(``runs/top-49-clock-tree.rst``). ``clock_port_buffer.tcl`` puts an ``sg13g2_buf_8`` beside each of the top's
+clock pins, as beside the partition's. Every cell with a pin on a trunk net keeps two free sites on each side, and
+``trunk_room.tcl`` moves one whose trunk pin lies under a column of supply vias aside by whole sites, once after the
+tree and again after the repairs, since the trunk could not drop onto such a pin within the rule's spacing. The
 snapshot SRAMs' clocks get the SRAM clock delay at the top too, which waits until each trails the top's earliest
 register by 0.05 ns on the tree step's estimate, since the estimate read ``u_snap2``'s clock 0.17 ns later than the
 routed layout did (``runs/respin-2.0-builds.rst``). At the top, clk_fe is delayed at its port by buffers
@@ -183,7 +190,10 @@ technology LEF's cut resistances (20 ohms a via, where the platform's RC script 
 wire's slew at half of what sign-off reads), repairs slew, capacitance and hold on them, puts a buffer again behind any input whose buffer a
 setup repair took out, routes the touched nets again, and repairs the antennas at the SRAM pins. It then repeats repair, routing and antenna repair, up to three
 rounds and while a round still mends something, as long as a data pin's slew exceeds 85% of the limit or hold is
-missed, since sign-off reads up to 12% more slew than this extraction. Its last step, ``trunk_eco.tcl``, puts
+missed, since sign-off reads up to 12% more slew than this extraction. At the top it then routes again every net
+that the incremental global router led more than three times its pins' extent and 300 um beyond round congested
+places, once every other net stands, and splits by a buffer halfway any that still goes round; such a detour read
+ten times this extraction's resistance at sign-off (run top-53). Its last step, ``trunk_eco.tcl``, puts
 trunk wire that the router left off the trunk rule back on it (see Clock trunks below). Fill is ``sg13g2_fill_1`` to
 ``sg13g2_fill_8`` alone, since decap cells break rule M1.b. The floorplan aligns the snapshot SRAMs with the top's
 TopMetal1 straps, so that none straddles an SRAM's side, where a rail via stack and an SRAM via on the same strap

@@ -109,6 +109,17 @@ clock pin are drawn on Metal5 at 0.4 um, so that each trunk leaves its pin on it
 router still leaves trunk wire off the rule beside a supply via stack, an ECO step on the routed database widens it,
 lifts it or moves its jog by whole tracks, where the rule's spacing allows.
 
+Every cell with a pin on a trunk net keeps two free sites on each side, and one whose trunk pin lies under a
+column of supply vias (the grid's stacks from the rails to TopMetal1, 4 um wide) steps aside by whole sites until
+the pin centre stands 0.82 um, the rule's spacing and width, clear of the column. Each clock pin has a buffer beside
+it, so that the pin's own net is short and straight. The cells from each clock port to its tree's first branch
+take the strongest inverter or buffer, since every sink waits on their long wires.
+
+At the top, the tree builder takes each partition's clock pin for a sink whose latest register lies the view's
+clock path behind it, and taps the partitions from the first branch. The partitions' registers then lead the
+top's, so one chain of delay buffers, at the centroid of the four pins in the spine, drives all four pins. The
+top's snapshot SRAM clocks get a buffer at a time until each trails the top's earliest register.
+
 Core reset
 ----------
 
@@ -237,9 +248,12 @@ that a fix joins its spares with short wires, every standard cell has a group wi
 The groups stand one a tile on a grid laid over the extent of the level's free standard-cell rows, where free
 means outside the macros, the placement blockages (the top's channels among them) and every exclusive fence but
 the SRAM pin channels. A group at the middle of a tile of width w and height h reaches the tile's corners at
-sqrt(w^2 + h^2) / 2, so tiles of at most 200 um a side reach 141 um and leave some room for the legalizer and for
-a group pulled off the middle by an SRAM's edge. Each group takes the free point nearest the centroid of its tile's
-free rows that has the fewest placed cells around it, within 30 um. A tile that holds no placed cell yet still gets
+sqrt(w^2 + h^2) / 2. Each group takes the free point nearest the centroid of its tile's free rows that has the
+fewest placed cells around it, within 30 um, so a cell can lie up to sqrt(w^2 + h^2) / 2 + 30 um from it. The
+partition's tiles of at most 200 um a side give 120 um + 30 um. At the top, 200 um tiles gave 132 um + 30 um, and
+the farthest cell, a repair buffer placed after the spares, lay 149.1 um from its group. Tiles of at most 165 um
+there reach 111 um, which leaves 9 um beyond the 30 um for the legalizer and for the repair and tree buffers that
+come later. A tile that holds no placed cell yet still gets
 a group, since repair and tree buffers are placed in empty rows later. A tile gets no group when less than 5% of it
 is free (over an SRAM). In a tile that crosses an SRAM pin channel, the group goes
 into the channel if most of the tile's cells are there, and joins the channel's fence.
@@ -259,9 +273,9 @@ into the channel if most of the tile's cells are there, and joins the channel's 
      - 612, 3.9% of the level's 15,841 cells in release 2.0
    * - ``acq_top``
      - 919 x 2,083 um (the spine)
-     - 5 x 11 of 183.8 x 189.3 um (132 um to a corner)
-     - 51 (four tiles over the snapshot SRAMs)
-     - 918, 3.2% of the level's 28,583 cells in release 2.0
+     - 6 x 13 of 153.2 x 160.2 um (111 um to a corner)
+     - 66 (twelve tiles over the snapshot SRAMs)
+     - 1,188, 4.2% of the level's 28,400 cells in release 2.1
 
 A group holds the cells that a fix in the metal layers needs most, each the level's most used cell of its kind in
 the synthesized netlist (``build/flow/LEVEL/synth/LEVEL.v``), and the level's scan flip-flop. Both levels use the
