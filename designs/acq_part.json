@@ -80,7 +80,8 @@
       "+test=reset_core +seed=8",
       "+test=fe_reset_capture +seed=9",
       "+test=passthrough +seed=10",
-      "+test=partitions +seed=11 +ready_percent=30"
+      "+test=partitions +seed=11 +ready_percent=30",
+      "+test=partition +seed=13"
     ]
   },
   "spec": "doc/interface.rst",
