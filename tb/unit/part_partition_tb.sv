@@ -83,6 +83,35 @@ module part_partition_tb;
     edges <= edges + 1;
   end
 
+  // Check that the gated registers change only at the rising edge
+  // A clock gate on the wrong phase loads its registers at the falling edge, half a cycle early and with the same
+  // values, so no port shows it. The registers are taken by name, so this check holds on the RTL only.
+  wire [265:0] gated_state = {dut.rate_base, dut.rate_step, dut.part_id, dut.u_pass_control.rate_zero,
+                              dut.u_screen.best_key, dut.u_screen.best_first, dut.u_screen.best_last,
+                              dut.u_screen.best_grid, dut.u_screen.peak_key, dut.u_screen.peak_first,
+                              dut.u_screen.peak_last, dut.u_screen.peak_grid, dut.u_screen.lower_delay,
+                              dut.u_screen.upper_delay, dut.u_screen.lower_doppler,
+                              dut.u_screen.upper_doppler};
+  logic [265:0] gated_after_rise;
+  int           gated_changes = 0;
+
+  always @(posedge clk_core) begin
+    #1;
+    gated_after_rise = gated_state;
+  end
+
+  always @(negedge clk_core) begin
+    #1;
+    if (gated_state !== gated_after_rise) begin
+      if (gated_changes < 5) begin
+        $display("BENCH FAIL gated registers changed at the falling edge at cycle %0d: %h to %h", cycle,
+                 gated_after_rise, gated_state);
+      end
+      gated_changes++;
+      errors++;
+    end
+  end
+
   // Round half away from zero
   function automatic int round_away(real value);
     if (value >= 0.0) begin
