@@ -84,6 +84,9 @@ search_begin=$(date +%s)
 step "unit benches of the top" env TOP_UNIT_OUT="$OUT/top_units" UNIT_JOBS=4 tb/unit/top_run_units.sh
 step "search unit bench" wait_bench "$search_bench" "$OUT/search_units.log" "$search_begin"
 
+# Run the partition's unit bench, which holds the gated registers to the rising edge of their clock
+step "partition unit bench" env PART_OUT="$OUT/part_units" tb/unit/part_run.sh part_partition_tb
+
 # Check the benches and mutants of both levels
 step "sign-off function of acq_part" signoff_run function signoff/acq_part.toml "$OUT/function_part" \
     --only lock,design,bench,mutants,coverage
