@@ -88,7 +88,7 @@ number of inverters, that every scan flip-flop lies on exactly one chain, that t
 lockup latch and every partition chain is used once, and that the measured length equals the traced one with
 every pattern bit intact.
 
-On release 2.0's layouts (runs part-23 and top-45) it passed all 126 items: the top's chains of 995, 989, 995 and
+On release 2.1's layouts (runs part-25 and top-55) it passed all 126 items: the top's chains of 999, 996, 999 and
 1,001 flip-flops and the partition's of 453, 453, 453 and 452, sixteen of them through the partitions, shifted
 4,800 bits each with none wrong.
 
@@ -278,6 +278,53 @@ hold or clear dropped) to its own copy of the sources, one at a time, and runs t
 unit bench (``tb/unit/search_top_tb.sv``, which stops in exact cycles) in Verilator on each. The
 unmutated copy must pass both, a substitution must match its line exactly once, and a build error or time-out
 fails the script. A mutant that survives must be listed as equivalent with its reason.
+
+Results of release 2.1
+----------------------
+
+``make signoff`` ran every script after the sign-off command on a clean checkout of commit 56a6ac5, release 2.1
+(runs part-25 and top-55), on the final layouts and with the sign-off command's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan chains
+     - pass, 77 items: every flip-flop of both levels on one chain, each chain ending on a flip-flop whose reset is
+       driven by logic; the top's chains of 999, 996, 999 and 1,001 flip-flops, the partition's of 453, 453, 453 and
+       452
+   * - Reset tree
+     - pass, 14 items, as in release 2.0 (the partition's layout is the same)
+   * - Scan shift
+     - pass, 126 items: all 20 chains shifted 4,800 bits intact at their traced lengths
+   * - Flat timing
+     - pass, 40 items: setup +0.374 ns at the slow corner, hold +0.093 ns at the fast one; insertion at most 3.052 ns
+       through the hierarchy and 2.034 ns in a partition (from the delay chain's last buffer in the spine); skew
+       0.477 ns at the slow corner and 0.308 ns at the fast one
+   * - Clock trunks
+     - pass, 10 items: no trunk wire off Metal4 and Metal5 or narrower than the rule beyond the stubs at either
+       level; 845 stubs (371.8 um) at the top and 244 (150.1 um) in the partition; 0 of 2,965 and 0 of 908 segments
+       at the rule's width nearer than its spacing
+   * - Floorplan figures
+     - pass, 11 items: utilization 57.3% and 85.1%, channels 29.4 um, drop 0.018% + 0.057% (VDD) and 0.036% +
+       0.051% (VSS)
+   * - Reset
+     - pass, 10 items on the RTL and 8 on the final netlists, no ``scan_out`` bit unknown after reset
+   * - Full search
+     - pass, 4 items: 2,097,901 cycles
+   * - Stop logic mutants
+     - pass, 31 items: the unmutated copy passes both benches; 28 of 30 mutants caught, 2 listed as equivalent
+       (the reset values of ``stop`` and ``stop_pending``)
+   * - Integration figures
+     - exit 0 in 87 s: the figures that the integration notes give, each port session within 1 ps of sign-off's
+       worst slack and the mean insertion within 2 ps of sign-off's
+   * - Drop-in
+     - pass, 9 items: outline, pins, macros and grid of both levels equal release 1.1's tables, and the built pin
+       order equals ``doc/pin_order.rst``
+   * - Spare cell maps
+     - pass at both levels: 34 groups and 612 spares in the partition, 137.9 um at most from a group; 66 groups and
+       1,188 spares at the top, 126.8 um at most
 
 Results of release 2.0
 ----------------------

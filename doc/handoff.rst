@@ -129,11 +129,11 @@ Checking the views
    * - manifest
      - the folder's files and their checksums, and a run and commit on every row
 
-On the layouts of release 2.0 (runs part-23 and top-45, ``make handoff RUN=top-45`` in the clean checkout that
+On the layouts of release 2.1 (runs part-25 and top-55, ``make handoff RUN=top-55`` in the clean checkout that
 signed them off), all 29 items pass and the manifest lists 37 files, the two spare cell maps among them, as the
-items passed on release 1.1's (runs part-17 and top-32) and release 1.2's (eco-03).
+items passed on release 2.0's (top-45), release 1.1's (runs part-17 and top-32) and release 1.2's (eco-03).
 ``tests/test_check_views.py`` damages copies of the views (a LEF without its TopMetal2 obstruction, a LEF whose
 TopMetal2 obstruction stops short of the block's straps, a fast view with the slow clock-to-output, a typical view
 without hold arcs, a file changed after the manifest) and expects the check to fail on each; its 6 tests passed on
-the views of top-32 and again on those of eco-03; it was not run on release 2.0's. It needs
+the views of top-32, of eco-03 and of release 2.1 (top-55); it was not run on release 2.0's. It needs
 ``build/handoff`` and runs outside CI (``python3 -m pytest tests/test_check_views.py``, about a minute).

@@ -7,15 +7,39 @@ straps across the whole block. This page tells you how to place the block, feed 
 and shift its scan chains. The behaviour at the ports is specified in Epsomite-ACQ interface and behaviour, and the
 reasons behind the floorplan are in Epsomite-ACQ implementation plan.
 
-The layout is that of release 2.0: runs part-23 and top-45, a respin of both levels' base layers. Release 2.0 has
-the search stop of release 1.2 in ``COMMAND`` bit 1 (STOP), which ends a running search after the pass whose pulse
-comes next and a waiting one at once, with a done word of type 0xE (Epsomite-ACQ interface and behaviour, section
-Stopping a search). Software that never sets bit 1 sees release 1.1's behaviour. Both levels keep release 1.1's
-outline, pins, pass-through pin order, macro placement and power grid, so your floorplan needs no change (section
-Changes from release 1.1). Most figures on this page were taken on release 1.0, runs part-16 and top-29 (commit
-0c2daf2), and hold for release 2.0 where it keeps them. Each table names the run or the check that gave its figures.
-Figures marked as measured here were taken on release 2.0's layout with ``scripts/own_integration_figures.py``, as
-described in Measurements at the end.
+The layout is that of release 2.1: runs part-25 and top-55. It has the RTL and the partition's layout of release
+2.0, a respin of both levels' base layers, with the top's clock tree built again. Release 2.0 has the search stop
+of release 1.2 in ``COMMAND`` bit 1 (STOP), which ends a running search after the pass whose pulse comes next and a
+waiting one at once, with a done word of type 0xE (Epsomite-ACQ interface and behaviour, section Stopping a
+search). Software that never sets bit 1 sees release 1.1's behaviour. Both levels keep release 1.1's outline,
+pins, pass-through pin order, macro placement and power grid, so your floorplan needs no change (sections Changes
+from release 2.0 and Changes from release 1.1). Most figures on this page were taken on release 1.0, runs part-16
+and top-29 (commit 0c2daf2), and hold for release 2.1 where it keeps them. Each table names the run or the check
+that gave its figures. Figures marked as measured here were taken on release 2.1's layout with
+``scripts/own_integration_figures.py``, as described in Measurements at the end.
+
+Changes from release 2.0
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1 against release 2.0
+     - Check
+   * - Outline, pins, pass-through pin order, macro placement, power grid, ports, function
+     - unchanged
+     - ``make drop-in``, 9 items pass; sign-off's design check
+   * - ``clk_core`` insertion at the slow corner
+     - mean 2.596 ns at the top's registers, against 3.028 ns; the Liberty views carry it, so each port's
+       clock-to-output and setup times move by about that much
+     - sign-off's clocks check
+   * - Spare cells at the top
+     - 66 groups (1,188 cells), against 51 (918), each within 126.8 um of every standard cell
+     - ``make spare-maps``
+   * - Port slack
+     - see Port budgets; every budget is met
+     - sign-off's slack check
 
 Changes from release 1.1
 ------------------------
@@ -289,48 +313,50 @@ earlier than your registers by the mean insertion below.
      - Sinks
    * - ``clk_core``
      - slow, 1.08 V, 125 C
-     - 3.028 ns
-     - 2.950 to 3.387 ns
-     - 11,085
+     - 2.596 ns
+     - 2.576 to 3.052 ns
+     - 11,100
    * - ``clk_core``
      - typical, 1.20 V, 25 C
-     - 1.857 ns
-     - 1.808 to 2.059 ns
-     - 11,085
+     - 1.639 ns
+     - 1.622 to 1.993 ns
+     - 11,100
    * - ``clk_core``
      - fast, 1.32 V, -40 C
-     - 1.200 ns
-     - 1.171 to 1.348 ns
-     - 11,085
+     - 1.090 ns
+     - 1.078 to 1.385 ns
+     - 11,100
    * - ``clk_fe``
      - slow
-     - 2.645 ns
-     - 2.802 to 2.852 ns
+     - 2.370 ns
+     - 2.507 to 2.545 ns
      - 166
    * - ``clk_fe``
      - typical
-     - 1.656 ns
-     - 1.744 to 1.779 ns
+     - 1.513 ns
+     - 1.589 to 1.628 ns
      - 166
    * - ``clk_fe``
      - fast
-     - 1.128 ns
-     - 1.181 to 1.216 ns
+     - 1.046 ns
+     - 1.090 to 1.129 ns
      - 166
 
-All figures are from run top-45, with the constraints' derates. The mean is sign-off's figure, which takes each
+All figures are from run top-55, with the constraints' derates. The mean is sign-off's figure, which takes each
 register's arrival midway between its early and late arrival, over the top's own rising-edge registers without the
 SRAMs. The range is the late arrival at every register and SRAM clock pin of the whole hierarchy, the partitions
-included. The ``clk_core`` sinks are 3,817 pins of the top (3,814 registers, 51 spare flip-flops among them, and
+included. The ``clk_core`` sinks are 3,832 pins of the top (3,829 registers, 66 spare flip-flops among them, and
 3 SRAMs) and 7,268 in the partitions (1,811 registers and 6 SRAM clock pins in each). The port registers stand
-within 0.196 ns of the mean on ``clk_core`` and 0.009 ns on ``clk_fe`` at the slow corner (sign-off's clocks
-check), so the mean serves for every port. The insertion through the hierarchy is at most 3.387 ns at the slow
-corner, and 1.723 ns inside a partition from the buffer that drives its clock pin, against the specification's
-5.1 and 3.0 ns (flat timing check). Inside the block, buffers at the ``clk_fe`` pin delay that clock so that its
-registers are clocked close to those of ``clk_core``, and three buffers in front of each partition's clock pin and
-a buffer or two in front of each snapshot SRAM's do the same for the partitions and the SRAMs. The insertion is
-0.89 ns more than release 1.1's at the slow corner, since the top's tree now reaches the search stop's registers
-and the spare flip-flops.
+within 0.159 ns of the mean on ``clk_core`` at the slow corner (sign-off's clocks check), so the mean serves for
+every port. The insertion through the hierarchy is at most 3.052 ns at the slow corner, and 2.034 ns inside a
+partition from the last buffer of the chain that drives the four partition clock pins, against the
+specification's 5.1 and 3.0 ns (flat timing check); that chain stands in the middle of the spine, so the figure
+includes the top's trunk from there to each pin. Inside the block, buffers at the ``clk_fe`` pin delay that clock
+so that its registers are clocked close to those of ``clk_core``, and a chain of three buffers in front of the
+partitions' clock pins does the same for the partitions. The insertion at the top's registers is 0.43 ns less than
+release 2.0's at the slow corner and 0.45 ns more than release 1.1's: the cells from the clock pin to the tree's
+first branch now take the strongest inverter, and the tree still balances the top's registers against the
+partitions' latest registers, whose delay behind their pin grew with release 2.0.
 
 The skew inside the block is given below.
 
@@ -342,32 +368,33 @@ The skew inside the block is given below.
      - Typical
      - Fast
      - Source
-   * - The partition's registers (part-23)
+   * - The partition's registers (part-25)
      - 0.164 ns
      -
      -
      - sign-off clocks check
-   * - The top's own registers (top-45)
-     - 0.408 ns
+   * - The top's own registers (top-55)
+     - 0.275 ns
      -
      -
      - sign-off clocks check
-   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-45)
-     - 0.437 ns
-     - 0.251 ns
-     - 0.177 ns
+   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-55)
+     - 0.477 ns
+     - 0.370 ns
+     - 0.308 ns
      - flat timing check at the slow and fast corners, measured here at the typical one
-   * - Every ``clk_fe`` register (top-45)
-     - 0.050 ns
-     - 0.034 ns
-     - 0.035 ns
+   * - Every ``clk_fe`` register (top-55)
+     - 0.038 ns
+     - 0.038 ns
+     - 0.039 ns
      - measured here
 
 The skew over the whole hierarchy is within the specification's 0.6 ns at every corner. Inside each partition a
-buffer in front of every SRAM clock pin delays it into the arrival window of the partition's registers, 3.124 to
-3.252 ns against 3.033 to 3.219 ns at the slow corner. The top's three snapshot SRAMs now trail the top's earliest
-register, 3.043 to 3.187 ns against 2.950 ns (measured here). Setup and hold inside the block are met with this
-skew in both modes at every corner.
+buffer in front of every SRAM clock pin delays it, and the partitions' SRAM clocks arrive at 2.729 to 3.052 ns
+against 2.639 to 3.019 ns for their registers at the slow corner, the latest of the hierarchy. The top's three
+snapshot SRAMs arrive at 2.576 to 2.636 ns against 2.600 ns for the top's earliest register (measured here), the
+earliest of the hierarchy, so the hierarchy's skew runs from ``u_snap1``'s clock to a partition's grid SRAM clock.
+Setup and hold inside the block are met with this skew in both modes at every corner.
 
 Resets
 ------
@@ -460,7 +487,7 @@ with 10 fF in the constraints.
 The scan ports carry a budget in functional operation too, since ``scan_en`` only selects each flip-flop's input and
 the chains stay connected. The reasons for each budget are in Constraints, section Top port budgets.
 
-The block meets every budget with the following worst slack, measured here on the layout of run top-45 with the
+The block meets every budget with the following worst slack, measured here on the layout of run top-55 with the
 partitions timed by their Liberty views, as sign-off times them. Setup is worst at the slow corner and hold at the
 fast one.
 
@@ -472,43 +499,43 @@ fast one.
      - Functional hold
      - Path of the smaller slack
    * - ``fe_data``, ``fe_valid`` in
-     - 13.86 ns
-     - 0.165 ns
-     - ``fe_data[14]`` into the receiver (hold)
+     - 13.93 ns
+     - 0.162 ns
+     - ``fe_data[15]`` into the receiver (hold)
    * - ``fe_ready`` out
-     - 15.20 ns
-     - 0.403 ns
+     - 14.98 ns
+     - 0.426 ns
      - ``fe_ready`` from its register (hold)
    * - ``pt_in`` in
-     - 2.75 ns
-     - 0.093 ns
-     - ``pt_in_data[40]`` into stage 1 (hold)
+     - 2.77 ns
+     - 0.098 ns
+     - ``pt_in_data[16]`` into stage 1 (hold)
    * - ``pt_out`` out
-     - 2.82 ns
-     - 0.214 ns
-     - ``pt_out_data[67]`` from stage 2 (hold)
+     - 2.35 ns
+     - 0.256 ns
+     - ``pt_out_data[69]`` from stage 2 (hold)
    * - ``rpt_ready`` in
-     - 0.544 ns
-     - 0.220 ns
+     - 0.581 ns
+     - 0.189 ns
      - ``rpt_ready`` into the report valid register (hold)
    * - ``rpt_data``, ``rpt_valid`` out
      - 1.68 ns
-     - 0.338 ns
-     - ``rpt_data[8]`` (hold)
+     - 0.331 ns
+     - ``rpt_data[9]`` (hold)
    * - ``scan_in`` in
-     - 0.797 ns
-     - 0.113 ns
-     - ``scan_in[2]`` into the top's chain 2 (hold)
+     - 0.556 ns
+     - 0.082 ns
+     - ``scan_in[11]`` into a partition's chain (hold)
    * - ``scan_out`` out
-     - 1.69 ns
-     - 0.267 ns
+     - 1.62 ns
+     - 0.312 ns
      - ``scan_out[3]`` from the top's chain 3 (hold)
 
 The worst setup path of ``rpt_ready`` ends at the report data register, and that of ``scan_in`` at chain 0's first
 flip-flop through ``scan_in[0]``. In scan shift every port of the table has more than 26 ns of setup slack and the
-same hold slack as above. The hold margin at ``pt_in`` is the smallest of the block, so your launching register for
-``pt_in`` must not be clocked earlier than the block's reference register, and the wire from it must keep its
-minimum delay at or above 0.
+same hold slack as above. The hold margins at ``scan_in`` and ``pt_in`` are the smallest of the block, so your
+launching registers for them must not be clocked earlier than the block's reference register, and the wires from
+them must keep their minimum delay at or above 0.
 
 Pass-through
 ------------
@@ -549,7 +576,7 @@ the order ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``. Chain n ru
      - ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``
      - 453, 453, 453, 452 in each partition
 
-The lengths are those traced and shifted by the scan shift check of release 2.0, in which every chain of both levels
+The lengths are those traced and shifted by the scan shift check of release 2.1, in which every chain of both levels
 shifted 4,800 bits with none wrong. The spare flip-flops lie on the chains too, one a group. The longest chain sets
 the shift of one pattern, 40.0 us at 25 MHz. Chain 0 starts with the ``clk_fe`` flip-flops and passes to
 ``clk_core`` through a lockup latch.
@@ -557,16 +584,16 @@ the shift of one pattern, 40.0 us at 25 MHz. Chain 0 starts with the ``clk_fe`` 
 In functional operation each ``scan_out`` bit is the output of its chain's last flip-flop. Every chain ends on a
 flip-flop whose asynchronous reset comes from ``rst_core_n`` through its level's reset synchronizer, so while
 ``scan_en`` and ``test_mode`` are 0, ``scan_out`` is known (0 or 1) from the assertion of ``rst_core_n`` on.
-The four-state reset simulation of release 2.0's final netlists found no unknown ``scan_out`` bit from the first
+The four-state reset simulation of release 2.1's final netlists found no unknown ``scan_out`` bit from the first
 assertion on, and the chain check found the reset of every chain's last flip-flop driven by logic. The value is that flip-flop's functional state and means nothing outside test
 mode, so leave ``scan_out`` unread there. Releases 1.1 and 1.2 left 13 of the 20 bits unknown after reset until the
 first shift.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``clk_core`` and ``clk_fe`` at 25 MHz (40 ns) from one
 source, in phase at the block's pins. In functional operation both controls must be 0. Scan shift times the two
-clocks together. Measured here on run top-45, the hold slack of the paths between them is 0.084 ns from ``clk_fe``
-to ``clk_core`` and 0.124 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.112 and 0.550 ns at the slow
-one), so ``clk_core`` may reach its pin at most 0.084 ns after ``clk_fe``, and ``clk_fe`` at most 0.124 ns after
+clocks together. Measured here on run top-55, the hold slack of the paths between them is 0.093 ns from ``clk_fe``
+to ``clk_core`` and 0.118 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.233 and 0.452 ns at the slow
+one), so ``clk_core`` may reach its pin at most 0.093 ns after ``clk_fe``, and ``clk_fe`` at most 0.118 ns after
 ``clk_core``. Both worst paths run from the stream FIFO's Gray pointers into their synchronizers.
 
 Blockages and keep-outs
@@ -581,14 +608,14 @@ has no TopMetal2, so that your continuations of the straps cross no obstruction.
 The margin between the core and the outline holds no cells. The block's wires enter it only near its pins, beside the
 west and east pins, on the north edge between x = 2,101.0 and 2,161.9 um, and on the south edge between
 x = 1,484.6 and 2,163.8 um, where scan wires run along the edge up to TopMetal1 (wire centre lines in the final DEF
-of top-29; in top-45 the west and east ones lie between y = 1,047.9 and 1,072.3 um, the south ones between
-x = 1,328.6 and 2,167.2 um and the north ones between x = 2,101.4 and 2,159.5 um). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
+of top-29; in top-55 the west and east ones lie between y = 1,047.9 and 1,072.3 um, the south ones between
+x = 1,329.1 and 2,169.6 um and the north ones between x = 2,101.9 and 2,159.5 um). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
 which the top was built with, obstructs Metal1 to TopMetal1 over the partition in the same way.
 
 Open items
 ----------
 
-These items stand open at release 2.0.
+These items stand open at release 2.1.
 
 - Sign-off did not check metal density at either level, so your chip's density check and fill must cover the
   block. Both levels' design-rule checks ran the kit's main and extra decks (862 rules).
@@ -599,7 +626,7 @@ These items stand open at release 2.0.
 - ``FFT_POINTS`` is built at 16 points only.
 - ``make handoff`` writes the LEF of ``acq_top``, its Liberty at the slow, typical and fast corners, the netlists,
   the SPEF and sign-off's effective SDC of each mode and corner (Hand-off views), and its check of the views passed
-  on the layouts of release 2.0 (``make handoff RUN=top-45``). The SPEF has one RC corner, which serves all three
+  on the layouts of release 2.1 (``make handoff RUN=top-55``). The SPEF has one RC corner, which serves all three
   timing corners, because the kit has a single extraction rule set (Hand-off views, section Parasitics).
 - The LEF obstructs every layer from Metal1 to TopMetal1 over the whole outline, the margin included, and
   TopMetal2 over the box of the block's own TopMetal2 shapes, from (20.16, 42.5) to (3,409.44, 2,074.5) um, so the
@@ -622,6 +649,6 @@ netlists linked and their parasitics, which the script extracts from the partiti
 rules, read under each instance. Port slack and the hold between the clocks in scan shift come from the top's
 netlist with the partition's Liberty views, as sign-off times it. The script fails unless the mean insertion agrees
 with sign-off's within 2 ps and each session's worst slack within 1 ps. The wires in the margin, the TopMetal2 box
-and the chain lengths are read from the final DEF. On release 2.0 it passed in the clean run's own checks (top-45), and gave the figures on this page, which a
-run on the developers' build of the same commit (top-44, whose DEFs are byte for byte top-45's) gave too. Pin and strap positions, which ``make drop-in``
-holds to release 1.1's, and the pass-through repeaters were not measured again.
+and the chain lengths are read from the final DEF. On release 2.1 it passed in the clean run's own checks (top-55)
+and gave the figures on this page. Pin and strap positions, which ``make drop-in`` holds to release 1.1's, and the
+pass-through repeaters were not measured again.

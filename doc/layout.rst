@@ -127,9 +127,9 @@ non-default rules are off, so the trunk rule is the only one.
      - 0.164 ns
      - 108 ps
    * - ``acq_top``
-     - 3.03 ns mean
-     - 0.408 ns
-     - 130 ps
+     - 2.60 ns mean
+     - 0.275 ns
+     - 119 ps
 
 At the top the partitions' clock pins are sinks whose own insertion comes from the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of their Liberty view, so the tree reaches a partition pin that much earlier than the
@@ -244,10 +244,16 @@ at the rule's width keeps to other nets and cells.
      - ``acq_top``, release 1.0 (top-29)
      - ``acq_part``, release 1.1 (part-17)
      - ``acq_top``, release 1.1 (top-32)
+     - ``acq_part``, releases 2.0 and 2.1 (part-25)
+     - ``acq_top``, release 2.0 (top-45)
+     - ``acq_top``, release 2.1 (top-55)
    * - Off Metal4 and Metal5, beyond the stubs
      - 1,246 um (1,128.5 um on TopMetal1)
      - 0
      - 1.26 um (Metal2)
+     - 0
+     - 0
+     - 0
      - 0
      - 0
    * - On Metal4 or Metal5 narrower than the rule, beyond the stubs and joints
@@ -256,24 +262,36 @@ at the rule's width keeps to other nets and cells.
      - 3.3 um
      - 0
      - 0
+     - 0
+     - 13.8 um
+     - 0
    * - Stubs at pins
      - 389, 278.5 um
      - 819, 370.5 um
      - 826, 373.2 um
      - 254, 143.9 um
      - 826, 373.2 um
+     - 244, 150.1 um
+     - 823, 363.6 um
+     - 845, 371.8 um
    * - Segments at the rule's width nearer than its spacing to anything
      - not measured
      - not measured
      - not measured
      - 0 of 874
      - 0 of 2,929
+     - 0 of 908
+     - 0 of 3,086
+     - 0 of 2,965
 
 The partition's trunks all stay on Metal4 and Metal5 at double width once they are held by net and the trunk
 starts at the buffer beside the clock pin. At the top, holding the trunks by net and routing them first left three
 pieces off the rule in release 1.0, all beside the supply via stacks that join the Metal1 rails to the TopMetal1
 straps: 1.26 um of Metal2 where a trunk dropped under a stack, and two tapers of 2.52 um and 0.82 um. Routed again
-alone, the nets took the same shapes.
+alone, the nets took the same shapes. In release 2.0 the twelve partition delay cells beside the east partitions'
+pins crowded the trunk's last buffers there, and 13.8 um stayed narrow (top-45). In release 2.1, with one delay
+chain in the spine, room beside every trunk cell and no trunk pin under a via column, the router left nothing off
+the rule at either level, and the trunk ECO edited no net (top-55).
 
 ``trunk_eco.tcl`` mends such pieces on the routed database, as the last step of the ECO at both levels. It widens a
 tapered piece that lies more than 2.0 um from every pin of its net, lifts a lower-layer piece whose two ends climb

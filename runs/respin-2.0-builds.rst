@@ -197,7 +197,8 @@ extra decks:
 The partition's sign-off in that build (part-22) had run without ``--record`` and failed its record check on the
 figures of release 1.1, so it did not count as clean. There was no time left to sign the partition off there and
 run the top again, so the release keeps the clean run's database (3e1831f), whose miss of 13.8 um stands in
-``signoff/pending``; top-48's change is the next step against it.
+``signoff/pending``; top-48's change is the next step against it. Release 2.1 went another way: it found the
+cause in the tree's root and in the delay cells' place, and kept the rule at both levels (``runs/top-49-clock-tree.rst``).
 
 .. list-table::
    :header-rows: 1
