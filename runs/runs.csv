@@ -72,10 +72,12 @@ top-47,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit 8dd32e6: also the 
 part-23,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245870,release 2.0 (commit 3e1831f): DEF identical to part-22; SIGNOFF PASS (29 checks; extra design rules included); reset tree 14 of 14; spare map 34 groups
 top-45,acq_top,RTL,make signoff from a clean checkout,0.325,0.000,0.081,,0,489315,release 2.0 (commit 3e1831f) in 118 minutes: DEF identical to top-44; SIGNOFF PASS (31 checks; drc 3;067 s with the extra rules); own checks all pass but clock trunks (13.8 um off the rule in 6 segments); flat skew 0.437 ns; spare map 51 groups
 top-48,acq_top,RTL,sign-off in the developers' build,0.087,0.000,0.079,,,,trial at commit d35eebc (two delay buffers a partition pin): trunk check 0.40 um off the rule; every sign-off check that ended passed but lvs (ERROR: no passed partition report in that build); drc stopped unfinished; reverted at 6275e99
-part-24,acq_part,RTL,GDS,,,,,,,partition rebuilt from the tree step with the flow of 0555c05 (tree and ECO scripts changed for the top); DEF byte for byte part-23's
+part-24,acq_part,RTL,GDS and sign-off in the developers build,0.374,0.000,0.038,,0,245866,partition rebuilt from the tree step with the flow of 0555c05 (tree and ECO scripts changed for the top); DEF byte for byte part-23's; SIGNOFF PASS (29 checks) with --record
 top-49,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit e231337 with the delay chain buf_4 buf_16: spares joined to leaves after the tree (farthest 668 um); trunk check FAIL on 18.1 um of the clk_core port net; top registers 3.079 ns mean
 top-50,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit e231337: trunk check passes; top registers 3.095 ns mean and 3.617 ns max (registers on the spares' far leaves 0.3 ns late); not judged further
 top-51,acq_top,RTL,GDS and trunk check,,,,,0,,trial at commit 2292cb0 without CLOCK_ROOT_CELLS: spares back on the tree; trunk check FAIL on 21.2 um (port net and 3.12 um of Metal3 at clkbuf_leaf_20); 3.143 ns mean
 top-52,acq_top,RTL,GDS and quick sign-off,0.392,0.000,0.060,,0,,trial at commit 2292cb0: root cells at inv_16; top registers 2.593 ns mean; electrical FAIL (load_slew11955/A 1.556 ns on a detoured net); trunk check FAIL on 18.1 um (port net)
 top-53,acq_top,RTL,GDS and quick sign-off,0.523,0.000,0.081,,0,,trial at commit 6c7c9d3: clock buffer beside each clock pin; electrical FAIL (a scan input at 1.183 ns on a net routed 2165 um for 182 um); trunk check FAIL on 3.1 um of Metal3 under a supply via column
-top-54,acq_top,RTL,GDS and quick sign-off,0.507,0.000,0.082,,0,,commit 0555c05: trunk cells off the supply via columns and detoured nets routed again; trunk check 10 of 10; slack electrical and clocks pass; flat skew 0.487 ns; spare map 126.8 um (66 groups)
+top-54,acq_top,RTL,GDS and sign-off in the developers build,0.507,0.000,0.082,,0,,commit 0555c05 (after part-24 signed off with its record there; stopped in DRC when the clean run began): trunk cells off the supply via columns and detoured nets routed again; trunk check 10 of 10; slack electrical and clocks pass; flat skew 0.487 ns; spare map 126.8 um (66 groups)
+part-25,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245866,release 2.1 (commit 56a6ac5): DEF identical to part-23; SIGNOFF PASS (29 checks; extra design rules included); 12 bench runs; mutants 27 of 30 (partition 11 now caught); spare map 34 groups
+top-55,acq_top,RTL,make signoff from a clean checkout,0.507,0.000,0.082,,0,488808,release 2.1 (commit 56a6ac5): DEF identical to top-54; SIGNOFF PASS (31 checks; drc 2;743 s with the extra rules); every own check passes; trunk check 10 of 10; flat skew 0.477 ns; insertion 2.60 ns mean; spare map 66 groups 126.8 um

@@ -8,69 +8,69 @@ four instances of the hardened partition `acq_part`, 15 SRAMs in all.
 
 ![Routed top level](doc/images/acq_top_layout.png)
 
-**Release 2.0 is a respin of the base layers, at commit 3e1831f** (tag `release-2.0`). It has the search stop
-(`COMMAND` bit 1, STOP) in the RTL where release 1.2 added it by a functional ECO, removes the two reads of array
-entries that do not exist (the report FIFO at read pointer 15, the snapshot ring at addresses 1,536 and above),
-puts spare cells into the base layers of both levels, builds the partition's core reset as a designed buffer tree
-and ends every scan chain on a flip-flop with reset, so that `scan_out` is known after reset. Both levels keep
-release 1.1's outline, pins, pass-through pin order, macro placement and power grid, which `make drop-in` checks
-against tables of release 1.1. The figures below come from `make signoff` on a clean checkout of that commit, runs
-part-23 and top-45 (`runs/release-2.0.rst`), unless a row names another source. The commits after it change
-documents, records and the pending list, and add three trials of the top's clock delays that were reverted; the
-flow, constraints and RTL of the current commit are those of the release.
+**Release 2.1, at commit 56a6ac5** (tag `release-2.1`), **signs off the respin of release 2.0.** Its RTL is
+release 2.0's: the search stop (`COMMAND` bit 1, STOP) in the RTL, no read of an array entry that does not exist,
+spare cells in the base layers of both levels, the partition's core reset as a designed buffer tree, and every scan
+chain ending on a flip-flop with reset. The top's clock tree is built again, so that its trunks keep the rule and
+its registers are clocked 0.43 ns earlier on average than in release 2.0, and the bench runs the partition at its
+own ports. Both levels keep release 1.1's outline, pins, pass-through pin order, macro placement and power grid, which
+`make drop-in` checks, and the partition's layout is release 2.0's byte for byte. The figures below come from
+`make signoff` on a clean checkout of that commit, runs part-25 and top-55 (`runs/release-2.1.rst`), unless a row
+names another source. The commits after it change documents and records only.
 
-- `acq_part`: **SIGNOFF PASS**, 29 checks (part-23).
-- `acq_top`: **SIGNOFF PASS**, 31 checks (top-45), DRC with the kit's extra decks and LVS clean.
-- Own checks: every one passes but the clock trunk check at the top, which finds 13.8 um of trunk wire at single
-  width (`signoff/pending`), so **release 2.0 is not signed off**. Scan chains and scan shift through all 20
-  chains, the four-state reset with `scan_out` known, flat timing (skew 0.437 ns, insertion 3.387 ns through the
-  hierarchy and 1.723 ns in a partition), floorplan figures, the reset tree, the full search, 30 stop mutants,
-  the integration figures, the drop-in check and both spare cell maps pass.
+- `acq_part`: **SIGNOFF PASS**, 29 checks (part-25).
+- `acq_top`: **SIGNOFF PASS**, 31 checks (top-55), DRC with the kit's extra decks and LVS clean.
+- Own checks: **every one passes**, so **release 2.1 is signed off**: clock trunks at both levels, scan chains and
+  scan shift through all 20 chains, the four-state reset with `scan_out` known, flat timing (skew 0.477 ns,
+  insertion 3.052 ns through the hierarchy and 2.034 ns in a partition), floorplan figures, the reset tree, the full
+  search, 30 stop mutants, the integration figures, the drop-in check and both spare cell maps. `signoff/pending`
+  is empty.
 
 ### Closed
 - Specification, plan, review table and integration notes (`doc/`), bit-accurate reference model (`model/`) with
   101 tests, and the bench cases it generates (`tests/cases/`).
 - RTL of both levels with the search stop (doc/interface.rst, section Stopping a search) and the stated outcome of
-  the out-of-range pointer and address states (section Reports and section Snapshot ring), found by synthesis's
-  warning and a search with Yosys, Verilator's lint and the simulators (`runs/release-2.0.rst`).
-- The bench's 12 runs, the stop run's eleven scenarios among them, pass on the RTL and on both levels' synthesized
-  and final netlists in sign-off. The unit benches of `top_front` and `top_report` take the new ports and check the
-  STOP bit, `report_has_free`, the 0xE done word and the FIFO's pointers at 15; they and the search unit bench's
-  exact-cycle stops run in CI. 30 targeted mutants of the stop logic: 28 caught, 2 argued equivalent.
+  the out-of-range pointer and address states (sections Reports and Snapshot ring), as in release 2.0
+  (`runs/release-2.0.rst`).
+- The bench's runs pass on the RTL and on both levels' synthesized and final netlists in sign-off: 12 at the top,
+  and 12 in the partition's list, where the partition run drives a fifth partition at its own ports with the
+  widest segment sums, a test-mode reset in mid-search and a sum at the first edge after its release. Sign-off's
+  mutants: 27 of 30 in the partition (26 in release 2.0) and 29 of 30 at the top; the six survivors are listed with
+  the stimulus that was tried (tb/README.rst, Known survivors). 30 targeted mutants of the stop logic: 28 caught,
+  2 argued equivalent.
 - `acq_part` and `acq_top` from RTL to GDS with SIGNOFF PASS in both modes at every corner, DRC (main and extra
   decks) and LVS clean without waivers, from a clean checkout.
-- Spare cells: 34 groups (612 cells, 3.9%) in the partition and 51 (918 cells, 3.2%) at the top, each within
-  150 um of every standard cell, with a spare cell map of each level in the hand-off (`make spare-maps`,
-  doc/layout.rst, section Spare cells and metal-only ECOs).
+- Clock trunks on Metal4 and Metal5 at double width and spacing at both levels, beyond the pin stubs
+  (`own_clock_trunks`, 10 of 10). The cause of release 2.0's miss and of its extra insertion, the top's tree level
+  by level against release 1.1's, and the six trials are in `runs/top-49-clock-tree.rst`.
+- Spare cells: 34 groups (612 cells) in the partition and 66 (1,188 cells) at the top, the farthest standard cell
+  137.9 and 126.8 um from its group against 150 um, with a spare cell map of each level in the hand-off
+  (`make spare-maps`, doc/layout.rst, section Spare cells and metal-only ECOs).
 - The partition's core reset is a tree of 24 buffers, every one of its 137 sinks five buffers deep
   (`scripts/own_reset_tree.py`); every scan chain of both levels ends on a flip-flop with reset, and the four-state
   reset check holds `scan_out` known after reset.
 - Drop-in: outline, pins, macro placement, power grid and pass-through pin order equal release 1.1's at both levels
   (`make drop-in`, 9 items).
-- Hand-off views of both levels with the spare cell maps (`make handoff RUN=top-45`: 37 files, every view check
-  passes; doc/handoff.rst) and the integration notes, measured again on release 2.0 with the changes that the chip
+- Hand-off views of both levels with the spare cell maps (`make handoff RUN=top-55`: 37 files, every view check
+  passes; doc/handoff.rst) and the integration notes, measured again on release 2.1 with the changes that the chip
   sees (doc/integration.rst), with the pass-through pin order generated from the final DEF (doc/pin_order.rst).
-- CI: model, the top's unit benches and the search unit bench, benches, mutants and coverage of both levels, the
-  flow of both levels through placement with its checks, equivalence of the placed partition with its RTL, early
-  sign-off of both levels, the floorplan check, and the tests of the chain, reset tree, spare map and drop-in
-  checks. `.ci/run` on a clean clone of commit 3e1831f with an empty `HOME` passed its 13 steps in 1,207 s, with a
-  sign-off run on the machine.
+- CI: model, the unit benches of the top, the search and the partition, benches, mutants and coverage of both
+  levels, the flow of both levels through placement with its checks, equivalence of the placed partition with its
+  RTL, early sign-off of both levels, the floorplan check, and the tests of the chain, reset tree, spare map and
+  drop-in checks. `.ci/run` on a clean clone of commit 56a6ac5 with an empty `HOME` passed its 14 steps in 891 s,
+  with a sign-off run on the machine.
 
 ### Open
-- **Release 2.0 is not signed off**: the own clock trunk check fails at the top on 13.8 um of trunk wire at single
-  width in 6 segments beside the east partitions' clock pins, where each pin's three delay buffers stand next to
-  the trunk's last buffers, and the trunk ECO cannot widen them within the rule's spacing (`signoff/pending`).
-  Three trials followed (`runs/respin-2.0-builds.rst`): the delay buffers in a column beside each pin (top-46) and
-  the `clk_fe` balance buffers in a column too (top-47) moved the tapers to other trunk nets (18.5 and 29.1 um);
-  two delay buffers a pin instead of three (top-48) left one piece of 0.40 um, with setup +0.087 ns and hold
-  +0.079 ns, but its top's sign-off in the developers' build failed LVS for want of a passed partition report
-  there, was stopped in DRC's extra decks and was not repeated. The trials are reverted, and the release keeps 3e1831f's layout.
-- Sign-off's mutants at the partition stay at 26 of 30, with the survivors of release 1.1 (a clock gate's clock
-  inverted, the reset synchronizer's bypass stuck, an SRAM read bit stuck at 0, the screen's `best_last`
-  inverted); they want better tests.
-- The top's spare cell map passes at 149.1 um against 150 um, so a small placement change can fail it. The SRAM
-  clock delay at the top rests on the tree step's estimate, which read `u_snap2`'s clock 0.17 ns later than the
-  routed layout.
+- Six of sign-off's mutants survive: partition 12, 17 and 26 and top 21, 93 and 103. Partition 17 (bit 31 of a grid
+  word, which no legal input sets), partition 26 and top 103 change no output in any mode. Partition 12 and top 21
+  load gated registers half a cycle early with the same values; the partition's unit bench sees them at the falling
+  edge (in CI), but sign-off's bench may not look inside the design. Top 93 is partition 11's fault at the top,
+  whose ports show no partition's state (tb/README.rst, Known survivors).
+- The partitions' delay chain is a fixed list of three cells, chosen by the trials of `runs/top-49-clock-tree.rst`;
+  a change of either level's tree wants it judged again by the flat timing check. The flat skew, 0.487 ns, now runs
+  from a top snapshot SRAM's clock to a partition's grid SRAM clock.
+- The routed ECO routes again the nets that the router led far round congestion, because sign-off reads about ten
+  times the flow's extracted resistance on such a net; why the two extractions differ that much was not found.
 - The stop run's measured fill is 6 cycles where a probe found 7; its margins absorb it.
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
@@ -80,36 +80,36 @@ flow, constraints and RTL of the current commit are those of the release.
   an own check reads. A chain end can move a flip-flop a long way back in its chain (up to 71 flip-flops in the
   partition).
 - The SPEF has one RC corner, as the kit has one extraction rule set. Partition hold slack is +0.038 ns at the fast
-  corner, and the top's setup slack +0.325 ns.
+  corner.
 
 ## Targets and results
 
-Release 2.0: the clean run's partition (part-23) and top (top-45), unless a cell names another source. Release 1.1's
-figures are those of runs part-17 and top-32.
+Release 2.1: the clean run's partition (part-25) and top (top-55), unless a cell names another source. Release 2.0's
+figures are those of runs part-23 and top-45; the partition's layout is the same.
 
-| Target | Limit | `acq_part` | `acq_top` | Release 1.1 (part, top) | Source |
+| Target | Limit | `acq_part` | `acq_top` | Release 2.0 (part, top) | Source |
 |---|---|---|---|---|---|
 | Clock `clk_core` | 8.333 ns (120 MHz) | 8.333 ns | 8.333 ns | same | SDC, sign-off sdc |
-| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.374 ns | +0.325 ns | +0.431 ns, +0.525 ns | sign-off slack |
-| Hold slack, worst corner | >= 0 | +0.038 ns | +0.081 ns | +0.050 ns, +0.086 ns | sign-off slack |
+| Setup slack, slow corner with OCV, aging and uncertainty | >= 0 | +0.374 ns | +0.507 ns | +0.374 ns, +0.325 ns | sign-off slack |
+| Hold slack, worst corner | >= 0 | +0.038 ns | +0.082 ns | +0.038 ns, +0.081 ns | sign-off slack |
 | Maximum transition, data | 0.9 ns | met | met | met | sign-off electrical |
-| Clock-pin slew, typical | 150 ps | 108 ps | 130 ps | 113 ps, 139 ps | sign-off clocks |
-| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.47 ns mean | 3.03 ns mean at the top's registers; at most 3.387 ns through the hierarchy and 1.723 ns in a partition | 1.32 ns, 2.14 ns mean | sign-off clocks; `own_flat_timing` |
-| Clock skew | 0.6 ns | 0.164 ns | 0.408 ns at the top's registers; 0.437 ns over the hierarchy | 0.18 ns; 0.369 ns over the hierarchy | sign-off clocks; `own_flat_timing` |
-| Static IR drop per rail | 1.0% a level, 2% in sum | 0.037% | 0.083% | 0.032%, 0.059% | sign-off ir; `own_floorplan_figures` |
-| Starting utilization | 52% | 52.4% (57.3% final) | 85.1% final, macros included | 56.8%, 84.8% final | floorplan check, sign-off |
+| Clock-pin slew, typical | 150 ps | 108 ps | 119 ps | 108 ps, 130 ps | sign-off clocks |
+| Insertion delay | 3.0 ns partition, 5.1 ns hierarchy | 1.47 ns mean | 2.60 ns mean at the top's registers; at most 3.052 ns through the hierarchy and 2.034 ns in a partition | 1.47 ns, 3.03 ns mean; 3.387 and 1.723 ns | sign-off clocks; `own_flat_timing` |
+| Clock skew | 0.6 ns | 0.164 ns | 0.275 ns at the top's registers; 0.477 ns over the hierarchy | 0.164 ns, 0.408 ns; 0.437 ns over the hierarchy | sign-off clocks; `own_flat_timing` |
+| Static IR drop per rail | 1.0% a level, 2% in sum | 0.037% | 0.057% | 0.037%, 0.083% | sign-off ir; `own_floorplan_figures` |
+| Starting utilization | 52% | 52.4% (57.3% final) | 85.1% final, macros included | 57.3%, 85.1% final | floorplan check, sign-off |
 | Outline | 1,267,300 and 7,274,200 um2 | 1,235.04 x 1,026.06 um | 3,429.6 x 2,121.0 um | same | sign-off goals; `make drop-in` |
-| Pins, pin order, macros, power grid | as release 1.1 | equal | equal | | `make drop-in` |
+| Pins, pin order, macros, power grid | as release 1.1 | equal | equal | equal | `make drop-in` |
 | Channels between partitions | 30 um | | 29.4 um | 29.4 um | `own_floorplan_figures` |
 | DRC and LVS | clean, no waiver | clean, extra decks included | clean, extra decks included | clean | sign-off drc, lvs |
-| Cells | 13,000 and 15,000 planned (limits 26,000 and 30,000) | 12,121 synthesized | 19,657 synthesized, own logic | 12,121, 19,584 | sign-off size |
-| Spare cells | a group within about 150 um of every cell | 34 groups, 612 cells, 137.9 um at most | 51 groups, 918 cells, 149.1 um at most | none | `make spare-maps` |
+| Cells | 13,000 and 15,000 planned (limits 26,000 and 30,000) | 12,121 synthesized | 19,657 synthesized, own logic; 28,400 placed | 12,121, 19,657 | sign-off size |
+| Spare cells | a group within about 150 um of every cell | 34 groups, 612 cells, 137.9 um at most | 66 groups, 1,188 cells, 126.8 um at most | 137.9 um, 149.1 um | `make spare-maps` |
 | 128-delay search | about 16,400; goal 17,400 | | 17,133 cycles | 17,133 | bench workload |
 | 16,384-delay search | about 2.1 million cycles | | 2,097,901 cycles | 2,097,901 | `make full-search`, `own_full_search` |
-| Power, workload at the typical corner | | 7.37 mW | 43.3 mW | 7.10 mW, 41.3 mW | sign-off power |
-| Scan chains | 4 a level, at most 1,200 flops | 4 of 452 to 453 | 4 of 989 to 1,001, and 16 partition chains | 442 to 445; 981 | `own_scan_chains`, `own_scan_shift` |
-| Clock trunks | Metal4 and Metal5, double width and spacing | met | **13.8 um off the rule** (pending) | met | `own_clock_trunks` |
-| Bench, mutants, coverage | | 11 runs pass; 26 of 30 and 20 of 20; 100% lines and branches | 12 runs pass; mutants 29 of 30 and 18 of 20; 99.8% lines, 98.9% branches | | sign-off bench, mutants, coverage |
+| Power, workload at the typical corner | | 7.37 mW | 43.3 mW | 7.37 mW, 43.3 mW | sign-off power |
+| Scan chains | 4 a level, at most 1,200 flops | 4 of 452 to 453 | 4 of 996 to 1,001, and 16 partition chains | 452 to 453; 989 to 1,001 | `own_scan_chains`, `own_scan_shift` |
+| Clock trunks | Metal4 and Metal5, double width and spacing | met | met | met; 13.8 um off the rule | `own_clock_trunks` |
+| Bench, mutants, coverage | | 12 runs pass; mutants 27 of 30 and 20 of 20; 100% lines and branches | 12 runs pass; mutants 29 of 30 and 18 of 20; 99.8% lines, 98.9% branches | 11 runs, 26 of 30; 12 runs, 29 of 30 | sign-off bench, mutants, coverage |
 
 ## Documents
 
@@ -147,18 +147,22 @@ KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and OpenROAD-flow-script
     bash scripts/ci.sh     # the test command that CI runs
 
 Make `build/` a link to an empty folder under `/var/cache` first; `build/` is never committed, and `.ci/run` makes
-its own. Stages are redone when the content of their inputs changes. On a clean checkout the builds take about 15 minutes,
-the partition's sign-off 21 and the top's 47, and the own checks about 45, 21 of them the stop logic mutants.
-`make signoff` fails while any sign-off run or own check fails; at release 2.0 the trunk check fails.
+its own. Stages are redone when the content of their inputs changes. On a clean checkout with 8 threads the builds
+take about 5 minutes, the partition's sign-off 18 and the top's 45, and the own checks about 40, most of them the
+stop logic mutants; `make signoff` took 109 minutes for release 2.1. It fails while any sign-off run or own check
+fails.
 
 Earlier releases stay rebuildable from their commits. Check out the commit into a new folder, link its `build/` to
 an empty folder, and run:
 
     git checkout 67e46e5 && make signoff && make handoff RUN=top-32   # release 1.1 (tag release-1.1)
     git checkout 4659e3a && make signoff && make handoff RUN=eco-03   # release 1.2, the search stop ECO (tag release-1.2)
+    git checkout 3e1831f && make signoff && make handoff RUN=top-45   # release 2.0, the respin (tag release-2.0)
 
 Release 1.2's top was not signed off (SIGNOFF OPEN). Its open item had two causes: an out-of-range read in the RTL
 (`top_report` read `entry[read_pointer]` from 15 entries with a 4-bit pointer, an X at 15 that release 1.1's
 synthesis, kept by the ECO, and the patched RTL's resynthesis resolved differently, `rpt_data[28]`), and points
 left undecided when release 1.1's gates are compared with another synthesis (five `u_search.u_filter` registers).
-Release 2.0 removes the read at its source and synthesizes the stop with the rest (`runs/release-1.2.rst`).
+Release 2.0 removes the read at its source and synthesizes the stop with the rest (`runs/release-1.2.rst`). Release
+2.0 was not signed off either: its own trunk check failed at the top on 13.8 um of trunk wire at single width, which
+release 2.1 removes at its cause (`runs/top-49-clock-tree.rst`); its `make signoff` exits 2.
