@@ -616,7 +616,8 @@ stable from 3 cycles before a search's first ``pass_start`` to the end of the se
 ``cand_valid`` is 0. ``cand_valid`` of the record of pass k rises 608 cycles after pass k+1's ``pass_start`` reaches the
 partition's port, and that of the last pass 1,064 cycles after its own. A search's first pulse comes at least 1,100
 cycles after the previous search's last, which the capture of a new window always guarantees. After the release of
-``rst_core_n`` a partition accepts ``ss_*`` and ``pass_start`` from the third rising edge on.
+``rst_core_n`` a partition accepts ``ss_*`` and ``pass_start`` from the third rising edge on. With ``test_mode`` = 1
+its synchronizer passes the pin straight through, and it accepts them from the first rising edge after the release.
 
 Requests that meet on one resource
 ----------------------------------
