@@ -140,11 +140,13 @@ once every other net stood, and none went round a second time, so no net was spl
     eco: 29 nets routed again
     PASS acq_top trunk layers and width: 0 trunk segments off the rule, {} um; longest []
 
-Top-54 with its own checks (partition of part-23): flat skew 0.487 ns slow and 0.317 ns fast, insertion 2.930 ns
-through the hierarchy and at most 1.939 ns in a partition, the spare map's farthest cell 126.8 um from its group
-(66 groups), 77 chain items and 11 floorplan figures pass. The partitions now need one chain of three cells in the
-spine (0.55 ns from the first branch to the pins) where release 2.0 had twelve cells at the pins. The insertion of
-the top's registers is 0.41 ns above release 1.1's, the part that the partition's grown view and the sinks ask.
+Top-54 with its own checks, run before any sign-off parasitics existed (partition of part-23): flat skew 0.487 ns
+slow and 0.317 ns fast, insertion 2.930 ns through the hierarchy and at most 1.939 ns in a partition, the spare
+map's farthest cell 126.8 um from its group (66 groups), 77 chain items and 11 floorplan figures pass. The partitions now need one chain of three cells in the
+spine (0.55 ns from the first branch to the pins) where release 2.0 had twelve cells at the pins. On sign-off's
+parasitics (top-55, the same DEF) the flat skew is 0.477 and 0.308 ns and the insertion 3.052 ns. The insertion
+at the top's registers is 0.45 ns above release 1.1's (sign-off's mean, 2.60 against 2.14 ns), the part that the
+partition's grown view and the sinks ask.
 
 Not done: the tree builder's own sizing below the branch (its ``inv_1`` and ``buf_2`` stages in the top's branch)
 is kept, since it sets the balance against the partitions; the spare flip-flops stay in the balanced tree.

@@ -67,7 +67,7 @@ names another source. The commits after it change documents and records only.
   edge (in CI), but sign-off's bench may not look inside the design. Top 93 is partition 11's fault at the top,
   whose ports show no partition's state (tb/README.rst, Known survivors).
 - The partitions' delay chain is a fixed list of three cells, chosen by the trials of `runs/top-49-clock-tree.rst`;
-  a change of either level's tree wants it judged again by the flat timing check. The flat skew, 0.487 ns, now runs
+  a change of either level's tree wants it judged again by the flat timing check. The flat skew, 0.477 ns, now runs
   from a top snapshot SRAM's clock to a partition's grid SRAM clock.
 - The routed ECO routes again the nets that the router led far round congestion, because sign-off reads about ten
   times the flow's extracted resistance on such a net; why the two extractions differ that much was not found.
