@@ -537,8 +537,34 @@ Each detection gives five report words, and each search ends with one done word.
 The report FIFO holds 16 words. A detection is admitted only whole, and only if at least six entries are free, so
 that one entry always stays free for the done word. A detection that finds less room is dropped and counted, and the
 search goes on. Detections dropped and sample words dropped count from the start of the search and saturate at 255
-and 4,095. Cut packets count from the release of ``rst_core_n`` and saturate at 255. Reports leave in the order of
-their passes. The done word is written after the last detection of the search has been written or dropped.
+and 4,095. Reports leave in the order of their passes. The done word is written after the last detection of the
+search has been written or dropped.
+
+Cut packets count per search and saturate at 255. A done word counts the cuts after the cycle of the previous done
+word, or after the release of ``rst_core_n`` when no done word came since, up to and including the cycle before its
+own. A cut is counted in the ``clk_core`` cycle in which the parser takes the header that cuts a packet, or in which
+the parser, inside a packet, sees the stream reset (table above). The outcome where two events meet on the count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - A cut in the cycle in which a done word is written
+     - The done word does not count it. The count restarts at 1, so the next done word counts it.
+   * - A cut while no search runs or waits
+     - Counted in the done word of the next search.
+   * - A search that a stop ends (done word 0xE)
+     - Counted as for any done word, and the count restarts after it.
+   * - ``rst_core_n`` low
+     - The count returns to 0. A search that the reset abandons writes no done word, so its cuts are not reported.
+   * - ``rst_fe_n`` low
+     - The count is kept. The reset is itself a cut when the parser was inside a packet.
+   * - More than 255 cuts between two done words
+     - The count stays at 255 until the next done word, which reports 255.
+
+This rule holds from release 2.2, whose top takes it as a metal-only change. Release 2.1 and earlier count cut
+packets from the release of ``rst_core_n`` and saturate at 255 for as long as the core runs.
 
 The FIFO is an output register in front of 15 entries. Its read and write pointers are 4 bits wide and step from entry
 14 back to entry 0. Only a scan load can set a pointer to 15, which names no entry. A read at read pointer 15 gives the
@@ -643,6 +669,9 @@ Requests that meet on one resource
    * - Report FIFO
      - Detections and the done word
      - A detection is written whole or dropped and counted; one entry is always kept for the done word.
+   * - Cut-packet count
+     - A cut and the done word that restarts the count
+     - From release 2.2, a cut in the done word's cycle is counted in the next done word (section Reports).
    * - Configuration registers
      - Writes during a search
      - The register changes; the running search keeps its copies.
