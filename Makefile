@@ -139,6 +139,25 @@ top-grt: acq_top-grt
 top-route: acq_top-route
 top: top-route
 
+# Release 2.2 ECO
+# The ECO's RTL, bench, model and cases are release 2.1's with eco/*.patch applied, in build/eco/src; rtl/ stays
+# release 2.1's, so that make still rebuilds its databases. The layout starts from the release top's final database
+# and is the variant eco of the top's work folder.
+ECO := $(PROJECT_ROOT)/build/eco
+eco_stage = $(PYTHON) $(PROJECT_ROOT)/flow/stage.py --stamps $(BUILD)/acq_top/stamps
+.PHONY: eco-sources eco-synth
+
+eco-sources:
+	$(PYTHON) $(PROJECT_ROOT)/flow/eco_sources.py --out build/eco/src
+
+# Synthesis of the patched RTL, the netlist that equivalence takes as the ECO's reference
+eco-synth: eco-sources acq_part-abstract
+	@mkdir -p $(ECO)/synth
+	$(eco_stage) --step eco_synth --files $(wildcard $(PROJECT_ROOT)/eco/*.patch) $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) flow/sources.py acq_top)) $(PROJECT_ROOT)/flow/eco_sources.py \
+		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(call constraint_files,acq_top) $(synth_views_acq_top) \
+		--outputs $(ECO)/synth/acq_top.v \
+		-- env LEVEL_DESCRIPTION=build/eco/src/design.json $(PYTHON) $(PROJECT_ROOT)/flow/synthesize.py acq_top $(ECO)/synth
+
 # Sign-off of both levels
 # Build both levels to GDS, run the sign-off command on the partition and then on the top, one whole run at a
 # time, and then the own checks. Each runs even when an earlier one fails, and the target fails at the end if any
