@@ -158,6 +158,40 @@ eco-synth: eco-sources acq_part-abstract
 		--outputs $(ECO)/synth/acq_top.v \
 		-- env LEVEL_DESCRIPTION=build/eco/src/design.json $(PYTHON) $(PROJECT_ROOT)/flow/synthesize.py acq_top $(ECO)/synth
 
+# The ECO on a copy of the release top's final database
+# flow/cut_count_eco.tcl wires spares of the release's spare map and routes the changed nets again, and the stock
+# flow's final report and GDS steps run on its result. No repair, sizing, buffering or legalization runs.
+eco_results = $(BUILD)/acq_top/orfs/results/ihp-sg13g2/acq_top/eco
+eco_orfs = $(call orfs,acq_top) FLOW_VARIANT=eco
+.PHONY: eco-route eco-pin-order eco
+
+eco-route: top
+	$(eco_stage) --step eco_route --after gds --vars $(call vars_file,acq_top) --group route \
+		--own ROUTE_CHECK_TCL \
+		--files $(PROJECT_ROOT)/flow/cut_count_eco.tcl $(PROJECT_ROOT)/tools/net_layers.tcl $(PROJECT_ROOT)/scripts/spare_map.py \
+		$(PROJECT_ROOT)/tools/route_check.tcl \
+		--outputs $(eco_results)/6_final.odb $(eco_results)/6_final.def $(eco_results)/6_final.v $(eco_results)/6_final.gds \
+		-- sh -c 'mkdir -p $(eco_results) $(BUILD)/acq_top_eco \
+		&& $(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py $(call results,acq_top)/6_final.def --out $(BUILD)/acq_top_eco/release_spare_map.csv \
+		&& cp $(call results,acq_top)/6_final.odb $(eco_results)/5_eco_start.odb \
+		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/5_eco_start.sdc \
+		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/6_1_fill.sdc \
+		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/6_final.sdc \
+		&& rm -f $(eco_results)/6_1_fill.odb \
+		&& $(eco_orfs) ECO_SPARE_MAP=$(BUILD)/acq_top_eco/release_spare_map.csv ECO_LAYERS_TCL=$(PROJECT_ROOT)/tools/net_layers.tcl \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/cut_count_eco.tcl RUN_LOG_NAME_STEM=5_eco_cut_count run \
+		&& test -f $(eco_results)/6_1_fill.odb \
+		&& $(eco_orfs) do-6_report do-gds'
+	$(eco_stage) --step eco_views --after eco_route \
+		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/views.py $(PROJECT_ROOT)/flow/place_checks.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(call constraint_files,acq_top) \
+		--outputs $(BUILD)/acq_top_eco/6_final.def $(BUILD)/acq_top_eco/6_final.png \
+		-- $(PYTHON) $(PROJECT_ROOT)/flow/views.py acq_top 6_final $(eco_results) $(BUILD)/acq_top_eco
+
+eco-pin-order: eco-route
+	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py $(eco_results)/6_final.def $(BUILD)/acq_top_eco/pin_order.rst
+
+eco: eco-synth eco-route eco-pin-order
+
 # Sign-off of both levels
 # Build both levels to GDS, run the sign-off command on the partition and then on the top, one whole run at a
 # time, and then the own checks. Each runs even when an earlier one fails, and the target fails at the end if any
