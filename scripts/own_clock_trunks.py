@@ -13,6 +13,21 @@ PIN_ACCESS_UM = 2.0
 STUB_LENGTH_UM = 3.0
 VIA_PAD_UM = 0.29
 DESCRIPTIONS = {"acq_part": "designs/acq_part.json", "acq_top": "design.json"}
+NAMES_SHOWN = 5
+
+
+def listed(names, limit=NAMES_SHOWN):
+    """Names joined with commas, the first few only, with the count of the rest."""
+    names = list(names)
+    shown = ", ".join(str(name) for name in names[:limit])
+    return shown + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+
+def rule_text(name, rule):
+    """A non-default rule's width and spacing on the trunk layers."""
+    layers = [f"{layer} {rule[layer][0]:.2f} um wide and {rule[layer][1]:.2f} um apart" if layer in rule
+              else f"nothing on {layer}" for layer in TRUNK_LAYERS]
+    return f"{name} with " + ", ".join(layers)
 
 
 def clock_ports(level, config_path=None):
@@ -94,7 +109,8 @@ def judge(checks, level, segments, layers, rules, net_rules, out_dir):
     # Every trunk net is routed
     unrouted = sorted({row["net"] for row in trunk_rows if row["layer"] == "unrouted"})
     if not checks.check(f"{level} trunks routed", not unrouted,
-                        f"{len(unrouted)} of {len(trunks)} trunk nets have no wires {unrouted[:5]}"):
+                        f"{len(unrouted)} of {len(trunks)} trunk nets have no wires: {listed(unrouted)}" if unrouted
+                        else f"all {len(trunks)} trunk nets have wires"):
         return
 
     # Sort the trunk wire off the rule
@@ -113,7 +129,8 @@ def judge(checks, level, segments, layers, rules, net_rules, out_dir):
     def joint(row):
         return row["layer"] in TRUNK_LAYERS and row["length_um"] <= VIA_PAD_UM + 1e-6
 
-    off = [row for row in trunk_rows if row["layer"] != "unrouted" and row["length_um"] > 0 and off_rule(row)]
+    drawn = [row for row in trunk_rows if row["layer"] != "unrouted" and row["length_um"] > 0]
+    off = [row for row in drawn if off_rule(row)]
     stubs = [row for row in off if stub(row)]
     joints = [row for row in off if not stub(row) and joint(row)]
     astray = [row for row in off if not stub(row) and not joint(row)]
@@ -123,19 +140,29 @@ def judge(checks, level, segments, layers, rules, net_rules, out_dir):
             for row in sorted(rows, key=lambda row: (row["net"], row["pin"], row["layer"])):
                 table.write(f"{kind}\t{row['net']}\t{row['pin']}\t{row['layer']}\t{row['width_um']:.3f}"
                             f"\t{row['length_um']:.3f}\t{row['pin_distance_um']:.3f}\n")
-    checks.log(f"{level}: {len(stubs)} pin access stubs, {sum(row['length_um'] for row in stubs):.1f} um on "
-               f"{len({row['net'] for row in stubs})} nets, longest {max([row['length_um'] for row in stubs] or [0]):.2f} um; "
-               f"{len(joints)} joints at vias, {sum(row['length_um'] for row in joints):.2f} um ({level}_stubs.tsv)")
+    stub_text = (f"{len(stubs)} pin access stubs, {sum(row['length_um'] for row in stubs):.1f} um on "
+                 f"{len({row['net'] for row in stubs})} nets, longest {max(row['length_um'] for row in stubs):.2f} um"
+                 if stubs else "0 pin access stubs")
+    joint_text = (f"{len(joints)} joints at vias, {sum(row['length_um'] for row in joints):.2f} um" if joints
+                  else "0 joints at vias")
+    checks.log(f"{level}: {stub_text}; {joint_text} ({level}_stubs.tsv)")
 
     # No trunk segment off the rule beyond the stubs
-    by_layer = defaultdict(float)
-    for row in astray:
-        by_layer[(row["layer"], row["width_um"])] += row["length_um"]
-    worst = sorted(astray, key=lambda row: -row["length_um"])
-    checks.check(f"{level} trunk layers and width", not astray,
-                 f"{len(astray)} trunk segments off the rule, "
-                 f"{ {f'{layer} {width:.2f}': round(length, 1) for (layer, width), length in sorted(by_layer.items())} } um; "
-                 f"longest {[(row['net'], row['layer'], row['length_um'], row['pin'], row['pin_distance_um']) for row in worst[:4]]}")
+    drawn_text = f"{len(drawn)} trunk segments ({sum(row['length_um'] for row in drawn):.1f} um)"
+    if astray:
+        by_layer = defaultdict(float)
+        for row in astray:
+            by_layer[(row["layer"], row["width_um"])] += row["length_um"]
+        layers_text = ", ".join(f"{length:.1f} um of {layer} at {width:.2f} um wide"
+                                for (layer, width), length in sorted(by_layer.items()))
+        worst = sorted(astray, key=lambda row: -row["length_um"])[:4]
+        worst_text = "; ".join(f"{row['net']} {row['length_um']:.2f} um of {row['layer']}, "
+                               f"{row['pin_distance_um']:.2f} um from pin {row['pin']}" for row in worst)
+        detail = (f"{len(astray)} of {drawn_text} lie off Metal4 and Metal5 at double width: "
+                  f"{sum(row['length_um'] for row in astray):.1f} um, {layers_text}; longest {worst_text}")
+    else:
+        detail = f"0 of {drawn_text} lie off Metal4 and Metal5 at double width; allowed: {stub_text}; {joint_text}"
+    checks.check(f"{level} trunk layers and width", not astray, detail)
 
     # Each trunk net carries a rule of double width and spacing on Metal4 and Metal5
     unruled = []
@@ -144,14 +171,18 @@ def judge(checks, level, segments, layers, rules, net_rules, out_dir):
         if not all(layer in rule and rule[layer][0] >= 2 * layers[layer][0] - 1e-6
                    and rule[layer][1] >= 2 * layers[layer][1] - 1e-6 for layer in TRUNK_LAYERS):
             unruled.append(name)
+    used = sorted({net_rules.get(name, "-") for name in trunks} - {"-"})
+    rules_text = "; ".join(rule_text(name, rules.get(name, {})) for name in used) or "no rule on any trunk net"
     checks.check(f"{level} trunk rule", not unruled,
-                 f"{len(unruled)} of {len(trunks)} trunk nets lack a rule of double width and spacing on "
-                 f"{'/'.join(TRUNK_LAYERS)} {unruled[:4]}; rules: { {name: rule for name, rule in rules.items()} }")
+                 f"{len(unruled)} of {len(trunks)} trunk nets lack a rule of double width and spacing on Metal4 "
+                 f"and Metal5: {listed(unruled)}; rules on trunk nets: {rules_text}" if unruled
+                 else f"all {len(trunks)} trunk nets carry a rule of double width and spacing on Metal4 and "
+                      f"Metal5: {rules_text}")
 
     # Note loads that are neither tree cells nor sinks
     others = sorted({row["net"] for row in segments if "other=" in row["loads"]})
     if others:
-        checks.log(f"{level}: clock nets that also reach logic other than clock pins: {others[:5]}")
+        checks.log(f"{level}: {len(others)} clock nets also reach logic other than clock pins: {listed(others)}")
 
 
 def judge_spacing(checks, level, layout, segments, out_dir):
@@ -183,10 +214,18 @@ def judge_spacing(checks, level, layout, segments, out_dir):
     astray = [row for row in rows if row["near_pin"] != "1"]
     checks.log(f"{level}: {count} trunk segments at the rule's width measured; {len(at_pins)} within "
                f"{PIN_ACCESS_UM} um of their pins come nearer than the rule's spacing ({level}_spacing.tsv)")
-    worst = sorted(astray, key=lambda row: float(row["gap_um"]))
-    checks.check(f"{level} trunk spacing", count > 0 and not astray,
-                 f"{len(astray)} of {count} trunk segments nearer than the rule's spacing to another net or cell; "
-                 f"nearest {[(row['net'], row['layer'], row['neighbour'], row['gap_um']) for row in worst[:4]]}")
+    if count == 0:
+        detail = "0 trunk segments at the rule's width measured, so the spacing was not judged"
+    elif astray:
+        worst = sorted(astray, key=lambda row: float(row["gap_um"]))[:4]
+        nearest = "; ".join(f"{row['net']} on {row['layer']}, {float(row['gap_um']):.3f} um from {row['neighbour']} "
+                            f"against {float(row['rule_spacing_um']):.3f} um" for row in worst)
+        detail = (f"{len(astray)} of {count} trunk segments stand nearer than the rule's spacing to another net or "
+                  f"cell, nearest {nearest}")
+    else:
+        detail = (f"0 of {count} trunk segments stand nearer than the rule's spacing to another net or cell, "
+                  f"besides {len(at_pins)} within {PIN_ACCESS_UM} um of their pins")
+    checks.check(f"{level} trunk spacing", count > 0 and not astray, detail)
 
 
 def main():

@@ -15,7 +15,7 @@ design.readDef(os.environ["OWN_DEF"])
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 clock_ports = os.environ["OWN_CLOCK_PORTS"].split()
-print(f"wires: {block.getName()}, clocks {clock_ports}", flush=True)
+print(f"wires: {block.getName()}, clocks {' and '.join(clock_ports)}", flush=True)
 
 
 def kind_of(iterm):

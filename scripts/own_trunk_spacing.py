@@ -24,7 +24,7 @@ layers = os.environ["OWN_TRUNK_LAYERS"].split()
 trunk_nets = set(open(os.environ["OWN_TRUNK_NETS"]).read().split())
 margin = int(float(os.environ["OWN_PIN_ACCESS_UM"]) * dbu)
 BUCKET = 20 * dbu
-print(f"spacing: {block.getName()}, {len(trunk_nets)} trunk nets, layers {layers}", flush=True)
+print(f"spacing: {block.getName()}, {len(trunk_nets)} trunk nets, layers {' and '.join(layers)}", flush=True)
 
 # Every shape on the trunk layers, in buckets of 20 um, with its owner
 buckets = defaultdict(list)
@@ -189,4 +189,6 @@ with open(os.environ["OWN_SPACING"], "w") as report:
         report.write(f"{name}\t{layer_name}\t{box[0] / dbu:.3f}\t{box[1] / dbu:.3f}\t{box[2] / dbu:.3f}\t"
                      f"{box[3] / dbu:.3f}\t{worst[1]}\t{worst[0] / dbu:.3f}\t{required / dbu:.3f}\t{int(near_pin)}\n")
     report.write(f"# measured {len(trunk_segments)} trunk segments at the rule's width\n")
-print(f"spacing: {len(trunk_segments)} trunk segments measured; shapes by kind {dict(counts)}", flush=True)
+shapes = ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) or "none"
+print(f"spacing: {len(trunk_segments)} trunk segments measured; shapes on the trunk layers by owner: {shapes}",
+      flush=True)
