@@ -666,6 +666,82 @@ module top_front_tb;
     end
   end
 
+  // ---------------------------------------------------------------- gated registers
+
+  // Hold the configuration registers and the report FIFO's entries to the rising edge of clk_core
+  // A clock gate on the wrong phase loads its registers at the falling edge, half a cycle early and with the values
+  // that the rising edge would take, so no port shows it. The registers are taken by name, so this check holds on
+  // the RTL only. A core reset clears the configuration at once, so a half cycle that holds one is not judged.
+  localparam int GATED_WORDS = 22;
+
+  logic [32*GATED_WORDS-1:0] gated_state;
+  logic [32*GATED_WORDS-1:0] gated_after_rise;
+  int                        rising_loads [GATED_WORDS];
+  int                        falling_loads = 0;
+  int                        entry_loads_min;
+  int                        entry_loads_max;
+  bit                        gated_armed = 1'b0;
+  bit                        reset_in_half = 1'b1;
+
+  assign gated_state[0 +: 32] = 32'(dut.u_config.search_passes);
+  assign gated_state[32 +: 32] = 32'(dut.u_config.threshold);
+  assign gated_state[64 +: 32] = 32'(dut.u_config.pilot_seed);
+  assign gated_state[96 +: 32] = 32'(dut.u_config.id_seed);
+  assign gated_state[128 +: 32] = 32'(dut.u_config.rate_base);
+  assign gated_state[160 +: 32] = 32'(dut.u_config.rate_step);
+  assign gated_state[192 +: 32] = 32'(dut.u_config.requant_level);
+
+  for (genvar slot = 0; slot < 15; slot++) begin : g_entry_probe
+    assign gated_state[32 * (7 + slot) +: 32] = dut.u_report.g_entry[slot].stored;
+  end
+
+  function automatic string gated_name(input int index);
+    string config_names [7] = '{"search_passes", "threshold", "pilot_seed", "id_seed", "rate_base", "rate_step",
+                                "requant_level"};
+    if (index < 7) begin
+      return {"configuration register ", config_names[index]};
+    end
+    return $sformatf("report FIFO entry %0d", index - 7);
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    reset_in_half = 1'b1;
+  end
+
+  // Take the state after each rising edge, and count the loads there
+  // The words are compared one by one only when some bit differs, which keeps the four-state run fast.
+  always @(posedge clk_core) begin
+    #1;
+    if (gated_armed && !reset_in_half && gated_state !== gated_after_rise) begin
+      for (int index = 0; index < GATED_WORDS; index++) begin
+        if (gated_state[32 * index +: 32] !== gated_after_rise[32 * index +: 32]) begin
+          rising_loads[index]++;
+        end
+      end
+    end
+    gated_after_rise = gated_state;
+    gated_armed = reset_seen;
+    reset_in_half = (core_rst_n !== 1'b1);
+  end
+
+  // Compare after each falling edge
+  always @(negedge clk_core) begin
+    #1;
+    if (gated_armed && !reset_in_half && gated_state !== gated_after_rise) begin
+      for (int index = 0; index < GATED_WORDS; index++) begin
+        if (gated_state[32 * index +: 32] !== gated_after_rise[32 * index +: 32]) begin
+          if (falling_loads < 5) begin
+            $display("FAIL %s changed at the falling edge at %0t: %h to %h", gated_name(index), $time,
+                     gated_after_rise[32 * index +: 32], gated_state[32 * index +: 32]);
+          end
+          falling_loads++;
+          errors++;
+        end
+      end
+    end
+    reset_in_half = reset_in_half || (core_rst_n !== 1'b1);
+  end
+
   // Check the settings against the values written, after writes that set bit 1 elsewhere
   task automatic check_settings(input logic [11:0] passes, input logic [20:0] threshold);
     if (cfg_passes !== passes || cfg_threshold !== threshold || cfg_pilot_seed !== 15'h33DB
@@ -921,6 +997,20 @@ module top_front_tb;
       $display("FAIL %0d report words missing", report_expected.size());
       errors++;
     end
+
+    $display("top_front: writes of both seeds and both rates, which no search above changes");
+    send_packet(7'h03, 21'h05A3C, 1);
+    send_packet(7'h04, 21'h1F0E1, 0);
+    send_packet(7'h05, 21'h0C3A5, 2);
+    send_packet(7'h06, 21'h1FFFF, 1);
+    wait_stream_idle();
+    if (cfg_pilot_seed !== 15'h5A3C || cfg_id_seed !== 15'h70E1 || cfg_rate_base !== 16'hC3A5
+        || cfg_rate_step !== 16'hFFFF) begin
+      $display("FAIL seeds %h and %h, rates %h and %h after their writes", cfg_pilot_seed, cfg_id_seed, cfg_rate_base,
+               cfg_rate_step);
+      errors++;
+    end
+    repeat (10) @(posedge clk_core);
     $finish;
   end
 
@@ -938,6 +1028,21 @@ module top_front_tb;
     if (command_expected.size() != 0) begin
       $display("FAIL %0d COMMAND writes not seen at search_request or search_stop", command_expected.size());
       errors++;
+    end
+    entry_loads_min = rising_loads[7];
+    entry_loads_max = rising_loads[7];
+    for (int index = 8; index < GATED_WORDS; index++) begin
+      entry_loads_min = (rising_loads[index] < entry_loads_min) ? rising_loads[index] : entry_loads_min;
+      entry_loads_max = (rising_loads[index] > entry_loads_max) ? rising_loads[index] : entry_loads_max;
+    end
+    $display("top_front: loads at the rising edge, configuration registers %0d %0d %0d %0d %0d %0d %0d, report entries %0d to %0d each; %0d at the falling edge",
+             rising_loads[0], rising_loads[1], rising_loads[2], rising_loads[3], rising_loads[4], rising_loads[5],
+             rising_loads[6], entry_loads_min, entry_loads_max, falling_loads);
+    foreach (rising_loads[index]) begin
+      if (rising_loads[index] == 0) begin
+        $display("FAIL %s never changed at a rising edge, so the edge check did not judge it", gated_name(index));
+        errors++;
+      end
     end
     if (errors == 0 && searches_checked == 10 && stopped_searches == 3 && stop_only_events >= 5 && both_bit_events == 2
         && cycles_full > 0) begin
