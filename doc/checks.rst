@@ -239,6 +239,20 @@ obstructions), and gives for every trunk segment at the rule's width the gap to 
 or cell. A segment nearer than the rule's 0.42 um fails the check, unless it lies within 2.0 um of its own net's
 pins, where it is listed in ``LEVEL_spacing.tsv`` like a stub.
 
+Each PASS or FAIL line gives the counts and lengths that it judged, also when nothing is off the rule, and a
+spacing check that measured no segment fails. On release 2.1's final layouts (runs part-25 and top-55) the top's
+lines read:
+
+.. code-block:: text
+
+   PASS acq_top trunk layers and width: 0 of 3815 trunk segments (65223.5 um) lie off Metal4 and Metal5 at double
+   width; allowed: 845 pin access stubs, 371.8 um on 294 nets, longest 2.52 um; 5 joints at vias, 0.67 um
+   PASS acq_top trunk spacing: 0 of 2965 trunk segments stand nearer than the rule's spacing to another net or
+   cell, besides 0 within 2.0 um of their pins
+
+``tests/test_clock_trunks.py`` holds these lines on small wire tables, clean and with a segment off the rule, a net
+without the rule and a spacing fault.
+
 Floorplan figures
 -----------------
 
