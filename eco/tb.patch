@@ -299,11 +299,11 @@
 +      in_own = int'(word[7:0]) - 1 + previous;
 +      faults += (in_own < 0 || in_own > 1);
 +      if (in_own < 0 && faults <= 4) begin
-+        fail($sformatf({"cut count, %s: the done word of trial %0d (offset %0d) counts %0d cuts, so the cut of ",
-+                        "this trial or the one before was lost"}, name, i, sweep_offsets[i], word[7:0]));
++        fail($sformatf("cut count, %s: trial %0d (offset %0d) counts %0d, so its cut or the one before was lost",
++                       name, i, sweep_offsets[i], word[7:0]));
 +      end else if (in_own > 1 && faults <= 4) begin
-+        fail($sformatf({"cut count, %s: the done word of trial %0d (offset %0d) counts %0d cuts, so the cut of ",
-+                        "the trial before was counted twice"}, name, i, sweep_offsets[i], word[7:0]));
++        fail($sformatf("cut count, %s: trial %0d (offset %0d) counts %0d, so the cut before was counted twice",
++                       name, i, sweep_offsets[i], word[7:0]));
 +      end
 +      in_own = (in_own < 0) ? 0 : (in_own > 1) ? 1 : in_own;
 +      if ((sweep_offsets[i] == lowest && in_own != low_in) || (sweep_offsets[i] == highest && in_own == low_in)) begin
