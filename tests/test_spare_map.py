@@ -45,13 +45,28 @@ def test_case_passes(case, tmp_path):
     rows = list(csv.DictReader(lines[1:]))
     assert len(rows) == 16
     assert {row["group"] for row in rows} == {"g0_0", "g0_1"}
-    assert rows[0].keys() == {"instance", "cell", "x_um", "y_um", "group"}
+    assert rows[0].keys() == {"instance", "cell", "x_um", "y_um", "group", "state"}
+    assert {row["state"] for row in rows} == {"free"}
     summary = out.with_suffix(".txt").read_text()
     assert "groups: 2" in summary
     assert "12 logic, 2 tie, 2 flip-flops" in summary
     assert "largest distance to a group's centre 134.1 um (u_logic_1" in summary
     assert "not judged: 1 cells under placement blockages" in summary
     assert "not judged: 1 cells that drive spare cells alone, up to 165.7 um" in summary
+    assert "spares in use: 0" in summary
+
+
+def test_taken_spare_is_marked(case, tmp_path):
+    # An ECO's inverter: its input leaves the tie net and its output drives a net of its own
+    text = case.replace("( spare_g0_0_inv_1_0 A ) ", "")
+    text = text.replace("END NETS", "    - eco_in ( spare_g0_0_inv_1_0 A ) ;\n    - eco_out ( spare_g0_0_inv_1_0 Y ) ;\nEND NETS")
+    text = re.sub(r"^NETS (\d+) ;", lambda found: f"NETS {int(found.group(1)) + 2} ;", text, flags=re.M)
+    result, out = run_map(text, tmp_path)
+    assert result.returncode == 0
+    rows = {row["instance"]: row["state"] for row in csv.DictReader(out.read_text().splitlines()[1:])}
+    assert rows["spare_g0_0_inv_1_0"] == "used"
+    assert [name for name, state in rows.items() if state == "used"] == ["spare_g0_0_inv_1_0"]
+    assert "spares in use: 1 (spare_g0_0_inv_1_0)" in out.with_suffix(".txt").read_text()
 
 
 def test_no_spares_fails(case, tmp_path):
