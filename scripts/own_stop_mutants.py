@@ -174,6 +174,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--jobs", type=int, default=4, help="mutants built and run at once (at most 4)")
     parser.add_argument("--out", default="build/checks/stop_mutants", help="output folder")
+    parser.add_argument("--source", default=".",
+                        help="folder that holds rtl, tb, model, tests and design.json, such as the ECO's build/eco/src")
     arguments = parser.parse_args()
     out_dir = ROOT / arguments.out
     checks = Checks("stop_mutants")
@@ -186,12 +188,20 @@ def main():
         source = out_dir / "src"
         shutil.rmtree(source, ignore_errors=True)
         source.mkdir(parents=True)
+        origin_root = (ROOT / arguments.source).resolve()
         for name in ("rtl", "tb", "model", "tests", "design.json"):
-            origin = need(ROOT / name, "project source")
+            origin = need(origin_root / name, "project source")
             if origin.is_dir():
                 shutil.copytree(origin, source / name, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
             else:
                 shutil.copy2(origin, source / name)
+
+        # A patched copy's description names its files under the copy's folder; the copy here names them from itself
+        if origin_root != ROOT:
+            folder = origin_root.relative_to(ROOT).as_posix() + "/"
+            description = (source / "design.json").read_text()
+            (source / "design.json").write_text(description.replace(f'"{folder}', '"').replace(f"={folder}", "="))
+            checks.log(f"sources from {folder}")
         setup = bench_setup(source)
 
         # Check every substitution before any build
