@@ -11,7 +11,7 @@
        "+test=passthrough +seed=10",
 --- a/tb/acq_tb.sv
 +++ b/tb/acq_tb.sv
-@@ -130,6 +130,10 @@ module acq_tb;
+@@ -135,6 +135,10 @@
    logic        is_stop_run = 1'b0;
    logic        is_partition = 1'b0;
    logic        ready_random = 1'b0;
@@ -22,7 +22,7 @@
  
    // Case data
    logic [19:0] stream [STREAM_DEPTH];
-@@ -210,6 +214,11 @@ module acq_tb;
+@@ -215,6 +219,11 @@
    int          last_activity = 0;
    int          idle_cycles = 0;
  
@@ -34,7 +34,7 @@
    // Step a xorshift generator
    function automatic logic [31:0] xorshift(input logic [31:0] state);
      logic [31:0] next;
-@@ -231,11 +240,11 @@ module acq_tb;
+@@ -236,11 +245,11 @@
    endfunction
  
    // Count a failed check; Verilator stops at the first $error
@@ -48,10 +48,10 @@
        $error("%s", message);
      end
    endtask
-@@ -249,7 +258,10 @@ module acq_tb;
-     void'($value$plusargs("ready=%s", ready_mode));
+@@ -255,7 +264,10 @@
      void'($value$plusargs("ready_percent=%d", ready_percent));
      void'($value$plusargs("period_ns=%f", core_period_ns));
+     void'($value$plusargs("long_cuts=%d", long_cuts));
 +    void'($value$plusargs("then=%s", then_test));
      is_passthrough = (test_name == "passthrough");
 +    is_cut_count = (test_name == "cut_count");
@@ -59,7 +59,7 @@
      is_stop_run = (test_name == "stop");
      is_partition = (test_name == "partition");
      ready_random = (ready_mode == "random")
-@@ -293,7 +305,7 @@ module acq_tb;
+@@ -299,7 +311,7 @@
      for (int i = 0; i < EXPECT_DEPTH; i++) begin
        expected[i] = EXPECT_UNREAD;
      end
@@ -68,7 +68,7 @@
        expected[0] = 32'h0;
        return;
      end
-@@ -341,6 +353,9 @@ module acq_tb;
+@@ -347,6 +359,9 @@
      if (word[15:8] != 8'h80) begin
        samples_sent++;
      end else if (word[7]) begin
@@ -78,7 +78,7 @@
        packet_state = 1;
        packet_address = word[6:0];
        packet_value = 21'd0;
-@@ -808,6 +823,372 @@ module acq_tb;
+@@ -834,6 +849,372 @@
      play_long_search();
    endtask
  
@@ -451,7 +451,7 @@
    // Partition run: state of the reference and the record checks
    // A segment-sum component at the partition's ports is an 11-bit value, -1024 to 1023, sign-extended to 16 bits.
    // The record of pass k leaves 608 edges after the edge that samples pass k+1's pulse, that of the last pass
-@@ -1338,13 +1719,27 @@ module acq_tb;
+@@ -1364,13 +1745,27 @@
      @(negedge clk_fe);
      rst_fe_n = 1'b1;
  
@@ -480,7 +480,7 @@
      stream_finished = 1'b1;
  
      // Wait for the remaining report words, then make sure nothing follows them
-@@ -1416,7 +1811,11 @@ module acq_tb;
+@@ -1442,7 +1837,11 @@
    end
  
    // Return the bench's packet parser to idle on either reset, as the design's does
@@ -492,7 +492,7 @@
      packet_state = 0;
    end
  
-@@ -1424,7 +1823,7 @@ module acq_tb;
+@@ -1450,7 +1849,7 @@
    always @(negedge clk_core) begin
      random_ready = xorshift(random_ready);
      if (hold_ready_low) begin
@@ -501,7 +501,7 @@
      end else if (ready_random) begin
        rpt_ready <= (random_ready % 100) < ready_percent;
      end else begin
-@@ -1484,7 +1883,11 @@ module acq_tb;
+@@ -1510,7 +1909,11 @@
      end
  
      if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
