@@ -78,7 +78,7 @@ step "model tests" "$PYTHON" -m pytest -q tests/test_model.py
 case_streams=(tests/cases/*/stream.hex)
 step "model cases" "$PYTHON" -m model "${case_streams[@]%/stream.hex}"
 step "tests of the own checks" "$PYTHON" -m pytest -q tests/test_scan_chains.py tests/test_reset_tree.py tests/test_spare_map.py tests/test_drop_in.py \
-    tests/test_clock_trunks.py
+    tests/test_clock_trunks.py tests/test_gds_xor.py
 
 # Run the unit benches of the top, and the search unit bench, whose stops land in exact clk_core cycles
 # The search bench builds and runs beside the top's benches, and its step waits for it and reads its exit code.
