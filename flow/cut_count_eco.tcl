@@ -111,7 +111,19 @@ expect {[master_of $idle_gate] eq "sg13g2_o21ai_1"} "the enable's B1 is not the 
 expect {[lsort [list [pin_net $idle_gate A1] [pin_net $idle_gate A2]]] eq [lsort $state_nets]} \
   "the o21ai of the enable does not read the parser's state"
 set header_net [pin_net $enable_gate A1]
-puts "eco: enable [$enable_gate getName], header-or-reset term [$header_net getName], done [$done_net getName]"
+
+# The header term's own inputs
+# Its inverter already drives eight loads, sign-off's fanout limit, so the change rebuilds the term from the nor2b
+# behind it: header term = not (not taken and header) = taken_n or not header.
+set header_inverter [driver $header_net]
+expect {[master_of $header_inverter] eq "sg13g2_inv_1"} "the header term is not an inverter's output"
+set header_gate [driver [pin_net $header_inverter A]]
+expect {[master_of $header_gate] eq "sg13g2_nor2b_1" || [master_of $header_gate] eq "sg13g2_nor2b_2"} \
+  "the header term's inverter does not take a nor2b"
+set taken_net [pin_net $header_gate A]
+set header_word_net [pin_net $header_gate B_N]
+puts "eco: enable [$enable_gate getName], header term [$header_net getName] from [$taken_net getName] and\
+  [$header_word_net getName], done [$done_net getName]"
 
 # Spare cells by group, from the spare map
 # A spare is free while every input sits on its group's tie net and its output drives nothing.
@@ -140,7 +152,25 @@ proc free_spare {inst} {
 set low_layers {Metal1 Metal2 Metal3}
 set bin [expr {10 * $dbu}]
 set high_nets [dict create]
+set top_layers [dict create]
 set fixed_nets [dict create]
+
+proc highest_layer {net} {
+  set top ""
+  set top_level 0
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set via [$shape getTechVia]
+    set layer [expr {$via eq "NULL" ? [$shape getTechLayer] : [$via getTopLayer]}]
+    if {[$layer getRoutingLevel] > $top_level} {
+      set top_level [$layer getRoutingLevel]
+      set top [$layer getName]
+    }
+  }
+  return $top
+}
 set pin_blocks [dict create]
 set iterator [odb::dbWireShapeItr]
 set shape [odb::dbShape]
@@ -166,6 +196,7 @@ foreach net [$block getNets] {
   }
   if {$high} {
     dict set high_nets [$net getName] 1
+    dict set top_layers [$net getName] [highest_layer $net]
   }
   if {!$fixed} {
     continue
@@ -321,9 +352,11 @@ puts "eco: [dict size $groups] spare groups in the map"
 # dropped: three joined inputs and two series pull-ups gave 0.95 ns of slew on a 100 um wire.
 set functions {
   inverter {{sg13g2_inv_1 {a A} Y} {sg13g2_nand2_1 {a {A B}} Y}}
+  nand     {{sg13g2_nand2_1 {a A b B} Y}}
   nor      {{sg13g2_nor2_1 {a A b B} Y} {sg13g2_a21oi_1 {a {A1 A2} b B1} Y}}
   aoi      {{sg13g2_a21oi_1 {a A1 b A2 c B1} Y}}
   mux      {{sg13g2_mux2_1 {low A0 high A1 select S} X}}
+  clear    {{sg13g2_mux2_1 {low A0 select S} X}}
   aoi22    {{sg13g2_a22oi_1 {a A1 b A2 c B1 d B2} Y}}
   buffer   {{sg13g2_buf_2 {a A} X}}
 }
@@ -344,8 +377,10 @@ proc take_spares {anchor gates {dry 0}} {
     set members [dict get $::groups $group]
     set taken {}
     set result {}
+    set substitutes 0
     foreach gate $gates {
       set found ""
+      set rank 0
       foreach choice [dict get $::functions $gate] {
         lassign $choice cell pins output
         foreach inst $members {
@@ -358,15 +393,19 @@ proc take_spares {anchor gates {dry 0}} {
         if {$found ne ""} {
           break
         }
+        incr rank
       }
       if {$found eq ""} {
         break
+      }
+      if {$rank > 0} {
+        incr substitutes
       }
       lappend taken [lindex $found 0]
       lappend result $found
     }
     if {[llength $taken] == [llength $gates] && $dry} {
-      return $distance
+      return [list $distance $substitutes]
     }
     if {[llength $taken] == [llength $gates]} {
       foreach inst $taken {
@@ -426,15 +465,19 @@ proc new_net {name} {
 global_route -start_incremental
 
 # Form the cut near the parser
-# cut = not idle and (stream reset or header taken): the enable's a21oi without the saturation term, buffered for
-# the way to the count.
-set cut_spares [take_spares [centre $enable_gate] {nor aoi buffer}]
+# cut = not idle and (stream reset or header taken): the enable's a21oi without the saturation term, on a header
+# term of its own, buffered for the way to the count.
+set cut_spares [take_spares [centre $enable_gate] {inverter nand nor aoi buffer}]
+set taken_inverted [new_net eco_parser_taken]
+set header_term [new_net eco_parser_header_term]
 set idle_net [new_net eco_parser_idle]
 set cut_net [new_net eco_packet_cut]
 set cut_buffered [new_net eco_packet_cut_buffered]
-wire_spare [lindex $cut_spares 0] [list a [lindex $state_nets 0] b $busy_tap] $idle_net
-wire_spare [lindex $cut_spares 1] [list a $header_net b $live_net c $idle_net] $cut_net
-wire_spare [lindex $cut_spares 2] [list a $cut_net] $cut_buffered
+wire_spare [lindex $cut_spares 0] [list a $taken_net] $taken_inverted
+wire_spare [lindex $cut_spares 1] [list a $taken_inverted b $header_word_net] $header_term
+wire_spare [lindex $cut_spares 2] [list a [lindex $state_nets 0] b $busy_tap] $idle_net
+wire_spare [lindex $cut_spares 3] [list a $header_term b $live_net c $idle_net] $cut_net
+wire_spare [lindex $cut_spares 4] [list a $cut_net] $cut_buffered
 
 # Time the count's D pins as released
 # The bits with the least setup slack take the nearest spares.
@@ -453,16 +496,16 @@ puts "eco: setup slack at the count's D pins before the change: [join [lmap entr
 # Restart the count with each done word
 # Bit 0 takes the cut in the done word's cycle, the other bits take 0: next = done ? {0, cut} : next of release 2.1.
 # Bit 0 is a mux2 on done, or the same as an a22oi of (next, not done) and (cut, done) behind an inverter.
-foreach entry $order {
-  set bit [lindex $entry 0]
+proc change_bit {bit {kind pair}} {
+  global counts touched done_inverted_copies cut_buffered
   set count [lindex $counts $bit]
   set d_pin [$count findITerm D]
   set old_next [$d_pin getNet]
   set new_next [new_net "eco_cut_count_next_$bit"]
   if {$bit == 0} {
     # Take a mux2, or an a22oi and an inverter where their group is nearer by more than 20 um
-    set mux_distance [take_spares [centre $count] {mux} 1]
-    set aoi_distance [expr {[llength $done_inverted_copies] ? [take_spares [centre $count] {aoi22 inverter} 1] : ""}]
+    set mux_distance [lindex [take_spares [centre $count] {mux} 1] 0]
+    set aoi_distance [expr {[llength $done_inverted_copies] ? [lindex [take_spares [centre $count] {aoi22 inverter} 1] 0] : ""}]
     if {$mux_distance ne "" && ($aoi_distance eq "" || $mux_distance <= $aoi_distance + 20.0)} {
       set spare [lindex [take_spares [centre $count] {mux}] 0]
       wire_spare $spare [list low $old_next high $cut_buffered select [done_for [lindex $spare 0]]] $new_next
@@ -473,6 +516,10 @@ foreach entry $order {
         d [done_for [lindex $aoi 0]]] $inverted
       wire_spare $inverter [list a $inverted] $new_next
     }
+  } elseif {$kind eq "clear"} {
+    # A mux2 whose A1 stays on its tie net: next = done ? 0 : next of release 2.1
+    set spare [lindex [take_spares [centre $count] {clear}] 0]
+    wire_spare $spare [list low $old_next select [done_for [lindex $spare 0]]] $new_next
   } else {
     lassign [take_spares [centre $count] {inverter nor}] inverter nor
     set inverted [new_net "eco_cut_count_inverted_$bit"]
@@ -483,6 +530,45 @@ foreach entry $order {
   $d_pin disconnect
   $d_pin connect $new_next
 }
+
+# Give the spares to the bit that would end with the least slack first
+# A bit takes a mux2 that clears it (one cell, with a buffered output) or an inverter and a NOR. Each round predicts
+# every waiting bit's slack with the nearest group that can take each kind, at 12 ps an um of way to the group, 0.1
+# ns more for a stand-in cell (nand2 or a21oi) and 0.3 ns less for the mux2's single stage, and serves the worst bit
+# with its better kind. Release 2.2's first trials, with inverter and NOR alone, lost 1.8 ns on a bit whose group
+# lay 130 um away, whose own xor2 drove the way there. Bit 0, with the most slack, goes last.
+set slack_of [dict create]
+foreach entry $order {
+  dict set slack_of {*}$entry
+}
+set waiting [lsearch -all -inline -not -exact [lmap entry $order {lindex $entry 0}] 0]
+while {[llength $waiting]} {
+  set worst ""
+  foreach bit $waiting {
+    set anchor [centre [lindex $counts $bit]]
+    set best ""
+    lassign [take_spares $anchor {inverter nor} 1] distance substitutes
+    if {$distance ne ""} {
+      set best [list [expr {[dict get $slack_of $bit] - 0.012 * $distance - 0.1 * $substitutes}] pair]
+    }
+    set distance [lindex [take_spares $anchor {clear} 1] 0]
+    if {$distance ne ""} {
+      set predicted [expr {[dict get $slack_of $bit] - 0.012 * $distance + 0.3}]
+      if {$best eq "" || $predicted > [lindex $best 0]} {
+        set best [list $predicted clear]
+      }
+    }
+    expect {$best ne ""} "no spare group can take bit $bit"
+    if {$worst eq "" || [lindex $best 0] < [lindex $worst 1]} {
+      set worst [list $bit {*}$best]
+    }
+  }
+  lassign $worst bit predicted kind
+  puts "eco: bit $bit next, [format %.3f $predicted] ns predicted with a [expr {$kind eq "clear" ? "mux2" : "inverter and NOR"}]"
+  change_bit $bit $kind
+  set waiting [lsearch -all -inline -not -exact $waiting $bit]
+}
+change_bit 0
 puts "eco: [llength $used] spare cells used"
 
 # Route the changed nets again
@@ -490,7 +576,7 @@ puts "eco: [llength $used] spare cells used"
 # the tie nets, the next-state nets that no longer reach the count, and the new nets. Every changed net is held to
 # Metal2 and Metal3, so that the change needs the fewest masks, apart from those that keep their wires: held there,
 # they were routed anew and lost their Metal4.
-set extended [list {*}[lsort -unique $done_used] $header_net $live_net [lindex $state_nets 0] $busy_tap]
+set extended [list {*}[lsort -unique $done_used] $taken_net $header_word_net $live_net [lindex $state_nets 0] $busy_tap]
 set extended_names [lmap net $extended {$net getName}]
 set routed [lsort [dict keys $touched]]
 foreach net [dict values $touched] {
@@ -520,13 +606,14 @@ foreach {iterm net} $deferred {
 }
 puts "eco: [expr {[llength $deferred] / 2}] pins joined to nets with wire above Metal3 after the global route"
 
-# Hold the clock nets and the TopMetal wires near the change
-# The detailed router moves routed neighbours to make way, the clock trunks among them. Each clock net or net on the
-# TopMetal layers that crosses the changed nets' guides, widened by a gcell, gets a copy of its wire as special
-# wiring and is marked special while the router runs, so that the router takes it as fixed. Its own wire is
-# detached meanwhile, since the two side by side read as shorts, and the copy goes again afterwards. Other nets stay
-# free, and those on Metal1 to Metal3 alone are kept to them. Holding every net with wire above Metal3 as well kept
-# Metal4 and Metal5 nearly whole but left the route unable to close (17 to 50 violations after 30 passes).
+# Hold the clock nets and the TopMetal wires
+# The detailed router moves routed neighbours to make way, the clock trunks among them. Every clock net and net on
+# the TopMetal layers gets a copy of its wire as special wiring and is marked special while the router runs, so that
+# the router takes it as fixed. Its own wire is detached meanwhile, since the two side by side read as shorts, and
+# the copy goes again afterwards. Held only where it crossed the changed nets' guides, one trunk 8 um from its
+# driver gained 1.3 um of Metal2 and Metal3 (trial eco2-26). Other nets stay free and are kept to the layers that
+# they reach. Holding every net with wire above Metal3 as well kept Metal4 and Metal5 nearly whole but left the
+# route unable to close (17 to 50 violations after 30 passes).
 proc wire_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -597,53 +684,53 @@ foreach name [dict keys $fixed_nets] {
   if {[dict exists $touched $name]} {
     continue
   }
-  set near 0
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    if {[$shape xMax] >= $x_low && [$shape xMin] <= $x_high && [$shape yMax] >= $y_low && [$shape yMin] <= $y_high
-        && [on_guides $shape]} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
   dict set held [$net getName] [wire_shapes $net]
   set copy [odb::dbSWire_create $net ROUTED]
+  set rule [$net getNonDefaultRule]
   $iterator begin [$net getWire]
   while {[$iterator next $shape]} {
     set via [$shape getTechVia]
     if {$via ne "NULL"} {
       set origin_box [$via getBBox]
       odb::dbSBox_create $copy $via [expr {[$shape xMin] - [$origin_box xMin]}] [expr {[$shape yMin] - [$origin_box yMin]}] NONE
-    } else {
-      odb::dbSBox_create $copy [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      continue
     }
+    # Widen a trunk's copy by the rule's extra spacing, which special wiring does not carry
+    set layer [$shape getTechLayer]
+    set grow 0
+    if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+      set grow [expr {max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+    }
+    odb::dbSBox_create $copy $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+      [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
   }
   set wire [$net getWire]
   $wire detach
   dict set detached [$net getName] $wire
   $net setSpecial
 }
-# Keep the free nets nearby on Metal2 and Metal3 too, where the router moves them
-set free_nets {}
+# Keep the free nets nearby to the layers that they use, where the router moves them
+# Unheld, a net that had reached Metal4 came back up to TopMetal1 (trial eco2-24).
+set free_nets [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $name] || [dict exists $high_nets $name]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $name]} {
     continue
   }
   $iterator begin [$net getWire]
   while {[$iterator next $shape]} {
     if {[$shape xMax] >= $x_low && [$shape xMin] <= $x_high && [$shape yMax] >= $y_low && [$shape yMin] <= $y_high} {
-      lappend free_nets $net
+      dict lappend free_nets [expr {[dict exists $top_layers $name] ? [dict get $top_layers $name] : "Metal3"}] $net
       break
     }
   }
 }
-net_layers $free_nets Metal2 Metal3
-puts "eco: [dict size $held] nets held within [format {%.1f %.1f %.1f %.1f} [expr {$x_low / double($dbu)}] \
-  [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {$y_high / double($dbu)}]] um"
+dict for {top nets} $free_nets {
+  net_layers $nets Metal2 $top
+}
+
+puts "eco: [dict size $held] nets held; free nets kept to their layers within [format {%.1f %.1f %.1f %.1f} \
+  [expr {$x_low / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {$y_high / double($dbu)}]] um"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -bridge_antennas
 

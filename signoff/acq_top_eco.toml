@@ -10,10 +10,12 @@ gds = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/eco/6_final.gds"
 
 # Release database
 # The ECO changes metal and vias alone on release 2.1's routed top: every cell, fill included, keeps its master,
-# place and orientation, and the clock tree, pins and ports stay as they are.
+# place and orientation, the clock tree, pins and ports stay as they are, and the TopMetal layers, which carry the
+# supply straps and the partitions' supply connections, keep every wire and via.
 [frozen]
 start = "build/flow/acq_top/orfs/results/ihp-sg13g2/acq_top/base/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 reason = "the per-search cut count is a metal-only ECO on the spare cells of release 2.1's routed top"
 
 # Pass-through pin order, the release's
@@ -22,10 +24,11 @@ committed = "doc/pin_order.rst"
 built = "build/flow/acq_top_eco/pin_order.rst"
 
 # Size of the change
-# No cell may be added, removed, moved or resized. The change drives 18 nets of its own (the idle state, the cut and
-# its buffered copy, seven inverted next states and eight new next states), adds loads to 5 (search_done, the two
-# state bits, stream_live and the header term), takes the count's D pins off 8 and releases spare inputs from at most
-# 12 tie nets (four in each of the three groups used): 43 nets (doc/layout.rst, section Release 2.2 ECO).
+# No cell may be added, removed, moved or resized. The change itself touches 47 nets: the 19 that its spares drive,
+# the 8 next-state nets that leave the count's D pins, the 11 nets that gain a load and the 9 tie nets that its
+# spares leave. The router also moves neighbours where a new wire needs their track, within the window of the change;
+# runs/release-2.2.rst derives the ceiling of 350 from the trials: the change's 47 nets and up to 300 neighbours, a
+# fifth over the most that a trial moved (253).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -44,4 +47,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 350
