@@ -1,4 +1,4 @@
-Metal-only ECO of the cut count (trials eco2-01 to eco2-25)
+Metal-only ECO of the cut count (trials eco2-01 to eco2-27)
 ===========================================================
 
 Release 2.2 takes the per-search cut count (Epsomite-ACQ interface and behaviour, section Reports) into release
@@ -71,9 +71,19 @@ Trials
    * - eco2-25
      - Free nets near the change kept to the highest layer that they reach
      - 8 masks (Metal2 to Metal5, Via1 to Via4), TopMetal untouched; setup +0.507 ns, hold +0.082 ns; 300 nets
-       routed again (``nets_rerouted``)
+       routed again (``nets_rerouted``); but the own trunk check failed: a free net on Metal5 passed 0.216 um from a
+       held trunk, against the rule's 0.42 um, since special wiring carries no non-default rule
+   * - eco2-26
+     - A held trunk's copy widened by its rule's extra spacing (0.21 um a side)
+     - Spacing met, but one trunk, held only where it crossed the changed nets' guides, gained 0.84 um of Metal2 and
+       0.48 um of Metal3 8 um from its driver
+   * - eco2-27
+     - Every clock net and every net on the TopMetal layers held (1,196 nets)
+     - Trunk check 10 of 10 with release 2.1's own figures; 8 masks; setup +0.507 ns, hold +0.082 ns; 423 nets
+       routed again
 
-The final script is that of eco2-25, which the release's clean run repeats.
+The final script is that of eco2-27, which the release's clean run repeats. Holding the clock nets everywhere made
+the router move more of the other nets: 253 neighbours in eco2-25, 376 in eco2-27.
 
 Findings
 --------

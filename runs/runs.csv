@@ -81,3 +81,11 @@ top-53,acq_top,RTL,GDS and quick sign-off,0.523,0.000,0.081,,0,,trial at commit 
 top-54,acq_top,RTL,GDS and sign-off in the developers build,0.507,0.000,0.082,,0,,commit 0555c05 (after part-24 signed off with its record there; stopped in DRC when the clean run began): trunk cells off the supply via columns and detoured nets routed again; trunk check 10 of 10; slack electrical and clocks pass; flat skew 0.487 ns; spare map 126.8 um (66 groups)
 part-25,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245866,release 2.1 (commit 56a6ac5): DEF identical to part-23; SIGNOFF PASS (29 checks; extra design rules included); 12 bench runs; mutants 27 of 30 (partition 11 now caught); spare map 34 groups
 top-55,acq_top,RTL,make signoff from a clean checkout,0.507,0.000,0.082,,0,488808,release 2.1 (commit 56a6ac5): DEF identical to top-54; SIGNOFF PASS (31 checks; drc 2;743 s with the extra rules); every own check passes; trunk check 10 of 10; flat skew 0.477 ns; insertion 2.60 ns mean; spare map 66 groups 126.8 um
+eco2-03,acq_top,top-55 database with the cut-count ECO,ECO route and GDS,,,,,0,,first metal-only trial: 18 spares; 257 nets changed wiring (clock trunks among them); 11 layers differ with TopMetal1 and TopVia1
+eco2-05,acq_top,top-55 database with the cut-count ECO,ECO detailed route,,,,,,,every other net near the change held as special wiring: DRT-0073 no access point for a spare mux2 output and three inverters
+eco2-14,acq_top,top-55 database with the cut-count ECO,ECO route and GDS,,,,,0,,o21ai and a22oi as stand-ins: flow timing -0.106 ns on count bit 5 with 0.95 ns slew
+eco2-19,acq_top,top-55 database with the cut-count ECO,ECO detailed route (stopped),,,,,,,every net above Metal3 held with its own wire detached: 17 to 50 violations after 30 passes; stopped
+eco2-20,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-off,,,,,0,,clock and TopMetal nets held near the change: 272 nets; 8 masks; electrical FAIL (fanout 9 on the header term's inverter)
+eco2-22,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-off,0.423,0.000,0.082,,0,,header term rebuilt from its nor2b's inputs: electrical passes; setup on count bit 3 (nand2 and a21oi 147 um away)
+eco2-24,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-off,0.507,0.000,0.082,,0,,mux2 that clears a bit as the single-cell kind: release 2.1's own worst paths; 269 nets; TopMetal1 changed on a free net
+eco2-27,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-off,0.507,0.000,0.082,,0,,every clock and TopMetal net held and free nets kept to their layers: 19 spares; 47 changed nets; 423 nets routed again; 8 masks (Metal2 to Metal5 and Via1 to Via4); trunk check 10 of 10

@@ -27,8 +27,8 @@ built = "build/flow/acq_top_eco/pin_order.rst"
 # No cell may be added, removed, moved or resized. The change itself touches 47 nets: the 19 that its spares drive,
 # the 8 next-state nets that leave the count's D pins, the 11 nets that gain a load and the 9 tie nets that its
 # spares leave. The router also moves neighbours where a new wire needs their track, within the window of the change;
-# runs/release-2.2.rst derives the ceiling of 350 from the trials: the change's 47 nets and up to 300 neighbours, a
-# fifth over the most that a trial moved (253).
+# runs/release-2.2.rst derives the ceiling of 500 from the trials: the change's 47 nets and up to 453 neighbours, a
+# fifth over the most that a trial moved (376, eco2-27).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -47,4 +47,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 350
+max = 500
