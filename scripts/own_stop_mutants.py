@@ -188,7 +188,8 @@ def main():
         source = out_dir / "src"
         shutil.rmtree(source, ignore_errors=True)
         source.mkdir(parents=True)
-        origin_root = (ROOT / arguments.source).resolve()
+        # The build folder is a link, so the copy's folder is taken as written, not resolved
+        origin_root = ROOT / arguments.source
         for name in ("rtl", "tb", "model", "tests", "design.json"):
             origin = need(origin_root / name, "project source")
             if origin.is_dir():
