@@ -18,6 +18,42 @@ and top-29 (commit 0c2daf2), and hold for release 2.1 where it keeps them. Each 
 that gave its figures. Figures marked as measured here were taken on release 2.1's layout with
 ``scripts/own_integration_figures.py``, as described in Measurements at the end.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 is release 2.1's top with one metal-only ECO. Your floorplan, supply, clocks, scan and constraints need
+no change. Software that reads the done word's bits 7:0 sees the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 against release 2.1
+     - Check
+   * - Done word, bits 7:0
+     - cut packets of the search that the done word ends, from the cycle of the previous done word on, that cycle included (Epsomite-ACQ
+       interface and behaviour, section Reports); release 2.1 counted from the release of ``rst_core_n``
+     - the bench's cut-count run; sign-off's equivalence check against the patched RTL
+   * - Every other port and register
+     - unchanged
+     - sign-off's equivalence check
+   * - Outline, pins, pass-through pin order, macro placement, power grid, LEF
+     - unchanged
+     - ``make drop-in`` on the ECO's top; sign-off's frozen check
+   * - Cells and base layers
+     - unchanged: the ECO wires 19 spare cells in three groups and adds, removes or moves no cell
+     - ``scripts/gds_xor.py``; sign-off's frozen and goals checks
+   * - Masks
+     - Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4 change; Metal1, TopVia1, TopMetal1, TopVia2,
+       TopMetal2 and the base layers do not
+     - ``scripts/gds_xor.py``
+   * - Clock tree and trunks
+     - unchanged, wire for wire
+     - sign-off's frozen check; ``own_clock_trunks``
+   * - Port slack, setup and hold
+     - within 0.001 ns of release 2.1's at the worst paths (see Port budgets for release 2.1's figures)
+     - sign-off's slack check
+
 Changes from release 2.0
 ------------------------
 

@@ -540,9 +540,9 @@ search goes on. Detections dropped and sample words dropped count from the start
 and 4,095. Reports leave in the order of their passes. The done word is written after the last detection of the
 search has been written or dropped.
 
-Cut packets count per search and saturate at 255. A done word counts the cuts after the cycle of the previous done
-word, or after the release of ``rst_core_n`` when no done word came since, up to and including the cycle before its
-own. A cut is counted in the ``clk_core`` cycle in which the parser takes the header that cuts a packet, or in which
+Cut packets count per search and saturate at 255. A done word counts the cuts from the cycle of the previous done
+word on, that cycle included, or from the release of ``rst_core_n`` when no done word came since, up to and including
+the cycle before its own. A cut is counted in the ``clk_core`` cycle in which the parser takes the header that cuts a packet, or in which
 the parser, inside a packet, sees the stream reset (table above). The outcome where two events meet on the count:
 
 .. list-table::

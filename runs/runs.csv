@@ -89,3 +89,6 @@ eco2-20,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-
 eco2-22,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-off,0.423,0.000,0.082,,0,,header term rebuilt from its nor2b's inputs: electrical passes; setup on count bit 3 (nand2 and a21oi 147 um away)
 eco2-24,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-off,0.507,0.000,0.082,,0,,mux2 that clears a bit as the single-cell kind: release 2.1's own worst paths; 269 nets; TopMetal1 changed on a free net
 eco2-27,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-off,0.507,0.000,0.082,,0,,every clock and TopMetal net held and free nets kept to their layers: 19 spares; 47 changed nets; 423 nets routed again; 8 masks (Metal2 to Metal5 and Via1 to Via4); trunk check 10 of 10
+part-26,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245866,release 2.2 (commit b65d8d7): DEF identical to part-25; SIGNOFF PASS (29 checks); mutants 27 of 30
+top-56,acq_top,RTL,make signoff from a clean checkout,0.507,0.000,0.082,,0,488808,release 2.2 (commit b65d8d7): release 2.1's top; DEF identical to top-55 (a build of 56a6ac5 gives the same); SIGNOFF PASS (31 checks); every own check passes
+eco2-28,acq_top,top-56 database with the cut-count ECO,make signoff from a clean checkout,0.507,0.000,0.082,,0,488808,release 2.2 (commit b65d8d7): DEF identical to eco2-27; SIGNOFF PASS (32 checks; frozen 11 of 11; goals 7 of 7; equiv 3929 registers); 19 spares; 423 nets routed again; 8 masks; every own check passes; make signoff exit 0 after 4753 s

@@ -27,3 +27,17 @@ acq_top,setup_slack_ns,0.506906
 acq_top,synth_cells,19657
 acq_top,timed_endpoints,19861
 acq_top,wire_length_um,3.01669e+06
+acq_top_eco,bench_search_cycles,17133
+acq_top_eco,cell_area_um2,488808
+acq_top_eco,core_area_um2,7.05912e+06
+acq_top_eco,die_area_um2,7.27418e+06
+acq_top_eco,excepted_endpoints,96
+acq_top_eco,exceptions,10
+acq_top_eco,hold_slack_ns,0.081896
+acq_top_eco,max_delays_ns,32
+acq_top_eco,period_ns,8.333
+acq_top_eco,power_mw,43.3015
+acq_top_eco,setup_slack_ns,0.506904
+acq_top_eco,synth_cells,19706
+acq_top_eco,timed_endpoints,19861
+acq_top_eco,wire_length_um,3.02076e+06

@@ -8,25 +8,49 @@ four instances of the hardened partition `acq_part`, 15 SRAMs in all.
 
 ![Routed top level](doc/images/acq_top_layout.png)
 
-**Release 2.1, at commit 56a6ac5** (tag `release-2.1`), **signs off the respin of release 2.0.** Its RTL is
-release 2.0's: the search stop (`COMMAND` bit 1, STOP) in the RTL, no read of an array entry that does not exist,
-spare cells in the base layers of both levels, the partition's core reset as a designed buffer tree, and every scan
-chain ending on a flip-flop with reset. The top's clock tree is built again, so that its trunks keep the rule and
-its registers are clocked 0.43 ns earlier on average than in release 2.0, and the bench runs the partition at its
-own ports. Both levels keep release 1.1's outline, pins, pass-through pin order, macro placement and power grid, which
-`make drop-in` checks, and the partition's layout is release 2.0's byte for byte. The figures below come from
-`make signoff` on a clean checkout of that commit, runs part-25 and top-55 (`runs/release-2.1.rst`), unless a row
-names another source. The commits after it change documents and records only.
+**Release 2.2** takes one change into release 2.1's routed top as a metal-only ECO on its spare cells: the done
+word's bits 7:0 now count the cut packets of their own search (doc/interface.rst, section Reports), where release
+2.1 counted them from reset. Every cell, fill included, keeps its master, place and orientation; 19 spares in three
+groups take the change, and the masks Metal2 to Metal5 and Via1 to Via4 change (Metal1, the TopMetal layers and the
+base layers do not). `rtl/` stays release 2.1's, so `make` still builds release 2.1 byte for byte; the ECO's RTL,
+bench and model changes are `eco/*.patch`, applied to a copy. The figures below come from `make signoff` on a clean
+checkout of the release commit (runs part-26, top-56 and eco2-28, `runs/release-2.2.rst`), unless a row names
+another source.
 
-- `acq_part`: **SIGNOFF PASS**, 29 checks (part-25).
-- `acq_top`: **SIGNOFF PASS**, 31 checks (top-55), DRC with the kit's extra decks and LVS clean.
-- Own checks: **every one passes**, so **release 2.1 is signed off**: clock trunks at both levels, scan chains and
-  scan shift through all 20 chains, the four-state reset with `scan_out` known, flat timing (skew 0.477 ns,
-  insertion 3.052 ns through the hierarchy and 2.034 ns in a partition), floorplan figures, the reset tree, the full
-  search, 30 stop mutants, the integration figures, the drop-in check and both spare cell maps. `signoff/pending`
-  is empty.
+Release 2.2's commit is b65d8d7 (tag `release-2.2`); the commits after it change documents and records only.
+`make signoff` on a clean checkout of b65d8d7 (8 threads, 8 sign-off jobs) exited 0 after 4,753 s:
+
+- `acq_part`: **SIGNOFF PASS**, 29 checks (part-26).
+- Release 2.1's `acq_top`, rebuilt byte for byte: **SIGNOFF PASS**, 31 checks (top-56).
+- The ECO's top, `signoff/acq_top_eco.toml`: **SIGNOFF PASS**, 32 checks (eco2-28), frozen (11 of 11: base layers,
+  placement, clock tree, pins, pin order, outline, ports, TopMetal layers) and goals (0 cells added, removed, moved
+  or resized; 423 of at most 500 nets routed again) included; DRC with the extra decks and LVS clean; equivalence
+  proves all 3,929 registers against the patched RTL's synthesis.
+- Own checks: **every one passes** on release 2.1's top and on the ECO's top, so **release 2.2 is signed off**.
+  `signoff/pending` is empty. `make handoff RUN=eco2-28` builds the ECO top's views (37 files, every view check
+  passes).
+- Spares used: 19, in groups g4_2 (inv, nand2, nor2, a21oi, buf_2: the cut), g5_4 and g6_4 (two mux2, inverters,
+  NORs, nand2, a21oi and a22oi: the count bits). Masks changed: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3,
+  Via4 (`scripts/gds_xor.py`); Metal1, TopMetal1, TopMetal2, their vias and the base layers show no difference.
+- Timing against release 2.1: setup +0.5069 ns (2.1: +0.5069), hold +0.0819 ns (2.1: +0.0818); the changed nets'
+  worst slew 0.745 ns against 0.9 ns.
+
+Release 2.1 (commit 56a6ac5, tag `release-2.1`) is signed off: SIGNOFF PASS at both levels and every own check, runs
+part-25 and top-55 (`runs/release-2.1.rst`).
 
 ### Closed
+- Release 2.2's metal-only ECO: `flow/cut_count_eco.tcl` on a copy of release 2.1's routed top (`make eco`), its
+  sign-off configuration `signoff/acq_top_eco.toml` with a `[frozen]` table from release 2.1's final DEF (base
+  layers, placement, clock tree, pins, pin order, outline, ports and the TopMetal layers) and goals of no cell added,
+  removed, moved or resized, and the trials that shaped it (`runs/eco2-cut-count.rst`). Equivalence proves every
+  register of the ECO's final netlist against the patched RTL's synthesis.
+- The layer XOR of the ECO's GDS against release 2.1's (`scripts/gds_xor.py`, tested in CI) names the masks that
+  changed and fails on any base layer.
+- The ECO's bench: a cut-count run (two searches in a row, saturation, both resets in mid-traffic with an access in
+  the first cycle after each, and sweeps of a header and of `rst_fe_n` across the done word's cycle), passing on the
+  patched RTL and on the ECO's netlists; CI runs it on the patched copy.
+- The flow's routed timing against sign-off's: the final report reads vias at a tenth of the LEF's resistance, and
+  the ECO's extraction with the LEF's values agrees with sign-off to 1% (`runs/parasitics-flow-vs-signoff.rst`).
 - Specification, plan, review table and integration notes (`doc/`), bit-accurate reference model (`model/`) with
   101 tests, and the bench cases it generates (`tests/cases/`).
 - RTL of both levels with the search stop (doc/interface.rst, section Stopping a search) and the stated outcome of
@@ -57,20 +81,28 @@ names another source. The commits after it change documents and records only.
 - CI: model, the unit benches of the top, the search and the partition, benches, mutants and coverage of both
   levels, the flow of both levels through placement with its checks, equivalence of the placed partition with its
   RTL, early sign-off of both levels, the floorplan check, and the tests of the chain, reset tree, spare map and
-  drop-in checks. `.ci/run` on a clean clone of commit 56a6ac5 with an empty `HOME` passed its 14 steps in 891 s,
-  with a sign-off run on the machine.
+  drop-in checks, the GDS XOR's tests, and the release 2.2 copy (patched model, unit benches and sign-off's design and
+  bench checks). `.ci/run` on a clean clone of commit b65d8d7 with an empty `HOME` and six sign-off jobs passed its 18
+  steps in 622 s.
 
 ### Open
+- Release 2.2's ECO: the ceiling of 500 nets routed again is derived from the trials, not from a rule; eight masks
+  change, Metal4, Metal5, Via3 and Via4 among them, because the router moved free neighbours that had wire there
+  (holding every upper-layer wire did not route); the bench's sweeps across the done word's cycle use a search
+  stopped while it waits; the `+long_cuts` variant for top mutant 93 runs by hand, not in CI; `doc/checks.rst` still
+  gives release 2.1's own-check results (release 2.2's are in `runs/release-2.2.rst`).
 - Six of sign-off's mutants survive: partition 12, 17 and 26 and top 21, 93 and 103. Partition 17 (bit 31 of a grid
   word, which no legal input sets), partition 26 and top 103 change no output in any mode. Partition 12 and top 21
-  load gated registers half a cycle early with the same values; the partition's unit bench sees them at the falling
-  edge (in CI), but sign-off's bench may not look inside the design. Top 93 is partition 11's fault at the top,
+  load gated registers half a cycle early with the same values; the partition's and the top's unit benches see them
+  at the falling edge (in CI, and each fails with its mutant applied by hand), but sign-off's bench may not look
+  inside the design. Top 93 is partition 11's fault at the top,
   whose ports show no partition's state (tb/README.rst, Known survivors).
 - The partitions' delay chain is a fixed list of three cells, chosen by the trials of `runs/top-49-clock-tree.rst`;
   a change of either level's tree wants it judged again by the flat timing check. The flat skew, 0.477 ns, now runs
   from a top snapshot SRAM's clock to a partition's grid SRAM clock.
-- The routed ECO routes again the nets that the router led far round congestion, because sign-off reads about ten
-  times the flow's extracted resistance on such a net; why the two extractions differ that much was not found.
+- The flow's final report step and `flow/report.tcl` still extract with the platform's 2-ohm vias, so
+  `6_final.spef` and the run table's figures read long nets' resistance about 5.5 times under sign-off's; the
+  routed ECO and the release 2.2 ECO extract with the LEF's values (`runs/parasitics-flow-vs-signoff.rst`).
 - The stop run's measured fill is 6 cycles where a probe found 7; its margins absorb it.
 - `FFT_POINTS`: the RTL implements 16 points only, which is nearest the planned sizes; 8 is neither built nor
   synthesized.
@@ -85,7 +117,11 @@ names another source. The commits after it change documents and records only.
 ## Targets and results
 
 Release 2.1: the clean run's partition (part-25) and top (top-55), unless a cell names another source. Release 2.0's
-figures are those of runs part-23 and top-45; the partition's layout is the same.
+figures are those of runs part-23 and top-45; the partition's layout is the same. Release 2.2 (runs part-26, top-56,
+eco2-28) rebuilds these layouts byte for byte; its ECO top's figures beside release 2.1's are in
+`runs/release-2.2.rst` (setup +0.5069 ns, hold +0.0819 ns, worst slew 0.745 ns, flat skew 0.476 ns, insertion
+3.053 ns, IR 0.058%, power 43.3 mW, mutants 29 of 30 and 18 of 20, coverage 99.78% and 98.86%, 17,133 search
+cycles, 2,097,901 full-search cycles).
 
 | Target | Limit | `acq_part` | `acq_top` | Release 2.0 (part, top) | Source |
 |---|---|---|---|---|---|
@@ -158,6 +194,9 @@ an empty folder, and run:
     git checkout 67e46e5 && make signoff && make handoff RUN=top-32   # release 1.1 (tag release-1.1)
     git checkout 4659e3a && make signoff && make handoff RUN=eco-03   # release 1.2, the search stop ECO (tag release-1.2)
     git checkout 3e1831f && make signoff && make handoff RUN=top-45   # release 2.0, the respin (tag release-2.0)
+    git checkout 56a6ac5 && make signoff && make handoff RUN=top-55   # release 2.1 (tag release-2.1)
+    git checkout b65d8d7 && make signoff && make handoff RUN=eco2-28  # release 2.2, the cut-count ECO (tag release-2.2)
+    git checkout b65d8d7 && make signoff && make handoff TOP_VARIANT=base RUN=top-56  # release 2.1's top views from 2.2
 
 Release 1.2's top was not signed off (SIGNOFF OPEN). Its open item had two causes: an out-of-range read in the RTL
 (`top_report` read `entry[read_pointer]` from 15 entries with a 4-bit pointer, an X at 15 that release 1.1's
