@@ -87,7 +87,7 @@
       "+test=early_start +seed=4",
       "+test=config_during_search +seed=5",
       "+test=backpressure +seed=6",
-      "+test=reset_fe +seed=7",
+      "+test=reset_fe +seed=7 +then=cut_count",
       "+test=reset_core +seed=8",
       "+test=fe_reset_capture +seed=9",
       "+test=passthrough +seed=10",

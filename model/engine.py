@@ -210,6 +210,7 @@ class Engine:
                 detections_dropped += 1
         self.fifo.push_done()
         search.done = done_word(detections_dropped, search.samples_dropped, self.parser.cut_packets, search.stopped)
+        self.parser.restart_count()
         search.state = "done"
         self.reports.append(search.done)
         self.searches.append(search)

@@ -71,6 +71,10 @@ class PacketParser:
     def count_cut(self):
         self.cut_packets = min(CUT_PACKETS_MAX, self.cut_packets + 1)
 
+    # Restart at the done word; a core reset also clears the count
+    def restart_count(self):
+        self.cut_packets = 0
+
     # Return (address, value) when word 3 completes a write
     def push(self, word):
         payload = word & 0xFF

@@ -104,6 +104,7 @@ module top_front (
     .word_ready   (word_ready),
     .sample_valid (sample_valid),
     .sample_ready (sample_ready),
+    .search_done  (search_done),
     .write_valid  (write_valid),
     .write_addr   (write_addr),
     .write_value  (write_value),

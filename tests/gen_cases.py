@@ -562,7 +562,8 @@ def case_reset_fe():
     case = CaseBuilder("reset_fe", "rst_fe_n alone: in the middle of a packet (cut, counted), with its tail sent in "
                        "the first cycle after the release (discarded), in mid-traffic (capture restarts), and "
                        "during a running search (not affected, the cut packet counted in its done word). A header "
-                       "inside a packet cuts it too, and a packet interleaved with samples is taken.")
+                       "inside a packet cuts it too, and a packet interleaved with samples is taken. A second "
+                       "search, stopped while it waits, counts only the cuts after the first done word.")
     rng = np.random.default_rng(7007)
 
     # Interleaved packet and a plain write
@@ -595,10 +596,23 @@ def case_reset_fe():
     case.reset_front_end()
     case.send(cut[2:])
     case.wait_done()
+
+    # Cuts between the searches, with the request and with the stop of a waiting search
+    case.send(cut[:2])
+    case.reset_front_end()
+    case.send(cut[:2])
+    case.request()
+    case.send(cut[:2])
+    case.stop()
+    case.wait_done()
     case.end()
     case.notes.append(f"Burst at delay 12.4, -0.5 bins, ID {burst.id_word:012X}. THRESHOLD stays 0x200 and "
                       "RATE_STEP 0, because both writes to them are cut. The done word counts 3 cut packets.")
+    case.notes.append("After the first done word, a front-end reset cuts a packet, the request's header cuts "
+                      "another, and the header of a STOP that ends the waiting search a third. The second done word "
+                      "counts these 3 cut packets only.")
     case.expect([Wanted((11, 13), (-1, 0), id_word=burst.id_word)], cut_packets=3)
+    case.expect([], cut_packets=3, stopped=True)
     case.settings_note = "SEARCH_PASSES 2, THRESHOLD 0x200, noise sigma 24"
     return case
 

@@ -869,6 +869,54 @@ def test_scenarios_and_checkpoints(stop_window):
         Engine().run(names + [(CHECKPOINT, 1), (END, 0)])
 
 
+
+# Cut-packet count per search
+def cuts(count, name="RATE_STEP"):
+    header = packet(name, 0)[:1]
+    return header * count + packet(name, 0)
+
+
+def stopped_waiting():
+    return packet("COMMAND", 0x1) + packet("COMMAND", 0x2) + [(WAIT_DONE, 0)]
+
+
+def test_each_done_word_counts_its_own_cuts():
+    reports = Engine().run(cuts(2) + stopped_waiting() + cuts(3) + stopped_waiting() + stopped_waiting() + [(END, 0)])
+    assert reports == [0xE0000002, 0xE0000003, 0xE0000000]
+
+
+def test_cuts_while_waiting_and_between_searches():
+    actions = cuts(1) + packet("RATE_STEP", 0)[:2] + packet("COMMAND", 0x1) + cuts(2) + packet("COMMAND", 0x2)
+    actions += [(WAIT_DONE, 0), (END, 0)]
+    assert Engine().run(actions) == [0xE0000004]
+
+
+def test_count_restarts_after_a_full_search(stop_window, full_search):
+    actions = packet("SEARCH_PASSES", 4) + packet("THRESHOLD", 0x200) + stop_window + packet("COMMAND", 0x1)
+    actions += cuts(2) + [(WAIT_DONE, 0)] + cuts(1) + stopped_waiting() + [(END, 0)]
+    reports = Engine().run(actions)
+    assert reports[:-2] == full_search[:-1]
+    assert reports[-2:] == [0xF0000002, 0xE0000001]
+
+
+def test_count_saturates_within_a_search_and_restarts_at_0():
+    reports = Engine().run(cuts(300) + stopped_waiting() + cuts(4) + stopped_waiting() + [(END, 0)])
+    assert reports == [0xE00000FF, 0xE0000004]
+
+
+def test_front_end_reset_keeps_the_count_and_cuts_an_open_packet():
+    actions = cuts(2) + packet("RATE_STEP", 0)[:3] + [(RESET_FRONT_END, 4), (RESET_FRONT_END, 4)]
+    actions += stopped_waiting() + [(END, 0)]
+    assert Engine().run(actions) == [0xE0000003]
+
+
+def test_core_reset_clears_the_count_and_abandons_the_cuts_of_its_search():
+    actions = cuts(2) + packet("COMMAND", 0x1) + cuts(3) + [(RESET_CORE, 16)] + cuts(1) + stopped_waiting()
+    engine = Engine()
+    assert engine.run(actions + [(END, 0)]) == [0xE0000001]
+    assert [search.state for search in engine.searches] == ["abandoned", "done"]
+
+
 # Committed cases
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_matches_model(name):

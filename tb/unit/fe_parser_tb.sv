@@ -12,6 +12,7 @@ module fe_parser_tb;
   logic        word_ready;
   logic        sample_valid;
   logic        sample_ready = 1'b1;
+  logic        search_done = 1'b0;
   logic        write_valid;
   logic [6:0]  write_addr;
   logic [20:0] write_value;
@@ -35,6 +36,10 @@ module fe_parser_tb;
   logic [6:0]  model_addr;
   logic [20:0] model_value;
   int          model_cuts = 0;
+  logic        model_cut;
+  int          done_percent = 0;
+  int          done_words = 0;
+  int          done_cuts = 0;
   logic [15:0] sent_samples [$];
   int          ready_percent = 100;
   int          errors = 0;
@@ -51,6 +56,7 @@ module fe_parser_tb;
     .word_ready   (word_ready),
     .sample_valid (sample_valid),
     .sample_ready (sample_ready),
+    .search_done  (search_done),
     .write_valid  (write_valid),
     .write_addr   (write_addr),
     .write_value  (write_value),
@@ -110,10 +116,9 @@ module fe_parser_tb;
       end
       model_pending = 1'b0;
       model_request = 1'b0;
+      model_cut = 1'b0;
       if (!stream_live) begin
-        if (model_state != 0 && model_cuts < 255) begin
-          model_cuts++;
-        end
+        model_cut = (model_state != 0);
         model_state = 0;
       end else if (word_valid && sample_ready) begin
         if (word_data[15:8] != 8'h80) begin
@@ -134,9 +139,7 @@ module fe_parser_tb;
             errors++;
           end
           if (word_data[7]) begin
-            if (model_state != 0 && model_cuts < 255) begin
-              model_cuts++;
-            end
+            model_cut = (model_state != 0);
             model_state = 1;
             model_addr = word_data[6:0];
           end else if (model_state != 0) begin
@@ -153,6 +156,19 @@ module fe_parser_tb;
             end
           end
         end
+      end
+
+      // The done word reads the count before this edge; a cut in its cycle opens the next count
+      if (search_done) begin
+        if (cut_count !== 8'(model_cuts)) begin
+          $display("FAIL done word reads cut_count %0d, expected %0d at %0t", cut_count, model_cuts, $time);
+          errors++;
+        end
+        done_words++;
+        done_cuts += model_cut;
+        model_cuts = model_cut;
+      end else if (model_cut && model_cuts < 255) begin
+        model_cuts++;
       end
     end
   end
@@ -182,10 +198,40 @@ module fe_parser_tb;
     end
   end
 
-  // Random stalls from capture
+  // Random stalls from capture, and done words of the search at random
   always @(negedge clk) begin
     sample_ready = ($urandom_range(99) < ready_percent);
+    if (done_percent != 0) begin
+      search_done = ($urandom_range(99) < done_percent);
+    end
   end
+
+  // Present a word, a stream reset or neither in a cycle with search_done, and check the count on both sides of it
+  task automatic done_cycle(input logic with_word, input logic [15:0] word, input logic drop_live,
+                            input int count_before, input int count_after, input string what);
+    @(negedge clk);
+    search_done = 1'b1;
+    word_valid = with_word;
+    word_data = word;
+    if (drop_live) begin
+      stream_live = 1'b0;
+    end
+    #1;
+    if (cut_count !== 8'(count_before)) begin
+      $display("FAIL %s: cut_count %0d in the done word's cycle, expected %0d", what, cut_count, count_before);
+      errors++;
+    end
+    @(posedge clk);
+    #0.5;
+    if (cut_count !== 8'(count_after)) begin
+      $display("FAIL %s: cut_count %0d after the done word, expected %0d", what, cut_count, count_after);
+      errors++;
+    end
+    @(negedge clk);
+    search_done = 1'b0;
+    word_valid = 1'b0;
+    stream_live = 1'b1;
+  endtask
 
   // Present one word until it is taken
   task automatic send(input logic [15:0] word);
@@ -241,8 +287,9 @@ module fe_parser_tb;
     send_packet(7'h08, 21'h1FFFFE, 0);
     send_packet(7'h7F, 21'h1FFFFF, 0);
 
-    $display("fe_parser: random packets with samples between their words and random stalls");
+    $display("fe_parser: random packets with samples between their words, random stalls and done words");
     ready_percent = 60;
+    done_percent = 3;
     for (int index = 0; index < 400; index++) begin
       case ($urandom_range(9))
         0, 1, 2: send_sample();
@@ -254,6 +301,9 @@ module fe_parser_tb;
 
     $display("fe_parser: stream reset in mid-packet");
     ready_percent = 100;
+    done_percent = 0;
+    @(negedge clk);
+    search_done = 1'b0;
     for (int index = 0; index < 20; index++) begin
       send({8'h80, 1'b1, 7'h07});
       send({8'h80, 1'b0, 7'h00});
@@ -276,6 +326,29 @@ module fe_parser_tb;
     send_packet(7'h02, 21'h0ABCDE, 0);
     repeat (3) @(posedge clk);
 
+    // Each done word counts the cuts before its own cycle, and a cut in its cycle starts the next count at 1
+    $display("fe_parser: cuts in the cycles around a done word");
+    done_cycle(1'b0, 16'h0, 1'b0, 255, 0, "done word at saturation");
+    send({8'h80, 1'b1, 7'h03});
+    send({8'h80, 1'b1, 7'h03});
+    done_cycle(1'b1, {8'h80, 1'b1, 7'h04}, 1'b0, 1, 1, "header cut in the done word's cycle");
+    done_cycle(1'b1, {8'h80, 1'b1, 7'h04}, 1'b0, 1, 1, "header cut in two done cycles in a row");
+    send({8'h80, 1'b1, 7'h05});
+    done_cycle(1'b0, 16'h0, 1'b0, 2, 0, "header cut in the cycle before the done word");
+    done_cycle(1'b1, {8'h80, 1'b0, 7'h01}, 1'b0, 0, 0, "packet word without a cut in the done word's cycle");
+    send({8'h80, 1'b1, 7'h06});
+    repeat (2) @(posedge clk);
+    done_cycle(1'b0, 16'h0, 1'b1, 1, 1, "stream reset inside a packet in the done word's cycle");
+    send({8'h80, 1'b1, 7'h06});
+    done_cycle(1'b0, 16'h0, 1'b1, 1, 1, "stream reset inside a packet right after a header");
+    done_cycle(1'b0, 16'h0, 1'b1, 1, 0, "stream reset with the parser idle in the done word's cycle");
+    for (int index = 0; index < 300; index++) begin
+      send({8'h80, 1'b1, 7'h02});
+    end
+    done_cycle(1'b1, {8'h80, 1'b1, 7'h02}, 1'b0, 255, 1, "header cut in the done word's cycle at saturation");
+    send_packet(7'h02, 21'h0ABCDE, 0);
+    repeat (3) @(posedge clk);
+
     $display("fe_parser: core reset in mid-packet");
     send({8'h80, 1'b1, 7'h05});
     send({8'h80, 1'b0, 7'h01});
@@ -293,8 +366,10 @@ module fe_parser_tb;
   end
 
   final begin
-    $display("fe_parser: %0d writes, %0d search requests, %0d samples", writes, requests, samples);
-    if (errors == 0 && writes > 200 && requests > 2 && samples > 100 && sent_samples.size() == 0) begin
+    $display("fe_parser: %0d writes, %0d search requests, %0d samples, %0d done words (%0d with a cut in their cycle)",
+             writes, requests, samples, done_words, done_cuts);
+    if (errors == 0 && writes > 200 && requests > 2 && samples > 100 && sent_samples.size() == 0
+        && done_cuts >= 5) begin
       $display("TEST PASS fe_parser");
     end else begin
       $display("TEST FAIL fe_parser (%0d errors)", errors);

@@ -519,9 +519,12 @@ module top_front_tb;
     repeat (detections) begin
       pulse_detection();
     end
+
+    // Write the done word with the stream idle, so that no cut meets it and the count restarts at 0
     @(negedge clk_core);
     search_done = 1'b1;
     report_expected.push_back({model_stopped ? 4'hE : 4'hF, 8'd0, 12'(model_dropped), 8'(model_cuts)});
+    model_cuts = 0;
     if (model_stopped) begin
       stopped_searches++;
     end
@@ -560,6 +563,7 @@ module top_front_tb;
     @(negedge clk_core);
     search_done = 1'b1;
     report_expected.push_back({4'hE, 8'd0, 12'(model_dropped), 8'(model_cuts)});
+    model_cuts = 0;
     @(negedge clk_core);
     search_done = 1'b0;
     stop_ended = 1'b0;
