@@ -32,7 +32,7 @@ In scan shift (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 40 ns. Wit
 synchronizer passes its raw reset straight through, so the scan test controls every asynchronous reset from the
 pins.
 
-A reset of one domain alone has these effects.
+A reset of one domain alone may be of any width, as long as it is free of glitches. It has these effects.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +48,9 @@ A reset of one domain alone has these effects.
      - The stream receiver and the stream FIFO are emptied and ``fe_ready`` is low. In ``clk_core`` the packet parser
        returns to idle, and if it was inside a packet the cut-packet count is incremented. If the ring is not frozen,
        capture restarts: the held-word count returns to 0, the partly assembled ring word is discarded and the
-       decimator restarts. A running search, the configuration registers, the report FIFO and the pass-through are not
-       affected. A waiting search keeps waiting.
+       decimator restarts. The ring counts as frozen from its freeze point in the stream (section Start rule) on, so a
+       stream reset seen after that point does not restart capture. A running search, the configuration registers, the
+       report FIFO and the pass-through are not affected. A waiting search keeps waiting.
    * - Release of either reset
      - ``fe_ready`` rises only when both domains are out of reset and their synchronizers have released, and the FIFO
        accepts a word in the first cycle in which ``fe_ready`` is high. The first pass of a search never starts
@@ -76,12 +77,12 @@ Top-level ports
    * - ``fe_valid``, ``fe_ready``
      - in, out
      - ``clk_fe``
-     - A word is transferred on each rising edge of ``clk_fe`` with both high. ``fe_ready`` can be high in every
-       cycle, so the stream accepts one word per ``clk_fe`` cycle.
+     - A word is transferred on each rising edge of ``clk_fe`` with both high. ``fe_ready`` stays high while both
+       domains are out of reset, so the stream accepts one word per ``clk_fe`` cycle.
    * - ``rpt_data[31:0]``, ``rpt_valid``
      - out
      - ``clk_core``
-     - Report words. ``rpt_data`` is held while ``rpt_valid`` is high and ``rpt_ready`` is low.
+     - Report words. ``rpt_valid`` stays high and ``rpt_data`` is held until the word is transferred.
    * - ``rpt_ready``
      - in
      - ``clk_core``
@@ -93,7 +94,7 @@ Top-level ports
    * - ``pt_out_data[95:0]``, ``pt_out_valid``
      - out
      - ``clk_core``
-     - The pass-through bus, exactly two ``clk_core`` cycles after ``pt_in_*``.
+     - Valid words of the pass-through bus, exactly two ``clk_core`` cycles after ``pt_in_*``.
    * - ``scan_en``, ``test_mode``
      - in
      -
@@ -134,6 +135,10 @@ samples and do not affect the packet. A packet word without the start flag that 
 so that the tail of a packet cut by a reset is never taken as a new packet. A header that arrives inside a packet cuts
 that packet (the cut-packet count is incremented) and starts a new one. A write to an address that is not listed is
 discarded.
+
+The parser takes a stream word in the ``clk_core`` cycle that ends 7 to 9 rising edges after the ``clk_fe`` edge that
+transfers it, and holds the stream for up to 2 cycles after a search request's word 3. It sees an assertion of
+``rst_fe_n`` in the cycle that ends 3 or 4 edges after it.
 
 Configuration registers
 -----------------------
@@ -261,11 +266,13 @@ Start rule
 ~~~~~~~~~~
 
 An accepted search request makes the search wait. A search of P passes covers D = 8P delays and needs
-W = ceil(P/2) + 512 ring words (513 for P = 1, 520 for P = 16, 1,536 for P = 2048). It starts in the first cycle in
-which the held-word count is at least W, the report FIFO has at least one free entry, and at least 8 cycles have
-passed since the release of ``rst_core_n``. At its start the ring is frozen at a word boundary: the window is the last
-W words written, and delay 0 is the first sample of the oldest of them. The ring stays frozen until the done word of
-the search has been written to the report FIFO.
+W = ceil(P/2) + 512 ring words (513 for P = 1, 520 for P = 16, 1,536 for P = 2048). It starts once the held-word
+count is at least W, the report FIFO has a free entry and at least 8 cycles have passed since the release of
+``rst_core_n``: 6 cycles after the cycle in which its freezing word is parsed (the request's word 3 when enough words
+are held, otherwise the sample word that completes word W), or 3 cycles after the ``rpt_ready`` transfer that frees the
+entry it waits for. Cycle 0 of pass 0 is the second cycle after the start. At its start the ring is frozen at a word
+boundary: the window is the last W words written, and delay 0 is the first sample of the oldest of them. The ring
+stays frozen until the done word of the search has been written to the report FIFO.
 
 The freeze is ordered with the stream. When enough words are already held, it applies to every sample word that
 leaves the parser after the word that completes the search request. Otherwise it applies to every sample word after
@@ -313,9 +320,9 @@ A write with bits 0 and 1 both set while the block is idle is a search request, 
 block is idle when the stop is registered. A host that writes all ones to start a search therefore still gets a full
 search. The same write to a running search stops it, and its request is ignored. A second stop, or a request, during a
 stopped search is ignored. A stop changes no register: ``SEARCH_PASSES`` and the other settings apply to the next
-search as written. While the report FIFO is full, a stopped waiting search keeps the ring as it is, and the capture
-state stays as it was, until an entry frees. The end of a stopped waiting search restarts capture exactly as the end
-of any search does.
+search as written. While the report FIFO is full, a stopped waiting search goes on as a waiting search until an entry
+frees: capture still freezes at word W, and later sample words are dropped and counted in its done word. The end of
+a stopped waiting search restarts capture exactly as the end of any search does.
 
 Let y[n] be the n-th sample of the window (n = 0 at delay 0), as a complex value with I and Q from {-3, -1, 1, 3}.
 
@@ -566,10 +573,11 @@ the parser, inside a packet, sees the stream reset (table above). The outcome wh
 This rule holds from release 2.2, whose top takes it as a metal-only change. Release 2.1 and earlier count cut
 packets from the release of ``rst_core_n`` and saturate at 255 for as long as the core runs.
 
-The FIFO is an output register in front of 15 entries. Its read and write pointers are 4 bits wide and step from entry
-14 back to entry 0. Only a scan load can set a pointer to 15, which names no entry. A read at read pointer 15 gives the
-report word 0x00000000. A write at write pointer 15 is dropped, but the word still counts as held. Either pointer then
-goes to entry 0.
+The FIFO is an output register in front of 15 entries. A word written to the report FIFO while it is empty is on
+``rpt_data`` in the next cycle. Its read and write pointers are 4 bits wide and step from entry 14 back to entry 0.
+Only a scan load can set a pointer to 15, which names no entry. A read at read pointer 15 gives the report word
+0x00000000. A write at write pointer 15 is dropped, but the word still counts as held. Either pointer then goes to
+entry 0.
 
 Search time
 ~~~~~~~~~~~
@@ -590,10 +598,10 @@ registration, or as soon as a report entry frees.
 Pass-through
 ------------
 
-``pt_out_data`` and ``pt_out_valid`` equal ``pt_in_data`` and ``pt_in_valid`` of two cycles earlier. Data registers of
-each stage load only when that stage's valid input is 1 (they are clock-gated by it), so ``pt_out_data`` holds the
-last valid data while ``pt_out_valid`` is 0. The valid registers are never gated. A reset of ``rst_core_n`` clears
-both stages, valid and data, to 0.
+``pt_out_valid`` equals ``pt_in_valid`` of two cycles earlier, and ``pt_out_data`` equals ``pt_in_data`` of two cycles
+earlier whenever ``pt_out_valid`` is 1. Data registers of each stage load only when that stage's valid input is 1
+(they are clock-gated by it), so ``pt_out_data`` holds the last valid data while ``pt_out_valid`` is 0. The valid
+registers are never gated. A reset of ``rst_core_n`` clears both stages, valid and data, to 0.
 
 Partition ports
 ---------------

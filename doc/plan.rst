@@ -347,5 +347,6 @@ Pass and search time
 
 Each partition retires one point a cycle: 8 lanes x 2 blocks x 4 rates x 16 bins = 1,024 points, so a pass takes
 1,024 cycles. A search of D delays runs D/8 passes. A 16,384-delay search takes 2,048 passes, or about 2.1 million
-cycles. A 128-delay search takes 16 passes, 16,384 cycles, plus about 300 cycles of fill, about 1,100 for the last
-pass's second block, screen and merge, and about 450 for the last detection's despread.
+cycles. A 128-delay search of 16 passes takes 15 x 1,024 = 15,360 cycles plus about 300 cycles of fill, about 1,100
+for the last pass's second block, screen and merge, and about 450 for the last detection's despread, or about 16,700
+to 17,200 cycles in all.
