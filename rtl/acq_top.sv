@@ -22,7 +22,6 @@ module acq_top (
 );
 
   logic         core_rst_n;
-  logic         stream_core_rst_n;
   logic         stream_fe_rst_n;
   logic         stream_live;
   logic         core_live_fe;
@@ -88,7 +87,6 @@ module acq_top (
     .rst_fe_n          (rst_fe_n),
     .test_mode         (test_mode),
     .core_rst_n        (core_rst_n),
-    .stream_core_rst_n (stream_core_rst_n),
     .stream_fe_rst_n   (stream_fe_rst_n),
     .stream_live       (stream_live),
     .core_live_fe      (core_live_fe)
@@ -99,7 +97,6 @@ module acq_top (
     .clk_core          (clk_core),
     .clk_fe            (clk_fe),
     .core_rst_n        (core_rst_n),
-    .stream_core_rst_n (stream_core_rst_n),
     .stream_fe_rst_n   (stream_fe_rst_n),
     .stream_live       (stream_live),
     .core_live_fe      (core_live_fe),

@@ -22,6 +22,8 @@ module fe_capture (
 
   logic        capture_closed;
   logic        request_pending;
+  logic        request_open;
+  logic        restart_owed;
   logic        freeze;
   logic        accepted;
   logic        dropped;
@@ -32,7 +34,7 @@ module fe_capture (
   // Hold the stream until a new request shows as waiting
   // A search that starts at once must freeze before the first sample word after its request, and search_waiting
   // answers the request one or more cycles later.
-  assign sample_ready = ~search_request & ~(request_pending & ~search_waiting);
+  assign sample_ready = ~search_request & ~(request_pending & ~search_waiting) & ~restart_owed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,17 +46,31 @@ module fe_capture (
     end
   end
 
+  // Defer a stream reset while a request is on its way to search_waiting
+  // The request came first in the stream, so a reset seen after its word 3 must not empty a window that it finds
+  // held. The owed restart is made once search_waiting shows whether it froze the ring.
+  assign request_open = (search_request | request_pending) & ~search_waiting & ~capture_closed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_owed <= 1'b0;
+    end else begin
+      restart_owed <= request_open & (restart_owed | ~stream_live);
+    end
+  end
+
   // Freeze between two sample words
-  // Words are counted as their last sample enters, so the decision follows the stream order, not the pipeline.
-  assign freeze = ~capture_closed & stream_live & search_waiting & (held_words >= words_needed);
+  // Words are counted as their last sample enters, so the decision follows the stream order, not the pipeline, and
+  // a stream reset seen after the freezing word does not block it.
+  assign freeze = ~capture_closed & search_waiting & (held_words >= words_needed);
 
   // Route each sample word to capture or to the drop count
   assign accepted = sample_valid & sample_ready;
   assign entry_valid = accepted & ~capture_closed & ~freeze;
   assign dropped = accepted & (capture_closed | freeze);
 
-  // Restart at the end of a search, or while the stream is in reset and the ring is open
-  assign restart = search_finished | (~stream_live & ~capture_closed);
+  // Restart at the end of a search, or for a stream reset while the ring is open
+  assign restart = search_finished | (~capture_closed & ~freeze & ~request_open & (~stream_live | restart_owed));
 
   // Held words
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@ module fe_fifo (
   input  logic        fe_rst_n,
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        flush,
   input  logic        scan_en,
   input  logic        write_valid,
   input  logic [15:0] write_data,
@@ -96,8 +97,15 @@ module fe_fifo (
   assign take = ~empty & (~read_valid | read_ready);
   assign read_next = read_pointer + 4'd1;
 
+  // Empty the read side at clk_core edges while the stream is in reset
+  // The write side's reset asserts between clk_core edges, so the read side and the write pointer's synchronizers
+  // take only the core reset asynchronously. The write pointer has returned to 0 before the flush ends.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      read_pointer <= 4'd0;
+      read_gray <= 4'd0;
+      read_valid <= 1'b0;
+    end else if (flush) begin
       read_pointer <= 4'd0;
       read_gray <= 4'd0;
       read_valid <= 1'b0;

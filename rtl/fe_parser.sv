@@ -37,9 +37,10 @@ module fe_parser (
   assign header = packet_word & word_data[7];
 
   // Keep packet words and samples in stream order
+  // A word at the head while the stream is in reset was in the FIFO at the reset, so it is discarded
   assign word_ready = sample_ready;
-  assign take = word_valid & sample_ready & packet_word;
-  assign sample_valid = word_valid & ~packet_word;
+  assign take = word_valid & stream_live & sample_ready & packet_word;
+  assign sample_valid = word_valid & stream_live & ~packet_word;
 
   // Count a packet cut by a header or by a stream reset
   assign cut = (state != IDLE) & (~stream_live | (take & header));

@@ -7,13 +7,13 @@ module top_resets (
   input  logic rst_fe_n,
   input  logic test_mode,
   output logic core_rst_n,
-  output logic stream_core_rst_n,
   output logic stream_fe_rst_n,
   output logic stream_live,
   output logic core_live_fe
 );
 
   logic stream_pins_n;
+  logic stream_core_rst_n;
 
   // Core domain
   acq_reset_sync u_core (
