@@ -139,149 +139,58 @@ top-grt: acq_top-grt
 top-route: acq_top-route
 top: top-route
 
-# Release 2.2 ECO
-# The ECO's RTL, bench, model and cases are release 2.1's with eco/*.patch applied, in build/eco/src; rtl/ stays
-# release 2.1's, so that make still rebuilds its databases. The layout starts from the release top's final database
-# and is the variant eco of the top's work folder.
-ECO := $(PROJECT_ROOT)/build/eco
-eco_stage = $(PYTHON) $(PROJECT_ROOT)/flow/stage.py --stamps $(BUILD)/acq_top/stamps
-.PHONY: eco-sources eco-synth
-
-eco-sources:
-	$(PYTHON) $(PROJECT_ROOT)/flow/eco_sources.py --out build/eco/src
-
-# Synthesis of the patched RTL, the netlist that equivalence takes as the ECO's reference
-eco-synth: eco-sources acq_part-abstract
-	@mkdir -p $(ECO)/synth
-	$(eco_stage) --step eco_synth --files $(wildcard $(PROJECT_ROOT)/eco/*.patch) $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) flow/sources.py acq_top)) $(PROJECT_ROOT)/flow/eco_sources.py \
-		$(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/tools.mk $(call constraint_files,acq_top) $(synth_views_acq_top) \
-		--outputs $(ECO)/synth/acq_top.v \
-		-- env LEVEL_DESCRIPTION=build/eco/src/design.json $(PYTHON) $(PROJECT_ROOT)/flow/synthesize.py acq_top $(ECO)/synth
-
-# The ECO on a copy of the release top's final database
-# flow/cut_count_eco.tcl wires spares of the release's spare map and routes the changed nets again, and the stock
-# flow's final report and GDS steps run on its result. No repair, sizing, buffering or legalization runs.
-eco_results = $(BUILD)/acq_top/orfs/results/ihp-sg13g2/acq_top/eco
-eco_orfs = $(call orfs,acq_top) FLOW_VARIANT=eco
-.PHONY: eco-route eco-pin-order eco
-
-eco-route: top
-	$(eco_stage) --step eco_route --after gds --vars $(call vars_file,acq_top) --group route \
-		--own ROUTE_CHECK_TCL \
-		--files $(PROJECT_ROOT)/flow/cut_count_eco.tcl $(PROJECT_ROOT)/tools/net_layers.tcl $(PROJECT_ROOT)/scripts/spare_map.py \
-		$(PROJECT_ROOT)/tools/route_check.tcl \
-		--outputs $(eco_results)/6_final.odb $(eco_results)/6_final.def $(eco_results)/6_final.v $(eco_results)/6_final.gds \
-		-- sh -c 'mkdir -p $(eco_results) $(BUILD)/acq_top_eco \
-		&& $(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py $(call results,acq_top)/6_final.def --out $(BUILD)/acq_top_eco/release_spare_map.csv \
-		&& cp $(call results,acq_top)/6_final.odb $(eco_results)/5_eco_start.odb \
-		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/5_eco_start.sdc \
-		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/6_1_fill.sdc \
-		&& cp $(call results,acq_top)/6_final.sdc $(eco_results)/6_final.sdc \
-		&& rm -f $(eco_results)/6_1_fill.odb \
-		&& $(eco_orfs) ECO_SPARE_MAP=$(BUILD)/acq_top_eco/release_spare_map.csv ECO_LAYERS_TCL=$(PROJECT_ROOT)/tools/net_layers.tcl \
-		RUN_SCRIPT=$(PROJECT_ROOT)/flow/cut_count_eco.tcl RUN_LOG_NAME_STEM=5_eco_cut_count run \
-		&& test -f $(eco_results)/6_1_fill.odb \
-		&& $(eco_orfs) do-6_report do-gds'
-	$(eco_stage) --step eco_views --after eco_route \
-		--files $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/flow/views.py $(PROJECT_ROOT)/flow/place_checks.tcl $(PROJECT_ROOT)/flow/report.tcl $(PROJECT_ROOT)/flow/image.tcl $(call constraint_files,acq_top) \
-		--outputs $(BUILD)/acq_top_eco/6_final.def $(BUILD)/acq_top_eco/6_final.png \
-		-- $(PYTHON) $(PROJECT_ROOT)/flow/views.py acq_top 6_final $(eco_results) $(BUILD)/acq_top_eco
-
-eco-pin-order: eco-route
-	$(PYTHON) $(PROJECT_ROOT)/scripts/pin_order.py $(eco_results)/6_final.def $(BUILD)/acq_top_eco/pin_order.rst
-
-eco: eco-synth eco-route eco-pin-order
-
-# The ECO top's spare map, with the spares that the ECO took marked as used
-.PHONY: eco-spare-map
-eco-spare-map: eco-route
-	$(PYTHON) $(PROJECT_ROOT)/scripts/spare_map.py $(eco_results)/6_final.def --out $(BUILD)/acq_top_eco/spare_map.csv
-
-# Views of the ECO's top for the hand-off, as the release top's are made
-.PHONY: eco-abstract eco-handoff-views
-eco-abstract: eco-route
-	$(eco_stage) --step eco_abstract --after eco_route \
-		--files $(PROJECT_ROOT)/flow/abstract.tcl $(PROJECT_ROOT)/flow/abstract.py $(PROJECT_ROOT)/flow/cut_resistances.tcl $(call constraint_files,acq_top) \
-		--outputs $(BUILD)/acq_top_eco/abstract/acq_top.lef $(BUILD)/acq_top_eco/abstract/acq_top_slow.lib \
-		$(BUILD)/acq_top_eco/abstract/acq_top_typ.lib $(BUILD)/acq_top_eco/abstract/acq_top_fast.lib \
-		-- $(PYTHON) $(PROJECT_ROOT)/flow/abstract.py acq_top 6_final $(eco_results) $(BUILD)/acq_top_eco/abstract
-
-eco-handoff-views: eco-route
-	$(eco_stage) --step eco_handoff_views --after eco_route \
-		--files $(PROJECT_ROOT)/flow/handoff.tcl $(PROJECT_ROOT)/flow/handoff.py $(PROJECT_ROOT)/flow/cut_resistances.tcl $(PROJECT_ROOT)/flow/views.py \
-		--outputs $(BUILD)/acq_top_eco/handoff/acq_top.v $(BUILD)/acq_top_eco/handoff/acq_top_pg.v $(BUILD)/acq_top_eco/handoff/acq_top.spef \
-		-- $(PYTHON) $(PROJECT_ROOT)/flow/handoff.py views --level acq_top --variant eco --build $(BUILD)
-
 # Sign-off of both levels
-# Build both levels and the ECO to GDS, and run the sign-off command on the partition, release 2.1's top and the
-# ECO's top, one whole run at a time. The own checks of the release run beside the ECO's sign-off (their output goes
-# to build/checks/own_release.log and is shown at the end), and those of the ECO after it. Each runs even when an
-# earlier one fails, and the target fails at the end if any did. A clean build folder gives a clean rebuild.
+# Build both levels to GDS and run the sign-off command on the partition, then on the top, one whole run at a time.
+# The own checks that read no sign-off report run beside the top's sign-off (their output goes to
+# build/checks/own_background.log and is shown at the end), the rest after it. Each runs even when an earlier one
+# fails, and the target fails at the end if any did. A clean build folder gives a clean rebuild.
 SIGNOFF_CORES ?= 8
-ECO_CONFIG := signoff/acq_top_eco.toml
-own_release = \
+own_background = \
 	scripts/own_scan_chains.py \
-	scripts/own_reset_tree.py \
 	scripts/own_scan_shift.py \
-	scripts/own_flat_timing.py \
-	scripts/own_clock_trunks.py \
-	scripts/own_floorplan_figures.py \
 	scripts/own_reset_x.py \
 	"scripts/own_reset_x.py --netlist --out build/checks/reset_netlist" \
 	scripts/own_full_search.py \
 	"scripts/own_stop_mutants.py --jobs 4" \
-	"scripts/own_integration_figures.py --top-config signoff/acq_top.toml --out build/checks/integration" \
 	"scripts/own_drop_in.py --pin-order $(pin_order)" \
 	"scripts/spare_map.py $(call results,acq_part)/6_final.def --out $(BUILD)/acq_part/spare_map.csv" \
 	"scripts/spare_map.py $(call results,acq_top)/6_final.def --out $(BUILD)/acq_top/spare_map.csv"
-own_eco = \
-	"scripts/own_scan_chains.py --top-config $(ECO_CONFIG) --out build/own_eco/chains" \
-	"scripts/own_scan_shift.py --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/scan --out build/own_eco/scan" \
-	"scripts/own_flat_timing.py --top-config $(ECO_CONFIG) --out build/own_eco/flat" \
-	"scripts/own_clock_trunks.py --top-config $(ECO_CONFIG) --out build/own_eco/trunks" \
-	"scripts/own_floorplan_figures.py --top-config $(ECO_CONFIG) --out build/own_eco/floorplan" \
-	"scripts/own_reset_x.py --top-design build/eco/src/design.json --bench-dir build/eco/src/tb/reset --out build/own_eco/reset_rtl" \
-	"scripts/own_reset_x.py --netlist --top-config $(ECO_CONFIG) --bench-dir build/eco/src/tb/reset --out build/own_eco/reset_netlist" \
-	"scripts/own_full_search.py --design build/eco/src/design.json --out build/own_eco/full_search" \
-	"scripts/own_stop_mutants.py --jobs 4 --source build/eco/src --out build/own_eco/stop_mutants" \
-	"scripts/own_integration_figures.py --top-config $(ECO_CONFIG) --out build/own_eco/integration" \
-	"scripts/own_drop_in.py --top-lef $(BUILD)/acq_top_eco/abstract/acq_top.lef --top-def $(eco_results)/6_final.def --pin-order $(BUILD)/acq_top_eco/pin_order.rst --out build/own_eco/drop_in" \
-	"scripts/spare_map.py $(eco_results)/6_final.def --out $(BUILD)/acq_top_eco/spare_map.csv" \
-	"scripts/gds_xor.py $(call results,acq_top)/6_final.gds $(eco_results)/6_final.gds --out $(BUILD)/acq_top_eco/gds_xor.csv"
+own_after = \
+	scripts/own_reset_tree.py \
+	scripts/own_flat_timing.py \
+	scripts/own_clock_trunks.py \
+	scripts/own_floorplan_figures.py \
+	"scripts/own_integration_figures.py --top-config signoff/acq_top.toml --out build/checks/integration"
 signoff:
 	$(MAKE) part
 	$(MAKE) top
 	$(MAKE) pin-order acq_top-abstract
-	$(MAKE) eco eco-abstract
 	@status=0; \
-	for config in acq_part acq_top; do \
-		echo "signoff: $$config"; \
-		signoff run -j $(SIGNOFF_CORES) --record signoff/$$config.toml || status=1; \
-	done; \
+	echo "signoff: acq_part"; \
+	signoff run -j $(SIGNOFF_CORES) --record signoff/acq_part.toml || status=1; \
 	mkdir -p build/checks; \
-	$(MAKE) own-checks-release >build/checks/own_release.log 2>&1 & release=$$!; \
-	echo "signoff: acq_top_eco"; \
-	signoff run -j $(SIGNOFF_CORES) --record $(ECO_CONFIG) || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	wait $$release || status=1; \
-	cat build/checks/own_release.log; \
+	$(MAKE) own-checks-background >build/checks/own_background.log 2>&1 & background=$$!; \
+	echo "signoff: acq_top"; \
+	signoff run -j $(SIGNOFF_CORES) --record signoff/acq_top.toml || status=1; \
+	$(MAKE) own-checks-after || status=1; \
+	wait $$background || status=1; \
+	cat build/checks/own_background.log; \
 	exit $$status
 
 # The own checks alone, on the layouts as built and with the sign-off reports that judged them
-# own-checks-release takes release 2.1's top and the partition, own-checks-eco the ECO's top.
 own_checks_run = @status=0; \
 	for command in $(1); do \
 		echo "own check: $$command"; \
 		$(PYTHON) $$command || status=1; \
 	done; \
 	exit $$status
-.PHONY: own-checks-release own-checks-eco
-own-checks-release:
-	$(call own_checks_run,$(own_release))
-own-checks-eco:
-	$(call own_checks_run,$(own_eco))
+.PHONY: own-checks-background own-checks-after
+own-checks-background:
+	$(call own_checks_run,$(own_background))
+own-checks-after:
+	$(call own_checks_run,$(own_after))
 own-checks:
-	@status=0; $(MAKE) own-checks-release || status=1; $(MAKE) own-checks-eco || status=1; exit $$status
+	@status=0; $(MAKE) own-checks-background || status=1; $(MAKE) own-checks-after || status=1; exit $$status
 
 # Pass-through pin order
 # doc/pin_order.rst is a committed copy of this file, which sign-off holds equal to it ([[rebuilt]]).
@@ -321,15 +230,11 @@ $(foreach level,acq_part acq_top,$(eval $(call handoff_rules,$(level))))
 handoff-run:
 	@test -n "$(RUN)" || { echo "handoff: name the run, as in make handoff RUN=top-25"; exit 1; }
 
-# The top's views come from the ECO (release 2.2) unless TOP_VARIANT=base asks for release 2.1's.
-TOP_VARIANT ?= eco
-handoff_top = $(if $(filter eco,$(TOP_VARIANT)),eco eco-abstract eco-handoff-views eco-spare-map,acq_top-abstract acq_top-handoff-views)
-handoff_top_def = $(BUILD)/acq_top/orfs/results/ihp-sg13g2/acq_top/$(TOP_VARIANT)/6_final.def
-handoff: handoff-run part acq_part-handoff-views top pin-order spare-maps $(handoff_top)
+handoff: handoff-run part acq_part-handoff-views top pin-order spare-maps acq_top-abstract acq_top-handoff-views
 	$(PYTHON) $(PROJECT_ROOT)/flow/handoff.py collect --build $(BUILD) --out $(HANDOFF) --run $(RUN) \
-		--pin-order $(pin_order) --variant $(TOP_VARIANT)
+		--pin-order $(pin_order)
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_views.py $(HANDOFF) --def acq_part=$(call results,acq_part)/6_final.def \
-		--def acq_top=$(handoff_top_def)
+		--def acq_top=$(call results,acq_top)/6_final.def
 
 # Layout pictures of the documents
 # Small pictures of the final layouts with cells and macros alone, which doc/images holds as committed files.

@@ -14,11 +14,9 @@ started=$(date +%s)
 
 # Report and stop at the first failure, once the benches still running in the background have ended
 search_bench=""
-eco_units=""
 finish() {
     local failed=$1
     [ -z "$search_bench" ] || wait "$search_bench"
-    [ -z "$eco_units" ] || wait "$eco_units"
     echo "ci: total $(( $(date +%s) - started )) s"
     echo "ci: ${passed} passed, ${failed} failed"
     exit "$failed"
@@ -45,7 +43,6 @@ wait_bench() {
     wait "$pid"
     local code=$?
     [ "$pid" != "$search_bench" ] || search_bench=""
-    [ "$pid" != "$eco_units" ] || eco_units=""
     cat "$log"
     echo "ci: the bench ended $(( $(date +%s) - begin )) s after its start, exit ${code}"
     return "$code"
@@ -116,17 +113,5 @@ step "early sign-off of acq_top" signoff_run early signoff/acq_top.toml "$OUT/ea
 # Hold the placed levels to the floorplan and scan targets
 step "floorplan of acq_part" "$PYTHON" scripts/check_floorplan.py acq_part build/flow/acq_part
 step "floorplan of acq_top" "$PYTHON" scripts/check_floorplan.py acq_top build/flow/acq_top
-
-# Check the release 2.2 ECO on its patched copy of the sources
-# The copy's parser and front-end unit benches build and run beside its model tests and bench.
-step "ECO sources" make --no-print-directory eco-sources
-env TOP_UNIT_OUT="$PWD/$OUT/eco_units" UNIT_JOBS=4 build/eco/src/tb/unit/top_run_units.sh fe_parser top_front \
-    > "$OUT/eco_units.log" 2>&1 &
-eco_units=$!
-eco_units_begin=$(date +%s)
-step "ECO model tests" "$PYTHON" -m pytest -q -p no:cacheprovider build/eco/src/tests/test_model.py
-step "sign-off function of the ECO" signoff_run function signoff/acq_top_eco.toml "$OUT/function_eco" \
-    --only design,bench
-step "ECO unit benches of the front end" wait_bench "$eco_units" "$OUT/eco_units.log" "$eco_units_begin"
 
 finish 0
