@@ -7,7 +7,8 @@ search. Short scripts in ``scripts/`` cover them, and others hold the layout to 
 to its tree and the search stop to targeted mutants. Each prints its progress, one ``PASS`` or ``FAIL`` line for
 every item and a closing line ``N passed, M failed``, and exits with 1 when an item fails or when an input, a tool
 or a report section is missing. Their output goes to ``build/checks/``. ``make own-checks`` runs every one on the
-final layouts, and ``make signoff`` runs it after the sign-off command.
+final layouts. ``make signoff`` runs those that read no sign-off report beside the top's sign-off, and the rest after
+it.
 
 .. list-table::
    :header-rows: 1

@@ -5,10 +5,8 @@ Chip integration takes ``acq_top`` as a hard block. ``make handoff RUN=NAME`` wr
 from their final databases into ``build/handoff``, one folder, with a manifest that gives each file's run, commit
 and checksum. You name the run yourself (``make handoff RUN=top-25``), and the target stops without a name.
 
-From release 2.2 the top's views are those of the metal-only ECO (the flow variant ``eco``, whose views are built in
-``build/flow/acq_top_eco``), and ``make handoff TOP_VARIANT=base RUN=top-55`` gives release 2.1's. The ECO's top has
-the same LEF as release 2.1's, since its pins, outline and obstructions are unchanged; its GDS, netlists, SPEF and
-Liberty views are its own, and its spare map marks the spares that it took as used.
+Each level's views come from its own layout, the top's from ``build/flow/acq_top``. Release 2.2's top views, those
+of its metal-only ECO, are written by ``make handoff`` at that release's commit b65d8d7 (``runs/release-2.2.rst``).
 
 The target depends on ``make part`` and ``make top``, whose steps are redone only when the content
 of their inputs changed, so on an unchanged checkout it writes the views alone. The top's LEF and Liberty, and each level's

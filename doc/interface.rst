@@ -570,8 +570,8 @@ the parser, inside a packet, sees the stream reset (table above). The outcome wh
    * - More than 255 cuts between two done words
      - The count stays at 255 until the next done word, which reports 255.
 
-This rule holds from release 2.2, whose top takes it as a metal-only change. Release 2.1 and earlier count cut
-packets from the release of ``rst_core_n`` and saturate at 255 for as long as the core runs.
+This rule holds from release 2.2. Release 2.1 and earlier count cut packets from the release of ``rst_core_n`` and
+saturate at 255 for as long as the core runs.
 
 The FIFO is an output register in front of 15 entries. A word written to the report FIFO while it is empty is on
 ``rpt_data`` in the next cycle. Its read and write pointers are 4 bits wide and step from entry 14 back to entry 0.

@@ -367,40 +367,17 @@ that the fix must leave untouched, such as the supply straps' TopMetal1, and ``r
 reroutes neighbouring nets as it needs, so the ECO's run record gives the nets rerouted (the check's
 ``nets_rerouted``) against the fix's estimate.
 
-Release 2.2 ECO
----------------
+Cut count
+---------
 
-Release 2.2 restarts the cut-packet count with each done word (Epsomite-ACQ interface and behaviour, section
-Reports) as a metal-only ECO on release 2.1's routed top. ``make eco-route`` copies the top's ``6_final.odb`` into
-the flow variant ``eco`` and runs ``flow/cut_count_eco.tcl`` on it, and the stock flow's final report and GDS steps
-follow. ``rtl/`` stays release 2.1's. The patched RTL, bench, model and cases are ``eco/*.patch`` applied to a copy
-in ``build/eco/src`` (``make eco-sources``), and ``make eco-synth`` synthesizes the patched RTL as the reference of
-the equivalence check. ``signoff/acq_top_eco.toml`` signs the ECO off.
-
-The script finds every object by query: the count's registers, the done word's register and the parser's state
-by their RTL names, and the cut's terms by walking back from bit 0's next-state gate to the enable's a21oi, its
-o21ai and the nor2b behind the header term, failing where the netlist does not have that shape. It then:
-
-1. times the count's D pins on the release's extracted wires, with the LEF's via resistance;
-2. takes the cut near the parser from one group: an inverter and a nand2 rebuild the header term (its own inverter
-   already drives 8 loads), a nor2 gives the idle state from ``state[0]`` and the nor2b that gives ``state[1]``
-   without ``state[0]``, an a21oi gives the cut, and a buf_2 drives it 400 um to the count;
-3. gives each count bit, worst predicted slack first, a mux2 that clears it (A1 stays on its tie net) or an
-   inverter and a NOR, and bit 0 a mux2 with the cut on A1 or an a22oi and an inverter, from the nearest group
-   whose pins are free. The done loads spread over the done flag's copies on the low layers within a fanout of 8;
-4. destroys the wires of the nets that lose a pin (the tie nets and the next-state nets that leave the D pins) and
-   of the new nets, and holds those to Metal2 and Metal3. Nets that only gain a load keep their wires: those above
-   Metal3 are joined after ``global_route -end_incremental``, so that the router adds a branch and keeps the rest;
-5. holds every clock net and every net on the TopMetal layers in place while the detailed router runs, as a copy in
-   special wiring (a trunk's copy widened by its rule's extra spacing) with the net's own wire detached, and keeps
-   every other net near the change to the layers that it already reaches;
-6. routes with ``detailed_route`` and cures antennas with metal alone, then fails if any cell was added, removed,
-   moved or changed, if a held net's wire moved, or if the router's rule check, the wiring check or the antenna
-   check finds anything, and times the count's D pins again on extracted wires.
-
-The trials that led to each of these rules are in ``runs/eco2-cut-count.rst``, and the release's figures, spares and
-masks in ``runs/release-2.2.rst``. ``scripts/gds_xor.py`` compares the ECO's GDS with release 2.1's layer by layer and
-names the masks that changed; it fails where a base layer differs.
+Release 2.2 took the per-search cut count (Epsomite-ACQ interface and behaviour, section Reports) into release 2.1's
+routed top as a metal-only ECO on spare cells. That ECO's patches, script and sign-off configuration run at commit
+b65d8d7, and its figures are in ``runs/release-2.2.rst`` and its trials in ``runs/eco2-cut-count.rst``. Release 2.3
+has the change in the RTL, so both levels are laid out from synthesis again. The partition's RTL and layout are
+unchanged, and the top keeps the outline, pins, pass-through pin order, macro placement and power grid that
+``make drop-in`` holds to release 1.1's tables. ``scripts/gds_xor.py`` compares two GDS files of one design layer by
+layer, names the masks that differ and fails where a base layer differs, so it checks a metal-only ECO against its
+release.
 
 Partition views
 ---------------
@@ -416,13 +393,14 @@ Hand-off views).
 Sign-off
 --------
 
-``make signoff`` builds both levels and runs ``signoff run`` on the partition and then on the top, one whole run
-at a time, and then the project's own checks (``scripts/own_*.py``). Release 1.1 is its run from a clean checkout
-of commit 67e46e5 (runs part-17 and top-32, 88 minutes, ``runs/release-1.1.rst``): SIGNOFF PASS with 29 checks for
-the partition and 31 for the top, the die-area goal and the kit's extra design rules included, and every own check
-passed: flat timing (40), clock trunks (10), the floorplan figures (11), the full search (4), the four-state reset
-simulation (6) and scan shift (126). Release 1.0 (commit 0c2daf2, runs part-16 and top-29, ``runs/release-1.0.rst``)
-had the same layouts but for three trunk nets of the top, and failed the clock-trunk check on 4.6 um of them.
+``make signoff`` builds both levels and runs ``signoff run`` on the partition and then on the top, one whole run at a
+time. The project's own checks (``scripts/own_*.py``) that read no sign-off report run beside the top's sign-off, and
+the rest after it. Release 1.1 is its run from a clean checkout of commit 67e46e5 (runs part-17 and top-32, 88
+minutes, ``runs/release-1.1.rst``): SIGNOFF PASS with 29 checks for the partition and 31 for the top, the die-area
+goal and the kit's extra design rules included, and every own check passed: flat timing (40), clock trunks (10), the
+floorplan figures (11), the full search (4), the four-state reset simulation (6) and scan shift (126). Release 1.0
+(commit 0c2daf2, runs part-16 and top-29, ``runs/release-1.0.rst``) had the same layouts but for three trunk nets of
+the top, and failed the clock-trunk check on 4.6 um of them.
 
 .. list-table::
    :header-rows: 1
