@@ -44,7 +44,7 @@ cts_steps = \
 route_steps = \
 	5_1_grt:4_1_cts:grt:PRE_GLOBAL_ROUTE_TCL,POST_GLOBAL_ROUTE_TCL,FENCE_CLOCK_DRIVER,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL:flow/global_route.tcl,flow/antennas.tcl,flow/fence_buffers.tcl,flow/fence_diodes.tcl \
 	5_2_route:5_1_grt:route:PRE_DETAIL_ROUTE_TCL,CLOCK_TRUNKS_FIRST,CLOCK_TRUNK_LAYERS,TRUNK_LAYERS_TCL:flow/clock_trunks.tcl \
-	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_REROUTE_DETOURS,ECO_DELAY_PORTS,ECO_DELAY_PINS,SLEW_MARGIN,CAP_MARGIN,ROUTE_CHECK_TCL:flow/fence_buffers.tcl,flow/fence_diodes.tcl,flow/cut_resistances.tcl,flow/port_buffers.tcl,flow/trunk_eco.tcl \
+	5_3_fillcell:5_2_route:route:PRE_FILLCELL_TCL,ECO_REROUTE_DETOURS,ECO_DELAY_PORTS,ECO_DELAY_PINS,ECO_SETUP_MARGIN,SLEW_MARGIN,CAP_MARGIN,ROUTE_CHECK_TCL:flow/fence_buffers.tcl,flow/fence_diodes.tcl,flow/cut_resistances.tcl,flow/port_buffers.tcl,flow/trunk_eco.tcl \
 	6_1_fill:5_3_fillcell:final:-:- \
 	6_report:6_1_fill:final:-:- \
 	gds:6_report:final:-:-

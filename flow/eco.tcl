@@ -56,7 +56,19 @@ if {[info exists ::env(ECO_DELAY_PINS)]} {
 
 # Repair hold and the last setup misses
 repair_timing -hold -hold_margin 0.05
-repair_timing -setup -setup_margin 0.05
+set eco_setup_margin 0.05
+
+# Place the port budgets at the routed clock arrivals where the level above judges them again
+# The constraints were last read after the tree, so their reference register for the mean clock arrival can sit
+# later or earlier than the routed one that sign-off picks. ECO_SETUP_MARGIN is the margin for that level's view.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+  report_worst_slack -max
+}
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 
 # Buffer again the inputs whose buffer a setup repair took out

@@ -115,6 +115,13 @@ export ECO_DELAY_PORTS = rst_fe_n scan_in[0]
 # The first stages of the write pointer's synchronizers missed hold in scan shift by up to 0.05 ns.
 export ECO_DELAY_PINS = u_front.u_fifo.g_write_sync*.u_sync.stage1*/D
 
+# Flat timing places the port budgets at the mean clock arrival of the whole hierarchy, whose partition registers
+# are clocked later than the top's own. rpt_ready's path to rpt_data met sign-off by 0.068 ns and missed flat timing
+# by 0.022 ns (run top-57). The flow picks its reference register for the mean over both corners, and with the
+# budgets read again on the routed top it still saw that path 0.17 ns better than sign-off does at the slow corner
+# (run top-58), so the routed top's setup repair aims 0.45 ns above zero.
+export ECO_SETUP_MARGIN = 0.45
+
 # Clock balance
 # clk_fe's small tree reached its registers about 0.9 ns before clk_core's, and scan shift, which times both
 # clocks together, then failed hold on every path from clk_fe to clk_core by up to 1.2 ns.
