@@ -10,7 +10,6 @@ module fe_stream_tb;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic        core_rst_n;
-  logic        stream_core_rst_n;
   logic        stream_fe_rst_n;
   logic        stream_live;
   logic        core_live_fe;
@@ -41,7 +40,6 @@ module fe_stream_tb;
     .rst_fe_n          (rst_fe_n),
     .test_mode         (test_mode),
     .core_rst_n        (core_rst_n),
-    .stream_core_rst_n (stream_core_rst_n),
     .stream_fe_rst_n   (stream_fe_rst_n),
     .stream_live       (stream_live),
     .core_live_fe      (core_live_fe)
@@ -63,7 +61,8 @@ module fe_stream_tb;
     .clk_fe      (clk_fe),
     .fe_rst_n    (stream_fe_rst_n),
     .clk_core    (clk_core),
-    .core_rst_n  (stream_core_rst_n),
+    .core_rst_n  (core_rst_n),
+    .flush       (~stream_live),
     .scan_en     (scan_en),
     .write_valid (received_valid),
     .write_data  (received_data),
@@ -100,8 +99,12 @@ module fe_stream_tb;
   end
 
   // Core side: compare every word in order
+  // A word read after rst_fe_n is asserted but before clk_core sees it is still a word of the stream. The words left
+  // when stream_live is low at an edge are dropped, as the parser drops them.
   always @(posedge clk_core) begin
-    if (read_valid && read_ready) begin
+    if (stream_live !== 1'b1) begin
+      expected.delete();
+    end else if (read_valid && read_ready) begin
       if (expected.size() == 0) begin
         $display("FAIL word %h with none expected at %0t", read_data, $time);
         errors++;
@@ -120,9 +123,41 @@ module fe_stream_tb;
     read_ready = ($urandom_range(99) < ready_percent);
   end
 
+  // Check that the read side changes only at rising clk_core edges, except while the core domain is in reset
+  bit      started = 1'b0;
+  realtime core_rise = 0.0;
+  int      read_valid_changes = 0;
+
+  always @(posedge clk_core) begin
+    core_rise = $realtime;
+  end
+
+  always @(read_valid) begin
+    if (started && core_rst_n === 1'b1) begin
+      if ($realtime != core_rise) begin
+        $display("FAIL read_valid changed to %b at %0t, %0.3f ns after the last rising clk_core edge", read_valid,
+                 $time, $realtime - core_rise);
+        errors++;
+      end
+      read_valid_changes++;
+    end
+  end
+
+  // Check that an edge with stream_live low leaves the FIFO empty
+  logic live_at_edge;
+
+  always @(posedge clk_core) begin
+    live_at_edge = stream_live;
+    #0.1;
+    if (started && live_at_edge !== 1'b1 && read_valid !== 1'b0) begin
+      $display("FAIL a word is readable after an edge with stream_live low at %0t", $time);
+      errors++;
+    end
+  end
+
   // fe_ready must stay low from the reset until both sides have released
   always @(fe_ready) begin
-    if (fe_ready === 1'b1 && (rst_core_n !== 1'b1 || rst_fe_n !== 1'b1 || stream_core_rst_n !== 1'b1
+    if (fe_ready === 1'b1 && (rst_core_n !== 1'b1 || rst_fe_n !== 1'b1 || u_resets.stream_core_rst_n !== 1'b1
                               || stream_live !== 1'b1 && !core_clock_on)) begin
       $display("FAIL fe_ready high while a domain is in reset at %0t", $time);
       errors++;
@@ -143,10 +178,9 @@ module fe_stream_tb;
       $display("FAIL fe_ready or read_valid not low at once in reset");
       errors++;
     end
-    expected.delete();
     #(length_ns);
-    if (read_valid !== 1'b0) begin
-      $display("FAIL a word is readable during reset");
+    if (core && read_valid !== 1'b0) begin
+      $display("FAIL a word is readable during a core reset");
       errors++;
     end
     rst_core_n = 1'b1;
@@ -189,6 +223,72 @@ module fe_stream_tb;
     end
   endtask
 
+  string   test_name = "";
+  int      edge_points = 0;
+  int      seen_edges = 0;
+
+  // Assert rst_fe_n at a chosen time after a rising clk_core edge, with a word held at the FIFO head
+  // The word must stay readable until the next rising edge, and the edge at which stream_live is first low empties
+  // the FIFO.
+  task automatic reset_at_offset(input realtime offset);
+    int      cycles;
+    int      edges;
+    realtime rise;
+    ready_percent = 0;
+    valid_percent = 100;
+    cycles = 0;
+    do begin
+      @(posedge clk_core);
+      #0.1;
+      cycles++;
+    end while (read_valid !== 1'b1 && cycles < 100);
+    @(posedge clk_core);
+    rise = $realtime;
+    #(offset);
+    if (read_valid !== 1'b1 || core_rise != rise) begin
+      $display("FAIL offset %0.2f ns: no word held at the FIFO head within the cycle (read_valid %b)", offset,
+               read_valid);
+      errors++;
+      return;
+    end
+    in_reset = 1'b1;
+    rst_fe_n = 1'b0;
+
+    // Count the edges until the first one that sees stream_live low
+    edges = 0;
+    do begin
+      @(posedge clk_core);
+      edges++;
+      if (edges == 1 && read_valid !== 1'b1) begin
+        $display("FAIL offset %0.2f ns: the head word left before the next rising edge", offset);
+        errors++;
+      end
+    end while (stream_live === 1'b1 && edges < 10);
+    #0.1;
+    if (read_valid !== 1'b0) begin
+      $display("FAIL offset %0.2f ns: the FIFO is not empty after the first edge that sees the reset", offset);
+      errors++;
+    end
+    if (seen_edges == 0) begin
+      seen_edges = edges;
+    end
+    if (edges < 3 || edges > 4 || edges != seen_edges) begin
+      $display("FAIL offset %0.2f ns: stream_live first low in the cycle that ends %0d edges after the assertion, %0d at the first offset",
+               offset, edges, seen_edges);
+      errors++;
+    end
+    $display("fe_stream_read_edges: rst_fe_n %0.2f ns after the edge, the head word held to the edge, stream_live low %0d edges after",
+             offset, edges);
+    edge_points++;
+
+    #60;
+    rst_fe_n = 1'b1;
+    in_reset = 1'b0;
+    ready_percent = 100;
+    check_release("rst_fe_n with a word held at the FIFO head");
+    repeat (20) @(posedge clk_fe);
+  endtask
+
   initial begin
     #1;
     rst_core_n = 1'b0;
@@ -196,11 +296,27 @@ module fe_stream_tb;
     in_reset = 1'b1;
     valid_percent = 100;
     #200;
+    started = 1'b1;
     rst_core_n = 1'b1;
     rst_fe_n = 1'b1;
     in_reset = 1'b0;
     check_release("power-up");
 
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "read_edges") begin
+      $display("fe_stream_read_edges: rst_fe_n swept over a clk_core cycle in 0.5 ns steps, a word held at the FIFO head");
+      for (int step = 0; step < 17; step++) begin
+        reset_at_offset(0.25 + 0.5 * step);
+      end
+      valid_percent = 0;
+      drain();
+    end else begin
+      stream_cases();
+    end
+    $finish;
+  end
+
+  task automatic stream_cases();
     $display("fe_stream: full rate with the core side always ready");
     repeat (20) @(posedge clk_fe);
     ready_low = 0;
@@ -287,15 +403,24 @@ module fe_stream_tb;
     ready_percent = 100;
     valid_percent = 0;
     drain();
-    $finish;
-  end
+  endtask
 
   final begin
-    $display("fe_stream: %0d words delivered", delivered);
-    if (errors == 0 && delivered > 5000) begin
-      $display("TEST PASS fe_stream");
+    if (test_name == "read_edges") begin
+      $display("fe_stream_read_edges: %0d offsets judged, %0d words delivered, read_valid changed %0d times", edge_points,
+               delivered, read_valid_changes);
+      if (errors == 0 && edge_points == 17 && delivered > 17) begin
+        $display("TEST PASS fe_stream_read_edges");
+      end else begin
+        $display("TEST FAIL fe_stream_read_edges (%0d errors)", errors);
+      end
     end else begin
-      $display("TEST FAIL fe_stream (%0d errors)", errors);
+      $display("fe_stream: %0d words delivered, read_valid changed %0d times", delivered, read_valid_changes);
+      if (errors == 0 && delivered > 5000) begin
+        $display("TEST PASS fe_stream");
+      end else begin
+        $display("TEST FAIL fe_stream (%0d errors)", errors);
+      end
     end
   end
 

@@ -10,7 +10,6 @@ module top_front_tb;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic         core_rst_n;
-  logic         stream_core_rst_n;
   logic         stream_fe_rst_n;
   logic         stream_live;
   logic         core_live_fe;
@@ -55,7 +54,6 @@ module top_front_tb;
     .rst_fe_n          (rst_fe_n),
     .test_mode         (test_mode),
     .core_rst_n        (core_rst_n),
-    .stream_core_rst_n (stream_core_rst_n),
     .stream_fe_rst_n   (stream_fe_rst_n),
     .stream_live       (stream_live),
     .core_live_fe      (core_live_fe)
@@ -65,7 +63,6 @@ module top_front_tb;
     .clk_core          (clk_core),
     .clk_fe            (clk_fe),
     .core_rst_n        (core_rst_n),
-    .stream_core_rst_n (stream_core_rst_n),
     .stream_fe_rst_n   (stream_fe_rst_n),
     .stream_live       (stream_live),
     .core_live_fe      (core_live_fe),
@@ -366,11 +363,16 @@ module top_front_tb;
   bit          stop_waiting = 1'b0;
   bit          stop_ended = 1'b0;
   bit          stand_in_stopped = 1'b0;
+  bit          search_timing = 1'b0;
+  bit          frozen_seen = 1'b0;
 
   // A stop ends a waiting search in the first cycle with a free report entry, and marks a running one as stopped
   // search_stopped then stays high until the next request is accepted, through the detections still written.
   assign search_stopped = stand_in_stopped;
 
+  // With search_timing set, the stand-in answers in the cycles of search_control: search_waiting and words_needed
+  // change at the second edge after search_request, and search_waiting falls at the second edge after ring_frozen
+  // rises.
   always @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       search_waiting <= 1'b0;
@@ -379,6 +381,7 @@ module top_front_tb;
       stop_waiting = 1'b0;
       stop_ended = 1'b0;
       stand_in_stopped <= 1'b0;
+      frozen_seen <= 1'b0;
     end else begin
       if (search_stop && (search_waiting || bench_running)) begin
         stand_in_stopped <= 1'b1;
@@ -393,7 +396,9 @@ module top_front_tb;
       end
       if (search_request && !search_waiting && !bench_running && request_countdown == 0) begin
         request_countdown = answer_latency;
-        words_needed <= 11'(words_for(cfg_passes));
+        if (!search_timing) begin
+          words_needed <= 11'(words_for(cfg_passes));
+        end
         accepted_requests++;
         stand_in_stopped <= 1'b0;
       end
@@ -401,15 +406,19 @@ module top_front_tb;
         request_countdown--;
         if (request_countdown == 0) begin
           search_waiting <= 1'b1;
+          if (search_timing) begin
+            words_needed <= 11'(words_for(cfg_passes));
+          end
         end
       end
-      if (ring_frozen && search_waiting && !stop_ended) begin
+      if ((search_timing ? frozen_seen : ring_frozen) && search_waiting && !stop_ended) begin
         search_waiting <= 1'b0;
         bench_running <= 1'b1;
       end
       if (search_done) begin
         bench_running <= 1'b0;
       end
+      frozen_seen <= ring_frozen;
     end
   end
 
@@ -776,6 +785,596 @@ module top_front_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- stream resets around the freeze point
+
+  string test_name = "";
+  string run_label = "top_front";
+
+  // Parser input, capture and stand-in state in the cycle that each rising clk_core edge ends, by edge number
+  localparam int TRACE = 512;
+
+  int          edge_count = 0;
+  realtime     core_rise = 0.0;
+  bit          trace_live [TRACE];
+  bit          trace_valid [TRACE];
+  bit          trace_taken [TRACE];
+  bit          trace_parsed [TRACE];
+  logic [15:0] trace_word [TRACE];
+  bit          trace_write [TRACE];
+  bit          trace_request [TRACE];
+  bit          trace_waiting [TRACE];
+  bit          trace_frozen [TRACE];
+  int          trace_held [TRACE];
+
+  always @(posedge clk_core) begin
+    edge_count++;
+    core_rise = $realtime;
+    trace_live[edge_count % TRACE] = stream_live;
+    trace_valid[edge_count % TRACE] = dut.word_valid;
+    trace_taken[edge_count % TRACE] = dut.word_valid && dut.word_ready;
+    trace_parsed[edge_count % TRACE] = dut.word_valid && dut.word_ready && stream_live;
+    trace_word[edge_count % TRACE] = dut.word_data;
+    trace_write[edge_count % TRACE] = dut.write_valid;
+    trace_request[edge_count % TRACE] = search_request;
+    trace_waiting[edge_count % TRACE] = search_waiting;
+    trace_frozen[edge_count % TRACE] = ring_frozen;
+    trace_held[edge_count % TRACE] = int'(dut.u_capture.held_words);
+  end
+
+  // The clk_fe edges that transfer a word at the port and write one into the FIFO, as the number of clk_core edges
+  // before them
+  int          transfer_edge = 0;
+  logic [15:0] transfer_word;
+  int          fifo_write_edge = 0;
+  logic [15:0] fifo_write_word;
+  int          fifo_writes = 0;
+
+  always @(posedge clk_fe) begin
+    if (fe_valid && fe_ready) begin
+      transfer_edge = edge_count;
+      transfer_word = fe_data;
+    end
+    if (dut.received_valid === 1'b1) begin
+      fifo_write_edge = edge_count;
+      fifo_write_word = dut.received_data;
+      fifo_writes++;
+    end
+  end
+
+  // The parser's input changes only at rising clk_core edges, except while the core domain is in reset
+  int word_valid_changes = 0;
+
+  always @(dut.word_valid) begin
+    if (reset_seen && core_rst_n === 1'b1) begin
+      if ($realtime != core_rise) begin
+        $display("FAIL word_valid changed to %b at %0t, %0.3f ns after the last rising clk_core edge", dut.word_valid,
+                 $time, $realtime - core_rise);
+        errors++;
+      end
+      word_valid_changes++;
+    end
+  end
+
+  int path_edges = 0;
+  int seen_edges = 0;
+  int sweep_points = 0;
+  int trials_checked = 0;
+
+  function automatic logic [15:0] random_sample();
+    logic [7:0] sample_i;
+    do begin
+      sample_i = 8'($urandom);
+    end while (sample_i == 8'h80);
+    return {sample_i, 8'($urandom)};
+  endfunction
+
+  // Wait until edge number last has passed, then to the middle of the cycle after it
+  task automatic wait_after_edge(input int last);
+    if (edge_count > last) begin
+      $display("FAIL edge %0d has passed already (edge %0d), the bench cannot place the reset", last, edge_count);
+      errors++;
+      return;
+    end
+    while (edge_count < last) begin
+      @(posedge clk_core);
+      #0.01;
+    end
+    if ($realtime - core_rise > 4.0) begin
+      $display("FAIL the bench reached edge %0d too late to place the reset", last);
+      errors++;
+      return;
+    end
+    #(4.0 - ($realtime - core_rise));
+  endtask
+
+  // Model of a stream reset in stream order: the parser goes idle, and capture restarts unless the ring is frozen
+  task automatic model_stream_reset();
+    if (model_state != 0 && model_cuts < 255) begin
+      model_cuts++;
+    end
+    model_state = 0;
+    if (!model_closed) begin
+      model_restart();
+    end
+  endtask
+
+  task automatic release_stream_reset();
+    int cycles;
+    rst_fe_n = 1'b1;
+    cycles = 0;
+    while (fe_ready !== 1'b1 && cycles < 100) begin
+      @(posedge clk_fe);
+      cycles++;
+    end
+    if (fe_ready !== 1'b1) begin
+      $display("FAIL fe_ready did not rise after the release of rst_fe_n");
+      errors++;
+    end
+  endtask
+
+  // Send one word into the idle stream and wait for the clk_fe edge that writes it into the FIFO
+  task automatic push_alone(input logic [15:0] word, input bit modelled, output int write_edge);
+    int writes_before;
+    int cycles;
+    wait_stream_idle();
+    writes_before = fifo_writes;
+    if (modelled) begin
+      send(word);
+    end else begin
+      stream_queue.push_back(word);
+    end
+    cycles = 0;
+    while (fifo_writes == writes_before && cycles < 100) begin
+      @(posedge clk_fe);
+      #0.01;
+      cycles++;
+    end
+    if (fifo_writes != writes_before + 1 || fifo_write_word !== word || transfer_word !== word) begin
+      $display("FAIL word %h was not written alone into the FIFO", word);
+      errors++;
+    end
+    write_edge = fifo_write_edge;
+  endtask
+
+  // Find the edge at which the parser takes a word, from the trace
+  task automatic find_taken(input logic [15:0] word, input int first, input int last, output int taken_edge);
+    wait_after_edge(last);
+    taken_edge = 0;
+    for (int edge_index = last; edge_index >= first; edge_index--) begin
+      if (trace_parsed[edge_index % TRACE] && trace_word[edge_index % TRACE] === word) begin
+        taken_edge = edge_index;
+      end
+    end
+  endtask
+
+  // Send a word alone and measure its way to the parser
+  // Every word must take the same number of clk_core edges from its FIFO write to the edge that takes it, which
+  // places the parse of the next word before it is at the FIFO head.
+  task automatic measure_alone(input logic [15:0] word, input string what);
+    int write_edge;
+    int taken_edge;
+    int from_transfer;
+    push_alone(word, 1'b1, write_edge);
+    find_taken(word, write_edge + 1, write_edge + 30, taken_edge);
+    if (taken_edge == 0) begin
+      $display("FAIL %s (%h) was not taken within 30 edges of its FIFO write", what, word);
+      errors++;
+      return;
+    end
+    from_transfer = taken_edge - transfer_edge;
+    if (path_edges == 0) begin
+      path_edges = taken_edge - write_edge;
+      $display("%s: a word alone is taken at edge %0d after its FIFO write, edge %0d after its transfer", run_label,
+               path_edges, from_transfer);
+    end
+    if (taken_edge - write_edge != path_edges) begin
+      $display("FAIL %s taken %0d edges after its FIFO write, other words %0d", what, taken_edge - write_edge,
+               path_edges);
+      errors++;
+    end
+    if (from_transfer < 7 || from_transfer > 9) begin
+      $display("FAIL %s taken at edge %0d after the clk_fe edge that transferred it, specified 7 to 9", what,
+               from_transfer);
+      errors++;
+    end
+  endtask
+
+  // Measure the edges from an assertion of rst_fe_n to the end of the first cycle that sees it
+  task automatic measure_stream_reset(input realtime offset, output int assert_edge, output int edges);
+    int cycles;
+    assert_edge = edge_count;
+    rst_fe_n = 1'b0;
+    model_stream_reset();
+    edges = 0;
+    cycles = 0;
+    while (edges == 0 && cycles < 10) begin
+      @(posedge clk_core);
+      #0.01;
+      cycles++;
+      if (!trace_live[edge_count % TRACE]) begin
+        edges = edge_count - assert_edge;
+      end
+    end
+    if (seen_edges == 0) begin
+      seen_edges = edges;
+      $display("%s: rst_fe_n first seen in the cycle that ends %0d edges after its assertion", run_label, edges);
+    end
+    if (edges < 3 || edges > 4 || edges != seen_edges) begin
+      $display("FAIL rst_fe_n %0.2f ns after an edge first seen %0d edges after it (first measured %0d, specified 3 or 4)",
+               offset, edges, seen_edges);
+      errors++;
+    end
+  endtask
+
+  // Assert rst_fe_n at a chosen time after the edge that loads a sample word into the FIFO head
+  // The parser's word_valid must hold until the next rising edge whatever the time.
+  task automatic sweep_point(input realtime offset);
+    int      cycles;
+    int      assert_edge;
+    int      edges;
+    realtime rise;
+    wait_stream_idle();
+    send_samples(1);
+    cycles = 0;
+    do begin
+      @(posedge clk_core);
+      #0.01;
+      cycles++;
+    end while (dut.word_valid !== 1'b1 && cycles < 100);
+    rise = core_rise;
+    #(offset - 0.01);
+    if (dut.word_valid !== 1'b1 || core_rise != rise) begin
+      $display("FAIL offset %0.2f ns: no word at the FIFO head when rst_fe_n is asserted", offset);
+      errors++;
+      return;
+    end
+    measure_stream_reset(offset, assert_edge, edges);
+    if (!trace_valid[(assert_edge + 1) % TRACE]) begin
+      $display("FAIL offset %0.2f ns: word_valid fell before the next rising edge", offset);
+      errors++;
+    end
+    $display("%s: rst_fe_n %0.2f ns after the edge, word_valid %0d at the next edge, stream_live low %0d edges after",
+             run_label, offset, trace_valid[(assert_edge + 1) % TRACE], edges);
+    sweep_points++;
+    #60;
+    release_stream_reset();
+  endtask
+
+  // Print the trace from cycle -1 to cycle 8 of the parse
+  task automatic print_trace(input int parse_edge);
+    string live;
+    string parsed;
+    string waiting;
+    string frozen;
+    live = "";
+    parsed = "";
+    waiting = "";
+    frozen = "";
+    for (int edge_index = parse_edge - 1; edge_index <= parse_edge + 8; edge_index++) begin
+      live = {live, trace_live[edge_index % TRACE] ? "1" : "0"};
+      parsed = {parsed, trace_parsed[edge_index % TRACE] ? "1" : "0"};
+      waiting = {waiting, trace_waiting[edge_index % TRACE] ? "1" : "0"};
+      frozen = {frozen, trace_frozen[edge_index % TRACE] ? "1" : "0"};
+    end
+    $display("%s: cycles -1 to 8: stream_live %s, word taken %s, search_waiting %s, ring_frozen %s, %0d words held in cycle 8",
+             run_label, live, parsed, waiting, frozen, trace_held[(parse_edge + 8) % TRACE]);
+  endtask
+
+  // Assert rst_fe_n in the middle of a cycle, so that clk_core first sees it in the given cycle after the parse cycle
+  // A pulse of 1 ns keeps stream_live low for two cycles only.
+  task automatic place_reset(input int parse_edge, input int cycle, input bit pulse);
+    if (seen_edges == 0 || path_edges == 0) begin
+      $display("FAIL the reset cannot be placed before both latencies are measured");
+      errors++;
+    end
+    wait_after_edge(parse_edge + cycle - seen_edges);
+    rst_fe_n = 1'b0;
+    if (pulse) begin
+      #1;
+      rst_fe_n = 1'b1;
+    end
+  endtask
+
+  // Check that stream_live was high from cycle -1 of the parse and first low in the wanted cycle
+  task automatic check_placement(input int parse_edge, input int cycle, input string what);
+    bit placed;
+    placed = !trace_live[(parse_edge + cycle) % TRACE];
+    for (int edge_index = parse_edge - 1; edge_index < parse_edge + cycle; edge_index++) begin
+      placed = placed && trace_live[edge_index % TRACE];
+    end
+    if (!placed) begin
+      $display("FAIL %s: stream_live not first low in cycle %0d after the parse cycle (edges %0d to %0d: %b %b %b %b %b)",
+               what, cycle, parse_edge - 1, parse_edge + 3, trace_live[(parse_edge - 1) % TRACE],
+               trace_live[parse_edge % TRACE], trace_live[(parse_edge + 1) % TRACE],
+               trace_live[(parse_edge + 2) % TRACE], trace_live[(parse_edge + 3) % TRACE]);
+      errors++;
+    end
+  endtask
+
+  // Check the search on the held window after a freezing word taken at parse_edge
+  // The held-word count must stay, ring_frozen must rise with no word taken after the freezing one, and the
+  // stand-in, which answers as search_control does, must start the search in cycle 6 after the parse cycle.
+  task automatic check_held_search(input int parse_edge, input logic [15:0] word, input int held_least,
+                                   input string what, output bit frozen);
+    int frozen_edge;
+    if (!(trace_parsed[parse_edge % TRACE] && trace_word[parse_edge % TRACE] === word)) begin
+      $display("FAIL %s: the freezing word %h was not taken at the edge where the words alone before it place it",
+               what, word);
+      errors++;
+    end
+    frozen_edge = 0;
+    for (int edge_index = parse_edge + 12; edge_index > parse_edge; edge_index--) begin
+      if (trace_frozen[edge_index % TRACE]) begin
+        frozen_edge = edge_index;
+      end
+      if (trace_parsed[edge_index % TRACE]) begin
+        $display("FAIL %s: a word was taken after the freezing word", what);
+        errors++;
+      end
+      if (trace_held[edge_index % TRACE] < held_least) begin
+        $display("FAIL %s: held-word count %0d in cycle %0d after the parse cycle, the held window was emptied", what,
+                 trace_held[edge_index % TRACE], edge_index - parse_edge);
+        errors++;
+        break;
+      end
+    end
+    if (frozen_edge == 0) begin
+      $display("FAIL %s: ring_frozen did not rise within 12 cycles of the parse cycle", what);
+      errors++;
+    end else if (!(trace_waiting[(parse_edge + 6) % TRACE] && !trace_waiting[(parse_edge + 7) % TRACE]
+                   && bench_running)) begin
+      $display("FAIL %s: the search did not start in cycle 6 after the parse cycle (ring_frozen from cycle %0d)", what,
+               frozen_edge - parse_edge);
+      errors++;
+    end
+    if (ring_write_addr != model_write_addr) begin
+      $display("FAIL %s: ring_write_addr %0d, model %0d", what, ring_write_addr, model_write_addr);
+      errors++;
+    end
+    frozen = (frozen_edge != 0);
+  endtask
+
+  // Start again from a core reset after a failed trial, so that the next trial is judged on its own
+  task automatic recover(input bit request);
+    $display("%s: core reset after the failed trial", run_label);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    rst_fe_n = 1'b1;
+    report_expected.delete();
+    stream_queue.delete();
+    model_reset();
+    #100;
+    rst_core_n = 1'b1;
+    repeat (30) @(posedge clk_core);
+    send_packet(7'h01, 21'd1, 0);
+    if (request) begin
+      send_packet(7'h08, 21'd1, 0);
+    end
+    wait_stream_idle();
+  endtask
+
+  // A search request with the window held or with too few words, and rst_fe_n first seen in the given cycle after
+  // word 3's parse cycle
+  // With too few words the reset is a pulse of 1 ns, so that stream_live is high again before search_waiting rises.
+  task automatic request_trial(input int cycle, input bit held);
+    string       what;
+    logic [15:0] last_word;
+    int          write_edge;
+    int          parse_edge;
+    int          errors_before;
+    bit          frozen;
+    int          events_before;
+    int          requests_before;
+    if (held) begin
+      what = $sformatf("request, window held, reset seen in cycle %0d", cycle);
+    end else begin
+      what = $sformatf("request, too few words held, 1 ns reset, reset seen in cycle %0d", cycle);
+    end
+    $display("%s: %s", run_label, what);
+    errors_before = errors;
+    send_samples(held ? 523 * 32 + 7 : 3 * 32 + 7);
+    wait_stream_idle();
+    if ((held ? model_held < 513 : model_held != 3) || int'(dut.u_capture.held_words) != model_held) begin
+      $display("FAIL %s: %0d words held, model %0d", what, dut.u_capture.held_words, model_held);
+      errors++;
+    end
+    events_before = command_events;
+    requests_before = accepted_requests;
+
+    // Header, word 1 and word 2 alone, then word 3 with the reset placed from their path
+    measure_alone({8'h80, 1'b1, 7'h08}, "header");
+    measure_alone({8'h80, 1'b0, 7'h00}, "word 1");
+    measure_alone({8'h80, 1'b0, 7'h00}, "word 2");
+    last_word = {8'h80, 1'b0, 7'h01};
+    push_alone(last_word, 1'b0, write_edge);
+    parse_edge = write_edge + path_edges;
+    place_reset(parse_edge, cycle, !held);
+    if (cycle > 0) begin
+      model_packet_word(last_word);
+    end
+    model_stream_reset();
+    wait_after_edge(parse_edge + 12);
+    print_trace(parse_edge);
+    check_placement(parse_edge, cycle, what);
+
+    if (cycle == 0) begin
+      for (int edge_index = parse_edge - 2; edge_index <= parse_edge + 12; edge_index++) begin
+        if (trace_parsed[edge_index % TRACE] || trace_write[edge_index % TRACE]
+            || trace_request[edge_index % TRACE]) begin
+          $display("FAIL %s: a word, a register write or a request in cycle %0d after the parse cycle", what,
+                   edge_index - parse_edge);
+          errors++;
+          break;
+        end
+      end
+      if (command_events != events_before || accepted_requests != requests_before || search_waiting || ring_frozen
+          || trace_held[(parse_edge + 12) % TRACE] != 0) begin
+        $display("FAIL %s: request taken or capture not restarted: %0d requests, waiting %b, frozen %b, %0d words held",
+                 what, accepted_requests - requests_before, search_waiting, ring_frozen,
+                 trace_held[(parse_edge + 12) % TRACE]);
+        errors++;
+      end
+      release_stream_reset();
+    end else if (!held) begin
+      // The request is taken and the search waits, and capture restarts for the reset
+      if (!trace_request[(parse_edge + 1) % TRACE]) begin
+        $display("FAIL %s: no search_request in the cycle after the parse cycle", what);
+        errors++;
+      end
+      for (int edge_index = parse_edge + 3; edge_index <= parse_edge + 12; edge_index++) begin
+        if (!trace_waiting[edge_index % TRACE] || trace_frozen[edge_index % TRACE]
+            || trace_parsed[edge_index % TRACE]) begin
+          $display("FAIL %s: the search not waiting, the ring frozen or a word taken in cycle %0d after the parse cycle",
+                   what, edge_index - parse_edge);
+          errors++;
+          break;
+        end
+      end
+      if (trace_held[(parse_edge + 12) % TRACE] != 0) begin
+        $display("FAIL %s: %0d words held, capture did not restart", what, trace_held[(parse_edge + 12) % TRACE]);
+        errors++;
+      end
+      release_stream_reset();
+    end else begin
+      if (!trace_request[(parse_edge + 1) % TRACE]) begin
+        $display("FAIL %s: no search_request in the cycle after the parse cycle", what);
+        errors++;
+      end
+      check_held_search(parse_edge, last_word, 513, what, frozen);
+      release_stream_reset();
+      if (frozen) begin
+        send_samples(37);
+        run_search(1);
+      end
+    end
+    trials_checked++;
+    $display("%s: %s: %s", run_label, what, (errors == errors_before) ? "PASS" : "FAIL");
+    if (errors != errors_before) begin
+      recover(!held);
+    end
+  endtask
+
+  // A search that waits, and rst_fe_n first seen in the given cycle after the cycle of the sample word that completes
+  // word W
+  task automatic word_trial(input int cycle);
+    string       what;
+    logic [15:0] last_word;
+    int          write_edge;
+    int          parse_edge;
+    int          errors_before;
+    bit          frozen;
+    what = $sformatf("waiting search, reset seen in cycle %0d after word W", cycle);
+    $display("%s: %s", run_label, what);
+    errors_before = errors;
+    send_samples(32 * 513 - 4 - history_i.size());
+    wait_stream_idle();
+    if (!search_waiting || model_held != 512 || int'(dut.u_capture.held_words) != 512) begin
+      $display("FAIL %s: waiting %b, %0d words held, model %0d", what, search_waiting, dut.u_capture.held_words,
+               model_held);
+      errors++;
+    end
+    for (int index = 0; index < 3; index++) begin
+      measure_alone(random_sample(), "sample word");
+    end
+    last_word = random_sample();
+    push_alone(last_word, 1'b0, write_edge);
+    parse_edge = write_edge + path_edges;
+    place_reset(parse_edge, cycle, 1'b0);
+    if (cycle > 0) begin
+      model_sample(last_word);
+      if (!model_closed) begin
+        $display("FAIL %s: the bench's last sample word does not complete word W in the model", what);
+        errors++;
+      end
+    end
+    model_stream_reset();
+    wait_after_edge(parse_edge + 12);
+    print_trace(parse_edge);
+    check_placement(parse_edge, cycle, what);
+
+    if (cycle == 0) begin
+      for (int edge_index = parse_edge - 2; edge_index <= parse_edge + 12; edge_index++) begin
+        if (trace_parsed[edge_index % TRACE] || trace_frozen[edge_index % TRACE]
+            || !trace_waiting[edge_index % TRACE]) begin
+          $display("FAIL %s: a word taken, the ring frozen or the search not waiting in cycle %0d after the parse cycle",
+                   what, edge_index - parse_edge);
+          errors++;
+          break;
+        end
+      end
+      if (trace_held[(parse_edge + 12) % TRACE] != 0) begin
+        $display("FAIL %s: %0d words held, capture did not restart", what, trace_held[(parse_edge + 12) % TRACE]);
+        errors++;
+      end
+      release_stream_reset();
+    end else begin
+      check_held_search(parse_edge, last_word, 512, what, frozen);
+      release_stream_reset();
+      if (frozen) begin
+        send_samples(23);
+        run_search(1);
+      end
+    end
+    trials_checked++;
+    $display("%s: %s: %s", run_label, what, (errors == errors_before) ? "PASS" : "FAIL");
+    if (errors != errors_before) begin
+      recover(1'b1);
+    end
+  endtask
+
+  // Answer as search_control does, with P = 1 (W = 513), and measure when clk_core sees a stream reset
+  task automatic freeze_setup();
+    int assert_edge;
+    int edges;
+    search_timing = 1'b1;
+    answer_latency = 2;
+    valid_percent = 100;
+    send_packet(7'h01, 21'd1, 0);
+    send_samples(40);
+    wait_stream_idle();
+    wait_after_edge(edge_count + 1);
+    measure_stream_reset(4.0, assert_edge, edges);
+    #60;
+    release_stream_reset();
+  endtask
+
+  task automatic freeze_request_cases();
+    freeze_setup();
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      request_trial(cycle, 1'b1);
+    end
+    freeze_close();
+  endtask
+
+  // The sweep first, then one search whose request meets a reset and that waits through a reset at word W and
+  // freezes after the next word W
+  task automatic freeze_word_cases();
+    int errors_before;
+    freeze_setup();
+    $display("%s: rst_fe_n swept over a clk_core cycle in 0.5 ns steps, a word at the FIFO head", run_label);
+    errors_before = errors;
+    for (int step = 0; step < 17; step++) begin
+      sweep_point(0.25 + 0.5 * step);
+    end
+    $display("%s: sweep: %s", run_label, (errors == errors_before) ? "PASS" : "FAIL");
+    if (errors != errors_before) begin
+      recover(1'b0);
+    end
+    request_trial(1, 1'b0);
+    word_trial(0);
+    word_trial(1);
+    freeze_close();
+  endtask
+
+  task automatic freeze_close();
+    wait_stream_idle();
+    repeat (50) @(posedge clk_core);
+    if (report_expected.size() != 0) begin
+      $display("FAIL %0d report words missing", report_expected.size());
+      errors++;
+    end
+  endtask
+
   // ---------------------------------------------------------------- cases
 
   // Writes while idle, {address, value}: COMMAND with bit 1 alone, above the width and without bits 0 and 1, then
@@ -801,6 +1400,21 @@ module top_front_tb;
     check_known("after reset");
     check_reset_values();
 
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name != "") begin
+      run_label = {"top_front_", test_name};
+    end
+    if (test_name == "freeze_request") begin
+      freeze_request_cases();
+    end else if (test_name == "freeze_word") begin
+      freeze_word_cases();
+    end else begin
+      front_cases();
+    end
+    $finish;
+  end
+
+  task automatic front_cases();
     $display("top_front: STOP is COMMAND bit 1 alone: bit 1 elsewhere, bits above the width and a stop while idle");
     // Send one write at a time, so that each search_stop or search_request belongs to the write just sent
     foreach (idle_writes[index]) begin
@@ -1015,8 +1629,7 @@ module top_front_tb;
       errors++;
     end
     repeat (10) @(posedge clk_core);
-    $finish;
-  end
+  endtask
 
   initial begin
     #300ms;
@@ -1025,34 +1638,51 @@ module top_front_tb;
   end
 
   final begin
-    $display("top_front: %0d searches, %0d window words and %0d report words checked, %0d stream words sent",
-             searches_checked, window_words_checked, report_words_checked, sent_words);
-    $display("top_front: %0d COMMAND events (%0d STOP alone, %0d both bits), %0d stopped searches, report_has_free checked in %0d cycles (%0d full)",
-             command_events, stop_only_events, both_bit_events, stopped_searches, has_free_checked, cycles_full);
-    if (command_expected.size() != 0) begin
-      $display("FAIL %0d COMMAND writes not seen at search_request or search_stop", command_expected.size());
-      errors++;
-    end
-    entry_loads_min = rising_loads[7];
-    entry_loads_max = rising_loads[7];
-    for (int index = 8; index < GATED_WORDS; index++) begin
-      entry_loads_min = (rising_loads[index] < entry_loads_min) ? rising_loads[index] : entry_loads_min;
-      entry_loads_max = (rising_loads[index] > entry_loads_max) ? rising_loads[index] : entry_loads_max;
-    end
-    $display("top_front: loads at the rising edge, configuration registers %0d %0d %0d %0d %0d %0d %0d, report entries %0d to %0d each; %0d at the falling edge",
-             rising_loads[0], rising_loads[1], rising_loads[2], rising_loads[3], rising_loads[4], rising_loads[5],
-             rising_loads[6], entry_loads_min, entry_loads_max, falling_loads);
-    foreach (rising_loads[index]) begin
-      if (rising_loads[index] == 0) begin
-        $display("FAIL %s never changed at a rising edge, so the edge check did not judge it", gated_name(index));
+    if (test_name == "freeze_request" || test_name == "freeze_word") begin
+      $display("%s: %0d sweep points, %0d trials, %0d searches, %0d window words and %0d report words checked, word_valid changed %0d times",
+               run_label, sweep_points, trials_checked, searches_checked, window_words_checked, report_words_checked,
+               word_valid_changes);
+      if (command_expected.size() != 0) begin
+        $display("FAIL %0d COMMAND writes not seen at search_request or search_stop", command_expected.size());
         errors++;
       end
-    end
-    if (errors == 0 && searches_checked == 10 && stopped_searches == 3 && stop_only_events >= 5 && both_bit_events == 2
-        && cycles_full > 0) begin
-      $display("TEST PASS top_front");
+      if (errors == 0 && (test_name == "freeze_request" ? (trials_checked == 4 && searches_checked == 3)
+                                                          : (sweep_points == 17 && trials_checked == 3
+                                                             && searches_checked == 1))) begin
+        $display("TEST PASS %s", run_label);
+      end else begin
+        $display("TEST FAIL %s (%0d errors)", run_label, errors);
+      end
     end else begin
-      $display("TEST FAIL top_front (%0d errors)", errors);
+      $display("top_front: %0d searches, %0d window words and %0d report words checked, %0d stream words sent",
+               searches_checked, window_words_checked, report_words_checked, sent_words);
+      $display("top_front: %0d COMMAND events (%0d STOP alone, %0d both bits), %0d stopped searches, report_has_free checked in %0d cycles (%0d full)",
+               command_events, stop_only_events, both_bit_events, stopped_searches, has_free_checked, cycles_full);
+      if (command_expected.size() != 0) begin
+        $display("FAIL %0d COMMAND writes not seen at search_request or search_stop", command_expected.size());
+        errors++;
+      end
+      entry_loads_min = rising_loads[7];
+      entry_loads_max = rising_loads[7];
+      for (int index = 8; index < GATED_WORDS; index++) begin
+        entry_loads_min = (rising_loads[index] < entry_loads_min) ? rising_loads[index] : entry_loads_min;
+        entry_loads_max = (rising_loads[index] > entry_loads_max) ? rising_loads[index] : entry_loads_max;
+      end
+      $display("top_front: loads at the rising edge, configuration registers %0d %0d %0d %0d %0d %0d %0d, report entries %0d to %0d each; %0d at the falling edge",
+               rising_loads[0], rising_loads[1], rising_loads[2], rising_loads[3], rising_loads[4], rising_loads[5],
+               rising_loads[6], entry_loads_min, entry_loads_max, falling_loads);
+      foreach (rising_loads[index]) begin
+        if (rising_loads[index] == 0) begin
+          $display("FAIL %s never changed at a rising edge, so the edge check did not judge it", gated_name(index));
+          errors++;
+        end
+      end
+      if (errors == 0 && searches_checked == 10 && stopped_searches == 3 && stop_only_events >= 5
+          && both_bit_events == 2 && cycles_full > 0) begin
+        $display("TEST PASS top_front");
+      end else begin
+        $display("TEST FAIL top_front (%0d errors)", errors);
+      end
     end
   end
 

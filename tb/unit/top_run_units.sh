@@ -27,6 +27,12 @@ mkdir -p "$work"
 tests=(
   "top_front|top_front_tb||||top_front top_resets fe_receiver fe_fifo fe_parser top_config fe_capture fe_halfband
                 fe_ring_writer top_snapshot top_report acq_reset_sync acq_sync2 acq_clock_gate acq_sp_mem"
+  "top_front_freeze_request|top_front_tb|+test=freeze_request|||top_front top_resets fe_receiver fe_fifo fe_parser
+                top_config fe_capture fe_halfband fe_ring_writer top_snapshot top_report acq_reset_sync acq_sync2
+                acq_clock_gate acq_sp_mem"
+  "top_front_freeze_word|top_front_tb|+test=freeze_word|||top_front top_resets fe_receiver fe_fifo fe_parser top_config
+                fe_capture fe_halfband fe_ring_writer top_snapshot top_report acq_reset_sync acq_sync2 acq_clock_gate
+                acq_sp_mem"
   "top_part_config|top_part_config_tb|||simulator|acq_broadcast acq_clock_gate acq_reset_sync acq_tp_mem
                 part_accumulator part_complex_multiply part_fft_butterfly part_fft part_pass_control part_power
                 part_sine_table part_rotator part_screen acq_part search_control search_bit_decision
@@ -39,6 +45,8 @@ tests=(
   "fe_parser|fe_parser_tb||||fe_parser top_config acq_clock_gate"
   "fe_halfband|fe_halfband_tb||||fe_halfband fe_ring_writer acq_clock_gate"
   "fe_stream|fe_stream_tb||||top_resets fe_receiver fe_fifo acq_reset_sync acq_sync2 acq_clock_gate"
+  "fe_stream_read_edges|fe_stream_tb|+test=read_edges|||top_resets fe_receiver fe_fifo acq_reset_sync acq_sync2
+                acq_clock_gate"
   "top_report_out_of_range|top_report_tb|+test=out_of_range|--x-assign unique||top_report acq_clock_gate"
 )
 
