@@ -92,3 +92,9 @@ eco2-27,acq_top,top-55 database with the cut-count ECO,ECO route and quick sign-
 part-26,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245866,release 2.2 (commit b65d8d7): DEF identical to part-25; SIGNOFF PASS (29 checks); mutants 27 of 30
 top-56,acq_top,RTL,make signoff from a clean checkout,0.507,0.000,0.082,,0,488808,release 2.2 (commit b65d8d7): release 2.1's top; DEF identical to top-55 (a build of 56a6ac5 gives the same); SIGNOFF PASS (31 checks); every own check passes
 eco2-28,acq_top,top-56 database with the cut-count ECO,make signoff from a clean checkout,0.507,0.000,0.082,,0,488808,release 2.2 (commit b65d8d7): DEF identical to eco2-27; SIGNOFF PASS (32 checks; frozen 11 of 11; goals 7 of 7; equiv 3929 registers); 19 spares; 423 nets routed again; 8 masks; every own check passes; make signoff exit 0 after 4753 s
+part-27,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245866,release 2.3 candidate (commit 8c812ff) in a checkout without the lock folder beside it: DEF identical to part-26; SIGNOFF PASS (28 checks; lock not applicable there)
+top-57,acq_top,RTL with the cut count and the front-end reset repair,make signoff from a clean checkout,0.068,0.000,0.079,,0,493370,release 2.3 candidate (commit 8c812ff): first layout of the repaired RTL; SIGNOFF PASS (30 checks; lock not applicable there); own flat timing FAIL: rpt_ready to rpt_data[19] -0.022 ns against the hierarchy's mean clock arrival; every other own check passes
+top-58,acq_top,RTL as top-57,routed ECO with a setup margin of 0.25 ns and quick sign-off,0.080,0.000,0.080,,0,,constraints read again on the routed top before the setup repair: the flow still saw rpt_ready's path above its margin; 21 cells resized
+top-59,acq_top,RTL as top-57,routed ECO with a setup margin of 0.45 ns and quick sign-off,0.269,0.000,0.071,,0,495580,39 cells resized; slack electrical clocks routing antenna parasitics and equiv pass; own flat timing passes (setup +0.187 ns; skew 0.504 ns)
+part-28,acq_part,RTL,make signoff from a clean checkout,0.374,0.000,0.038,,0,245866,release 2.3 (commit 809d805): DEF identical to part-27; SIGNOFF PASS (29 checks)
+top-60,acq_top,RTL with the cut count and the front-end reset repair,make signoff from a clean checkout,0.269,0.000,0.071,,0,495580,release 2.3 (commit 809d805): DEF identical to top-59; SIGNOFF PASS (31 checks; drc with the extra rules); mutants 29 of 30 and 18 of 20

@@ -14,19 +14,19 @@ acq_part,synth_cells,12121
 acq_part,timed_endpoints,7831
 acq_part,wire_length_um,971728
 acq_top,bench_search_cycles,17133
-acq_top,cell_area_um2,488808
+acq_top,cell_area_um2,495580
 acq_top,core_area_um2,7.05912e+06
 acq_top,die_area_um2,7.27418e+06
 acq_top,excepted_endpoints,96
 acq_top,exceptions,10
-acq_top,hold_slack_ns,0.081836
+acq_top,hold_slack_ns,0.071252
 acq_top,max_delays_ns,32
 acq_top,period_ns,8.333
-acq_top,power_mw,43.2995
-acq_top,setup_slack_ns,0.506906
-acq_top,synth_cells,19657
-acq_top,timed_endpoints,19861
-acq_top,wire_length_um,3.01669e+06
+acq_top,power_mw,43.4743
+acq_top,setup_slack_ns,0.268955
+acq_top,synth_cells,19799
+acq_top,timed_endpoints,19867
+acq_top,wire_length_um,3.17003e+06
 acq_top_eco,bench_search_cycles,17133
 acq_top_eco,cell_area_um2,488808
 acq_top_eco,core_area_um2,7.05912e+06
