@@ -89,8 +89,8 @@ number of inverters, that every scan flip-flop lies on exactly one chain, that t
 lockup latch and every partition chain is used once, and that the measured length equals the traced one with
 every pattern bit intact.
 
-On release 2.1's layouts (runs part-25 and top-55) it passed all 126 items: the top's chains of 999, 996, 999 and
-1,001 flip-flops and the partition's of 453, 453, 453 and 452, sixteen of them through the partitions, shifted
+On release 2.3's layouts (runs part-28 and top-60) it passed all 126 items: the top's chains of 998, 999, 999 and
+1,000 flip-flops and the partition's of 453, 453, 453 and 452, sixteen of them through the partitions, shifted
 4,800 bits each with none wrong.
 
 Scan chains
@@ -114,7 +114,8 @@ flip-flops reset through a buffer from ``rst_core_n``. A plain flop on no chain,
 one, chains of 1,200 and 1,201, a broken chain, a partition chain passed by and a scan enable tied low each fail
 it. So do a chain that ends on a flip-flop with its reset tied high, a reset buffer fed from the tie cell, an open
 reset pin, a partition chain that ends on a tied reset and a partition whose ``rst_core_n`` is tied. On a copy of
-the ECO's DEF with the new ``stop`` register made a plain flop it failed with that register on no chain.
+the DEF of release 1.2's search stop ECO with the ``stop`` register made a plain flop it failed with that register
+on no chain.
 
 A build of commit 6da006c itself failed the check on 22 items: all 4 partition chains and
 top chains 0 and 1 end on flip-flops whose reset is tied, and so the top's chains 4 to 19 fail with the
@@ -194,7 +195,7 @@ every bit must stay 0, and the bench prints the samples in which it did not. A c
 which drops the tie check. There each bit is known after reset only when its chain ends on a flip-flop with a
 reset, which the stitch provides and the chain check verifies. A build of commit 6da006c itself failed the check,
 with 14 of the top's 20 bits (0, 1, 4 to 6, 8 to 10, 12 to 14 and 16 to 18) unknown in all 1,106 samples from the
-first assertion on, and all 4 of the partition's in all 738; the release's and the ECO's layouts had 13 of the top's
+first assertion on, and all 4 of the partition's in all 738; the layouts of releases 1.1 and 1.2 had 13 of the top's
 bits unknown. A build of commit 6da006c plus the change passed all 8 items, with no ``scan_out`` bit unknown in
 1,108 samples of the top and 740 of the partition, and no violation. A netlist with the input of the ``pt_out_valid`` buffer left open failed the check with 2,253 violations.
 
@@ -241,14 +242,14 @@ or cell. A segment nearer than the rule's 0.42 um fails the check, unless it lie
 pins, where it is listed in ``LEVEL_spacing.tsv`` like a stub.
 
 Each PASS or FAIL line gives the counts and lengths that it judged, also when nothing is off the rule, and a
-spacing check that measured no segment fails. On release 2.1's final layouts (runs part-25 and top-55) the top's
+spacing check that measured no segment fails. On release 2.3's final layouts (runs part-28 and top-60) the top's
 lines read:
 
 .. code-block:: text
 
-   PASS acq_top trunk layers and width: 0 of 3815 trunk segments (65223.5 um) lie off Metal4 and Metal5 at double
-   width; allowed: 845 pin access stubs, 371.8 um on 294 nets, longest 2.52 um; 5 joints at vias, 0.67 um
-   PASS acq_top trunk spacing: 0 of 2965 trunk segments stand nearer than the rule's spacing to another net or
+   PASS acq_top trunk layers and width: 0 of 3614 trunk segments (62625.5 um) lie off Metal4 and Metal5 at double
+   width; allowed: 786 pin access stubs, 365.3 um on 274 nets, longest 2.52 um; 3 joints at vias, 0.39 um
+   PASS acq_top trunk spacing: 0 of 2825 trunk segments stand nearer than the rule's spacing to another net or
    cell, besides 0 within 2.0 um of their pins
 
 ``tests/test_clock_trunks.py`` holds these lines on small wire tables, clean and with a segment off the rule, a net
@@ -281,8 +282,8 @@ exceed 2,047 passes of 1,024 cycles plus 2,040 cycles. The 2,040 cycles are what
 figure again as its last ``FIGURE`` line and keeps the log in ``build/checks/full_search/``. ``--cases DIR`` runs
 the case of another folder, and ``make full-search FULL_SEARCH_ARGS=...`` passes such options.
 
-Run full-search measured 2,097,901 cycles for each of the two searches, 1,773 cycles more than 2,047 passes of
-1,024, and took 138 to 169 s on a loaded machine.
+On release 2.3 (the RTL of commit 809d805) it measured 2,097,901 cycles for each of the two searches, 1,773 cycles
+more than 2,047 passes of 1,024, and the run took 58 s.
 
 Stop logic mutants
 ------------------
@@ -294,11 +295,12 @@ unit bench (``tb/unit/search_top_tb.sv``, which stops in exact cycles) in Verila
 unmutated copy must pass both, a substitution must match its line exactly once, and a build error or time-out
 fails the script. A mutant that survives must be listed as equivalent with its reason.
 
-Results of release 2.1
+Results of release 2.3
 ----------------------
 
-``make signoff`` ran every script after the sign-off command on a clean checkout of commit 56a6ac5, release 2.1
-(runs part-25 and top-55), on the final layouts and with the sign-off command's parasitics:
+``make signoff`` ran every script on a clean checkout of commit 809d805, release 2.3 (runs part-28 and top-60), on
+the final layouts and with the sign-off command's parasitics. The scripts that read no sign-off report ran beside
+the top's sign-off and the rest after it.
 
 .. list-table::
    :header-rows: 1
@@ -307,39 +309,39 @@ Results of release 2.1
      - Result
    * - Scan chains
      - pass, 77 items: every flip-flop of both levels on one chain, each chain ending on a flip-flop whose reset is
-       driven by logic; the top's chains of 999, 996, 999 and 1,001 flip-flops, the partition's of 453, 453, 453 and
+       driven by logic; the top's chains of 998, 999, 999 and 1,000 flip-flops, the partition's of 453, 453, 453 and
        452
    * - Reset tree
-     - pass, 14 items, as in release 2.0 (the partition's layout is the same)
+     - pass; the partition's layout is release 2.0's, whose figures are given below
    * - Scan shift
      - pass, 126 items: all 20 chains shifted 4,800 bits intact at their traced lengths
    * - Flat timing
-     - pass, 40 items: setup +0.374 ns at the slow corner, hold +0.093 ns at the fast one; insertion at most 3.052 ns
-       through the hierarchy and 2.034 ns in a partition (from the delay chain's last buffer in the spine); skew
-       0.477 ns at the slow corner and 0.308 ns at the fast one
+     - pass, 40 items: setup +0.187 ns and hold +0.325 ns at the slow corner, hold +0.094 ns at the fast one;
+       insertion at most 2.987 ns through the hierarchy and 1.986 ns in a partition (from the delay chain's last
+       buffer in the spine); skew 0.504 ns at the slow corner and 0.235 ns at the fast one
    * - Clock trunks
      - pass, 10 items: no trunk wire off Metal4 and Metal5 or narrower than the rule beyond the stubs at either
-       level; 845 stubs (371.8 um) at the top and 244 (150.1 um) in the partition; 0 of 2,965 and 0 of 908 segments
+       level; 786 stubs (365.3 um) at the top and 244 (150.1 um) in the partition; 0 of 2,825 and 0 of 908 segments
        at the rule's width nearer than its spacing
    * - Floorplan figures
-     - pass, 11 items: utilization 57.3% and 85.1%, channels 29.4 um, drop 0.018% + 0.057% (VDD) and 0.036% +
-       0.051% (VSS)
+     - pass, 11 items: utilization 57.3% and 85.2%, channels 29.4 um, drop 0.018% + 0.050% (VDD) and 0.036% +
+       0.037% (VSS)
    * - Reset
      - pass, 10 items on the RTL and 8 on the final netlists, no ``scan_out`` bit unknown after reset
    * - Full search
-     - pass, 4 items: 2,097,901 cycles
+     - pass, 4 items: 27 report words, 2,097,901 cycles
    * - Stop logic mutants
      - pass, 31 items: the unmutated copy passes both benches; 28 of 30 mutants caught, 2 listed as equivalent
-       (the reset values of ``stop`` and ``stop_pending``)
+       (the reset values of ``stop`` and ``stop_pending``); 1,506 s with 4 jobs
    * - Integration figures
-     - exit 0 in 87 s: the figures that the integration notes give, each port session within 1 ps of sign-off's
+     - exit 0 in 45 s: the figures that the integration notes give, each port session within 1 ps of sign-off's
        worst slack and the mean insertion within 2 ps of sign-off's
    * - Drop-in
      - pass, 9 items: outline, pins, macros and grid of both levels equal release 1.1's tables, and the built pin
        order equals ``doc/pin_order.rst``
    * - Spare cell maps
      - pass at both levels: 34 groups and 612 spares in the partition, 137.9 um at most from a group; 66 groups and
-       1,188 spares at the top, 126.8 um at most
+       1,188 spares at the top, 134.4 um at most
 
 Results of release 2.0
 ----------------------

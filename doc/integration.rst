@@ -7,51 +7,60 @@ straps across the whole block. This page tells you how to place the block, feed 
 and shift its scan chains. The behaviour at the ports is specified in Epsomite-ACQ interface and behaviour, and the
 reasons behind the floorplan are in Epsomite-ACQ implementation plan.
 
-The layout is that of release 2.1: runs part-25 and top-55. It has the RTL and the partition's layout of release
-2.0, a respin of both levels' base layers, with the top's clock tree built again. Release 2.0 has the search stop
-of release 1.2 in ``COMMAND`` bit 1 (STOP), which ends a running search after the pass whose pulse comes next and a
-waiting one at once, with a done word of type 0xE (Epsomite-ACQ interface and behaviour, section Stopping a
-search). Software that never sets bit 1 sees release 1.1's behaviour. Both levels keep release 1.1's outline,
-pins, pass-through pin order, macro placement and power grid, so your floorplan needs no change (sections Changes
-from release 2.0 and Changes from release 1.1). Most figures on this page were taken on release 1.0, runs part-16
-and top-29 (commit 0c2daf2), and hold for release 2.1 where it keeps them. Each table names the run or the check
-that gave its figures. Figures marked as measured here were taken on release 2.1's layout with
+The layout is that of release 2.3: runs part-28 and top-60. The partition's layout is release 2.1's, byte for byte
+(part-25), so its views are unchanged. The top was laid out again from RTL, with a new placement, clock tree and
+routing. Release 2.3 has the search stop of release 1.2 in ``COMMAND`` bit 1 (STOP), which ends a running search
+after the pass whose pulse comes next and a waiting one at once, with a done word of type 0xE (Epsomite-ACQ
+interface and behaviour, section Stopping a search). Software that never sets bit 1 sees release 1.1's behaviour,
+apart from the changes in the table below. Both levels keep release 1.1's outline, pins, pass-through pin order,
+macro placement and power grid, so your floorplan needs no change (sections Changes in release 2.3, Changes from
+release 2.0 and Changes from release 1.1). Most figures on this page were taken on release 1.0, runs part-16 and
+top-29 (commit 0c2daf2), and hold for release 2.3 where it keeps them. Each table names the run or the check that
+gave its figures. Figures marked as measured here were taken on release 2.3's layout (top-60) with
 ``scripts/own_integration_figures.py``, as described in Measurements at the end.
 
-Changes in release 2.2
+Changes in release 2.3
 ----------------------
 
-Release 2.2 is release 2.1's top with one metal-only ECO. Your floorplan, supply, clocks, scan and constraints need
-no change. Software that reads the done word's bits 7:0 sees the change.
+Release 2.3 builds both levels from RTL, with release 2.2's cut count in the RTL instead of a metal-only ECO. Your
+floorplan, supply, clocks, scan and constraints need no change. The only change of behaviour at the ports is the
+outcome of a stream reset just after a search's freezing word.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.2 against release 2.1
+     - Release 2.3 against release 2.2
      - Check
    * - Done word, bits 7:0
-     - cut packets of the search that the done word ends, from the cycle of the previous done word on, that cycle included (Epsomite-ACQ
-       interface and behaviour, section Reports); release 2.1 counted from the release of ``rst_core_n``
-     - the bench's cut-count run; sign-off's equivalence check against the patched RTL
-   * - Every other port and register
+     - unchanged: cut packets of the search that the done word ends, from the cycle of the previous done word on,
+       that cycle included (Epsomite-ACQ interface and behaviour, section Reports), now built from RTL; release 2.1
+       counted from the release of ``rst_core_n``
+     - the bench's cut-count run
+   * - Stream reset after a freezing word
+     - a reset of ``rst_fe_n`` that ``clk_core`` sees after the freezing word (a search request's word 3 when the
+       window is already held, or the sample word that completes word W) no longer restarts capture, so the search
+       runs on the held window (Epsomite-ACQ interface and behaviour, sections Clocks and resets and Start rule)
+     - the front-end unit benches (``top_front_tb``)
+   * - Stream FIFO, read side
+     - takes only the core reset asynchronously and is flushed at ``clk_core`` edges while the stream is in reset,
+       so no ``clk_core`` register sees ``rst_fe_n`` between edges
+     - the front-end unit benches (``fe_stream_tb``, ``top_front_tb``)
+   * - Ports, registers and pins
      - unchanged
-     - sign-off's equivalence check
-   * - Outline, pins, pass-through pin order, macro placement, power grid, LEF
+     - sign-off's design check
+   * - Outline, pins, pass-through pin order, macro placement, power grid
      - unchanged
-     - ``make drop-in`` on the ECO's top; sign-off's frozen check
-   * - Cells and base layers
-     - unchanged: the ECO wires 19 spare cells in three groups and adds, removes or moves no cell
-     - ``scripts/gds_xor.py``; sign-off's frozen and goals checks
-   * - Masks
-     - Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4 change; Metal1, TopVia1, TopMetal1, TopVia2,
-       TopMetal2 and the base layers do not
-     - ``scripts/gds_xor.py``
-   * - Clock tree and trunks
-     - unchanged, wire for wire
-     - sign-off's frozen check; ``own_clock_trunks``
-   * - Port slack, setup and hold
-     - within 0.001 ns of release 2.1's at the worst paths (see Port budgets for release 2.1's figures)
+     - ``make drop-in``, 9 items pass
+   * - Placement, clock tree and routing of the top
+     - new; the setup repair of the routed top aims 0.45 ns above zero
+     - sign-off of top-60, SIGNOFF PASS with 31 checks
+   * - ``clk_core`` insertion at the slow corner
+     - mean 2.468 ns at the top's registers, against 2.596 ns; the Liberty views carry it, so each port's
+       clock-to-output and setup times move by about that much
+     - sign-off's clocks check
+   * - Port slack
+     - see Port budgets; every budget is met, ``rpt_ready`` with the smallest setup slack, 0.269 ns
      - sign-off's slack check
 
 Changes from release 2.0
@@ -172,12 +181,13 @@ its supply.
      - signals, upright supply straps over the spine and the channels
      - 59,624 um
    * - TopMetal2
-     - supply straps and supply pins across the block, signals over the spine
+     - supply straps and supply pins across the block, and signals
      - 16,789 um
 
 The wire lengths are those of sign-off's routing check and count the top's own wires, not those inside the
-partitions. The top's TopMetal2 signal wires lie over the spine alone, from x = 1,271.4 to 2,169.7 um and y = 414.3
-to 1,726.0 um (final DEF of top-29).
+partitions. Release 2.3's top, routed again, has 3.170 m of wire at sign-off (top-60) against release 2.1's 3.017 m,
+and its split by layer was not measured again. Its TopMetal2 signal wires lie from x = 1,333.0 to 3,045.3 um and
+y = 302.0 to 1,878.0 um (final DEF of top-60), so they reach beyond the spine into the east half of the block.
 
 Signal pins
 -----------
@@ -349,50 +359,48 @@ earlier than your registers by the mean insertion below.
      - Sinks
    * - ``clk_core``
      - slow, 1.08 V, 125 C
-     - 2.596 ns
-     - 2.576 to 3.052 ns
-     - 11,100
+     - 2.468 ns
+     - 2.483 to 2.987 ns
+     - 11,101
    * - ``clk_core``
      - typical, 1.20 V, 25 C
-     - 1.639 ns
-     - 1.622 to 1.993 ns
-     - 11,100
+     - 1.578 ns
+     - 1.604 to 1.933 ns
+     - 11,101
    * - ``clk_core``
      - fast, 1.32 V, -40 C
-     - 1.090 ns
-     - 1.078 to 1.385 ns
-     - 11,100
+     - 1.078 ns
+     - 1.100 to 1.336 ns
+     - 11,101
    * - ``clk_fe``
      - slow
-     - 2.370 ns
-     - 2.507 to 2.545 ns
+     - 2.412 ns
+     - 2.549 to 2.597 ns
      - 166
    * - ``clk_fe``
      - typical
-     - 1.513 ns
-     - 1.589 to 1.628 ns
+     - 1.533 ns
+     - 1.610 to 1.653 ns
      - 166
    * - ``clk_fe``
      - fast
-     - 1.046 ns
-     - 1.090 to 1.129 ns
+     - 1.054 ns
+     - 1.101 to 1.140 ns
      - 166
 
-All figures are from run top-55, with the constraints' derates. The mean is sign-off's figure, which takes each
+All figures are from run top-60, with the constraints' derates. The mean is sign-off's figure, which takes each
 register's arrival midway between its early and late arrival, over the top's own rising-edge registers without the
 SRAMs. The range is the late arrival at every register and SRAM clock pin of the whole hierarchy, the partitions
-included. The ``clk_core`` sinks are 3,832 pins of the top (3,829 registers, 66 spare flip-flops among them, and
+included. The ``clk_core`` sinks are 3,833 pins of the top (3,830 registers, 66 spare flip-flops among them, and
 3 SRAMs) and 7,268 in the partitions (1,811 registers and 6 SRAM clock pins in each). The port registers stand
-within 0.159 ns of the mean on ``clk_core`` at the slow corner (sign-off's clocks check), so the mean serves for
-every port. The insertion through the hierarchy is at most 3.052 ns at the slow corner, and 2.034 ns inside a
+within 0.133 ns of the mean on ``clk_core`` at the slow corner (sign-off's clocks check), so the mean serves for
+every port. The insertion through the hierarchy is at most 2.987 ns at the slow corner, and 1.986 ns inside a
 partition from the last buffer of the chain that drives the four partition clock pins, against the
 specification's 5.1 and 3.0 ns (flat timing check); that chain stands in the middle of the spine, so the figure
 includes the top's trunk from there to each pin. Inside the block, buffers at the ``clk_fe`` pin delay that clock
 so that its registers are clocked close to those of ``clk_core``, and a chain of three buffers in front of the
-partitions' clock pins does the same for the partitions. The insertion at the top's registers is 0.43 ns less than
-release 2.0's at the slow corner and 0.45 ns more than release 1.1's: the cells from the clock pin to the tree's
-first branch now take the strongest inverter, and the tree still balances the top's registers against the
-partitions' latest registers, whose delay behind their pin grew with release 2.0.
+partitions' clock pins does the same for the partitions. The cells from the clock pin to the tree's first branch
+take the strongest inverter, and the tree balances the top's registers against the partitions' latest registers.
 
 The skew inside the block is given below.
 
@@ -409,27 +417,27 @@ The skew inside the block is given below.
      -
      -
      - sign-off clocks check
-   * - The top's own registers (top-55)
-     - 0.275 ns
+   * - The top's own registers (top-60)
+     - 0.249 ns
      -
      -
      - sign-off clocks check
-   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-55)
-     - 0.477 ns
-     - 0.370 ns
-     - 0.308 ns
+   * - Every ``clk_core`` register and SRAM clock pin of the hierarchy (top-60)
+     - 0.504 ns
+     - 0.329 ns
+     - 0.235 ns
      - flat timing check at the slow and fast corners, measured here at the typical one
-   * - Every ``clk_fe`` register (top-55)
-     - 0.038 ns
-     - 0.038 ns
+   * - Every ``clk_fe`` register (top-60)
+     - 0.047 ns
+     - 0.043 ns
      - 0.039 ns
      - measured here
 
 The skew over the whole hierarchy is within the specification's 0.6 ns at every corner. Inside each partition a
-buffer in front of every SRAM clock pin delays it, and the partitions' SRAM clocks arrive at 2.729 to 3.052 ns
-against 2.639 to 3.019 ns for their registers at the slow corner, the latest of the hierarchy. The top's three
-snapshot SRAMs arrive at 2.576 to 2.636 ns against 2.600 ns for the top's earliest register (measured here), the
-earliest of the hierarchy, so the hierarchy's skew runs from ``u_snap1``'s clock to a partition's grid SRAM clock.
+buffer in front of every SRAM clock pin delays it, and the partitions' SRAM clocks arrive at 2.709 to 2.987 ns
+against 2.618 to 2.954 ns for their registers at the slow corner, the latest of the hierarchy. The top's three
+snapshot SRAMs arrive at 2.569 to 2.628 ns against 2.483 ns for the top's earliest register (measured here). The
+hierarchy's skew runs from that register, ``u_snap2.read_data[60]``, to the clock of ``u_part_nw``'s grid SRAM 1.
 Setup and hold inside the block are met with this skew in both modes at every corner.
 
 Resets
@@ -479,8 +487,9 @@ section Clocks and resets).
      - not affected
 
 A reset of ``rst_core_n`` also returns the configuration registers to their reset values. A reset of ``rst_fe_n``
-restarts capture unless the ring is frozen by a search. In scan shift (``test_mode`` at 1) the synchronizers pass
-both resets straight through, and the tester drives them in step with the scan clocks.
+restarts capture unless the ring is frozen, which it is from a search's freezing word on (Epsomite-ACQ interface
+and behaviour, section Start rule). In scan shift (``test_mode`` at 1) the synchronizers pass both resets straight
+through, and the tester drives them in step with the scan clocks.
 
 Port budgets
 ------------
@@ -523,7 +532,7 @@ with 10 fF in the constraints.
 The scan ports carry a budget in functional operation too, since ``scan_en`` only selects each flip-flop's input and
 the chains stay connected. The reasons for each budget are in Constraints, section Top port budgets.
 
-The block meets every budget with the following worst slack, measured here on the layout of run top-55 with the
+The block meets every budget with the following worst slack, measured here on the layout of run top-60 with the
 partitions timed by their Liberty views, as sign-off times them. Setup is worst at the slow corner and hold at the
 fast one.
 
@@ -535,43 +544,44 @@ fast one.
      - Functional hold
      - Path of the smaller slack
    * - ``fe_data``, ``fe_valid`` in
-     - 13.93 ns
-     - 0.162 ns
-     - ``fe_data[15]`` into the receiver (hold)
+     - 14.30 ns
+     - 0.120 ns
+     - ``fe_data[14]`` into the receiver (hold)
    * - ``fe_ready`` out
-     - 14.98 ns
-     - 0.426 ns
+     - 14.91 ns
+     - 0.523 ns
      - ``fe_ready`` from its register (hold)
    * - ``pt_in`` in
-     - 2.77 ns
-     - 0.098 ns
-     - ``pt_in_data[16]`` into stage 1 (hold)
+     - 2.88 ns
+     - 0.116 ns
+     - ``pt_in_data[73]`` into stage 1 (hold)
    * - ``pt_out`` out
-     - 2.35 ns
-     - 0.256 ns
-     - ``pt_out_data[69]`` from stage 2 (hold)
+     - 2.38 ns
+     - 0.241 ns
+     - ``pt_out_data[95]`` from stage 2 (hold)
    * - ``rpt_ready`` in
-     - 0.581 ns
-     - 0.189 ns
-     - ``rpt_ready`` into the report valid register (hold)
+     - 0.269 ns
+     - 0.373 ns
+     - ``rpt_ready`` into the clock gate of report FIFO entry 9 (setup)
    * - ``rpt_data``, ``rpt_valid`` out
-     - 1.68 ns
-     - 0.331 ns
-     - ``rpt_data[9]`` (hold)
+     - 0.940 ns
+     - 0.486 ns
+     - ``rpt_data[27]`` (hold)
    * - ``scan_in`` in
-     - 0.556 ns
-     - 0.082 ns
-     - ``scan_in[11]`` into a partition's chain (hold)
+     - 1.56 ns
+     - 0.086 ns
+     - ``scan_in[17]`` into a partition's chain (hold)
    * - ``scan_out`` out
-     - 1.62 ns
-     - 0.312 ns
-     - ``scan_out[3]`` from the top's chain 3 (hold)
+     - 2.04 ns
+     - 0.241 ns
+     - ``scan_out[2]`` from the top's chain 2 (hold)
 
-The worst setup path of ``rpt_ready`` ends at the report data register, and that of ``scan_in`` at chain 0's first
-flip-flop through ``scan_in[0]``. In scan shift every port of the table has more than 26 ns of setup slack and the
-same hold slack as above. The hold margins at ``scan_in`` and ``pt_in`` are the smallest of the block, so your
-launching registers for them must not be clocked earlier than the block's reference register, and the wires from
-them must keep their minimum delay at or above 0.
+The worst setup path of ``scan_in`` ends at chain 0's first flip-flop through ``scan_in[0]``. The setup margin at
+``rpt_ready`` is the smallest of the block, so your register that drives ``rpt_ready`` must keep to its 4.2 ns
+budget. In scan shift every port of the table has more than 26 ns of setup slack and the same hold slack as above,
+except ``scan_in``, whose hold slack is 0.071 ns (see Scan). The hold margins at ``scan_in`` and ``pt_in`` are the
+smallest of the block, so your launching registers for them must not be clocked earlier than the block's reference
+register, and the wires from them must keep their minimum delay at or above 0.
 
 Pass-through
 ------------
@@ -582,11 +592,11 @@ of two cycles earlier. The stage registers lie a third of the block's height fro
 the south edge, so each of the three spans is about 707 um. Repeaters split the longer spans. In run top-29 the flow
 placed 188 ``sg13g2_buf_4`` on the 188 spans longer than 400 um after the clock tree, and timing repair later
 removed 13 of them and made 47 smaller, so the final layout holds 175, 128 of them ``sg13g2_buf_4``. The worst data
-transition of the block at sign-off is 0.658 ns at the slow corner, within the specification's 0.9 ns. Of the 8.333
-ns period, the 3.3 ns budget on each side and 0.25 ns of uncertainty leave 4.78 ns inside the block for the span
-from ``pt_in`` to stage 1 and for the span from stage 2 to ``pt_out``. The data registers of each stage load only
-when that stage's valid input is 1, so ``pt_out_data`` holds the last valid word while ``pt_out_valid`` is 0. The
-valid registers are never gated.
+transition of the block at sign-off of top-29 was 0.658 ns at the slow corner, within the specification's 0.9 ns.
+Of the 8.333 ns period, the 3.3 ns budget on each side and 0.25 ns of uncertainty leave 4.78 ns inside the block for
+the span from ``pt_in`` to stage 1 and for the span from stage 2 to ``pt_out``. The data registers of each stage
+load only when that stage's valid input is 1, so ``pt_out_data`` holds the last valid word while ``pt_out_valid``
+is 0. The valid registers are never gated.
 
 The table of the pass-through's pin order below is generated by ``scripts/pin_order.py``.
 
@@ -607,51 +617,53 @@ the order ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``. Chain n ru
      - Flip-flops
    * - 0, 1, 2, 3
      - top
-     - 995, 989, 995, 1,001
+     - 998, 999, 999, 1,000
    * - 4 to 7, 8 to 11, 12 to 15, 16 to 19
      - ``u_part_nw``, ``u_part_ne``, ``u_part_sw``, ``u_part_se``
      - 453, 453, 453, 452 in each partition
 
-The lengths are those traced and shifted by the scan shift check of release 2.1, in which every chain of both levels
-shifted 4,800 bits with none wrong. The spare flip-flops lie on the chains too, one a group. The longest chain sets
-the shift of one pattern, 40.0 us at 25 MHz. Chain 0 starts with the ``clk_fe`` flip-flops and passes to
-``clk_core`` through a lockup latch.
+The lengths are those traced and shifted by the scan shift check of release 2.3 (part-28 and top-60), in which every
+chain of both levels shifted 4,800 bits with none wrong. The spare flip-flops lie on the chains too, one a group.
+The longest chain sets the shift of one pattern, 40.0 us at 25 MHz. Chain 0 starts with the ``clk_fe`` flip-flops
+and passes to ``clk_core`` through a lockup latch.
 
 In functional operation each ``scan_out`` bit is the output of its chain's last flip-flop. Every chain ends on a
 flip-flop whose asynchronous reset comes from ``rst_core_n`` through its level's reset synchronizer, so while
 ``scan_en`` and ``test_mode`` are 0, ``scan_out`` is known (0 or 1) from the assertion of ``rst_core_n`` on.
-The four-state reset simulation of release 2.1's final netlists found no unknown ``scan_out`` bit from the first
-assertion on, and the chain check found the reset of every chain's last flip-flop driven by logic. The value is that flip-flop's functional state and means nothing outside test
-mode, so leave ``scan_out`` unread there. Releases 1.1 and 1.2 left 13 of the 20 bits unknown after reset until the
-first shift.
+The four-state reset simulation of release 2.3's final netlists found no unknown ``scan_out`` bit from the first
+assertion on, and the chain check found the reset of every chain's last flip-flop driven by logic. The value is
+that flip-flop's functional state and means nothing outside test mode, so leave ``scan_out`` unread there.
+Releases 1.1 and 1.2 left 13 of the 20 bits unknown after reset until the first shift.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``clk_core`` and ``clk_fe`` at 25 MHz (40 ns) from one
 source, in phase at the block's pins. In functional operation both controls must be 0. Scan shift times the two
-clocks together. Measured here on run top-55, the hold slack of the paths between them is 0.093 ns from ``clk_fe``
-to ``clk_core`` and 0.118 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.233 and 0.452 ns at the slow
-one), so ``clk_core`` may reach its pin at most 0.093 ns after ``clk_fe``, and ``clk_fe`` at most 0.118 ns after
-``clk_core``. Both worst paths run from the stream FIFO's Gray pointers into their synchronizers.
+clocks together. Measured here on run top-60, the hold slack of the paths between them is 0.141 ns from ``clk_fe``
+to ``clk_core`` and 0.071 ns from ``clk_core`` to ``clk_fe`` at the fast corner (0.443 and 0.292 ns at the slow
+one), so ``clk_core`` may reach its pin at most 0.141 ns after ``clk_fe``, and ``clk_fe`` at most 0.071 ns after
+``clk_core``. The worst path from ``clk_fe`` runs from the stream FIFO's Gray write pointer into its synchronizer.
+The worst path from ``clk_core`` runs from ``scan_in[0]`` into chain 0's first flip-flop, a stream FIFO entry on
+``clk_fe``.
 
 Blockages and keep-outs
 -----------------------
 
 The block uses every routing layer from Metal1 to TopMetal2 over its whole outline, including signal wires on
-TopMetal2 over the spine and supply straps on TopMetal2 across the core. Treat the outline as blocked on every layer
+TopMetal2 (see Layers) and supply straps on TopMetal2 across the core. Treat the outline as blocked on every layer
 from Metal1 to TopMetal2, and route nothing of your own over it. Inside the outline you connect only to the signal
 pins at the edge and to the ends of the supply straps. The LEF leaves TopMetal2 free in the margin, where the block
 has no TopMetal2, so that your continuations of the straps cross no obstruction.
 
-The margin between the core and the outline holds no cells. The block's wires enter it only near its pins, beside the
-west and east pins, on the north edge between x = 2,101.0 and 2,161.9 um, and on the south edge between
-x = 1,484.6 and 2,163.8 um, where scan wires run along the edge up to TopMetal1 (wire centre lines in the final DEF
-of top-29; in top-55 the west and east ones lie between y = 1,047.9 and 1,072.3 um, the south ones between
-x = 1,329.1 and 2,169.6 um and the north ones between x = 2,101.9 and 2,159.5 um). Elsewhere the margin is empty, so your cells and wires may abut the outline. The partition's own view,
-which the top was built with, obstructs Metal1 to TopMetal1 over the partition in the same way.
+The margin between the core and the outline holds no cells. The block's wires enter it only near its pins: on the
+west edge between y = 1,047.9 and 1,071.0 um, on the east edge between y = 1,047.9 and 1,071.8 um, on the north
+edge between x = 2,101.0 and 2,160.0 um, and on the south edge between x = 1,474.1 and 2,167.2 um, where wires on
+Metal2 to TopMetal1 run along the edge (wire centre lines in the final DEF of top-60). Elsewhere the margin is
+empty, so your cells and wires may abut the outline. The partition's own view, which the top was built with,
+obstructs Metal1 to TopMetal1 over the partition in the same way.
 
 Open items
 ----------
 
-These items stand open at release 2.1.
+These items stand open at release 2.3.
 
 - Sign-off did not check metal density at either level, so your chip's density check and fill must cover the
   block. Both levels' design-rule checks ran the kit's main and extra decks (862 rules).
@@ -662,7 +674,7 @@ These items stand open at release 2.1.
 - ``FFT_POINTS`` is built at 16 points only.
 - ``make handoff`` writes the LEF of ``acq_top``, its Liberty at the slow, typical and fast corners, the netlists,
   the SPEF and sign-off's effective SDC of each mode and corner (Hand-off views), and its check of the views passed
-  on the layouts of release 2.1 (``make handoff RUN=top-55``). The SPEF has one RC corner, which serves all three
+  on the layouts of release 2.3 (``make handoff RUN=top-60``, 37 files). The SPEF has one RC corner, which serves all three
   timing corners, because the kit has a single extraction rule set (Hand-off views, section Parasitics).
 - The LEF obstructs every layer from Metal1 to TopMetal1 over the whole outline, the margin included, and
   TopMetal2 over the box of the block's own TopMetal2 shapes, from (20.16, 42.5) to (3,409.44, 2,074.5) um, so the
@@ -676,7 +688,7 @@ Measurements
 ------------
 
 The figures marked as measured here come from ``scripts/own_integration_figures.py`` (``python3
-scripts/own_integration_figures.py``, about two minutes after the top's sign-off, and part of ``make own-checks``).
+scripts/own_integration_figures.py``, about a minute after the top's sign-off, and part of ``make own-checks``).
 It times the top's final netlist in OpenSTA, one corner a session, with the parasitics and the effective SDC that
 the top's sign-off wrote for each mode and corner, the kit's standard-cell Liberty of that corner and the SRAM
 Liberty that sign-off reads with it (the fast corner's SRAM files are characterized at -55 C), and clocks
@@ -685,6 +697,6 @@ netlists linked and their parasitics, which the script extracts from the partiti
 rules, read under each instance. Port slack and the hold between the clocks in scan shift come from the top's
 netlist with the partition's Liberty views, as sign-off times it. The script fails unless the mean insertion agrees
 with sign-off's within 2 ps and each session's worst slack within 1 ps. The wires in the margin, the TopMetal2 box
-and the chain lengths are read from the final DEF. On release 2.1 it passed in the clean run's own checks (top-55)
+and the chain lengths are read from the final DEF. On release 2.3 it passed in the clean run's own checks (top-60)
 and gave the figures on this page. Pin and strap positions, which ``make drop-in`` holds to release 1.1's, and the
 pass-through repeaters were not measured again.
